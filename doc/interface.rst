@@ -1,0 +1,379 @@
+.. ============================================================================
+.. interface.rst  Ports, messages and registers of snoop_filter
+.. ============================================================================
+
+=================================
+Snoop Filter Interface Datasheet
+=================================
+
+The snoop filter (``snoop_filter``) answers coherence lookups for one
+accelerator port of the mesh. It keeps a directory of the lines that four
+accelerator agents may hold, tells each requester which agents it must snoop,
+and sends back-invalidations to the accelerator link when it evicts a tracked
+line. This datasheet gives everything that can be seen at the ports and in the
+registers. The internal design is in the specification.
+
+1. Clocks, resets and modes
+===========================
+
+The block has two clocks that are asynchronous to each other.
+
+=============  ===========  =================================================
+Clock          Period       Use
+=============  ===========  =================================================
+``clk_mesh``   1.0 ns       every data interface, the directory, pass-through
+``clk_reg``    10 ns        register port only
+=============  ===========  =================================================
+
+Each clock has its own reset, asynchronous and active low. A reset must be held
+for at least 8 cycles of its own clock, and its clock must run throughout.
+
+``rst_mesh_n``
+   Resets every ``clk_mesh`` register: the input buffer, all credit counters,
+   the eight slices, the counters and the control registers. The mesh stop
+   and the accelerator link layer share this reset, so their credit counters
+   at the other end restart with it and no back-invalidation is outstanding
+   afterwards. The register domain is not touched.
+
+``rst_reg_n``
+   Resets the register-port handshake only. The mesh domain keeps running and
+   keeps every register value.
+
+Reset of ``clk_mesh`` is followed by the initialization walk (section 6.4),
+which takes 256 cycles. Lookups are held in the input buffer until it ends.
+
+In scan shift mode both clocks run at 10 ns and ``scan_en`` is 1. In functional
+mode ``scan_en`` must be 0.
+
+2. Ports
+========
+
+Every data interface is credit based. A sender keeps a credit counter that
+starts at zero after reset. The receiver returns its buffer depth as
+single-cycle pulses on its credit signal once its reset has ended, and then one
+pulse for every buffer it frees. A sender may assert ``valid`` only while its
+counter is above zero, and each ``valid`` cycle is one transfer. All inputs are
+sampled and all outputs launched by rising edges of ``clk_mesh`` (register port:
+``clk_reg``). The table lists the ports by group.
+
+======================  ====  =====  =======  =============================================
+Port                    Dir   Width  Edge     Function
+======================  ====  =====  =======  =============================================
+``clk_mesh``            in    1      north    mesh clock
+``clk_reg``             in    1      north    register clock
+``rst_mesh_n``          in    1      north    mesh reset, active low
+``rst_reg_n``           in    1      north    register reset, active low
+``mesh_req_valid``      in    1      north    lookup request valid
+``mesh_req_data``       in    64     north    lookup request (section 3.1)
+``mesh_req_credit``     out   1      north    request credit, 8 after reset
+``mesh_rsp_valid``      out   1      north    lookup response valid
+``mesh_rsp_data``       out   32     north    lookup response (section 3.2)
+``mesh_rsp_credit``     in    1      north    response credit from the mesh stop
+``bi_req_valid``        out   1      south    back-invalidation valid
+``bi_req_data``         out   64     south    back-invalidation (section 3.3)
+``bi_req_credit``       in    1      south    back-invalidation credit from the link
+``bi_rsp_valid``        in    1      south    back-invalidation response valid
+``bi_rsp_data``         in    24     south    back-invalidation response (section 3.4)
+``bi_rsp_credit``       out   1      south    response credit, 4 after reset
+``reg_req``             in    1      north    register request
+``reg_write``           in    1      north    1 for a write
+``reg_addr``            in    16     north    byte address
+``reg_wdata``           in    32     north    write data
+``reg_ack``             out   1      north    register acknowledge
+``reg_rdata``           out   32     north    read data, valid while ``reg_ack`` is 1
+``pt_in_data``          in    272    west     pass-through bus in
+``pt_out_data``         out   272    east     pass-through bus out
+``scan_en``             in    1      north    scan shift enable
+``scan_in``             in    10     north    scan chain inputs
+``scan_out``            out   10     north    scan chain outputs
+======================  ====  =====  =======  =============================================
+
+The request port accepts one request in every cycle, so the block sustains one
+lookup per nanosecond while the mesh stop returns response credits fast enough.
+
+The pass-through bus is copied from ``pt_in_data`` to ``pt_out_data`` through
+two register stages on ``clk_mesh``. A word on ``pt_in_data`` at edge N appears
+on ``pt_out_data`` after edge N+2. It is not reset and has no valid signal.
+
+3. Message formats
+==================
+
+Bits not listed are reserved. Reserved input bits are ignored, and reserved
+output bits are 0.
+
+3.1 Lookup request
+------------------
+
+=======  ======  ===========================================================
+Bits     Name    Meaning
+=======  ======  ===========================================================
+34:0     LA      line address (64-byte lines)
+50:35    TXN     transaction ID, returned in the response
+52:51    AGENT   requesting agent, 0 to 3 (ignored by host snoops)
+55:53    OP      opcode (table below)
+=======  ======  ===========================================================
+
+The opcodes are listed below. ``a`` is the requesting agent, ``P`` the presence
+vector of the entry before the request.
+
+====  ================  ======================================  ===============================  ==========
+OP    Name              Meaning                                 Snoop vector in the response     Allocates
+====  ================  ======================================  ===============================  ==========
+0     ``RD_SHARED``     agent ``a`` reads a shared copy         ``P`` without ``a`` if E, else 0  on a miss
+1     ``RD_OWN``        agent ``a`` reads an exclusive copy     ``P`` without ``a``              on a miss
+2     ``EVICT``         agent ``a`` has dropped its copy        0                                never
+3     ``SNOOP_SHARED``  the host reads the line                 ``P`` if E, else 0               never
+4     ``SNOOP_INV``     the host takes the line                 ``P``                            never
+5-7   reserved          no effect, error flag set               0                                never
+====  ================  ======================================  ===============================  ==========
+
+3.2 Lookup response
+-------------------
+
+=======  ======  ===========================================================
+Bits     Name    Meaning
+=======  ======  ===========================================================
+15:0     TXN     transaction ID of the request
+19:16    SNOOP   agents that the requester must snoop (bit n for agent n)
+21:20    PRIOR   state of the line before the request (0 I, 1 S, 2 E)
+22       HIT     1 if the line was found in the directory
+23       ERROR   set holds a poisoned way, or reserved opcode
+26:24    SLICE   slice that answered
+=======  ======  ===========================================================
+
+A response with ERROR set because of a poisoned way has SNOOP = 4'b1111, so the
+requester snoops every agent. PRIOR is 0 on a miss.
+
+3.3 Back-invalidation request
+-----------------------------
+
+=======  ========  =========================================================
+Bits     Name      Meaning
+=======  ========  =========================================================
+34:0     LA        line address to invalidate
+38:35    AGENTS    agents that must drop the line (bit n for agent n)
+43:39    ENTRY     tracker entry in the slice
+46:44    SLICE     slice that sent it
+=======  ========  =========================================================
+
+The link delivers the invalidation to every agent named in AGENTS, and sends one
+response once all of them have dropped the line.
+
+3.4 Back-invalidation response
+------------------------------
+
+=======  ======  ===========================================================
+Bits     Name    Meaning
+=======  ======  ===========================================================
+4:0      ENTRY   ENTRY of the request being answered
+7:5      SLICE   SLICE of the request being answered
+=======  ======  ===========================================================
+
+Every back-invalidation gets exactly one response, in any order. A response
+for an entry that is not pending is a protocol error of the link, and its
+effect is undefined.
+
+4. Directory behaviour
+======================
+
+4.1 Slices, sets and tags
+-------------------------
+
+Each request goes to one of eight slices. The slice number is the XOR of the
+twelve 3-bit groups of LA, with LA taken as 36 bits with bit 35 zero::
+
+   SLICE = LA[2:0] ^ LA[5:3] ^ LA[8:6] ^ ... ^ LA[35:33]
+
+Each aligned group of eight lines therefore covers all eight slices. Inside the
+slice the set is LA[10:3] and the tag is LA[34:11]. Each set has four ways.
+
+4.2 Entry states
+----------------
+
+An entry is invalid (I), shared (S), exclusive (E) or poisoned. A valid entry
+(S or E) always has at least one presence bit set. A lookup hits when a valid
+way of its set holds its tag.
+
+The update by opcode is given below for a hit. On a miss, ``RD_SHARED`` and
+``RD_OWN`` allocate a way and write state S or E with presence ``a`` alone.
+The other opcodes change nothing on a miss.
+
+================  ===========================================================
+Opcode            Entry after a hit
+================  ===========================================================
+``RD_SHARED``     state S, presence ``P | a``
+``RD_OWN``        state E, presence ``a``
+``EVICT``         presence ``P & ~a``; state I if that is 0, else unchanged
+``SNOOP_SHARED``  state S, presence unchanged
+``SNOOP_INV``     state I, presence 0
+================  ===========================================================
+
+4.3 Replacement
+---------------
+
+Each set keeps three pseudo-LRU bits, b0 to b2, which are 0 after reset. The
+victim is way ``{0, b1}`` when b0 is 0, and way ``{1, b2}`` when b0 is 1. A hit
+by ``RD_SHARED`` or ``RD_OWN`` and every allocation touch the way used. Touching
+way 0 or 1 sets b0 to 1 and b1 to point at the other way of the pair, and
+touching way 2 or 3 sets b0 to 0 and b2 likewise. Lookups of the other opcodes
+leave the bits unchanged.
+
+An allocation takes the lowest-numbered invalid way. With none, it takes the
+pseudo-LRU victim, or the lowest-numbered way that is not poisoned if the
+victim is poisoned. A set whose four ways are all poisoned allocates nothing,
+and the response is sent as for a miss.
+
+When the replaced way is valid, the slice sends a back-invalidation for the old
+line to the agents in its presence vector, and keeps a tracker entry for that
+set until the response arrives. The new entry is written at once.
+
+4.4 Pending sets and order
+--------------------------
+
+While a tracker entry is pending on a set, no lookup to that set completes.
+Such lookups wait in the slice's retry queue. Lookups to one set always
+complete, and are answered, in the order in which they left the input buffer.
+Lookups to different sets, and to different slices, can complete in any order.
+Responses from one slice leave the block in completion order.
+
+4.5 Parity and poison
+---------------------
+
+Each way entry carries an even parity bit over its tag and one over its state
+and presence. When a lookup reads its set and finds a parity error, it first
+repairs the lowest-numbered way in error and then runs again:
+
+* State or presence error with a good tag. The line is known, so a
+  back-invalidation to all four agents is sent for it and the way becomes
+  invalid. This needs a tracker entry and a link credit like a replacement.
+* Tag error. The line is unknown, so the way is written as poisoned. A
+  poisoned way never hits and is never replaced until the next reset of
+  ``clk_mesh``. Every response for its set has ERROR set and SNOOP = 4'b1111.
+
+Each repair is recorded in ``ERR_LOG`` and ``ERR_COUNT``.
+
+5. Ordering and shared resources
+================================
+
+The table gives the outcome wherever two requests or events can meet on one
+address, set, tracker entry, credit or queue slot.
+
+==============================================  ==================================================
+Case                                            Outcome
+==============================================  ==================================================
+Two lookups to one line                         processed and answered in arrival order
+Two lookups to one set, different lines         processed and answered in arrival order
+Lookups to different sets or slices             order free
+Lookup to a set with a pending tracker entry    waits, completes after the response frees it
+Lookup that needs a back-invalidation, no       waits in the retry queue, asks for a credit;
+credit or no free tracker entry                 credits go to the oldest asker across slices
+Two slices ask for one credit                   the older request wins, ties to the lower slice
+Back-invalidation response and a lookup to      the response always wins, lookups never block it
+the same set in one cycle
+Response credit exhausted                       lookups stay in the block; none is lost
+Register write and a lookup using that          order free; the register takes effect within
+register (INJECT)                               4 cycles of ``reg_ack`` rising
+Two parity errors in one set                    repaired one per pass, lowest way first
+Register access across a mesh reset             completes after the reset; a write may be
+                                                performed after the mesh registers are reset
+Register access across a register reset         abandoned; the next access starts afresh
+==============================================  ==================================================
+
+The link's back-invalidation credits are shared by age. A slice holds at most
+one credit. While no slice waits for a credit, every slice that holds none is
+given one in advance, so an ordinary replacement miss is answered without
+waiting. While any slice waits, the held spare credits are returned and each
+free credit goes to the slice with the oldest waiting request. Age is compared
+on an 11-bit arrival stamp, so the order is exact for requests that have waited
+under 1024 cycles.
+
+6. Timing
+=========
+
+6.1 Latency
+-----------
+
+A lookup that meets no contention is answered 8 cycles after it is sampled:
+``mesh_rsp_valid`` is launched by edge 8, counting the edge that samples
+``mesh_req_valid`` as edge 0. This holds for hits, misses and replacement
+misses whose back-invalidation goes out with a credit held in advance. The
+limit is 10 cycles.
+
+6.2 Throughput
+--------------
+
+The request port accepts one request per cycle. Each slice can complete one
+lookup per cycle when its lookups write no tag, and one every two cycles when
+each writes. With addresses spread over the slices the block completes one
+lookup per cycle.
+
+The back-invalidation rate that the block sustains is limited by the tracker
+entries: 8 x 16 / (200 + 6) = 0.62 per cycle at a 200-cycle link round trip,
+where 6 is the block's own cycles out and back.
+
+6.3 Credits
+-----------
+
+The credit counts that the block returns after reset are listed below.
+
+=====================  =======  ====================================================
+Credit signal          Count    Returned when
+=====================  =======  ====================================================
+``mesh_req_credit``    8        a request leaves the input buffer
+``bi_rsp_credit``      4        a response is forwarded (one cycle later)
+=====================  =======  ====================================================
+
+The block holds no initial credits of its own. It sends responses only against
+``mesh_rsp_credit`` pulses and back-invalidations only against
+``bi_req_credit`` pulses.
+
+6.4 Initialization
+------------------
+
+After a reset of ``clk_mesh`` each slice writes an invalid entry with good
+parity into every way of its 256 sets, one set per cycle. The request port
+returns its credits at once, and requests wait in the input buffer until the
+walk ends. ``STATUS`` shows which slices have finished.
+
+7. Register port
+================
+
+The register port is a four-phase handshake on ``clk_reg``. The host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack``
+is 1. The host then lowers ``reg_req``, and the block lowers ``reg_ack``
+afterwards. The next request may start once ``reg_ack`` is 0. An access
+takes about 10 ``clk_reg`` cycles, because the request crosses to
+``clk_mesh`` and the acknowledge crosses back.
+
+Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
+Unmapped addresses read 0 and ignore writes. Every register resets with
+``rst_mesh_n``. The registers are listed below.
+
+=======  =============  ======  ============================================================
+Addr     Name           Access  Content
+=======  =============  ======  ============================================================
+0x00     ``ID``         RO      0x5346_0001
+0x04     ``SCRATCH``    RW      32 bits, no effect
+0x08     ``STATUS``     RO      [7:0] slice initialized, [15:8] slice holds a link credit
+0x0C     ``INJECT``     RW      [2:0] slice, [4:3] kind (1 tag, 2 state/presence),
+                                [8] armed; hardware clears [8] when done
+0x10     ``ERR_LOG``    RW1C    [0] valid, [1] kind (0 tag, 1 state), [4:2] slice,
+                                [12:5] set, [14:13] way; writing 1 to [0] clears it
+0x14     ``ERR_COUNT``  RO*     parity errors repaired
+0x18     ``LOOKUPS``    RO*     lookups completed
+0x1C     ``BINVS``      RO*     back-invalidations sent
+0x20     ``RETRIES``    RO*     lookups written to a retry queue
+0x24     ``CREDITS``    RO      [7:0] link credits free in the credit manager
+=======  =============  ======  ============================================================
+
+The counters marked RO* are 32 bits, wrap, and are cleared by a write of any
+value. Events of several slices in one cycle all count. ``ERR_LOG`` keeps the
+first error until it is cleared, and with two errors in one cycle the lower
+slice is logged.
+
+``INJECT`` with kind 1 or 2 and [8] set arms slice [2:0]. The next tag-array
+write made by a lookup in that slice (not the initialization walk) inverts the
+tag parity bit (kind 1) or the state parity bit (kind 2) of the written word,
+and [8] is then cleared. The next lookup to that set finds the error and
+repairs it as section 4.5 says.

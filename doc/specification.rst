@@ -1,0 +1,383 @@
+.. ============================================================================
+.. specification.rst  Design specification of the snoop filter
+.. ============================================================================
+
+===============================
+Snoop Filter Design Specification
+===============================
+
+The snoop filter tracks which of four coherent accelerator agents may hold each
+cache line behind one accelerator port of the mesh. Eight slices hold the
+directory, each one hardened partition (``sf_slice``) placed eight times. The
+top level (``snoop_filter``) hashes mesh requests to the slices, shares the
+accelerator link's back-invalidation credits among them, merges their responses
+and back-invalidations into output queues, and carries the link's 272-bit
+read-data bus across the block in two register stages. The block is built on
+ASAP7 and signed off at SS, 0.63 V, 100 C, with hold also at FF, on the SRAM
+release that withdraws the 256x128 single-port macro.
+
+The ports, message formats, registers and ordering rules are given in the
+interface datasheet. This document gives the internal design.
+
+1. Levels, clocks and resets
+============================
+
+The names in the table are used by the constraints and the sign-off limits.
+
+======================  =====================================================
+Item                    Name
+======================  =====================================================
+top level               ``snoop_filter``
+partition               ``sf_slice``, instances ``u_slice_0`` to ``u_slice_7``
+mesh clock              ``clk_mesh``, 1.0 ns in ``func``, 10 ns in ``shift``
+register clock          ``clk_reg``, 10 ns, asynchronous to ``clk_mesh``
+modes                   ``func`` (main), ``shift``
+top resets              ``rst_mesh_n``, ``rst_reg_n``, asynchronous, active low
+partition reset         ``rst_mesh``, synchronous, active high
+sizing parameter        ``TRACKER_ENTRIES`` in ``sf_slice``, 8 to 24
+======================  =====================================================
+
+Each raw reset reaches only a two-register reset synchronizer (``sf_sync``) in
+its own domain. Every other register resets synchronously, because no ASAP7
+scan register has an asynchronous reset. The top registers the synchronized
+mesh reset once more for each slice and drives it, active high, as
+``rst_mesh``. Clock gates (``sf_clock_gate``, an ``ICGx1_ASAP7_75t_R``) take
+``scan_en`` as their test enable.
+
+2. Top level
+============
+
+2.1 Units
+---------
+
+Each unit is one module in its own file.
+
+========================  ==========================================================
+Module                    Function
+========================  ==========================================================
+``sf_request_input``      input register, 8-entry request buffer, request credits
+``sf_steering``           slice hash, arrival stamp, per-slice lookup credits,
+                          one broadcast register for each row of slices
+``sf_credit_manager``     link credit pool, reserve and age-ordered grants
+``sf_response_merge``     4-entry queue per slice, round-robin merge, 4-entry
+                          output queue, response credits
+``sf_binv_merge``         one register per slice, round-robin merge, output register
+``sf_binv_router``        back-invalidation responses to slices, response credits
+``sf_register_block``     ``clk_reg`` handshake, crossing, registers and counters
+``sf_pass_through``       two 272-bit register stages
+``sf_reset_sync``         reset synchronizer built on ``sf_sync``
+========================  ==========================================================
+
+2.2 Request path
+----------------
+
+Edge 0 samples ``mesh_req_valid`` and ``mesh_req_data`` into the input register.
+The request then enters an 8-entry buffer, which a request bypasses when it is
+empty. Between edges 0 and 1 the steering unit hashes the buffer head to its
+slice and, if that slice has a lookup credit, pops it into the broadcast
+register of the slice's row at edge 1, with its arrival stamp. The stamp is an
+11-bit count of ``clk_mesh`` cycles. The request buffer is strictly in order,
+so a request whose slice has no credit holds back the requests behind it.
+
+A request credit is returned on ``mesh_req_credit`` in the cycle after a
+request leaves the buffer, and 8 credits are returned, one per cycle, after
+reset.
+
+Each slice returns 8 lookup credits on ``lkp_credit`` after its
+initialization walk, and one more whenever a lookup leaves its input queue.
+The steering unit keeps a counter for each slice.
+
+2.3 Response path
+-----------------
+
+The slice launches its response at edge 5. The response merge keeps a 4-entry
+queue for each slice, which is written at edge 6, and returns one
+``rsp_credit`` pulse to the slice when an entry leaves it. A round-robin
+arbiter moves one head per cycle into the merge register (edge 7) while the
+4-entry output queue has room. The output register launches
+``mesh_rsp_valid`` at edge 8 when a ``mesh_rsp_credit`` is available. An
+empty queue is bypassed at each step, so an uncontended response takes
+exactly these three edges.
+
+2.4 Back-invalidation path
+--------------------------
+
+A slice sends a back-invalidation only while it holds a link credit, so the
+merge never stalls. The slice launches it at edge 5, the merge captures it in
+the slice's register at edge 6, and a round-robin arbiter moves one per cycle
+into the output register, which launches ``bi_req_valid`` at edge 7. The
+credit manager never grants a slice a credit while that slice's register is
+full.
+
+Responses from the link are sampled into an input register, decoded by SLICE
+and sent to the slice's ``bresp_`` port from one register per row. They are
+never held, so ``bi_rsp_credit`` returns each credit in the cycle after the
+response is forwarded, and 4 credits after reset.
+
+2.5 Credit manager
+------------------
+
+The manager counts the free link credits (``bi_req_credit`` pulses in, grants
+out, returns in), and for each slice a held flag. A slice's credit is held from
+the grant until its back-invalidation reaches the merge register or the slice
+returns it. Each cycle it makes at most one grant:
+
+* A slice asks (``crd_req``) with the stamp of its oldest request that waits for
+  a credit and has a free tracker entry. Askers that hold no credit and whose
+  merge register is empty are eligible.
+* While any slice asks, the manager raises ``crd_recall`` to every slice, which
+  returns an unused held credit, and it grants a free credit to the eligible
+  asker with the largest age, ``(now - stamp) mod 2048``. Ties go to the lower
+  slice.
+* While no slice asks, it grants a free credit to the lowest-numbered slice
+  that holds none, as a reserve.
+
+Ask, stamp, grant, recall and return are registered at both ends, so a slice's
+ask is seen three cycles late. Because a slice that holds a credit is never
+granted another, a stale ask cannot win a second credit.
+
+2.6 Register block
+------------------
+
+The ``clk_reg`` side captures address, data and direction when it accepts
+``reg_req`` and raises a request level. The level crosses to ``clk_mesh``
+through ``sf_sync``. The mesh side performs the access in one cycle, captures
+the read data and raises an acknowledge level, which crosses back through
+``sf_sync``. The ``clk_reg`` side then raises ``reg_ack``. Address, data and
+read data are held stable while the levels that qualify them are high, so
+they cross without synchronizers. Either side recovers from a reset of the
+other, because the handshake crosses as levels: the mesh side drops its
+acknowledge when the request level falls, and a request that is high after a
+mesh reset is performed again.
+
+The counters add the event pulses of all eight slices each cycle, which the
+top registers once before counting.
+
+2.7 Pass-through
+----------------
+
+``pt_in_data`` is registered at the west end (stage 1) and again at the east
+end (stage 2), which drives ``pt_out_data``. The registers have no reset and
+no enable.
+
+3. Slice
+========
+
+3.1 Ports
+---------
+
+All slice inputs and outputs are registered at the pins, apart from the clock,
+the reset, the static slice number and the scan ports. The port groups are
+listed below.
+
+==================  ====  =====  ===================================================
+Port                Dir   Width  Function
+==================  ====  =====  ===================================================
+``clk_mesh``        in    1      mesh clock
+``rst_mesh``        in    1      synchronous reset, active high
+``cfg_slice_id``    in    3      slice number, tied at the top
+``cfg_inject``      in    2      armed injection kind for this slice (1 tag, 2 state)
+``lkp_valid``       in    1      lookup valid
+``lkp_opcode``      in    3      OP
+``lkp_agent``       in    2      AGENT
+``lkp_txn``         in    16     TXN
+``lkp_tag``         in    24     LA[34:11]
+``lkp_set``         in    8      LA[10:3]
+``lkp_stamp``       in    11     arrival stamp
+``lkp_credit``      out   1      lookup credit, 8 after the walk
+``rsp_valid``       out   1      response valid
+``rsp_data``        out   32     response word of the interface datasheet
+``rsp_credit``      in    1      response queue credit, 4 after reset
+``binv_valid``      out   1      back-invalidation valid
+``binv_addr``       out   35     LA of the line
+``binv_agents``     out   4      AGENTS
+``binv_entry``      out   5      tracker entry
+``bresp_valid``     in    1      back-invalidation response valid
+``bresp_entry``     in    5      tracker entry answered
+``crd_req``         out   1      asks for a link credit
+``crd_stamp``       out   11     stamp of the oldest waiting request
+``crd_return``      out   1      returns the held credit
+``crd_grant``       in    1      one credit granted
+``crd_recall``      in    1      return the held credit if unused
+``evt_ready``       out   1      initialization walk done
+``evt_lookup``      out   1      a lookup completed
+``evt_binv``        out   1      a back-invalidation was sent
+``evt_retry``       out   1      a lookup was written to the retry queue
+``evt_error``       out   1      a parity repair was made
+``evt_error_tag``   out   1      1 for a tag error, 0 for state
+``evt_error_set``   out   8      set of the repair
+``evt_error_way``   out   2      way of the repair
+``evt_injected``    out   1      the armed injection was applied
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    1      scan chain input
+``scan_out``        out   1      scan chain output, tied low in the RTL
+==================  ====  =====  ===================================================
+
+3.2 Units
+---------
+
+Each unit is one module in its own file.
+
+=====================  ===========================================================
+Module                 Function
+=====================  ===========================================================
+``sf_slice``           partition top, pin registers
+``sf_input_queue``     8-entry lookup queue, lookup credits
+``sf_issue``           arbiter and the three holds, stage-3 register
+``sf_tag_ram``         four ``fakeram7_256x32``, one per way
+``sf_way_compare``     tag compare, parity, hit way, victim, stage-4 register
+``sf_plru``            3 bits per set in registers
+``sf_update``          new entry, response, tag write, retry and tracker decision
+``sf_tracker``         ``TRACKER_ENTRIES`` entries, set match, free on response
+``sf_retry_queue``     slot flags, replay select, credit ask and use
+``sf_retry_ram``       one ``fakeregfile_64x64``
+``sf_init_walk``       256-set invalidation after reset
+=====================  ===========================================================
+
+3.3 Pipeline
+------------
+
+A lookup without contention is answered within 10 mesh cycles, counted from
+the edge that samples ``mesh_req_valid`` to the edge that launches
+``mesh_rsp_valid``. The design uses eight, as the table shows, and keeps two
+in reserve.
+
+======  =======  ===========================================================
+Edge    Level    Work
+======  =======  ===========================================================
+0       top      input register
+1       top      hash, arrival stamp, broadcast register for the row
+2       slice    input register at the pins
+3       slice    issue: tracker and retry-set match, arbitration, set index
+                 sampled by the four tag macros, stage-3 register
+4       slice    compare register: hit way, victim, parity results, pLRU bits
+5       slice    update: tag write sampled by one macro, tracker write, retry
+                 write, response and back-invalidation registers at the pins
+6       top      response queue of the slice
+7       top      merge register
+8       top      mesh response output register
+======  =======  ===========================================================
+
+Between edges 2 and 3 the arbiter chooses between the replay register and the
+head of the input queue. A replay has priority. The input queue is bypassed
+when it is empty. The chosen lookup issues at edge 3 unless one of three holds
+applies, and then it stays where it is:
+
+Write-port stall
+   The stage-4 lookup intends a tag write, which the macro of one way samples
+   at this edge. The four macros are read together, so the issue waits. The
+   intent is registered at edge 4 and assumes a credit, so a lookup that then
+   goes to the retry queue still holds the issue for one cycle.
+
+Set-conflict stall
+   The set equals that of a valid lookup in stage 3 or stage 4. The issue
+   waits until that lookup's write has been sampled, so every lookup reads
+   the tag, pLRU, tracker and retry state that the previous lookup to its set
+   left.
+
+Resource hold
+   The slice has no free response credit, or, for a new lookup, no free retry
+   slot. The issue takes one response credit and, for a new lookup, reserves
+   one retry slot. Both are released at edge 5 if not used.
+
+There is no bypass from stage 4 or 5 to an issuing lookup.
+
+At issue the set is compared with every valid tracker entry and every valid
+retry slot. Between edges 3 and 4 the four ways and the pLRU bits of the set
+are read and compared, and the results are registered at edge 4. Between
+edges 4 and 5 the update unit decides the outcome, in this order of priority:
+
+1. Tracker pending on the set: the lookup goes to the retry queue, waiting on
+   that tracker entry.
+2. Older lookup to the set in the retry queue (new lookups only): retry queue,
+   waiting on the older entry.
+3. Parity error in the set: repair the lowest way in error, then retry queue,
+   ready at once. A state error needs a free tracker entry and a held credit.
+   Without them the lookup waits for a credit.
+4. Miss that replaces a valid way: with a free tracker entry and a held credit,
+   send the back-invalidation, allocate the tracker entry and complete.
+   Without them, retry queue, waiting for a credit.
+5. Otherwise complete: write the entry if it changed, update the pLRU bits,
+   and send the response.
+
+A lookup that completes frees its retry slot, if it had one.
+
+3.4 Retry queue
+---------------
+
+The retry queue holds up to 64 lookups in a ``fakeregfile_64x64`` (the 64-bit
+lookup: opcode, agent, transaction ID, tag, set and stamp). Slots are used as
+a circular buffer in arrival order, from a head pointer to a tail pointer. A
+slot that completes is marked free, and the head moves past free slots, so
+the order of the slots is the arrival order of the lookups in them. Beside the
+macro each slot keeps in registers: valid, set, stamp, the tracker entry it
+waits on (if any), a flag for an older lookup to its set, a flag for a credit
+wait, and an in-flight flag.
+
+A slot is ready when it waits on no tracker entry, has no older lookup to its
+set, is not in flight, and, if it waits for a credit, the slice holds a credit,
+has a free tracker entry, no other credit replay is in flight and it is the
+oldest slot that waits for a credit. The oldest ready slot, searched from the
+head, is read from the macro and held in the replay register until it issues.
+
+The flags are updated by events:
+
+* A tracker entry that frees clears the tracker wait of every slot waiting on
+  it. A slot written in the same cycle that names a tracker entry already
+  freed, or freed at that edge, is written without the wait.
+* A slot that completes clears the older-lookup flag of the oldest remaining
+  slot with the same set.
+* A replay that goes back to the queue keeps its slot and gets new flags.
+
+The slice asks for a credit while some slot waits for one, it has a free
+tracker entry and it holds no credit. The stamp is that of the oldest such
+slot. It returns a held credit when ``crd_recall`` is high and no credit replay
+is in flight.
+
+3.5 Tracker
+-----------
+
+Each tracker entry holds a valid flag and the set index. An entry is allocated
+at edge 5 by a lookup that sends a back-invalidation, lowest free entry first,
+and freed by ``bresp_valid`` for its number. Responses are applied on their
+own path and are never held.
+
+3.6 Tag array and entry format
+------------------------------
+
+Each way is one ``fakeram7_256x32``, addressed by the set. A word holds the
+entry below. Both parity bits are even parity over their fields.
+
+=======  ==================================
+Bits     Field
+=======  ==================================
+23:0     tag
+25:24    state (0 I, 1 S, 2 E, 3 poisoned)
+29:26    presence
+30       parity over bits 23:0
+31       parity over bits 29:24
+=======  ==================================
+
+An invalid entry with good parity is the all-zero word. After every reset the
+walk writes it into all four ways of every set, one set per cycle, and the
+slice returns its lookup credits only when the walk ends. The pLRU bits reset
+to 0 in their registers.
+
+3.7 Back-invalidation address
+-----------------------------
+
+The slice rebuilds the replaced line's address from the stored tag, the set
+and its own number. LA[34:3] is the tag and set, and LA[2:0] is the slice
+number XOR-ed with the eleven upper 3-bit groups of LA.
+
+4. Memories
+===========
+
+Each slice holds four ``fakeram7_256x32`` and one ``fakeregfile_64x64``, so the
+block has 40 macros. The retry macro's two clocks both take ``clk_mesh``. The
+kit's model of ``fakeregfile_64x64`` has the wrong ports and that of
+``fakeram7_256x32`` ORs each write into the old word, so the project has its
+own models of both, with plain overwrite. A build-time script writes the list
+of macros from the installed kit without ``fakeram_256x128``, and synthesis
+and layout link only against it. Both macros have typical timing only, so
+figures that rest on them are estimates.
