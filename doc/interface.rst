@@ -116,16 +116,16 @@ Bits     Name    Meaning
 The opcodes are listed below. ``a`` is the requesting agent, ``P`` the presence
 vector of the entry before the request.
 
-====  ================  ======================================  ===============================  ==========
-OP    Name              Meaning                                 Snoop vector in the response     Allocates
-====  ================  ======================================  ===============================  ==========
-0     ``RD_SHARED``     agent ``a`` reads a shared copy         ``P`` without ``a`` if E, else 0  on a miss
-1     ``RD_OWN``        agent ``a`` reads an exclusive copy     ``P`` without ``a``              on a miss
-2     ``EVICT``         agent ``a`` has dropped its copy        0                                never
-3     ``SNOOP_SHARED``  the host reads the line                 ``P`` if E, else 0               never
-4     ``SNOOP_INV``     the host takes the line                 ``P``                            never
-5-7   reserved          no effect, error flag set               0                                never
-====  ================  ======================================  ===============================  ==========
+====  ================  ======================================  ===================================  ==========
+OP    Name              Meaning                                 Snoop vector in the response         Allocates
+====  ================  ======================================  ===================================  ==========
+0     ``RD_SHARED``     agent ``a`` reads a shared copy         ``P`` without ``a`` if E, else 0     on a miss
+1     ``RD_OWN``        agent ``a`` reads an exclusive copy     ``P`` without ``a``                  on a miss
+2     ``EVICT``         agent ``a`` has dropped its copy        0                                    never
+3     ``SNOOP_SHARED``  the host reads the line                 ``P`` if E, else 0                   never
+4     ``SNOOP_INV``     the host takes the line                 ``P``                                never
+5-7   reserved          no effect, error flag set               0                                    never
+====  ================  ======================================  ===================================  ==========
 
 3.2 Lookup response
 -------------------

@@ -2,9 +2,9 @@
 .. specification.rst  Design specification of the snoop filter
 .. ============================================================================
 
-===============================
+=================================
 Snoop Filter Design Specification
-===============================
+=================================
 
 The snoop filter tracks which of four coherent accelerator agents may hold each
 cache line behind one accelerator port of the mesh. Eight slices hold the

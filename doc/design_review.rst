@@ -1,0 +1,73 @@
+.. ============================================================================
+.. design_review.rst  Review findings of the plan and their cover
+.. ============================================================================
+
+=====================
+Design Review Results
+=====================
+
+The plan of the block was reviewed once before design work, against the
+requirements alone, by reviewers with no part in it. Each finding was worked
+through a concrete failing case. The table below keeps each finding with its
+severity, the fix that the specification now carries, and the test or run
+that covers it. Bench runs are named by their ``+test=`` plusarg.
+
+1. Findings
+===========
+
+The findings are listed in the order in which they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A replacement miss in a warm filter with every credit free waits for a credit over the registered loop and is answered at edge 12 or 13, over the limit of 10.
+     - high
+     - Each slice holds one reserve credit while no slice asks, recalled while any slice asks, so the miss sends its back-invalidation on its first pass and is answered at edge 8.
+     - bench ``latency``; message model
+   * - DR-2
+     - With replay from the queue head only, one lookup in 16 meets a pending set and blocks the head for a round trip, which caps the block near 0.37 back-invalidations per cycle.
+     - high
+     - Each retry slot keeps its set and wait flags in registers, and the oldest ready slot replays first.
+     - bench ``retry_order`` and ``workload``; pipeline model
+   * - DR-3
+     - The manager sees a stale ask for three cycles and grants one slice several credits, which are stranded, and the block can deadlock.
+     - high
+     - A slice holds at most one credit, counted from grant until its back-invalidation reaches the merge or it is returned. Reserves are recalled while any slice asks.
+     - bench ``credit_burst``; message model
+   * - DR-4
+     - With responses withheld the slice keeps issuing lookups that have nowhere to put their response. A full retry queue fails the same way.
+     - medium
+     - A lookup issues only with a response credit and a reserved retry slot (resource hold).
+     - bench ``backpressure``; pipeline model
+   * - DR-5
+     - The tag arrays are unknown after reset, about three entries in four fail parity, and the kit's RAM model ORs writes.
+     - high
+     - After every mesh reset each slice writes an invalid entry with good parity into all ways of all sets before it returns credits. The project's macro models overwrite.
+     - bench ``mesh_reset``; four-state run; gate-level runs from random starts
+   * - DR-6
+     - A tag parity error sends the back-invalidation to the wrong line, and two agents end up holding one line.
+     - high
+     - A tag error poisons the way until reset, and every response for the set carries ERROR with SNOOP = 1111. State errors are still repaired by a back-invalidation to all agents.
+     - bench ``parity``; message model
+   * - DR-7
+     - A mesh reset of the block alone loses link credits and accepts stale responses.
+     - medium
+     - ``rst_mesh_n`` is shared with the mesh stop and the link, the register domain survives it, and the register handshake crosses as levels.
+     - bench ``mesh_reset`` and ``reg_reset``
+   * - DR-8
+     - The tracker count sets the back-invalidation rate, and the figure of 0.64 left out the block's own cycles.
+     - medium
+     - No change to the rule. The rate is stated as 8 x entries / (200 + 6), 0.62 at 16 entries.
+     - bench ``workload`` (reported rate)
+   * - Minor
+     - Lines 31 and 32 fold to the same slice, so consecutive lines do not always go to different slices.
+     - low
+     - The documents say that each aligned group of eight lines covers all eight slices.
+     - bench ``workload`` (hash checked by the reference model)
