@@ -1,0 +1,95 @@
+# ============================================================================
+# flow.mk  Tool rules for synthesis, equivalence and simulation
+# ============================================================================
+
+GATESYN   ?= gatesyn
+EQCHECK   ?= eqcheck
+POPPY     ?= poppy
+VERILATOR ?= verilator
+TCLSH     ?= tclsh
+
+# ============================================================================
+# Synthesis of one level
+# ============================================================================
+
+# A level is built by tools/synth.tcl from these variables of the Makefile:
+#   LEVEL_SDC       constraints of the functional mode, in ps
+#   LEVEL_RESETS    reset inputs of the level, separated by commas
+#   LEVEL_BLACKBOX  modules kept as boxes, separated by commas
+#   LEVEL_BOX_LIBS  Liberty views of those boxes, separated by commas
+# where LEVEL is the module name. Results go to build/LEVEL/synth/.
+
+SYNTH_SLVT       ?= allow
+SYNTH_EFFORT     ?= medium
+SYNTH_LEAK_PRICE ?=
+
+# Constraints may source the sign-off command's helpers from here.
+SDC_READ_DIR ?= /opt/signoff
+
+define synth_rules
+$(BUILD)/$(1)/synth/$(1).v: $$(RTL_FILES) $$($(1)_SDC) tools/synth.tcl $(KIT_DIR)/kit.tcl
+	@mkdir -p $$(@D)
+	@printf '%s\n' $$(abspath $$(RTL_FILES)) > $$(@D)/rtl.list
+	$(GATESYN) tools/synth.tcl top=$(1) rtl=$$(@D)/rtl.list out=$$(@D) kit=$(KIT_DIR) \
+	    sdc=$$($(1)_SDC) sdc_dir=$(SDC_READ_DIR) resets=$$($(1)_RESETS) \
+	    blackbox=$$($(1)_BLACKBOX) box_libs=$$($(1)_BOX_LIBS) \
+	    slvt=$(SYNTH_SLVT) leak_price=$(SYNTH_LEAK_PRICE) effort=$(SYNTH_EFFORT) threads=$(THREADS) \
+	    > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $$(@D)/synth.log
+	@cat $$(@D)/vt.txt
+endef
+
+# ============================================================================
+# Equivalence of a netlist against the RTL
+# ============================================================================
+
+# The checker runs in the real folder build/LEVEL/eq, with its inputs in
+# in/ below it. LEVEL_CLOCKS lists the clock inputs. LEVEL_EQ_NETLIST picks
+# another netlist, such as one with scan chains, in place of synthesis.
+# Scan outputs are taken off both sides and scan_en is held at 0.
+
+EQ_BUDGET ?= 1800
+
+define eq_rules
+$(1)_EQ_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
+
+$(BUILD)/$(1)/eq/eq.pass: $$($(1)_EQ_NETLIST) tools/eq_job.tcl | $(BUILD)/$(1)/synth/$(1).v
+	@rm -f $$@
+	$(TCLSH) tools/eq_job.tcl top=$(1) rtl=$(BUILD)/$(1)/synth/rtl.list \
+	    netlist=$$($(1)_EQ_NETLIST) dir=$(BUILD)/$(1)/eq stages=$(BUILD)/$(1)/synth/stages \
+	    kit=$(KIT_DIR) clocks=$$($(1)_CLOCKS) blackbox=$$($(1)_BLACKBOX) \
+	    constants=scan_en:0 remove=scan_out budget=$(EQ_BUDGET) threads=$(THREADS) \
+	    > $(BUILD)/$(1)/eq.log 2>&1 || { tail -20 $(BUILD)/$(1)/eq.log; exit 1; }
+	cd $$$$(readlink -f $(BUILD)/$(1)/eq) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	    status=$$$$?; tail -1 run.log; test $$$$status -eq 0
+	@touch $$@
+endef
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# BENCH_FILES and BENCH_TOP come from the Makefile; SEED and PLUSARGS may be
+# given on the command line. Kit cells in the RTL take the kit's own models,
+# read as library files.
+SEED     ?= 1
+PLUSARGS ?=
+CELL_LIBRARY_FILES = $(addprefix -v ,$(KIT_CELL_VERILOG))
+
+$(BUILD)/sim/files.f: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES)) > $@
+
+.PHONY: sim lint
+sim: $(BUILD)/sim/files.f
+	$(POPPY) sim -f $< $(CELL_LIBRARY_FILES) --top $(BENCH_TOP) --seed $(SEED) \
+	    --timescale 1ns/1ps $(PLUSARGS)
+
+# Warnings inside the kit's own cell models are waived.
+$(BUILD)/sim/kit.vlt: $(KIT_DIR)/kit.mk
+	@mkdir -p $(@D)
+	@printf '`verilator_config\nlint_off -file "$(KIT_PLATFORM)/*"\n' > $@
+
+lint: $(RTL_FILES) $(MODEL_FILES) $(BUILD)/sim/kit.vlt
+	$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(LINT_TOP) \
+	    $(BUILD)/sim/kit.vlt $(RTL_FILES) $(MODEL_FILES) $(CELL_LIBRARY_FILES)
