@@ -47,8 +47,11 @@ $(eval $(call slice_stage,3_pdn,pdn,$(SLICE_LAYOUT)/2_scan.odb))
 $(eval $(call slice_stage,4_pins,pins,$(SLICE_LAYOUT)/3_pdn.odb))
 $(eval $(call slice_stage,5_place,place,$(SLICE_LAYOUT)/4_pins.odb))
 
+# Netlist of the placed slice, for the equivalence check
+$(SLICE_LAYOUT)/5_place.v: $(SLICE_LAYOUT)/5_place.odb ;
+
 # Reports of the placed slice, timing at the slow corner
-$(SLICE_LAYOUT)/reports/5_place_summary.txt: $(SLICE_LAYOUT)/5_place.odb flow/sf_slice/report.tcl
+$(SLICE_LAYOUT)/reports/5_place_summary.txt: $(SLICE_LAYOUT)/5_place.odb flow/sf_slice/report.tcl $(SLICE_FLOW)
 	@mkdir -p $(SLICE_LOGS)
 	$(slice_layout_env) $(LAYPNR) -exit flow/sf_slice/report.tcl \
 	    > $(SLICE_LOGS)/report.log 2>&1 || { tail -20 $(SLICE_LOGS)/report.log; exit 1; }
