@@ -1,0 +1,102 @@
+# ============================================================================
+# settings.tcl  Slice layout settings by stage
+# ============================================================================
+
+# ============================================================================
+# Design and files
+# ============================================================================
+
+set design       sf_slice
+set threads      8
+set kit_dir      [env_or KIT_DIR build/kit]
+set netlist      [env_or SYNTH_NETLIST build/sf_slice/synth/sf_slice.v]
+set sdc_file     [env_or SDC_FILE constraints/sf_slice.func.sdc]
+set results_dir  [env_or RESULTS_DIR build/sf_slice/layout]
+set reports_dir  [env_or REPORTS_DIR build/sf_slice/layout/reports]
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline from the first synthesis: standard cells and macros over the core
+set start_utilization  0.54
+set aspect_ratio       2.0          ;# core height over width
+set width_step         0.432        ;# 8 sites, 9 M5 tracks
+set height_step        2.16         ;# 8 rows, 45 M4 tracks
+
+# Core size in um, from the first synthesis. Left empty, the floorplan
+# derives it from the netlist it reads.
+set core_width         60.912
+set core_height        123.120
+
+# Die margins around the core, bottom top left right
+set die_margin         {0.54 0.54 0.54 0.54}
+set site               asap7sc7p5t
+
+# Macros
+set tag_master         fakeram7_256x32
+set retry_master       fakeregfile_64x64
+set macro_halo         1.08         ;# 4 rows, 20 sites, on every side
+set macro_gap          2.16         ;# between macros of one column
+
+# Tag columns, way 0 and 1 on the left, 2 and 3 on the right. Pins face the
+# compare region between the columns, and the read data of each column's
+# two macros face each other across its middle.
+set tag_orient(left,upper)   MY
+set tag_orient(left,lower)   R180
+set tag_orient(right,upper)  R0
+set tag_orient(right,lower)  MX
+set retry_orient             R180   ;# below the left column, pins inward
+
+# Taps
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# Pins, all on the top edge between the tag columns
+set pin_edge           top
+set pin_hor_layer      M4
+set pin_ver_layer      M5
+set clock_port         clk_mesh
+set clock_pin_window   4.0          ;# um about the middle of the edge
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Plain flop to scan flop, by master name pattern. Both kinds have only QN,
+# so data polarity is unchanged.
+set scan_map {
+    {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$}  {SDFHx\1_ASAP7_75t_\2}
+    {^DFFLQNx([0-9])_ASAP7_75t_(\w+)$}  {SDFLx\1_ASAP7_75t_\2}
+}
+set scan_enable_port   scan_en
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set power_net          VDD
+set ground_net         VSS
+set rail_width         0.018
+set rail_pitch         0.54
+set strap_layer        M5
+set strap_width        0.12
+set strap_spacing      0.072
+set strap_pitch        5.4
+set strap_offset       1.5
+set ring_layers        {M5 M4}
+set ring_width         0.12
+set ring_spacing       0.072
+set ring_offset        0.084
+set macro_grid_halo    $macro_halo
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# M1 carries the cell pins and rails, so signal routes start on M2. The
+# slice uses M1 to M5 and leaves M6 and above to the top.
+set signal_layers      M2-M5
+set clock_layers       M4-M5
+set place_density      0.65
+set place_seed         1
