@@ -1,0 +1,325 @@
+// ============================================================================
+// sf_retry_queue.v  Retry slots, replay select and link credit
+// ============================================================================
+
+module sf_retry_queue (
+    input             clk_mesh,
+    input             rst_mesh,
+    input             scan_en,
+
+    // Candidate at issue
+    input      [7:0]  candidate_set,
+    output            older_match,
+    output            space_available,
+    input             reserve,
+
+    // Replay register
+    output reg        replay_valid,
+    output reg [5:0]  replay_slot,
+    output reg        replay_credit,
+    output reg [63:0] replay_lookup,
+    input             replay_issue,
+
+    // Set of the stage-3 lookup
+    input      [7:0]  stage3_set,
+
+    // Outcome of the stage-4 lookup
+    input             update_valid,
+    input             update_replay,
+    input      [5:0]  update_slot,
+    input             update_credit_replay,
+    input      [63:0] update_lookup,
+    input             update_older,
+    input             retry,
+    input             retry_tracker_wait,
+    input      [4:0]  retry_entry,
+    input             retry_credit_wait,
+    input             complete,
+    input             credit_use,
+    output            credit_ok,
+
+    // Tracker
+    input             tracker_free,
+    input             bresp_valid_in,
+    input      [4:0]  bresp_entry_in,
+
+    // Link credit
+    input             grant_in,
+    input             recall_in,
+    output            ask,
+    output     [10:0] ask_stamp,
+    output            credit_return
+);
+
+    reg  [6:0]  head;
+    reg  [6:0]  tail;
+    reg  [1:0]  reserved;
+    reg         read_pending;
+    reg  [5:0]  read_slot_held;
+    reg         read_credit_held;
+    reg         credit_held;
+    reg         credit_replay_active;
+    reg         credit_written;
+    reg  [63:0] oldest_waiter;
+    reg         waiter_found;
+
+    wire [63:0] slot_valid;
+    wire [63:0] slot_in_flight;
+    wire [63:0] slot_tracker_wait;
+    wire [63:0] slot_older;
+    wire [63:0] slot_credit;
+    wire [63:0] slot_set_match;
+    wire [63:0] slot_stage3_match;
+    wire [63:0] slot_taken;
+    reg  [63:0] slot_update_match;
+    wire [63:0] ready;
+    wire [63:0] ready_grant;
+    wire        ready_found = |ready;
+    wire [63:0] waiter_grant;
+    wire        waiter_any  = |(slot_valid & slot_credit);
+    wire [63:0] successor_grant;
+    wire [63:0] ram_lookup;
+    wire [703:0] slot_stamps;
+
+    // Outcome events
+    wire new_slot    = retry & !update_replay;
+    wire slot_back   = retry & update_replay;
+    wire slot_done   = complete & update_replay;
+
+    // Replay select
+    wire credit_select = credit_held & tracker_free & !credit_replay_active & !credit_written;
+    wire select        = ready_found & !read_pending & (!replay_valid | replay_issue);
+
+    assign ready = slot_valid & ~slot_in_flight & ~slot_tracker_wait & ~slot_older
+                 & (~slot_credit | (oldest_waiter & {64{credit_select}}));
+
+    sf_oldest_pick u_ready_pick (
+        .request (ready),
+        .head    (head[5:0]),
+        .grant   (ready_grant)
+    );
+
+    // The oldest slot that waits for a credit, registered. A slot that
+    // takes a credit wait is not seen for one cycle, so a replay of a
+    // younger waiter is held off for that cycle.
+    sf_oldest_pick u_waiter_pick (
+        .request (slot_valid & slot_credit),
+        .head    (head[5:0]),
+        .grant   (waiter_grant)
+    );
+
+    // The slot that takes over as oldest of its set when a replay completes.
+    // Its set is compared one stage early. That is exact because no other
+    // lookup to the set is in flight, except for a slot taken at this edge,
+    // which still shows the set of its last lookup and is cleared.
+    always @(posedge clk_mesh) begin
+        slot_update_match <= slot_stage3_match & ~slot_taken;
+    end
+
+    sf_oldest_pick u_successor_pick (
+        .request (slot_valid & slot_older & slot_update_match),
+        .head    (head[5:0]),
+        .grant   (successor_grant)
+    );
+
+    reg [5:0] select_slot;
+    integer   bit_index;
+
+    always @(*) begin
+        select_slot = 6'd0;
+        for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin
+            if (ready_grant[bit_index]) begin
+                select_slot = select_slot | bit_index[5:0];
+            end
+        end
+    end
+
+    // Slots
+    genvar slot;
+    generate
+        for (slot = 0; slot < 64; slot = slot + 1) begin : entry
+            wire       entry_clk;
+            reg        valid;
+            reg        in_flight;
+            reg        tracker_wait;
+            reg [4:0]  wait_entry;
+            reg        older;
+            reg        credit;
+            reg [7:0]  set;
+            reg [10:0] stamp;
+
+            wire taken    = new_slot & (tail[5:0] == slot);
+            wire written  = taken | (slot_back & (update_slot == slot));
+            wire finished = slot_done & (update_slot == slot);
+
+            sf_clock_gate u_gate (
+                .clk         (clk_mesh),
+                .enable      (taken),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                set   <= update_lookup[52:45];
+                stamp <= update_lookup[63:53];
+            end
+
+            always @(posedge clk_mesh) begin
+                if (rst_mesh) begin
+                    valid <= 1'b0;
+                end else if (taken) begin
+                    valid <= 1'b1;
+                end else if (finished) begin
+                    valid <= 1'b0;
+                end
+            end
+
+            always @(posedge clk_mesh) begin
+                if (written | finished) begin
+                    in_flight <= 1'b0;
+                end else if (select & ready_grant[slot]) begin
+                    in_flight <= 1'b1;
+                end
+            end
+
+            always @(posedge clk_mesh) begin
+                if (written) begin
+                    tracker_wait <= retry_tracker_wait;
+                    wait_entry   <= retry_entry;
+                    older        <= update_older;
+                    credit       <= retry_credit_wait;
+                end else begin
+                    if (bresp_valid_in & (wait_entry == bresp_entry_in)) begin
+                        tracker_wait <= 1'b0;
+                    end
+                    if (slot_done & successor_grant[slot]) begin
+                        older <= 1'b0;
+                    end
+                end
+            end
+
+            assign slot_taken[slot]        = taken;
+            assign slot_valid[slot]        = valid;
+            assign slot_in_flight[slot]    = in_flight;
+            assign slot_tracker_wait[slot] = tracker_wait;
+            assign slot_older[slot]        = older;
+            assign slot_credit[slot]       = credit;
+            assign slot_set_match[slot]    = valid & (set == candidate_set);
+            assign slot_stage3_match[slot] = (set == stage3_set);
+            assign slot_stamps[11 * slot +: 11] = stamp;
+        end
+    endgenerate
+
+    // Lookup store
+    sf_retry_ram u_store (
+        .clk_mesh     (clk_mesh),
+        .read_enable  (select),
+        .read_slot    (select_slot),
+        .read_lookup  (ram_lookup),
+        .write_enable (new_slot),
+        .write_slot   (tail[5:0]),
+        .write_lookup (update_lookup)
+    );
+
+    // Read, then replay register
+    always @(posedge clk_mesh) begin
+        if (rst_mesh) begin
+            read_pending <= 1'b0;
+            replay_valid <= 1'b0;
+        end else begin
+            read_pending <= select;
+            if (read_pending) begin
+                replay_valid <= 1'b1;
+            end else if (replay_issue) begin
+                replay_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk_mesh) begin
+        if (select) begin
+            read_slot_held   <= select_slot;
+            read_credit_held <= |(ready_grant & slot_credit);
+        end
+    end
+
+    always @(posedge clk_mesh) begin
+        if (read_pending) begin
+            replay_slot   <= read_slot_held;
+            replay_credit <= read_credit_held;
+            replay_lookup <= ram_lookup;
+        end
+    end
+
+    // Pointers. The head moves past slots that are done, one per cycle.
+    wire [6:0] used = tail - head;
+
+    always @(posedge clk_mesh) begin
+        if (rst_mesh) begin
+            head     <= 7'd0;
+            tail     <= 7'd0;
+            reserved <= 2'd0;
+        end else begin
+            if ((head != tail) & !slot_valid[head[5:0]]) begin
+                head <= head + 7'd1;
+            end
+            if (new_slot) begin
+                tail <= tail + 7'd1;
+            end
+            reserved <= reserved + {1'b0, reserve} - {1'b0, update_valid & !update_replay};
+        end
+    end
+
+    assign space_available = ({1'b0, used} + {6'd0, reserved}) < 8'd64;
+    assign older_match     = |slot_set_match;
+
+    // Link credit. Once a slot waits for a credit, the held credit is kept
+    // for the oldest waiter and no other lookup may take it. The waiter flag
+    // is registered to keep the slot flags off the update path, and a
+    // credit wait written at the last edge is added to cover its lag.
+    wire waiters = waiter_found | credit_written;
+
+    assign credit_ok = credit_held & tracker_free
+                     & (update_credit_replay | (!waiters & !credit_replay_active));
+
+    assign credit_return = credit_held & recall_in & !credit_replay_active
+                         & !(waiters & tracker_free) & !credit_use;
+
+    always @(posedge clk_mesh) begin
+        if (rst_mesh) begin
+            credit_held          <= 1'b0;
+            credit_replay_active <= 1'b0;
+            credit_written       <= 1'b0;
+            waiter_found         <= 1'b0;
+        end else begin
+            credit_held    <= grant_in | (credit_held & !credit_use & !credit_return);
+            credit_written <= retry & retry_credit_wait;
+            waiter_found   <= waiter_any;
+            if (select & |(ready_grant & slot_credit)) begin
+                credit_replay_active <= 1'b1;
+            end else if (update_valid & update_credit_replay) begin
+                credit_replay_active <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk_mesh) begin
+        oldest_waiter <= waiter_grant;
+    end
+
+    // Ask with the stamp of the oldest waiter
+    reg [10:0] waiter_stamp;
+
+    always @(*) begin
+        waiter_stamp = 11'd0;
+        for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin
+            if (oldest_waiter[bit_index]) begin
+                waiter_stamp = waiter_stamp | slot_stamps[11 * bit_index +: 11];
+            end
+        end
+    end
+
+    assign ask             = waiter_found & tracker_free & !credit_held & !credit_written;
+    assign ask_stamp       = waiter_stamp;
+
+endmodule
