@@ -26,7 +26,10 @@ Clock          Period       Use
 =============  ===========  =================================================
 
 Each clock has its own reset, asynchronous and active low. A reset must be held
-for at least 8 cycles of its own clock, and its clock must run throughout.
+for at least 8 cycles of its own clock, and its clock must run throughout. The
+logic enters and leaves reset on the fourth edge of its clock after the reset
+input changes, because the reset passes a synchronizer. A partner must not
+send before the block's first credit pulse after reset.
 
 ``rst_mesh_n``
    Resets every ``clk_mesh`` register: the input buffer, all credit counters,
@@ -275,7 +278,8 @@ Register write and a lookup using that          order free; the register takes e
 register (INJECT)                               4 cycles of ``reg_ack`` rising
 Two parity errors in one set                    repaired one per pass, lowest way first
 Register access across a mesh reset             completes after the reset; a write may be
-                                                performed after the mesh registers are reset
+                                                performed after the mesh registers are reset,
+                                                and a read returns an undefined value
 Register access across a register reset         abandoned; the next access starts afresh
 ==============================================  ==================================================
 
@@ -302,14 +306,16 @@ limit is 10 cycles.
 6.2 Throughput
 --------------
 
-The request port accepts one request per cycle. Each slice can complete one
+The request port accepts one request per cycle. A slice issues at most one
 lookup per cycle when its lookups write no tag, and one every two cycles when
-each writes. With addresses spread over the slices the block completes one
-lookup per cycle.
+each writes. Its four response credits make a loop of about seven cycles, so
+a slice completes at most four lookups in seven cycles. With addresses spread
+over the slices the block completes one lookup per cycle.
 
 The back-invalidation rate that the block sustains is limited by the tracker
-entries: 8 x 16 / (200 + 6) = 0.62 per cycle at a 200-cycle link round trip,
-where 6 is the block's own cycles out and back.
+entries: 8 x 24 / (200 + 6) = 0.93 per cycle at a 200-cycle link round trip,
+where 24 is the number of tracker entries in each slice and 6 is the block's
+own cycles out and back.
 
 6.3 Credits
 -----------

@@ -38,7 +38,8 @@ sizing parameter        ``TRACKER_ENTRIES`` in ``sf_slice``, 8 to 24
 ======================  =====================================================
 
 Each raw reset reaches only a two-register reset synchronizer (``sf_sync``) in
-its own domain. Every other register resets synchronously, because no ASAP7
+its own domain, so the logic enters and leaves reset on the fourth clock edge
+after the raw reset changes, counting the slice's own reset register. Every other register resets synchronously, because no ASAP7
 scan register has an asynchronous reset. The top registers the synchronized
 mesh reset once more for each slice and drives it, active high, as
 ``rst_mesh``. Clock gates (``sf_clock_gate``, an ``ICGx1_ASAP7_75t_R``) take
@@ -55,9 +56,10 @@ Each unit is one module in its own file.
 ========================  ==========================================================
 Module                    Function
 ========================  ==========================================================
-``sf_request_input``      input register, 8-entry request buffer, request credits
-``sf_steering``           slice hash, arrival stamp, per-slice lookup credits,
-                          one broadcast register for each row of slices
+``sf_request_input``      input register, slice hash, 8-entry request buffer,
+                          request credits
+``sf_steering``           arrival stamp, per-slice lookup credits, one
+                          broadcast register for each row of slices
 ``sf_credit_manager``     link credit pool, reserve and age-ordered grants
 ``sf_response_merge``     4-entry queue per slice, round-robin merge, 4-entry
                           output queue, response credits
@@ -72,10 +74,12 @@ Module                    Function
 ----------------
 
 Edge 0 samples ``mesh_req_valid`` and ``mesh_req_data`` into the input register.
-The request then enters an 8-entry buffer, which a request bypasses when it is
-empty. Between edges 0 and 1 the steering unit hashes the buffer head to its
-slice and, if that slice has a lookup credit, pops it into the broadcast
-register of the slice's row at edge 1, with its arrival stamp. The stamp is an
+The slice number is computed from the input register and kept in the buffer
+in place of LA[2:0], which the slice does not need, so the hash is off the
+steering path. The request then enters an 8-entry buffer, which a request
+bypasses when it is empty. Between edges 0 and 1 the steering unit checks
+the lookup credit of the head's slice and, if there is one, pops the head into
+the broadcast register of the slice's row at edge 1, with its arrival stamp. The stamp is an
 11-bit count of ``clk_mesh`` cycles. The request buffer is strictly in order,
 so a request whose slice has no credit holds back the requests behind it.
 

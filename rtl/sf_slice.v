@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sf_slice #(
-    parameter TRACKER_ENTRIES = 16
+    parameter TRACKER_ENTRIES = 24
 ) (
     input             clk_mesh,
     input             rst_mesh,
