@@ -335,8 +335,16 @@ The flags are updated by events:
 
 The slice asks for a credit while some slot waits for one, it has a free
 tracker entry and it holds no credit. The stamp is that of the oldest such
-slot. It returns a held credit when ``crd_recall`` is high and no credit replay
-is in flight.
+slot. It returns a held credit when ``crd_recall`` is high, no credit replay
+is in flight, the credit is not used at that edge, and no slot waits for a
+credit while a tracker entry is free. The last condition keeps a credit that
+is about to serve the slice's own oldest waiter, which would otherwise be
+returned and asked for again. While any slot waits for a credit, only the
+replay of the oldest waiter may use the held credit.
+
+A new lookup that finds both a pending tracker entry and an older slot for its
+set is written with both waits, so it cannot overtake the older slot once the
+tracker entry frees.
 
 3.5 Tracker
 -----------
