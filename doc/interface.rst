@@ -45,8 +45,8 @@ send before the block's first credit pulse after reset.
 Reset of ``clk_mesh`` is followed by the initialization walk (section 6.4),
 which takes 256 cycles. Lookups are held in the input buffer until it ends.
 
-In scan shift mode both clocks run at 10 ns and ``scan_en`` is 1. In functional
-mode ``scan_en`` must be 0.
+In scan shift mode both clocks run at 10 ns, driven in phase from one tester
+clock, and ``scan_en`` is 1. In functional mode ``scan_en`` must be 0.
 
 2. Ports
 ========

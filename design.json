@@ -1,0 +1,102 @@
+{
+  "top": "snoop_filter",
+  "files": [
+    "rtl/sf_sync.v",
+    "rtl/sf_clock_gate.v",
+    "rtl/sf_oldest_pick.v",
+    "rtl/sf_tag_ram.v",
+    "rtl/sf_retry_ram.v",
+    "rtl/sf_init_walk.v",
+    "rtl/sf_input_queue.v",
+    "rtl/sf_plru.v",
+    "rtl/sf_tracker.v",
+    "rtl/sf_retry_queue.v",
+    "rtl/sf_issue.v",
+    "rtl/sf_way_compare.v",
+    "rtl/sf_update.v",
+    "rtl/sf_slice.v",
+    "rtl/sf_reset_sync.v",
+    "rtl/sf_request_input.v",
+    "rtl/sf_steering.v",
+    "rtl/sf_credit_manager.v",
+    "rtl/sf_response_merge.v",
+    "rtl/sf_binv_merge.v",
+    "rtl/sf_binv_router.v",
+    "rtl/sf_register_port.v",
+    "rtl/sf_register_file.v",
+    "rtl/sf_register_block.v",
+    "rtl/sf_pass_through.v",
+    "rtl/snoop_filter.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_mesh",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_mesh_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "snoop_filter_tb",
+    "files": [
+      "tb/sf_tb_pkg.sv",
+      "tb/sf_ref_model.sv",
+      "tb/snoop_filter_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=latency",
+      "+test=workload",
+      "+test=retry_order",
+      "+test=credit_burst",
+      "+test=full_trackers",
+      "+test=parity",
+      "+test=backpressure",
+      "+test=mesh_reset",
+      "+test=register_reset",
+      "+test=registers",
+      "+test=stress"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/sf_ref_model.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64",
+    "sf_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/snoop_filter.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

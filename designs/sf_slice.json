@@ -1,0 +1,80 @@
+{
+  "top": "sf_slice",
+  "files": [
+    "rtl/sf_sync.v",
+    "rtl/sf_clock_gate.v",
+    "rtl/sf_oldest_pick.v",
+    "rtl/sf_tag_ram.v",
+    "rtl/sf_retry_ram.v",
+    "rtl/sf_init_walk.v",
+    "rtl/sf_input_queue.v",
+    "rtl/sf_plru.v",
+    "rtl/sf_tracker.v",
+    "rtl/sf_retry_queue.v",
+    "rtl/sf_issue.v",
+    "rtl/sf_way_compare.v",
+    "rtl/sf_update.v",
+    "rtl/sf_slice.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_mesh",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_mesh",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "snoop_filter_tb",
+    "files": [
+      "rtl/sf_reset_sync.v",
+      "rtl/sf_request_input.v",
+      "rtl/sf_steering.v",
+      "rtl/sf_credit_manager.v",
+      "rtl/sf_response_merge.v",
+      "rtl/sf_binv_merge.v",
+      "rtl/sf_binv_router.v",
+      "rtl/sf_register_port.v",
+      "rtl/sf_register_file.v",
+      "rtl/sf_register_block.v",
+      "rtl/sf_pass_through.v",
+      "rtl/snoop_filter.v",
+      "tb/sf_tb_pkg.sv",
+      "tb/sf_ref_model.sv",
+      "tb/snoop_filter_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/sf_ref_model.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sf_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,68 @@
+# ============================================================================
+# sf_slice.toml  Sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/sf_slice.limits.toml"
+design = "designs/sf_slice.json"
+
+[files]
+synth = "build/sf_slice/synth/sf_slice.v"
+def = "build/sf_slice/layout/final.def"
+gds = "build/sf_slice/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sf_slice.shift.sdc"]
+
+# ============================================================================
+# Port budgets, from constraints/sf_slice.budget.tcl
+# ============================================================================
+
+[[timing.port]]
+name = ["lkp_*", "rsp_*", "binv_*", "bresp_*", "crd_*", "cfg_*", "evt_*", "scan_*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["rst_mesh"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# ============================================================================
+# Crossings and inserted logic
+# ============================================================================
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_slice_id"]
+reason = "tied to the slice number at each instance and never changes while clk_mesh runs"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and the chain stitched in layout; the RTL declares the scan ports and ties scan_out low"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
