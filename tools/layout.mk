@@ -1,5 +1,5 @@
 # ============================================================================
-# layout.mk  Slice layout stages with laypnr, pictures with OpenROAD
+# layout.mk  Slice layout with laypnr, GDS with KLayout
 # ============================================================================
 
 # Expects BUILD, KIT_DIR and THREADS from the Makefile. Each stage reads the
@@ -9,21 +9,23 @@ LAYPNR   ?= laypnr
 OPENROAD ?= openroad
 
 # --no-guess stops a stage at any constraint that matches nothing and any
-# other dropped input. Three messages of the kit are let through: each corner
+# other dropped input. Four messages of the kit are let through: each corner
 # reads the same typical macro views (STA-1140), the fast library's XOR cells
-# lack an arc group of the slow one (STA-1122), and commands without a scene
-# take the first of the two corners (STA-1556).
-LAYPNR_ALLOW ?= STA-1140,STA-1122,STA-1556
+# lack an arc group of the slow one (STA-1122), commands without a scene
+# take the first of the two corners (STA-1556), and the router leaves the
+# metal density rules of M5 and Pad to a fill step that the slice does not
+# have (DRT-9890), as sign-off leaves density out unless it is asked for.
+LAYPNR_ALLOW ?= STA-1140,STA-1122,STA-1556,DRT-9890
 LAYPNR_RUN    = $(LAYPNR) --no-guess --allow $(LAYPNR_ALLOW) --run-record $(1).json -exit
 
 sf_slice_LAYOUT_SDC ?= constraints/sf_slice.func.sdc
 sf_slice_NETLIST    ?= $(BUILD)/sf_slice/synth/sf_slice.v
 
-SLICE_LAYOUT  := $(BUILD)/sf_slice/layout
+SLICE_LAYOUT  ?= $(BUILD)/sf_slice/layout
 SLICE_LOGS    := $(SLICE_LAYOUT)/logs
 SLICE_FLOW    := flow/sf_slice/settings.tcl flow/common/kit.tcl flow/common/stage.tcl \
                  tools/layout_checks.tcl $(KIT_DIR)/kit.tcl
-SLICE_SDC_ALL := $(sf_slice_LAYOUT_SDC) $(wildcard constraints/derates.sdc \
+SLICE_SDC_ALL := $(sf_slice_LAYOUT_SDC) flow/sf_slice/flow.sdc $(wildcard constraints/derates.sdc \
                  constraints/drivers.sdc constraints/sf_slice.budget.tcl)
 
 slice_layout_env = KIT_DIR=$(KIT_DIR) SYNTH_NETLIST=$(sf_slice_NETLIST) \
@@ -46,9 +48,16 @@ $(eval $(call slice_stage,2_scan,scan_swap,$(SLICE_LAYOUT)/1_floorplan.odb))
 $(eval $(call slice_stage,3_pdn,pdn,$(SLICE_LAYOUT)/2_scan.odb))
 $(eval $(call slice_stage,4_pins,pins,$(SLICE_LAYOUT)/3_pdn.odb))
 $(eval $(call slice_stage,5_place,place,$(SLICE_LAYOUT)/4_pins.odb))
+$(eval $(call slice_stage,6_stitch,stitch,$(SLICE_LAYOUT)/5_place.odb flow/sf_slice/chain.tcl flow/sf_slice/figures.tcl))
+$(eval $(call slice_stage,7_cts,cts,$(SLICE_LAYOUT)/6_stitch.odb flow/sf_slice/figures.tcl))
+$(eval $(call slice_stage,8_grt,grt,$(SLICE_LAYOUT)/7_cts.odb flow/sf_slice/figures.tcl))
+$(eval $(call slice_stage,9_route,route,$(SLICE_LAYOUT)/8_grt.odb flow/sf_slice/figures.tcl))
+$(eval $(call slice_stage,10_fill,fill,$(SLICE_LAYOUT)/9_route.odb flow/sf_slice/chain.tcl flow/sf_slice/figures.tcl))
 
-# Netlist of the placed slice, for the equivalence check
+# Netlists for the equivalence check: placed, stitched and final
 $(SLICE_LAYOUT)/5_place.v: $(SLICE_LAYOUT)/5_place.odb ;
+$(SLICE_LAYOUT)/6_stitch.v: $(SLICE_LAYOUT)/6_stitch.odb ;
+$(SLICE_LAYOUT)/final.odb $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/final.v: $(SLICE_LAYOUT)/10_fill.odb ;
 
 # Reports of the placed slice, timing at the slow corner
 $(SLICE_LAYOUT)/reports/5_place_summary.txt: $(SLICE_LAYOUT)/5_place.odb flow/sf_slice/report.tcl $(SLICE_FLOW)
@@ -73,3 +82,84 @@ slice-place: $(SLICE_LAYOUT)/5_place.odb
 slice-report: $(SLICE_LAYOUT)/reports/5_place_summary.txt
 slice-image: $(SLICE_LAYOUT)/sf_slice_placed.png
 slice-layout: slice-report slice-image slice-check
+
+# ============================================================================
+# GDS, hand-off views and picture of the routed slice
+# ============================================================================
+
+KLAYOUT ?= klayout
+
+SLICE_VIEWS := $(BUILD)/sf_slice/views
+SLICE_GDS   := $(BUILD)/sf_slice/final.gds
+SLICE_FINAL := $(SLICE_LAYOUT)/final.odb $(SLICE_LAYOUT)/final.def
+
+# The platform's layer map, and the SRAM macros, which have no layout in
+# the kit, as black boxes
+SLICE_GDS_TECH    ?= $(KIT_PLATFORM)/KLayout/asap7.lyt
+SLICE_BLACK_BOXES ?= fake.*
+
+$(SLICE_GDS): $(SLICE_LAYOUT)/final.def flow/common/stream.py $(KIT_DIR)/kit.mk
+	@mkdir -p $(SLICE_LOGS)
+	$(KLAYOUT) -zz -rd tech_file=$(SLICE_GDS_TECH) \
+	    -rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF)" \
+	    -rd gds_files="$(KIT_CELL_GDS)" -rd def_file=$< -rd top=sf_slice \
+	    -rd black_boxes='$(SLICE_BLACK_BOXES)' -rd out_file=$@ \
+	    -r flow/common/stream.py > $(SLICE_LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/gds.log; exit 1; }
+	@grep "^stream:" $(SLICE_LOGS)/gds.log | tail -3
+
+# One timing view and SPEF for each corner, each in a session of its own
+define slice_corner_view
+$(SLICE_VIEWS)/sf_slice_$(1).lib $(SLICE_VIEWS)/sf_slice_$(1).spef &: $(SLICE_FINAL) flow/sf_slice/views_timing.tcl $(SLICE_FLOW) $(SLICE_SDC_ALL)
+	@mkdir -p $(SLICE_LOGS) $(SLICE_VIEWS)
+	$(slice_layout_env) VIEW_CORNER=$(1) VIEW_STAGE=final \
+	    VIEW_LIB=$(SLICE_VIEWS)/sf_slice_$(1).lib VIEW_SPEF=$(SLICE_VIEWS)/sf_slice_$(1).spef \
+	    $(LAYPNR) --no-guess --allow $(LAYPNR_ALLOW) -exit flow/sf_slice/views_timing.tcl \
+	    > $(SLICE_LOGS)/views_$(1).log 2>&1 || { tail -20 $(SLICE_LOGS)/views_$(1).log; exit 1; }
+endef
+$(foreach corner,ss tt ff,$(eval $(call slice_corner_view,$(corner))))
+
+$(SLICE_VIEWS)/sf_slice.lef $(SLICE_VIEWS)/sf_slice.v $(SLICE_VIEWS)/sf_slice.sdc &: $(SLICE_FINAL) flow/sf_slice/views_abstract.tcl $(SLICE_FLOW) $(SLICE_SDC_ALL)
+	@mkdir -p $(SLICE_LOGS) $(SLICE_VIEWS)
+	$(slice_layout_env) VIEW_STAGE=final VIEW_LEF=$(SLICE_VIEWS)/sf_slice.lef \
+	    VIEW_NETLIST=$(SLICE_VIEWS)/sf_slice.v VIEW_SDC=$(SLICE_VIEWS)/sf_slice.sdc \
+	    $(LAYPNR) --no-guess --allow $(LAYPNR_ALLOW) -exit flow/sf_slice/views_abstract.tcl \
+	    > $(SLICE_LOGS)/views_abstract.log 2>&1 || { tail -20 $(SLICE_LOGS)/views_abstract.log; exit 1; }
+
+# Early views of the placed slice, on estimated wires and ideal clocks, for
+# the top's flow before the slice is routed
+define slice_placed_view
+$(SLICE_LAYOUT)/sf_slice_$(1).lib: $(SLICE_LAYOUT)/5_place.odb flow/sf_slice/views_timing.tcl $(SLICE_FLOW) $(SLICE_SDC_ALL)
+	@mkdir -p $(SLICE_LOGS)
+	$(slice_layout_env) VIEW_CORNER=$(2) VIEW_STAGE=5_place VIEW_LIB=$$@ \
+	    $(LAYPNR) --no-guess --allow $(LAYPNR_ALLOW) -exit flow/sf_slice/views_timing.tcl \
+	    > $(SLICE_LOGS)/views_placed_$(1).log 2>&1 || { tail -20 $(SLICE_LOGS)/views_placed_$(1).log; exit 1; }
+endef
+$(eval $(call slice_placed_view,slow,ss))
+$(eval $(call slice_placed_view,fast,ff))
+
+$(SLICE_LAYOUT)/sf_slice.lef: $(SLICE_LAYOUT)/5_place.odb flow/sf_slice/views_abstract.tcl $(SLICE_FLOW) $(SLICE_SDC_ALL)
+	@mkdir -p $(SLICE_LOGS)
+	$(slice_layout_env) VIEW_STAGE=5_place VIEW_LEF=$@ \
+	    $(LAYPNR) --no-guess --allow $(LAYPNR_ALLOW) -exit flow/sf_slice/views_abstract.tcl \
+	    > $(SLICE_LOGS)/views_placed_lef.log 2>&1 || { tail -20 $(SLICE_LOGS)/views_placed_lef.log; exit 1; }
+
+$(SLICE_VIEWS)/sf_slice.gds: $(SLICE_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Picture of the routed slice
+$(BUILD)/sf_slice/sf_slice_routed.png: $(SLICE_LAYOUT)/final.def flow/common/image.tcl
+	@mkdir -p $(SLICE_LOGS)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    $(OPENROAD) -exit flow/common/image.tcl > $(SLICE_LOGS)/image_routed.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/image_routed.log; exit 1; }
+
+.PHONY: slice-route slice-gds slice-views slice-views-placed slice-image-routed slice-handoff
+slice-route: $(SLICE_FINAL)
+slice-gds: $(SLICE_GDS)
+slice-views: $(addprefix $(SLICE_VIEWS)/sf_slice,.lef .v .sdc .gds \
+    $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
+slice-views-placed: $(addprefix $(SLICE_LAYOUT)/sf_slice,.lef _slow.lib _fast.lib)
+slice-image-routed: $(BUILD)/sf_slice/sf_slice_routed.png
+slice-handoff: slice-route slice-gds slice-views slice-image-routed

@@ -11,7 +11,18 @@ switch -- $::stage {
     3_pdn {
         check_run power_grid
     }
-    5_place {
+    5_place - 6_stitch {
         check_run {placement power_grid clocked timed}
+    }
+    7_cts - 8_grt {
+        check_run {placement power_grid clocked timed}
+    }
+    9_route - 10_fill {
+        check_run {placement power_grid routed route_violations clocked timed}
+    }
+    views {
+        # A view session reads the constraints without input drivers, so
+        # its own hold figures at input registers are not the block's.
+        check_run {clocked timed}
     }
 }
