@@ -11,6 +11,7 @@ set threads      8
 set kit_dir      [env_or KIT_DIR build/kit]
 set netlist      [env_or SYNTH_NETLIST build/sf_slice/synth/sf_slice.v]
 set sdc_file     [env_or SDC_FILE constraints/sf_slice.func.sdc]
+set flow_sdc_file [env_or FLOW_SDC_FILE flow/sf_slice/flow.sdc]
 set results_dir  [env_or RESULTS_DIR build/sf_slice/layout]
 set reports_dir  [env_or REPORTS_DIR build/sf_slice/layout/reports]
 
@@ -100,3 +101,43 @@ set signal_layers      M2-M5
 set clock_layers       M4-M5
 set place_density      0.65
 set place_seed         1
+
+# ============================================================================
+# Scan chain
+# ============================================================================
+
+# One chain from scan_in to scan_out, in columns down and up the core. An
+# even column count starts and ends the chain at the pin edge.
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_columns       8
+set scan_flop_pattern  {^SDF[HL]x}
+set sync_first_stage   {*.stage_1*}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Stock clock wires are priced at 51 ohm/um. The tree is routed on M4 and
+# M5, so it is estimated as M5.
+set clock_wire_layer   M5
+set clock_max_skew     30
+set clock_max_slew     60
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set macro_clock_pins   {clk rclk wclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set hold_margin        10
+set setup_margin       10
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+# Fillers of every threshold flavour, so that each gap matches its
+# neighbours' implants
+set filler_masters {
+    FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+    DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*
+}
