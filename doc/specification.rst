@@ -393,3 +393,128 @@ own models of both, with plain overwrite. A build-time script writes the list
 of macros from the installed kit without ``fakeram_256x128``, and synthesis
 and layout link only against it. Both macros have typical timing only, so
 figures that rest on them are estimates.
+
+5. Size
+=======
+
+The first synthesis counted the cells of each level against the
+requirements' estimates. The counts are of standard cells and macros, before
+scan, clock tree and repair.
+
+=====================  ===========  ==========  ==============================
+Level                  Estimate     Counted     Note
+=====================  ===========  ==========  ==============================
+``sf_slice``           22,000       16,843      24 tracker entries, 4,088 registers
+``snoop_filter`` own   15,000       11,874      3,447 registers
+unique                 37,000       28,717
+placed (8 slices)      191,000      146,618
+=====================  ===========  ==========  ==============================
+
+A tracker entry costs about 25 cells, so ``TRACKER_ENTRIES`` moves the slice
+by only 400 cells over its range (15,845 at 8 entries, 16,238 at 24 in the
+first count). The largest value, 24, is nearest the estimate and is used.
+It sets the sustained back-invalidation rate to 8 x 24 / (200 + 6) = 0.93
+per cycle. Layout adds about 2,000 cells to each slice (scan enable tree,
+port buffers, clock tree and hold buffers), which brings a routed slice to
+18,847.
+
+6. Slice floorplan
+==================
+
+The slice is a rectangle of 1:2, sized from its synthesized cell area at 54%
+starting utilization of standard cells and macros over the core. Both
+dimensions are rounded up to whole steps of the site, row and track grids
+(0.432 um, 8 sites and 9 M5 tracks, across; 2.16 um, 8 rows and 45 M4
+tracks, up), so every edge lies on all three grids.
+
+==========================================  ====================
+Quantity                                    Value
+==========================================  ====================
+standard cells, as synthesized              2,387.5 um2
+4 x ``fakeram7_256x32`` (8.36 x 42 um)      1,404.5 um2
+1 x ``fakeregfile_64x64`` (8.36 x 28 um)    234.1 um2
+core area at 54%                            7,455.8 um2
+core                                        60.912 x 123.120 um
+starting utilization                        53.7%
+die, 0.54 um margin                         61.992 x 124.200 um
+==========================================  ====================
+
+All 193 signal pins lie on M5 along the top edge, between the two tag
+columns, with ``clk_mesh`` near the middle. The top edge faces the spine.
+The four tag macros stand in two columns against the sides and the top of
+the core. Their pins are on their long edge, and each column is turned so
+that its pins face the compare region between the columns. The lower macro
+of each column is also flipped top to bottom, so the read-data pins of the
+two macros face each other across the middle of the column. The retry macro
+stands under the left column, pins inward, beside the input arbiter. Every
+macro has a 1.08 um keep-out without rows.
+
+Signals route on M2 to M5. M1 carries the cell pins and rails. The supply
+grid has M1 and M2 rails, M5 straps of 0.12 um at a 5.4 um pitch, which are
+the slice's supply pins, a ring of M4 and M5 in the die margin, and M4 to M5
+vias where the straps cross the macros' supply bars. Taps are at most 25 um
+apart along every row.
+
+7. Clocking
+===========
+
+``clk_mesh`` enters each slice at the middle of its pin edge. The slice tree
+is built after scan stitching with the clock wires estimated on M5. The
+SRAMs' clock pins are taken off before the tree is built and given their own
+leaf buffers afterwards, fed from the parent of the nearest register leaf, so
+they are clocked with the registers and not on a separate early tree. The
+routed slice has 122 tree buffers in five or six levels, an insertion delay
+of 180 to 196 ps at SS and a skew of 16 ps, with the macros' clock pins at
+185 to 190 ps. The 88 clock gates are balanced into the tree.
+
+The slice is stitched into one scan chain of 4,013 registers by location
+after the first global placement. ``SDFH`` has only an inverted output, so
+every hop inverts, and ``scan_out`` gives the inverse of ``scan_in`` after
+4,013 shift cycles. ``scan_en`` is buffered by a tree of about 215 cells to
+the 4,101 scan and clock-gate enable pins.
+
+8. Budgets
+==========
+
+Every slice port is registered at the pin, so the slice needs only a
+clock-to-output delay or a setup time and a short wire on its side of the
+boundary. The top needs the rest, for the broadcast across a row of four
+slices and the wires along the spine. The slice's budget file gives each
+port group an arrival at inputs, a required time at outputs and a load, as
+the per-module delay budget of the SH-4 design methodology paper (section
+6.1) does for its modules. The budgets count from the mean clock arrival at
+the slice's registers.
+
+=====================  ===============================  =============  ======
+Port group             Arrival                          Required       Load
+=====================  ===============================  =============  ======
+every input            60% (600 ps)                                    8 fF
+every output                                            40% (400 ps)   8 fF
+``rst_mesh``           30% (300 ps)
+``cfg_slice_id``       static, bounded to one period
+=====================  ===============================  =============  ======
+
+``rst_mesh`` arrives at 30%, because the top registers it beside each slice
+and the slice keeps 700 ps for the tree that takes it to about 4,000
+registers. The 8 fF load is about 40 um of wire at the platform's estimate
+of 0.17 fF/um, plus one input pin.
+
+The top's port budgets are the requirements' (mesh 400 ps, back-invalidate
+link 550 ps, pass-through 500 ps, register port 4.0 ns), in and out, with a
+minimum of 0, counted from the mean clock arrival. Scan ports take 40% of
+their clock's period (4.0 ns in shift). Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs loaded with 4 fF.
+
+The register handshake's data and levels are bounded to 1,500 ps between the
+two clocks. The data are loaded with the level that qualifies them and used
+two receiving cycles after the level's first synchronizer stage at the
+earliest, so the data must arrive within two mesh periods, and 1,500 ps
+leaves 500 ps of that for setup, skew and uncertainty. The raw resets are
+bounded to one mesh period from the pin to their synchronizers.
+
+Derates are 5% early and late on cells and nets, and 10% on the two SRAM
+macros, whose Liberty is typical only. Clock uncertainty is 30 ps for setup
+and 10 ps for hold on both clocks in both modes.
+
+The static IR-drop limit of 2% per rail is shared out as 0.5% inside the
+slice and 1.5% at the top, because the drops add.
