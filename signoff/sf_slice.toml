@@ -66,3 +66,8 @@ model = ["models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[27]", "rsp_data[28]", "rsp_data[29]", "rsp_data[30]", "rsp_data[31]"]
+reason = "reserved bits of the response word, 0 by the interface datasheet"

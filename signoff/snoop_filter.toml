@@ -120,3 +120,22 @@ name = "sf_slice"
 lef = "build/sf_slice/views/sf_slice.lef"
 gds = "build/sf_slice/final.gds"
 lib = { slow = "build/sf_slice/views/sf_slice_ss.lib", typical = "build/sf_slice/views/sf_slice_tt.lib", fast = "build/sf_slice/views/sf_slice_ff.lib" }
+
+[[allow]]
+what = "constant_output"
+names = ["mesh_rsp_data[27]", "mesh_rsp_data[28]", "mesh_rsp_data[29]", "mesh_rsp_data[30]", "mesh_rsp_data[31]",
+         "bi_req_data[47]", "bi_req_data[48]", "bi_req_data[49]", "bi_req_data[50]", "bi_req_data[51]",
+         "bi_req_data[52]", "bi_req_data[53]", "bi_req_data[54]", "bi_req_data[55]", "bi_req_data[56]",
+         "bi_req_data[57]", "bi_req_data[58]", "bi_req_data[59]", "bi_req_data[60]", "bi_req_data[61]",
+         "bi_req_data[62]", "bi_req_data[63]"]
+reason = "reserved bits of the response and back-invalidation words, 0 by the interface datasheet"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_req_data[56]", "mesh_req_data[57]", "mesh_req_data[58]", "mesh_req_data[59]",
+         "mesh_req_data[60]", "mesh_req_data[61]", "mesh_req_data[62]", "mesh_req_data[63]",
+         "bi_rsp_data[8]", "bi_rsp_data[9]", "bi_rsp_data[10]", "bi_rsp_data[11]", "bi_rsp_data[12]",
+         "bi_rsp_data[13]", "bi_rsp_data[14]", "bi_rsp_data[15]", "bi_rsp_data[16]", "bi_rsp_data[17]",
+         "bi_rsp_data[18]", "bi_rsp_data[19]", "bi_rsp_data[20]", "bi_rsp_data[21]", "bi_rsp_data[22]",
+         "bi_rsp_data[23]", "reg_addr[0]", "reg_addr[1]"]
+reason = "reserved request and response bits, ignored by the interface datasheet, and the byte offset of a 32-bit register"
