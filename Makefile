@@ -1,0 +1,107 @@
+# ============================================================================
+# Makefile  Build of the snoop filter from RTL to sign-off
+# ============================================================================
+
+SHELL   := /bin/bash
+BUILD   := build
+KIT_DIR := $(BUILD)/kit
+THREADS ?= 8
+
+.DELETE_ON_ERROR:
+.PHONY: all kit model synth-slice synth-top eq-slice eq-top bench signoff ci clean
+
+all: synth-slice synth-top
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+RTL_FILES   := $(wildcard rtl/*.v rtl/*.sv)
+MODEL_FILES := models/fakeram7_256x32.v models/fakeregfile_64x64.v
+BENCH_ALL   := $(wildcard tb/*.v tb/*.sv)
+BENCH_FILES := $(filter %_pkg.sv,$(BENCH_ALL)) $(filter-out %_pkg.sv,$(BENCH_ALL))
+BENCH_TOP   ?= snoop_filter_tb
+LINT_TOP    ?= snoop_filter
+
+# ============================================================================
+# Levels
+# ============================================================================
+
+sf_slice_SDC          ?= constraints/sf_slice.func.sdc
+sf_slice_RESETS       := rst_mesh
+sf_slice_CLOCKS       := clk_mesh
+
+snoop_filter_SDC      ?= constraints/snoop_filter.func.sdc
+snoop_filter_RESETS   := rst_mesh_n,rst_reg_n
+snoop_filter_CLOCKS   := clk_mesh,clk_reg
+snoop_filter_BLACKBOX := sf_slice
+
+# ============================================================================
+# Kit lists
+# ============================================================================
+
+# Macro, cell and technology lists of the installed kit, without the
+# withdrawn 256x128 shape. Synthesis and layout link only against these.
+$(KIT_DIR)/kit.mk $(KIT_DIR)/kit.tcl &: scripts/kit.tcl
+	tclsh scripts/kit.tcl $(KIT_DIR)
+
+kit: $(KIT_DIR)/kit.mk
+
+ifeq ($(filter clean,$(MAKECMDGOALS)),)
+include $(KIT_DIR)/kit.mk
+endif
+
+# ============================================================================
+# Tool rules
+# ============================================================================
+
+include tools/flow.mk
+
+include tools/layout.mk
+include tools/layout_top.mk
+include tools/checks.mk
+
+$(eval $(call synth_rules,sf_slice))
+$(eval $(call synth_rules,snoop_filter))
+$(eval $(call eq_rules,sf_slice))
+$(eval $(call eq_rules,snoop_filter))
+
+synth-slice: $(BUILD)/sf_slice/synth/sf_slice.v
+synth-top: $(BUILD)/snoop_filter/synth/snoop_filter.v
+eq-slice: $(BUILD)/sf_slice/eq/eq.pass
+eq-top: $(BUILD)/snoop_filter/eq/eq.pass
+
+# ============================================================================
+# Protocol models
+# ============================================================================
+
+ifneq ($(wildcard protocol/model.mk),)
+include protocol/model.mk
+else
+model:
+	@echo "protocol/model.mk is missing"; exit 1
+endif
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+bench:
+	signoff run signoff/snoop_filter.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# The landing checks: bench and mutants, slice through placement,
+# equivalence of the placed netlist, early sign-off of both levels
+ci:
+	bash scripts/ci.sh
+
+# One whole sign-off run at a time, the partition ahead of the top.
+signoff: synth-slice synth-top
+	signoff run signoff/sf_slice.toml
+	signoff run signoff/snoop_filter.toml
+
+# ============================================================================
+# Clean
+# ============================================================================
+
+clean:
+	rm -rf $(KIT_DIR) $(BUILD)/sf_slice $(BUILD)/snoop_filter $(BUILD)/sim $(BUILD)/signoff
