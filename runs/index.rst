@@ -1,0 +1,83 @@
+.. ============================================================================
+.. index.rst  Table of layout and sign-off runs
+.. ============================================================================
+
+==========
+Run Table
+==========
+
+Each row is one run of a level, named by the commit whose files it built.
+Slack is in ps at SS for setup and at FF for hold, from the flow's own report
+unless the row says sign-off. Area is the standard-cell area without taps and
+fill. A record of each run that decided something stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 10 12 8 6 10 8 6 9 15
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - R1
+     - 6ff13b9
+     - both
+     - synthesis
+     - +4
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 2,404 / 1,767
+     - ``r01_first_synthesis.rst``
+   * - R2
+     - 95fe82d
+     - sf_slice
+     - placement
+     - +77.1
+     - 0
+     - -11.7 ideal
+     - n/a
+     - n/a
+     - 2,387.5
+     - ``r02_slice_route.rst``
+   * - R3
+     - 2669569
+     - sf_slice
+     - GDS, 16 entries
+     - +62.4 sign-off
+     - 0
+     - +6.5 sign-off
+     - 0
+     - 0
+     - 2,921
+     - ``r02_slice_route.rst``
+   * - R4
+     - 4faee77
+     - sf_slice
+     - GDS, full sign-off
+     - +50.1 sign-off
+     - 0
+     - +7.0 sign-off
+     - 0
+     - 0
+     - 2,946.5
+     - ``r03_slice_signoff.rst``
+   * - R5
+     - 678c06e
+     - snoop_filter
+     - placement
+     - +25.7
+     - 0
+     - -9.8 ideal
+     - n/a
+     - n/a
+     - 2,199.1
+     - ``r04_top_place.rst``
