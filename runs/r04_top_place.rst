@@ -34,7 +34,7 @@ each end) keep regions, each sized from its own cells.
      - WNS
      - Routing estimate, horizontal
    * - units fenced at the centre
-     - about +40 ps
+     - about the same as without the fence
      - 4.1 x target
    * - timing-driven, three regions
      - +39.9 ps (placed slice views), +25.7 ps (routed slice views)
