@@ -162,6 +162,12 @@ Bits     Name      Meaning
 The link delivers the invalidation to every agent named in AGENTS, and sends one
 response once all of them have dropped the line.
 
+The block updates its directory when it sends a response, before the grant
+reaches the agent. The mesh and the link must therefore deliver a grant of a
+line to an agent before they apply a later snoop of that line (named in a
+response) or answer a later back-invalidation of that line for that agent.
+Without this rule an agent can keep a copy that no directory entry covers.
+
 3.4 Back-invalidation response
 ------------------------------
 

@@ -518,3 +518,57 @@ and 10 ps for hold on both clocks in both modes.
 
 The static IR-drop limit of 2% per rail is shared out as 0.5% inside the
 slice and 1.5% at the top, because the drops add.
+
+9. Protocol models
+==================
+
+Two Murphi models checked the slice protocol before its RTL was written. Both
+run with ``make model`` (rumur, four threads) and take about four minutes
+each. Neither is run in CI.
+
+The message model has two slices, each with one set of two ways and three
+lines, two agents, one tracker entry and a retry queue of two per slice, one
+link credit with the manager's reserve, recall and age rules, the link round
+trip, and one tag or state parity error per run. A message that a state does
+not expect is an error. It checks ownership (every agent copy is covered by a
+presence bit, a pending back-invalidation or a poisoned way), per-set order,
+credit age order, credit conservation and stuck states. To stay within five
+minutes it allows 5 requests a run with one outstanding per requester, sends
+host snoops to slice 0 only, models no reset, joins the merge and the link
+into one stage, has one credit (so the stale-ask race of several credits is
+not explored) and checks no livelock.
+
+The pipeline model runs one slice cycle by cycle with two sets of two ways,
+pLRU bits, one tracker entry, the retry queue of two with its ready flags,
+both stage registers and two response slots, and exactly the three holds of
+section 3.3. It checks that every lookup reads the state that the previous
+lookup to its set left, per-set order, that no lookup is lost or duplicated,
+that no waiting retry slot is left without a cause to wake it, and deadlock.
+It reduces the opcodes to a read and an evict, leaves out parity, gives the
+credit freely, and assumes that the oldest ready slot's data is read out
+ahead, which the RTL's replay register does.
+
+The models found four faults in the rules as first drafted. Each is now a
+rule of the design or of its partners, and a test case in ``tests/cases``.
+
+=============================  =================================================
+Fault found                    Rule now
+=============================  =================================================
+A snoop reached an agent       The mesh and the link deliver a grant before a
+before its earlier grant of    later snoop or back-invalidation of that line
+the line                       to that agent (interface section 3.3)
+A back-invalidation was        as above
+answered before an earlier
+grant of the line landed
+A tracker entry freed on the   The free also wakes the slot written at that
+edge that wrote a waiting      edge, and edge 5 checks the live tracker match
+slot, which then never woke
+A younger lookup took a new    A lookup takes the held credit only if no older
+credit ahead of an older       slot waits for one (section 3.4)
+waiting slot
+=============================  =================================================
+
+Decisions that the models' writer had to make are part of sections 3 and 4:
+the order of the retry reasons, the repair of parity errors before the lookup
+runs again, the victim choice with poisoned ways, and the resource hold's
+release at edge 5.
