@@ -61,7 +61,9 @@
       "tb/snoop_filter_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=latency",
@@ -73,8 +75,9 @@
       "+test=backpressure",
       "+test=mesh_reset",
       "+test=register_reset",
-      "+test=registers",
-      "+test=stress"
+      "+test=registers +link_credits=12",
+      "+test=stress",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

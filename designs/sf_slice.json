@@ -49,7 +49,9 @@
       "tb/snoop_filter_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [

@@ -28,8 +28,11 @@ Clock          Period       Use
 Each clock has its own reset, asynchronous and active low. A reset must be held
 for at least 8 cycles of its own clock, and its clock must run throughout. The
 logic enters and leaves reset on the fourth edge of its clock after the reset
-input changes, because the reset passes a synchronizer. A partner must not
-send before the block's first credit pulse after reset.
+input changes, because the reset passes a synchronizer. A credit pulse is a
+transfer too, so a partner must not send one before the block's first credit
+pulse on its interface after reset: the mesh stop waits for the first
+``mesh_req_credit`` and the link for the first ``bi_rsp_credit``. Pulses sent
+earlier are lost.
 
 ``rst_mesh_n``
    Resets every ``clk_mesh`` register: the input buffer, all credit counters,
@@ -321,7 +324,11 @@ over the slices the block completes one lookup per cycle.
 The back-invalidation rate that the block sustains is limited by the tracker
 entries: 8 x 24 / (200 + 6) = 0.93 per cycle at a 200-cycle link round trip,
 where 24 is the number of tracker entries in each slice and 6 is the block's
-own cycles out and back.
+own cycles out and back. The lookup rate falls below one per cycle earlier:
+with lookups spread over all 256 sets of every slice the testbench measured
+one lookup per cycle at 0.36 back-invalidations per cycle and 0.996 at 0.42,
+because lookups that wait for a set or a credit also hold response slots and
+issue cycles.
 
 6.3 Credits
 -----------

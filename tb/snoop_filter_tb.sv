@@ -1,0 +1,2078 @@
+// ============================================================================
+// snoop_filter_tb.sv  Self-checking top-level testbench of the snoop filter
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module snoop_filter_tb;
+
+  import sf_tb_pkg::*;
+  import sf_ref_model_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  int     link_depth;
+  int     mesh_depth;
+  int     partner_wait;
+  longint watchdog_cycles;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("link_credits=%d", link_depth)) link_depth = 8;
+    if (!$value$plusargs("rsp_credits=%d", mesh_depth)) mesh_depth = 16;
+    void'($urandom(seed));
+    case (test_name)
+      "latency":        watchdog_cycles = 10000;
+      "retry_order":    watchdog_cycles = 10000;
+      "register_reset": watchdog_cycles = 8000;
+      "parity":         watchdog_cycles = 15000;
+      "full_trackers":  watchdog_cycles = 15000;
+      "backpressure":   watchdog_cycles = 18000;
+      "credit_burst":   watchdog_cycles = 18000;
+      "workload":       watchdog_cycles = 25000;
+      "mesh_reset":     watchdog_cycles = 25000;
+      "registers":      watchdog_cycles = 25000;
+      "protocol":       watchdog_cycles = 30000;
+      default:          watchdog_cycles = 35000;
+    endcase
+    if (!$value$plusargs("partner_wait=%d", partner_wait)) begin
+      partner_wait = (test_name == "mesh_reset") ? 0 : 3;
+    end
+  end
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic clk_mesh = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_mesh_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+
+  initial begin
+    #0.1;
+    forever #(period_ns / 2.0) clk_mesh = ~clk_mesh;
+  end
+
+  // The register clock starts off the mesh clock's grid to keep the two apart
+  initial begin
+    #0.37;
+    forever #5.0 clk_reg = ~clk_reg;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk_mesh) cycle <= cycle + 1;
+
+  // Cycles since the mesh reset ended. The partners return their first
+  // credits partner_wait cycles after it.
+  int mesh_up = 0;
+  always @(posedge clk_mesh) mesh_up <= rst_mesh_n ? mesh_up + 1 : 0;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         mesh_req_valid = 1'b0;
+  logic [63:0]  mesh_req_data = '0;
+  wire          mesh_req_credit;
+  wire          mesh_rsp_valid;
+  wire  [31:0]  mesh_rsp_data;
+  logic         mesh_rsp_credit = 1'b0;
+  wire          bi_req_valid;
+  wire  [63:0]  bi_req_data;
+  logic         bi_req_credit = 1'b0;
+  logic         bi_rsp_valid = 1'b0;
+  logic [23:0]  bi_rsp_data = '0;
+  wire          bi_rsp_credit;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  logic [271:0] pt_in_data = '0;
+  wire  [271:0] pt_out_data;
+  logic         scan_en = 1'b0;
+  logic [9:0]   scan_in = '0;
+  wire  [9:0]   scan_out;
+
+  snoop_filter dut (
+    .clk_mesh        (clk_mesh),
+    .clk_reg         (clk_reg),
+    .rst_mesh_n      (rst_mesh_n),
+    .rst_reg_n       (rst_reg_n),
+    .mesh_req_valid  (mesh_req_valid),
+    .mesh_req_data   (mesh_req_data),
+    .mesh_req_credit (mesh_req_credit),
+    .mesh_rsp_valid  (mesh_rsp_valid),
+    .mesh_rsp_data   (mesh_rsp_data),
+    .mesh_rsp_credit (mesh_rsp_credit),
+    .bi_req_valid    (bi_req_valid),
+    .bi_req_data     (bi_req_data),
+    .bi_req_credit   (bi_req_credit),
+    .bi_rsp_valid    (bi_rsp_valid),
+    .bi_rsp_data     (bi_rsp_data),
+    .bi_rsp_credit   (bi_rsp_credit),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .pt_in_data      (pt_in_data),
+    .pt_out_data     (pt_out_data),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0d at cycle %0d (%s): %s", errors, cycle, test_name, message);
+    if (errors >= 20) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // ==========================================================================
+  // Pass-through
+  // ==========================================================================
+
+  // Walking one, walking zero, then random words, so every bit rises and
+  // falls. The bus has no reset, so checking starts after three edges.
+  logic [271:0] pt_history [1:2];
+  longint       pt_checked = 0;
+  longint       pt_edges = 0;
+
+  function automatic logic [271:0] pt_pattern(longint index);
+    logic [271:0] word;
+    longint       phase;
+    phase = index % 700;
+    if (phase < 272) begin
+      word = '0;
+      word[phase] = 1'b1;
+    end else if (phase < 544) begin
+      word = '1;
+      word[phase - 272] = 1'b0;
+    end else begin
+      for (int i = 0; i < 9; i++) word[32*i +: 32] = $urandom;
+    end
+    return word;
+  endfunction
+
+  always @(posedge clk_mesh) begin
+    pt_history[2] <= pt_history[1];
+    pt_history[1] <= pt_in_data;
+    pt_edges <= pt_edges + 1;
+    if (pt_edges >= 4) begin
+      if (pt_out_data !== pt_history[2]) begin
+        fail($sformatf("pass-through: bits %h differ from the word sampled two edges before", pt_out_data ^ pt_history[2]));
+      end
+      pt_checked <= pt_checked + 1;
+    end
+    pt_in_data <= pt_pattern(pt_edges);
+  end
+
+  // ==========================================================================
+  // Reference model and scoreboard state
+  // ==========================================================================
+
+  sf_ref_model model = new();
+
+  lookup_t outstanding [int];
+  int      set_order [int][$];
+  longint  done_at [int];
+  bit [31:0] done_data [int];
+  longint  sent_at [int];
+  int      next_txn = 1;
+  longint  next_seq = 0;
+  longint  responses_total = 0;
+  longint  requests_total = 0;
+  bit [3:0] holdings [longint];
+
+  // Back-invalidation records, made by observation or by the model
+  typedef struct packed {
+    int        slice;
+    int        entry;
+    bit [34:0] la;
+    bit [3:0]  agents;
+    longint    sent;
+    longint    answered;
+    longint    expected_at;
+    bit        observed;
+    bit        expected;
+    bit        done;
+  } binv_rec_t;
+
+  binv_rec_t binv_table [int];
+  int        binv_next_id = 0;
+  int        binv_unexpected [8][$];
+  int        binv_unobserved [8][$];
+  int        set_binvs [int][$];
+  int        entry_pending [8][32];
+  longint    binvs_total = 0;
+  int        pending_per_slice [8];
+  int        pending_max [8];
+  int        binv_order [$];
+
+  // Mesh stop state
+  lookup_t req_queue [$];
+  int      req_credits = 0;
+  bit      req_pause = 1'b0;
+  int      rsp_credits = 0;
+  int      rsp_initial = 0;
+  longint  rsp_due [$];
+  int      rsp_held = 0;
+  bit      rsp_withhold = 1'b0;
+  int      rsp_delay = 2;
+  longint  req_first_credit = -1;
+  longint  rsp_idle_total = 0;
+
+  // Link state
+  typedef struct packed {
+    longint due;
+    int     slice;
+    int     entry;
+    int     id;
+  } bresp_t;
+
+  int      link_credits_out = 0;
+  int      link_initial = 0;
+  longint  link_due [$];
+  int      link_held = 0;
+  bit      link_withhold = 1'b0;
+  int      link_burst = 0;
+  int      link_credit_delay = 4;
+  int      link_latency = 200;
+  int      link_jitter = 0;
+  bresp_t  bresp_queue [$];
+  int      bresp_credits = 0;
+  bit      bresp_hold = 1'b0;
+  int      bresp_release = 0;
+  longint  link_pulses = 0;
+
+  // Reset tracking. The block's reset synchronizer delays the reset by a
+  // few cycles, so outputs are judged only after reset_quiet_after cycles.
+  int      mesh_reset_age = 0;
+  int      reset_active_age = -1;
+  int      reset_quiet_after = 6;
+  bit      mesh_running = 1'b0;
+
+  function automatic void clear_scoreboard();
+    outstanding.delete();
+    set_order.delete();
+    holdings.delete();
+    binv_table.delete();
+    set_binvs.delete();
+    for (int s = 0; s < 8; s++) begin
+      binv_unexpected[s].delete();
+      binv_unobserved[s].delete();
+      pending_per_slice[s] = 0;
+      for (int e = 0; e < 32; e++) entry_pending[s][e] = -1;
+    end
+    model.reset();
+  endfunction
+
+  initial begin
+    for (int s = 0; s < 8; s++) begin
+      pending_per_slice[s] = 0;
+      pending_max[s] = 0;
+      for (int e = 0; e < 32; e++) entry_pending[s][e] = -1;
+    end
+  end
+
+  // ==========================================================================
+  // Back-invalidation matching
+  // ==========================================================================
+
+  function automatic int new_binv(int slice, bit [34:0] la, bit [3:0] agents);
+    binv_rec_t record;
+    int        id;
+    record = '0;
+    record.slice  = slice;
+    record.entry  = -1;
+    record.la     = la;
+    record.agents = agents;
+    id = binv_next_id;
+    binv_next_id++;
+    binv_table[id] = record;
+    return id;
+  endfunction
+
+  // One back-invalidation seen at bi_req
+  function automatic void observe_binv(bit [63:0] data, longint launch);
+    bit [34:0] la;
+    bit [3:0]  agents;
+    int        entry;
+    int        slice;
+    int        id;
+    int        found;
+    la     = data[34:0];
+    agents = data[38:35];
+    entry  = int'(data[43:39]);
+    slice  = int'(data[46:44]);
+    binvs_total++;
+    if (data[63:47] != 0) fail($sformatf("back-invalidation reserved bits %h", data[63:47]));
+    if (int'(hash_slice(la)) != slice) fail($sformatf("back-invalidation LA %h from slice %0d, hash gives %0d", la, slice, hash_slice(la)));
+    if (agents == 4'b0000) fail($sformatf("back-invalidation LA %h names no agent", la));
+    if (entry >= 24) fail($sformatf("back-invalidation entry %0d out of range", entry));
+    if (entry_pending[slice][entry] >= 0) begin
+      fail($sformatf("slice %0d entry %0d reused while pending", slice, entry));
+    end
+
+    found = -1;
+    foreach (binv_unobserved[slice][i]) begin
+      if (found < 0 && binv_table[binv_unobserved[slice][i]].la == la
+          && binv_table[binv_unobserved[slice][i]].agents == agents) begin
+        found = i;
+      end
+    end
+    if (found >= 0) begin
+      id = binv_unobserved[slice][found];
+      binv_unobserved[slice].delete(found);
+    end else begin
+      id = new_binv(slice, la, agents);
+      binv_unexpected[slice].push_back(id);
+    end
+    binv_table[id].observed = 1'b1;
+    binv_table[id].entry    = entry;
+    binv_table[id].sent     = launch;
+    entry_pending[slice][entry] = id;
+    pending_per_slice[slice]++;
+    if (pending_per_slice[slice] > pending_max[slice]) pending_max[slice] = pending_per_slice[slice];
+    binv_order.push_back(id);
+  endfunction
+
+  // One back-invalidation predicted by the model
+  function automatic int expect_binv(int slice, binv_t binv, longint now);
+    int found;
+    int id;
+    found = -1;
+    foreach (binv_unexpected[slice][i]) begin
+      if (found < 0 && binv_table[binv_unexpected[slice][i]].la == binv.la
+          && binv_table[binv_unexpected[slice][i]].agents == binv.agents) begin
+        found = i;
+      end
+    end
+    if (found >= 0) begin
+      id = binv_unexpected[slice][found];
+      binv_unexpected[slice].delete(found);
+    end else begin
+      id = new_binv(slice, binv.la, binv.agents);
+      binv_unobserved[slice].push_back(id);
+    end
+    binv_table[id].expected    = 1'b1;
+    binv_table[id].expected_at = now;
+    return id;
+  endfunction
+
+  // Agents that a pending back-invalidation still covers for a line
+  function automatic bit [3:0] binv_cover(bit [34:0] la);
+    int        key;
+    bit [3:0]  covered;
+    key   = int'(hash_slice(la)) * 256 + set_of(la);
+    covered = 4'b0000;
+    if (set_binvs.exists(key)) begin
+      foreach (set_binvs[key][i]) begin
+        if (!binv_table[set_binvs[key][i]].done && binv_table[set_binvs[key][i]].la == la) begin
+          covered |= binv_table[set_binvs[key][i]].agents;
+        end
+      end
+    end
+    return covered;
+  endfunction
+
+  // Every agent copy is in the presence vector, a pending back-invalidation
+  // or a poisoned set
+  function automatic void check_holding(bit [34:0] la);
+    bit [3:0] held;
+    bit [3:0] covered;
+    if (!holdings.exists(longint'(la))) return;
+    held  = holdings[longint'(la)];
+    covered = model.presence_of(la) | binv_cover(la);
+    if (model.set_poisoned(int'(hash_slice(la)), set_of(la))) covered = 4'b1111;
+    if ((held & ~covered) != 4'b0000) begin
+      fail($sformatf("line %h held by agents %b, covered only by %b", la, held, covered));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Response scoreboard
+  // ==========================================================================
+
+  function automatic void check_set_clear(int slice, int set, longint launch, string what);
+    int key;
+    key = slice * 256 + set;
+    if (!set_binvs.exists(key)) return;
+    foreach (set_binvs[key][i]) begin
+      binv_rec_t record;
+      record = binv_table[set_binvs[key][i]];
+      if (!record.observed) begin
+        fail($sformatf("%s completed on slice %0d set %0d before its back-invalidation of %h was sent", what, slice, set, record.la));
+      end else if (!record.done || record.answered + 4 > launch) begin
+        fail($sformatf("%s completed on slice %0d set %0d while the back-invalidation of %h (entry %0d) was pending", what, slice, set, record.la, record.entry));
+      end
+    end
+    set_binvs.delete(key);
+  endfunction
+
+  function automatic void handle_response(bit [31:0] data, longint launch);
+    int        txn;
+    int        key;
+    int        position;
+    int        repairs_with_binv;
+    lookup_t   lookup;
+    response_t expect_rsp;
+    string     what;
+
+    txn = int'(data[15:0]);
+    responses_total++;
+    if (!outstanding.exists(txn)) begin
+      fail($sformatf("response for TXN %0d that is not outstanding (data %h)", txn, data));
+      return;
+    end
+    lookup = outstanding[txn];
+    what   = $sformatf("TXN %0d %s LA %h agent %0d", txn, op_name(lookup.op), lookup.la, lookup.agent);
+
+    if (data[31:27] != 5'd0) fail($sformatf("%s: reserved response bits %b", what, data[31:27]));
+    if (int'(data[26:24]) != lookup.slice) fail($sformatf("%s: SLICE %0d, expected %0d", what, data[26:24], lookup.slice));
+
+    // Order within the set
+    key = lookup.slice * 256 + lookup.set;
+    position = -1;
+    foreach (set_order[key][i]) begin
+      if (position < 0 && set_order[key][i] == txn) position = i;
+    end
+    if (position != 0) begin
+      fail($sformatf("%s answered out of arrival order in slice %0d set %0d (position %0d)", what, lookup.slice, lookup.set, position));
+    end
+    if (position >= 0) set_order[key].delete(position);
+
+    check_set_clear(lookup.slice, lookup.set, launch, what);
+
+    // Model step
+    model.complete(lookup);
+    expect_rsp = model.last_response;
+    if (data[19:16] != expect_rsp.snoop || data[21:20] != expect_rsp.prior
+        || data[22] != expect_rsp.hit || data[23] != expect_rsp.error) begin
+      fail($sformatf("%s: SNOOP %b PRIOR %0d HIT %b ERROR %b, expected SNOOP %b PRIOR %0d HIT %b ERROR %b",
+                     what, data[19:16], data[21:20], data[22], data[23],
+                     expect_rsp.snoop, expect_rsp.prior, expect_rsp.hit, expect_rsp.error));
+    end
+
+    // Repairs made by earlier passes must be answered before completion
+    repairs_with_binv = 0;
+    foreach (model.out_repairs[i]) begin
+      if (model.out_repairs[i].state_kind) repairs_with_binv++;
+      note($sformatf("parity repair slice %0d set %0d way %0d (%s)", model.out_repairs[i].slice,
+                     model.out_repairs[i].set, model.out_repairs[i].way,
+                     model.out_repairs[i].state_kind ? "state" : "tag"));
+    end
+    foreach (model.out_binvs[i]) begin
+      int id;
+      id = expect_binv(lookup.slice, model.out_binvs[i], launch);
+      set_binvs[key].push_back(id);
+    end
+    if (repairs_with_binv > 0) check_set_clear(lookup.slice, lookup.set, launch, what);
+
+    // Agents' copies
+    case (lookup.op)
+      OP_RD_SHARED: holdings[longint'(lookup.la)] = holdings[longint'(lookup.la)] | (4'b0001 << lookup.agent);
+      OP_RD_OWN: begin
+        holdings[longint'(lookup.la)] = (holdings[longint'(lookup.la)] & ~data[19:16]) | (4'b0001 << lookup.agent);
+      end
+      OP_EVICT: begin
+        if (holdings.exists(longint'(lookup.la))) holdings[longint'(lookup.la)] &= ~(4'b0001 << lookup.agent);
+      end
+      OP_SNOOP_INV: begin
+        if (holdings.exists(longint'(lookup.la))) holdings[longint'(lookup.la)] &= ~data[19:16];
+      end
+      default: ;
+    endcase
+    check_holding(lookup.la);
+
+    outstanding.delete(txn);
+    done_at[txn]   = launch;
+    done_data[txn] = data;
+  endfunction
+
+  // ==========================================================================
+  // Mesh stop
+  // ==========================================================================
+
+  always @(posedge clk_mesh) begin
+    if (!rst_mesh_n) begin
+      mesh_running     <= 1'b0;
+      mesh_reset_age   <= mesh_reset_age + 1;
+      req_credits      = 0;
+      rsp_credits      = 0;
+      rsp_initial      = mesh_depth;
+      rsp_due.delete();
+      rsp_held         = 0;
+      req_queue.delete();
+      mesh_req_valid   <= 1'b0;
+      mesh_rsp_credit  <= 1'b0;
+      req_first_credit = -1;
+      if (mesh_req_credit === 1'b1 || mesh_rsp_valid === 1'b1 || bi_req_valid === 1'b1 || bi_rsp_credit === 1'b1) begin
+        if (mesh_reset_age > reset_active_age) reset_active_age = mesh_reset_age;
+        if (mesh_reset_age >= reset_quiet_after) begin
+          fail($sformatf("an output is active %0d cycles into the mesh reset", mesh_reset_age));
+        end
+      end
+    end else begin
+      mesh_running   <= 1'b1;
+      mesh_reset_age <= 0;
+
+      // Request credits and requests
+      if (mesh_req_credit === 1'b1) begin
+        req_credits++;
+        if (req_first_credit < 0) req_first_credit = cycle;
+        if (req_credits > 8) fail($sformatf("request credits reach %0d, above the buffer depth 8", req_credits));
+      end
+      if (req_credits > 0 && req_queue.size() > 0 && !req_pause) begin
+        lookup_t lookup;
+        lookup = req_queue.pop_front();
+        lookup.sent = cycle + 1;
+        sent_at[lookup.txn] = cycle + 1;
+        outstanding[lookup.txn] = lookup;
+        mesh_req_valid <= 1'b1;
+        mesh_req_data  <= pack_request(lookup, 8'($urandom));
+        req_credits--;
+        requests_total++;
+      end else begin
+        mesh_req_valid <= 1'b0;
+        mesh_req_data  <= {$urandom, $urandom};
+      end
+
+      // Responses
+      if (mesh_rsp_valid === 1'b1) begin
+        if (rsp_credits <= 0) fail("response sent without a response credit");
+        else rsp_credits--;
+        rsp_due.push_back(cycle + rsp_delay);
+        handle_response(mesh_rsp_data, cycle - 1);
+      end else begin
+        rsp_idle_total++;
+      end
+
+      // Response credits
+      while (rsp_due.size() > 0 && rsp_due[0] <= cycle) begin
+        void'(rsp_due.pop_front());
+        rsp_held++;
+      end
+      if (rsp_initial > 0 && mesh_up >= partner_wait) begin
+        mesh_rsp_credit <= 1'b1;
+        rsp_initial--;
+        rsp_credits++;
+      end else if (rsp_initial == 0 && !rsp_withhold && rsp_held > 0) begin
+        mesh_rsp_credit <= 1'b1;
+        rsp_held--;
+        rsp_credits++;
+      end else begin
+        mesh_rsp_credit <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Accelerator link
+  // ==========================================================================
+
+  always @(posedge clk_mesh) begin
+    if (!rst_mesh_n) begin
+      link_credits_out = 0;
+      link_initial     = link_depth;
+      link_due.delete();
+      link_held        = 0;
+      link_burst       = 0;
+      bresp_queue.delete();
+      bresp_credits    = 0;
+      bresp_release    = 0;
+      bi_req_credit    <= 1'b0;
+      bi_rsp_valid     <= 1'b0;
+      if (mesh_running) clear_scoreboard();
+    end else begin
+
+      // Back-invalidations
+      if (bi_req_valid === 1'b1) begin
+        bresp_t answer;
+        if (link_credits_out <= 0) fail("back-invalidation sent without a link credit");
+        else link_credits_out--;
+        link_due.push_back(cycle + link_credit_delay);
+        observe_binv(bi_req_data, cycle - 1);
+        answer.due   = cycle + link_latency + ((link_jitter > 0) ? $urandom_range(link_jitter) : 0);
+        answer.slice = int'(bi_req_data[46:44]);
+        answer.entry = int'(bi_req_data[43:39]);
+        answer.id    = entry_pending[answer.slice][answer.entry];
+        bresp_queue.push_back(answer);
+      end
+
+      // Link credits
+      while (link_due.size() > 0 && link_due[0] <= cycle) begin
+        void'(link_due.pop_front());
+        link_held++;
+      end
+      if (link_initial > 0 && mesh_up >= partner_wait) begin
+        bi_req_credit <= 1'b1;
+        link_initial--;
+        link_credits_out++;
+        link_pulses++;
+      end else if (link_initial == 0 && link_held > 0 && (!link_withhold || link_burst > 0)) begin
+        bi_req_credit <= 1'b1;
+        link_held--;
+        link_credits_out++;
+        link_pulses++;
+        if (link_withhold) link_burst--;
+      end else begin
+        bi_req_credit <= 1'b0;
+      end
+
+      // Back-invalidation responses, earliest due first
+      if (bi_rsp_credit === 1'b1) begin
+        bresp_credits++;
+        if (bresp_credits > 4) fail($sformatf("back-invalidation response credits reach %0d, above 4", bresp_credits));
+      end
+      begin
+        int pick;
+        pick = -1;
+        foreach (bresp_queue[i]) begin
+          if (bresp_queue[i].due <= cycle && (pick < 0 || bresp_queue[i].due < bresp_queue[pick].due)) pick = i;
+        end
+        if (pick >= 0 && bresp_credits > 0 && (!bresp_hold || bresp_release > 0)) begin
+          bresp_t answer;
+          int     id;
+          if (bresp_hold) bresp_release--;
+          answer = bresp_queue[pick];
+          bresp_queue.delete(pick);
+          bresp_credits--;
+          bi_rsp_valid <= 1'b1;
+          bi_rsp_data  <= {16'($urandom), 3'(answer.slice), 5'(answer.entry)};
+          id = answer.id;
+          if (id >= 0 && binv_table.exists(id)) begin
+            binv_table[id].done     = 1'b1;
+            binv_table[id].answered = cycle + 1;
+            entry_pending[answer.slice][answer.entry] = -1;
+            pending_per_slice[answer.slice]--;
+            if (holdings.exists(longint'(binv_table[id].la))) begin
+              holdings[longint'(binv_table[id].la)] &= ~binv_table[id].agents;
+            end
+          end
+        end else begin
+          bi_rsp_valid <= 1'b0;
+          bi_rsp_data  <= 24'($urandom);
+        end
+      end
+
+      // A predicted back-invalidation must appear soon after its response
+      for (int s = 0; s < 8; s++) begin
+        foreach (binv_unobserved[s][i]) begin
+          if (binv_table[binv_unobserved[s][i]].expected_at + 40 == cycle) begin
+            fail($sformatf("slice %0d: back-invalidation of %h to agents %b never sent",
+                           s, binv_table[binv_unobserved[s][i]].la, binv_table[binv_unobserved[s][i]].agents));
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register host
+  // ==========================================================================
+
+  int reg_reset_age = 0;
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reg_reset_age <= reg_reset_age + 1;
+      if (reg_reset_age >= 3 && reg_ack === 1'b1) fail("reg_ack high during the register reset");
+    end else begin
+      reg_reset_age <= 0;
+    end
+  end
+
+  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit completed);
+    int waited;
+    completed = 1'b0;
+    rdata     = '0;
+    @(posedge clk_reg);
+    if (!rst_reg_n) return;
+    reg_req   <= 1'b1;
+    reg_write <= write;
+    reg_addr  <= address;
+    reg_wdata <= wdata;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && rst_reg_n && waited < 400);
+    if (!rst_reg_n) begin
+      reg_req <= 1'b0;
+      return;
+    end
+    if (waited >= 400) begin
+      fail($sformatf("register access to %h never acknowledged", address));
+      reg_req <= 1'b0;
+      return;
+    end
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack === 1'b1 && rst_reg_n && waited < 400);
+    if (waited >= 400) fail($sformatf("reg_ack for %h never fell", address));
+    completed = 1'b1;
+  endtask
+
+  task automatic reg_write32(input bit [15:0] address, input bit [31:0] value);
+    bit [31:0] unused;
+    bit        completed;
+    reg_access(1'b1, address, value, unused, completed);
+    if (!completed) fail($sformatf("register write to %h not completed", address));
+  endtask
+
+  task automatic reg_read32(input bit [15:0] address, output bit [31:0] value);
+    bit completed;
+    reg_access(1'b0, address, 32'($urandom), value, completed);
+    if (!completed) fail($sformatf("register read of %h not completed", address));
+  endtask
+
+  task automatic reg_expect(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask, input string what);
+    bit [31:0] value;
+    reg_read32(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+    end
+  endtask
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  function automatic int alloc_txn();
+    int txn;
+    txn = next_txn;
+    while (outstanding.exists(txn)) txn = (txn + 1) & 16'hFFFF;
+    next_txn = (txn + 1) & 16'hFFFF;
+    return txn;
+  endfunction
+
+  function automatic int send(int op, bit [34:0] la, int agent, int group = 0);
+    lookup_t lookup;
+    lookup.txn   = alloc_txn();
+    lookup.la    = la;
+    lookup.agent = agent;
+    lookup.op    = op;
+    lookup.slice = int'(hash_slice(la));
+    lookup.set   = set_of(la);
+    lookup.tag   = tag_of(la);
+    lookup.sent  = -1;
+    lookup.seq   = next_seq;
+    lookup.group = group;
+    next_seq++;
+    req_queue.push_back(lookup);
+    set_order[lookup.slice * 256 + lookup.set].push_back(lookup.txn);
+    done_at.delete(lookup.txn);
+    sent_at.delete(lookup.txn);
+    return lookup.txn;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_mesh);
+  endtask
+
+  task automatic wait_txn(int txn, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!done_at.exists(txn) && waited < limit) begin
+      @(posedge clk_mesh);
+      waited++;
+    end
+    if (!done_at.exists(txn)) fail($sformatf("TXN %0d not answered within %0d cycles", txn, limit));
+  endtask
+
+  function automatic longint latency_of(int txn);
+    if (!done_at.exists(txn) || !sent_at.exists(txn)) return -1;
+    return done_at[txn] - sent_at[txn];
+  endfunction
+
+  function automatic bit quiet();
+    return req_queue.size() == 0 && outstanding.size() == 0 && bresp_queue.size() == 0;
+  endfunction
+
+  // Wait until every lookup is answered and every back-invalidation closed
+  task automatic drain(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!quiet() && waited < limit) begin
+      @(posedge clk_mesh);
+      waited++;
+    end
+    wait_cycles(30);
+    if (!quiet()) begin
+      fail($sformatf("not drained after %0d cycles: %0d queued, %0d outstanding, %0d back-invalidations open",
+                     limit, req_queue.size(), outstanding.size(), bresp_queue.size()));
+      foreach (outstanding[txn]) begin
+        note($sformatf("  open TXN %0d %s LA %h slice %0d set %0d", txn, op_name(outstanding[txn].op),
+                       outstanding[txn].la, outstanding[txn].slice, outstanding[txn].set));
+      end
+    end
+  endtask
+
+  // Checks that hold whenever the block is drained
+  task automatic check_drained(string where);
+    if (req_credits != 8) fail($sformatf("%s: %0d request credits held by the mesh stop, expected 8", where, req_credits));
+    if (bresp_credits != 4) fail($sformatf("%s: %0d response credits held by the link, expected 4", where, bresp_credits));
+    for (int s = 0; s < 8; s++) begin
+      foreach (binv_unexpected[s][i]) begin
+        fail($sformatf("%s: slice %0d sent an unexplained back-invalidation of %h to %b",
+                       where, s, binv_table[binv_unexpected[s][i]].la, binv_table[binv_unexpected[s][i]].agents));
+      end
+      foreach (binv_unobserved[s][i]) begin
+        fail($sformatf("%s: slice %0d never sent the back-invalidation of %h",
+                       where, s, binv_table[binv_unobserved[s][i]].la));
+      end
+      binv_unexpected[s].delete();
+      binv_unobserved[s].delete();
+    end
+  endtask
+
+  // Link credits held in the block equal those the link has given
+  task automatic check_link_credits(string where);
+    bit [31:0] status;
+    bit [31:0] credits;
+    reg_read32(REG_STATUS, status);
+    reg_read32(REG_CREDITS, credits);
+    if (int'(credits[7:0]) + popcount8(status[15:8]) != link_credits_out) begin
+      fail($sformatf("%s: CREDITS %0d plus %0d held by slices, but the link has given %0d",
+                     where, credits[7:0], popcount8(status[15:8]), link_credits_out));
+    end
+  endtask
+
+  // Wait for the walk and the reserve credits
+  task automatic wait_ready();
+    bit [31:0] status;
+    int        tries;
+    int        reserves;
+    reserves = (link_depth < 8) ? link_depth : 8;
+    tries = 0;
+    do begin
+      reg_read32(REG_STATUS, status);
+      tries++;
+    end while ((status[7:0] != 8'hFF || popcount8(status[15:8]) != reserves) && tries < 20);
+    if (status[7:0] != 8'hFF) fail($sformatf("STATUS %h: slices not initialized", status));
+    if (popcount8(status[15:8]) != reserves) fail($sformatf("STATUS %h: expected %0d reserve credits", status, reserves));
+  endtask
+
+  task automatic mesh_reset(int length);
+    @(posedge clk_mesh);
+    #(period_ns * 0.3);
+    rst_mesh_n = 1'b0;
+    repeat (length) @(posedge clk_mesh);
+    #(period_ns * 0.3);
+    rst_mesh_n = 1'b1;
+  endtask
+
+  // Fill one set with four lines, agents 0 to 3, and wait for the answers
+  task automatic fill_set(int slice, int set, bit [23:0] tag_base);
+    int txn;
+    for (int w = 0; w < 4; w++) begin
+      txn = send(OP_RD_SHARED, line_address(slice, set, tag_base + 24'(w)), w);
+    end
+    wait_txn(txn);
+  endtask
+
+  function automatic bit [23:0] fresh_tag();
+    return 24'($urandom) | 24'h800000;
+  endfunction
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  int  traffic_sets = 256;
+  int  traffic_set_base = 0;
+  int  traffic_hit_pct = 60;
+  int  traffic_reserved_pct = 0;
+  int  traffic_slice_mask = 8'hFF;
+  int  traffic_tag_pool = 0;
+  int  traffic_queue = 3;
+  bit  traffic_stop = 1'b0;
+  int  op_weights [5] = '{45, 25, 10, 10, 10};
+
+  function automatic int pick_op();
+    int total;
+    int roll;
+    total = 0;
+    foreach (op_weights[i]) total += op_weights[i];
+    if (traffic_reserved_pct > 0 && $urandom_range(99) < traffic_reserved_pct) return 5 + $urandom_range(2);
+    roll = $urandom_range(total - 1);
+    foreach (op_weights[i]) begin
+      if (roll < op_weights[i]) return i;
+      roll -= op_weights[i];
+    end
+    return 0;
+  endfunction
+
+  function automatic bit [34:0] pick_line(output int slice_out);
+    int        slice;
+    int        set;
+    bit [23:0] tag;
+    do slice = $urandom_range(7); while (!traffic_slice_mask[slice]);
+    set = traffic_set_base + $urandom_range(traffic_sets - 1);
+    if ($urandom_range(99) < traffic_hit_pct) begin
+      int way;
+      way = $urandom_range(3);
+      if (model.way_valid(slice, set, way)) tag = model.ways[slice][set][way].tag;
+      else tag = (traffic_tag_pool > 0) ? 24'($urandom_range(traffic_tag_pool - 1)) : fresh_tag();
+    end else begin
+      tag = (traffic_tag_pool > 0) ? 24'($urandom_range(traffic_tag_pool - 1)) : fresh_tag();
+    end
+    slice_out = slice;
+    return line_address(slice, set, tag);
+  endfunction
+
+  task automatic traffic(longint count);
+    longint sent;
+    int     slice;
+    sent = 0;
+    while (sent < count && !traffic_stop) begin
+      @(posedge clk_mesh);
+      while (req_queue.size() < traffic_queue && sent < count) begin
+        bit [34:0] la;
+        la = pick_line(slice);
+        void'(send(pick_op(), la, $urandom_range(3)));
+        sent++;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: latency
+  // ==========================================================================
+
+  int worst_latency = 0;
+
+  task automatic measure(int op, bit [34:0] la, int agent, string kind, ref int worst);
+    int     txn;
+    longint latency;
+    wait_cycles(4);
+    txn = send(op, la, agent);
+    wait_txn(txn, 500);
+    latency = latency_of(txn);
+    if (latency != 8) fail($sformatf("%s latency %0d cycles, the datasheet gives 8", kind, latency));
+    if (latency > worst) worst = int'(latency);
+    wait_cycles(4);
+  endtask
+
+  task automatic test_latency();
+    int worst_hit;
+    int worst_cold;
+    int worst_replace;
+    int first_txn;
+    int txn;
+    worst_hit = 0;
+    worst_cold = 0;
+    worst_replace = 0;
+
+    // First access after reset waits for the walk
+    first_txn = send(OP_RD_SHARED, line_address(0, 1, 24'h000123), 0);
+    wait_ready();
+    wait_txn(first_txn);
+    note($sformatf("first lookup after reset answered after %0d cycles", latency_of(first_txn)));
+
+    // Cold misses, then hits of each opcode
+    for (int s = 0; s < 8; s++) begin
+      measure(OP_RD_SHARED, line_address(s, 20 + s, 24'h000100), s % 4, "cold miss", worst_cold);
+      measure(OP_RD_OWN, line_address(s, 40 + s, 24'h000200), (s + 1) % 4, "cold miss", worst_cold);
+    end
+    for (int s = 0; s < 8; s++) begin
+      measure(OP_RD_SHARED, line_address(s, 20 + s, 24'h000100), (s + 1) % 4, "hit", worst_hit);
+      measure(OP_RD_OWN, line_address(s, 20 + s, 24'h000100), (s + 2) % 4, "hit", worst_hit);
+      measure(OP_SNOOP_SHARED, line_address(s, 40 + s, 24'h000200), 0, "hit", worst_hit);
+      measure(OP_EVICT, line_address(s, 40 + s, 24'h000200), (s + 1) % 4, "hit", worst_hit);
+      measure(OP_SNOOP_INV, line_address(s, 20 + s, 24'h000100), 0, "hit", worst_hit);
+      measure(OP_SNOOP_SHARED, line_address(s, 60 + s, 24'h000300), 0, "miss", worst_cold);
+    end
+
+    // Replacement misses in a warm filter
+    for (int s = 0; s < 8; s++) begin
+      fill_set(s, 80 + s, 24'h000400);
+      fill_set(s, 100 + s, 24'h000500);
+    end
+    wait_cycles(50);
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 8; s++) begin
+        longint binv_before;
+        binv_before = binvs_total;
+        measure(round == 0 ? OP_RD_SHARED : OP_RD_OWN, line_address(s, 80 + 20 * round + s, 24'h000600), s % 4,
+                "replacement miss", worst_replace);
+        if (binvs_total != binv_before + 1) fail("replacement miss sent no back-invalidation on its first pass");
+      end
+      wait_cycles(40);
+    end
+    drain();
+    check_drained("latency");
+
+    worst_latency = worst_hit;
+    if (worst_cold > worst_latency) worst_latency = worst_cold;
+    if (worst_replace > worst_latency) worst_latency = worst_replace;
+    note($sformatf("worst uncontended latency: hit %0d, miss %0d, replacement miss %0d cycles",
+                   worst_hit, worst_cold, worst_replace));
+    $display("FIGURE lookup_latency_cycles %0d", worst_latency);
+    if (worst_latency > 10) fail($sformatf("uncontended latency %0d above the limit of 10 cycles", worst_latency));
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint warm;
+    longint window;
+    longint start_cycle;
+    longint end_cycle;
+    longint start_rsp;
+    longint start_req;
+    longint start_binv;
+    longint start_open;
+    longint start_idle;
+    real    answered_per_ns;
+    real    accepted_per_ns;
+    real    binv_rate;
+
+    wait_ready();
+    if (!$value$plusargs("sets=%d", traffic_sets)) traffic_sets = 128;
+    if (!$value$plusargs("hit_pct=%d", traffic_hit_pct)) traffic_hit_pct = 40;
+    traffic_queue = 4;
+    op_weights = '{50, 20, 10, 10, 10};
+
+    // Warm-up fills every set in use
+    fork
+      traffic(400000);
+    join_none
+    if (!$value$plusargs("warm=%d", warm)) warm = 5000;
+    if (!$value$plusargs("window=%d", window)) window = 4000;
+    wait_cycles(int'(warm));
+
+    start_cycle = cycle;
+    start_rsp   = responses_total;
+    start_req   = requests_total;
+    start_binv  = binvs_total;
+    start_open  = outstanding.size();
+    start_idle  = rsp_idle_total;
+    for (int i = 0; i < 10; i++) begin
+      wait_cycles(int'(window) / 10);
+      note($sformatf("open %0d, answered %0d, back-invalidations %0d", outstanding.size(),
+                     responses_total - start_rsp, binvs_total - start_binv));
+    end
+    end_cycle = cycle;
+    accepted_per_ns = real'(requests_total - start_req) / (real'(end_cycle - start_cycle) * period_ns);
+    answered_per_ns = real'(responses_total - start_rsp) / (real'(end_cycle - start_cycle) * period_ns);
+    binv_rate       = real'(binvs_total - start_binv) / real'(end_cycle - start_cycle);
+    traffic_stop = 1'b1;
+
+    note($sformatf("window of %0d cycles: %0d lookups accepted, %0d answered, %0d back-invalidations, %0d idle response cycles, %0d open at start and %0d at end",
+                   end_cycle - start_cycle, requests_total - start_req, responses_total - start_rsp,
+                   binvs_total - start_binv, rsp_idle_total - start_idle, start_open, outstanding.size()));
+    note($sformatf("back-invalidation rate %.3f per cycle against the 0.62 that the block sustains", binv_rate));
+    $display("FIGURE lookups_per_ns %.3f", accepted_per_ns);
+    $display("FIGURE answered_per_ns %.3f", answered_per_ns);
+    $display("FIGURE binv_per_cycle %.3f", binv_rate);
+    if (requests_total - start_req < end_cycle - start_cycle) begin
+      fail($sformatf("the request port accepted %0d lookups in %0d cycles", requests_total - start_req, end_cycle - start_cycle));
+    end
+    if (outstanding.size() > start_open + 64) fail($sformatf("%0d lookups open after the window, the block is falling behind", outstanding.size()));
+    if (binv_rate >= 0.62) fail("the workload's back-invalidation demand is not below the sustainable 0.62");
+    drain();
+    check_drained("workload");
+  endtask
+
+  // ==========================================================================
+  // Test: retry order
+  // ==========================================================================
+
+  task automatic test_retry_order();
+    int        replace_txn;
+    int        blocked [$];
+    int        others [$];
+    bit [34:0] lines [4];
+    int        order_txn [$];
+    int        waiters [$];
+
+    wait_ready();
+
+    // Lookups behind a pending back-invalidation keep their order, and other
+    // sets of the slice go past them
+    fill_set(2, 30, 24'h001000);
+    for (int w = 0; w < 4; w++) lines[w] = line_address(2, 30, 24'h001000 + 24'(w));
+    for (int s = 0; s < 8; s++) fill_set(s, 31, 24'h001100);
+    wait_cycles(30);
+    replace_txn = send(OP_RD_OWN, line_address(2, 30, 24'h001010), 1);
+    wait_txn(replace_txn);
+    for (int i = 0; i < 16; i++) begin
+      case (i % 8)
+        0: blocked.push_back(send(OP_RD_SHARED, lines[1], 2));
+        1: blocked.push_back(send(OP_RD_OWN, lines[1], 3));
+        2: blocked.push_back(send(OP_EVICT, lines[2], 2));
+        3: blocked.push_back(send(OP_SNOOP_SHARED, lines[3], 0));
+        4: blocked.push_back(send(OP_RD_SHARED, line_address(2, 30, 24'h001010), 0));
+        5: blocked.push_back(send(OP_SNOOP_INV, lines[3], 0));
+        6: blocked.push_back(send(OP_RD_SHARED, line_address(2, 30, 24'h001020 + 24'(i)), i % 4));
+        default: blocked.push_back(send(OP_RD_OWN, lines[0], 1));
+      endcase
+      wait_cycles(3);
+      others.push_back(send(OP_RD_SHARED, line_address(2, 31, 24'h001100 + 24'(i % 4)), i % 4));
+      others.push_back(send(OP_RD_SHARED, line_address(i % 8, 31, 24'h001100 + 24'(i % 4)), i % 4));
+      wait_cycles(3);
+    end
+    foreach (others[i]) begin
+      wait_txn(others[i]);
+      if (latency_of(others[i]) > 30) fail($sformatf("TXN %0d to another set waited %0d cycles behind the blocked set",
+                                                     others[i], latency_of(others[i])));
+    end
+    if (done_at.exists(blocked[0])) fail("a lookup to the pending set completed before the back-invalidation response");
+    drain();
+    check_drained("blocked set");
+
+    // Lookups waiting for a credit replay in arrival order
+    for (int s = 0; s < 8; s++) for (int set = 50; set < 54; set++) fill_set(s, set, 24'h002000);
+    wait_cycles(40);
+    link_withhold = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      void'(send(OP_RD_SHARED, line_address(s, 50, 24'h002100), 0));
+      wait_cycles(3);
+    end
+    wait_cycles(60);
+    if (link_credits_out != 0) fail($sformatf("%0d link credits left after using every reserve", link_credits_out));
+    order_txn.push_back(send(OP_RD_OWN, line_address(5, 51, 24'h002200), 1));
+    wait_cycles(2);
+    order_txn.push_back(send(OP_RD_OWN, line_address(1, 51, 24'h002200), 1));
+    wait_cycles(2);
+    order_txn.push_back(send(OP_RD_SHARED, line_address(5, 52, 24'h002200), 2));
+    wait_cycles(2);
+    order_txn.push_back(send(OP_RD_SHARED, line_address(5, 53, 24'h002200), 3));
+    wait_cycles(2);
+    order_txn.push_back(send(OP_RD_OWN, line_address(1, 52, 24'h002200), 0));
+    wait_cycles(40);
+    foreach (order_txn[i]) begin
+      if (done_at.exists(order_txn[i])) fail("a lookup needing a credit completed while the link held every credit");
+    end
+    for (int i = 0; i < 5; i++) begin
+      link_burst = 1;
+      wait_cycles(40);
+    end
+    foreach (order_txn[i]) wait_txn(order_txn[i]);
+    for (int i = 1; i < 5; i++) begin
+      if (done_at[order_txn[i]] < done_at[order_txn[i - 1]]) begin
+        fail($sformatf("credit waiters answered out of arrival order: TXN %0d before TXN %0d", order_txn[i], order_txn[i - 1]));
+      end
+    end
+    link_withhold = 1'b0;
+    drain();
+    check_drained("credit order");
+    check_link_credits("retry order");
+  endtask
+
+  // ==========================================================================
+  // Test: all slices ask during a burst of link credits
+  // ==========================================================================
+
+  // Slices in the order in which their requests arrive
+  int slice_order [8] = '{5, 2, 7, 0, 3, 6, 1, 4};
+  int slice_order_b [8] = '{3, 1, 4, 6, 0, 7, 2, 5};
+
+  int spare_set = 232;
+
+  // Spend the block's link credits on replacements in sets of their own
+  task automatic use_every_credit();
+    int slice;
+    int rounds;
+    rounds = 0;
+    while (link_credits_out > 0 && rounds < 3) begin
+      for (int s = 0; s < 8; s++) fill_set(s, spare_set, 24'h00A000);
+      wait_cycles(20);
+      slice = 0;
+      while (link_credits_out > 0 && slice < 8) begin
+        void'(send(OP_RD_SHARED, line_address(slice, spare_set, 24'h00A100), 0));
+        wait_cycles(20);
+        slice++;
+      end
+      spare_set = (spare_set == 255) ? 232 : spare_set + 1;
+      rounds++;
+    end
+    wait_cycles(40);
+    if (link_credits_out != 0) fail($sformatf("%0d link credits still unused", link_credits_out));
+  endtask
+
+  // Check that the back-invalidations from first on come from the expected
+  // slices in that order
+  task automatic expect_binv_slices(int first, int slices [$], string what);
+    for (int i = 0; i < slices.size(); i++) begin
+      if (first + i >= binv_order.size()) begin
+        fail($sformatf("%s: only %0d of %0d back-invalidations sent", what, binv_order.size() - first, slices.size()));
+        return;
+      end
+      if (binv_table[binv_order[first + i]].slice != slices[i]) begin
+        fail($sformatf("%s: grant %0d went to slice %0d, the oldest asker was slice %0d", what, i,
+                       binv_table[binv_order[first + i]].slice, slices[i]));
+      end
+    end
+  endtask
+
+  task automatic test_credit_burst();
+    int txns [$];
+    int expected [$];
+    int first;
+
+    wait_ready();
+    for (int s = 0; s < 8; s++) begin
+      for (int set = 200; set < 232; set++) fill_set(s, set, 24'h009000);
+    end
+    wait_cycles(40);
+
+    // Recall: slice 0 waits while the others hold reserves
+    link_withhold = 1'b1;
+    void'(send(OP_RD_SHARED, line_address(0, 200, 24'h00B000), 0));
+    wait_cycles(30);
+    first = binv_order.size();
+    txns.push_back(send(OP_RD_SHARED, line_address(0, 201, 24'h00B000), 0));
+    wait_txn(txns[0], 200);
+    if (binv_order.size() != first + 1) fail("a recalled reserve did not reach the waiting slice");
+    wait_cycles(40);
+    check_link_credits("recall");
+
+    // Every slice asks, then eight credits arrive in consecutive cycles
+    use_every_credit();
+    txns.delete();
+    for (int i = 0; i < 8; i++) begin
+      txns.push_back(send(OP_RD_OWN, line_address(slice_order[i], 220, 24'h00C000), i % 4));
+      wait_cycles(2);
+    end
+    wait_cycles(60);
+    foreach (txns[i]) if (done_at.exists(txns[i])) fail("a waiting lookup completed without a link credit");
+    first = binv_order.size();
+    link_burst = 8;
+    foreach (txns[i]) wait_txn(txns[i], 500);
+    expected.delete();
+    foreach (slice_order[i]) expected.push_back(slice_order[i]);
+    expect_binv_slices(first, expected, "burst of eight");
+    wait_cycles(40);
+
+    // Two waiting per slice; the first burst serves each slice's oldest
+    use_every_credit();
+    txns.delete();
+    for (int i = 0; i < 8; i++) begin
+      txns.push_back(send(OP_RD_SHARED, line_address(slice_order[i], 221, 24'h00D000), i % 4));
+      wait_cycles(1);
+    end
+    for (int i = 0; i < 8; i++) begin
+      txns.push_back(send(OP_RD_SHARED, line_address(slice_order_b[i], 222, 24'h00D000), i % 4));
+      wait_cycles(1);
+    end
+    wait_cycles(60);
+    first = binv_order.size();
+    link_burst = 3;
+    wait_cycles(50);
+    link_burst = 5;
+    wait_cycles(50);
+    expected.delete();
+    foreach (slice_order[i]) expected.push_back(slice_order[i]);
+    expect_binv_slices(first, expected, "first of two per slice");
+    if (binv_order.size() != first + 8) fail($sformatf("%0d grants for 8 credits", binv_order.size() - first));
+    link_burst = 8;
+    foreach (txns[i]) wait_txn(txns[i], 500);
+    expected.delete();
+    foreach (slice_order_b[i]) expected.push_back(slice_order_b[i]);
+    expect_binv_slices(first + 8, expected, "second of two per slice");
+
+    // Credits return, reserves are given again, and none is lost
+    link_withhold = 1'b0;
+    drain();
+    check_drained("credit burst");
+    wait_cycles(40);
+    check_link_credits("credit burst");
+    reg_expect(REG_STATUS, 32'h0000FFFF, 32'h0000FFFF, "reserves after the burst");
+  endtask
+
+  // ==========================================================================
+  // Test: full trackers
+  // ==========================================================================
+
+  task automatic test_full_trackers();
+    int      txns [$];
+    int      hits [$];
+    int      most;
+    bit [31:0] retries;
+
+    wait_ready();
+    link_latency = 500;
+    for (int s = 0; s < 8; s++) begin
+      for (int set = 0; set < 28; set++) fill_set(s, set, 24'h003000);
+    end
+    wait_cycles(40);
+    reg_write32(REG_RETRIES, 0);
+    for (int s = 0; s < 8; s++) pending_max[s] = 0;
+
+    // Twenty-eight replacements in every slice, then hits to other sets
+    for (int set = 0; set < 28; set++) begin
+      for (int s = 0; s < 8; s++) begin
+        txns.push_back(send(set % 2 ? OP_RD_OWN : OP_RD_SHARED, line_address(s, set, 24'h003100), (s + set) % 4));
+      end
+    end
+    wait_cycles(150);
+    for (int s = 0; s < 8; s++) begin
+      fill_set(s, 60, 24'h003200);
+      hits.push_back(send(OP_RD_SHARED, line_address(s, 60, 24'h003201), 3));
+    end
+    foreach (hits[i]) wait_txn(hits[i]);
+    drain();
+    check_drained("full trackers");
+
+    most = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (pending_max[s] > most) most = pending_max[s];
+      if (pending_max[s] < 8) fail($sformatf("slice %0d kept only %0d back-invalidations open", s, pending_max[s]));
+    end
+    note($sformatf("most back-invalidations open in one slice: %0d", most));
+    $display("FIGURE tracker_entries %0d", most);
+    reg_read32(REG_RETRIES, retries);
+    note($sformatf("RETRIES %0d", retries));
+    if (retries < 32'(8 * (28 - most))) fail($sformatf("RETRIES %0d too low for lookups that found no tracker entry", retries));
+    check_link_credits("full trackers");
+  endtask
+
+  // ==========================================================================
+  // Test: parity injection
+  // ==========================================================================
+
+  task automatic inject(int slice, int kind);
+    bit [31:0] value;
+    reg_write32(REG_INJECT, 32'h100 | (kind << 3) | slice);
+    wait_cycles(6);
+    model.arm(slice, kind);
+    reg_read32(REG_INJECT, value);
+    if (value[8:0] != 9'(32'h100 | (kind << 3) | slice)) fail($sformatf("INJECT reads %h while armed", value));
+  endtask
+
+  task automatic expect_log(bit valid, bit state_kind, int slice, int set, int way, string what);
+    bit [31:0] value;
+    reg_read32(REG_ERR_LOG, value);
+    if (value[0] != valid) fail($sformatf("%s: ERR_LOG valid %b", what, value[0]));
+    if (valid && (value[1] != state_kind || int'(value[4:2]) != slice || int'(value[12:5]) != set || int'(value[14:13]) != way)) begin
+      fail($sformatf("%s: ERR_LOG %h, expected kind %0d slice %0d set %0d way %0d", what, value, state_kind, slice, set, way));
+    end
+    if (value[31:15] != 0) fail($sformatf("%s: ERR_LOG reserved bits %h", what, value));
+  endtask
+
+  task automatic test_parity();
+    int        txn;
+    bit [31:0] value;
+    bit [34:0] victim_line;
+
+    wait_ready();
+    reg_expect(REG_ERR_LOG, 0, 32'hFFFFFFFF, "after reset");
+    reg_expect(REG_ERR_COUNT, 0, 32'hFFFFFFFF, "after reset");
+
+    // Tag error: the way is poisoned and the set reports every agent
+    inject(3, 1);
+    txn = send(OP_RD_SHARED, line_address(3, 40, 24'h004000), 1);
+    wait_txn(txn);
+    wait_cycles(10);
+    reg_expect(REG_INJECT, 32'h0, 32'h100, "armed bit after the write");
+    reg_expect(REG_ERR_COUNT, 0, 32'hFFFFFFFF, "before the error is read");
+    txn = send(OP_RD_SHARED, line_address(3, 40, 24'h004000), 2);
+    wait_txn(txn);
+    expect_log(1'b1, 1'b0, 3, 40, 0, "tag error");
+    reg_expect(REG_ERR_COUNT, 1, 32'hFFFFFFFF, "one tag error");
+    for (int i = 0; i < 6; i++) begin
+      txn = send(i % 2 ? OP_RD_OWN : OP_RD_SHARED, line_address(3, 40, 24'h004010 + 24'(i)), i % 4);
+    end
+    txn = send(OP_SNOOP_INV, line_address(3, 40, 24'h004010), 0);
+    txn = send(OP_EVICT, line_address(3, 40, 24'h004011), 1);
+    wait_txn(txn);
+
+    // RW1C: a zero leaves the log, a one clears it
+    reg_write32(REG_ERR_LOG, 32'hFFFFFFFE);
+    expect_log(1'b1, 1'b0, 3, 40, 0, "after writing 0 to bit 0");
+    reg_write32(REG_ERR_LOG, 32'h1);
+    model.clear_log();
+    expect_log(1'b0, 1'b0, 0, 0, 0, "after writing 1 to bit 0");
+
+    // State error: the line is invalidated at every agent
+    fill_set(6, 77, 24'h005000);
+    wait_cycles(20);
+    inject(6, 2);
+    txn = send(OP_RD_OWN, line_address(6, 77, 24'h005001), 0);
+    wait_txn(txn);
+    wait_cycles(10);
+    txn = send(OP_RD_SHARED, line_address(6, 77, 24'h005002), 3);
+    wait_txn(txn, 1000);
+    if (latency_of(txn) < 200) fail("a lookup completed before the state repair's back-invalidation was answered");
+    expect_log(1'b1, 1'b1, 6, 77, 1, "state error");
+    reg_expect(REG_ERR_COUNT, 2, 32'hFFFFFFFF, "two errors");
+
+    // A second error made by the repair write itself is found on the next
+    // pass, so the lookup completes only after both repairs
+    reg_write32(REG_ERR_LOG, 32'h1);
+    model.clear_log();
+    fill_set(1, 5, 24'h006000);
+    wait_cycles(20);
+    inject(1, 2);
+    txn = send(OP_RD_OWN, line_address(1, 5, 24'h006001), 1);
+    wait_txn(txn);
+    wait_cycles(10);
+    inject(1, 1);
+    txn = send(OP_SNOOP_SHARED, line_address(1, 5, 24'h006000), 0);
+    wait_txn(txn, 1000);
+    expect_log(1'b1, 1'b1, 1, 5, 1, "two errors in one set");
+    reg_expect(REG_ERR_COUNT, 4, 32'hFFFFFFFF, "four errors");
+    reg_expect(REG_INJECT, 32'h0, 32'h100, "armed bit after a repair write");
+
+    // A state error waits for a credit like a replacement
+    reg_write32(REG_ERR_COUNT, 32'h12345);
+    reg_expect(REG_ERR_COUNT, 0, 32'hFFFFFFFF, "cleared by a write");
+    fill_set(4, 9, 24'h007000);
+    wait_cycles(20);
+    inject(4, 2);
+    txn = send(OP_RD_SHARED, line_address(4, 9, 24'h007002), 0);
+    wait_txn(txn);
+    link_withhold = 1'b1;
+    use_every_credit();
+    txn = send(OP_RD_SHARED, line_address(4, 9, 24'h007003), 1);
+    wait_cycles(100);
+    if (done_at.exists(txn)) fail("a state repair went ahead without a link credit");
+    link_withhold = 1'b0;
+    wait_txn(txn, 1000);
+
+    // Reserved opcodes change nothing and flag an error
+    for (int op = 5; op < 8; op++) begin
+      txn = send(op, line_address(6, 77, 24'h005000), 1);
+      wait_txn(txn);
+    end
+    drain();
+    check_drained("parity");
+
+    // Poison lasts until the next mesh reset
+    mesh_reset(10);
+    wait_ready();
+    reg_expect(REG_ERR_LOG, 0, 32'hFFFFFFFF, "after the mesh reset");
+    reg_expect(REG_ERR_COUNT, 0, 32'hFFFFFFFF, "after the mesh reset");
+    txn = send(OP_RD_SHARED, line_address(3, 40, 24'h004000), 1);
+    wait_txn(txn);
+    if (done_data[txn][23]) fail("poison survived the mesh reset");
+    drain();
+    check_drained("parity after reset");
+  endtask
+
+  // ==========================================================================
+  // Test: back-pressure with a full retry queue
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    int        txn;
+    bit [31:0] retries;
+    longint    binv_before;
+
+    wait_ready();
+    for (int s = 0; s < 8; s++) fill_set(s, 70, 24'h008000);
+    fill_set(4, 71, 24'h008000);
+    wait_cycles(40);
+    reg_write32(REG_RETRIES, 0);
+
+    // Hold slice 4's set 70 pending long enough to fill its retry queue
+    link_latency = 900;
+    txn = send(OP_RD_SHARED, line_address(4, 70, 24'h008100), 0);
+    wait_txn(txn);
+    for (int i = 0; i < 100; i++) begin
+      bit [23:0] tag;
+      tag = (i % 4 == 0) ? 24'h008100 : 24'h008000 + 24'(i % 4);
+      void'(send(i % 3 == 0 ? OP_RD_OWN : (i % 3 == 1 ? OP_RD_SHARED : OP_SNOOP_SHARED), line_address(4, 70, tag), i % 4));
+    end
+    wait_cycles(200);
+    if (req_queue.size() == 0) fail("the request port kept accepting with the retry queue full");
+    reg_read32(REG_RETRIES, retries);
+    note($sformatf("RETRIES %0d with the retry queue full, %0d requests waiting at the port", retries, req_queue.size()));
+    if (retries < 64) fail($sformatf("RETRIES %0d, expected at least 64", retries));
+
+    // Response credits withheld while the other slices have work
+    rsp_withhold = 1'b1;
+    link_withhold = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      void'(send(OP_RD_SHARED, line_address(i % 8, 72 + i / 8, 24'h008200), i % 4));
+    end
+    for (int s = 0; s < 8; s++) void'(send(OP_RD_OWN, line_address(s, 70, 24'h008300), 2));
+    wait_cycles(1200);
+    if (outstanding.size() == 0) fail("nothing outstanding while responses were withheld");
+    rsp_withhold = 1'b0;
+    wait_cycles(100);
+    link_withhold = 1'b0;
+    link_latency = 200;
+    drain(8000);
+    check_drained("full retry queue");
+
+    // Slow response credits: the mesh stop returns one every 20 cycles
+    rsp_delay = 20;
+    traffic_sets = 16;
+    traffic_hit_pct = 50;
+    traffic(600);
+    rsp_delay = 2;
+    drain();
+    check_drained("slow response credits");
+
+    // Slow link credits and a held link response path
+    binv_before = binvs_total;
+    link_credit_delay = 60;
+    bresp_hold = 1'b1;
+    traffic_hit_pct = 20;
+    traffic(300);
+    wait_cycles(300);
+    bresp_hold = 1'b0;
+    link_credit_delay = 4;
+    drain();
+    check_drained("slow link");
+    note($sformatf("%0d back-invalidations under slow link credits", binvs_total - binv_before));
+    check_link_credits("back-pressure");
+  endtask
+
+  // ==========================================================================
+  // Test: mesh reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_mesh_reset();
+    int        txn;
+    int        first_txn;
+    int        txns [$];
+    bit [31:0] value;
+    bit        completed;
+    bit [31:0] before_reset;
+
+    wait_ready();
+    reg_write32(REG_SCRATCH, 32'hCAFE0001);
+
+    // Poison one set, then run traffic with back-invalidations open
+    inject(2, 1);
+    txn = send(OP_RD_SHARED, line_address(2, 9, 24'h00E000), 1);
+    wait_txn(txn);
+    traffic_sets = 16;
+    traffic_hit_pct = 40;
+    traffic_reserved_pct = 2;
+    fork
+      traffic(100000);
+    join_none
+    wait_cycles(900);
+
+    // Register write in flight across the reset
+    fork
+      begin
+        reg_access(1'b1, REG_SCRATCH, 32'h5A5A0002, value, completed);
+        if (!completed) fail("register write across the mesh reset not completed");
+      end
+      begin
+        wait_cycles(25);
+        traffic_stop = 1'b1;
+        note($sformatf("mesh reset with %0d lookups and %0d back-invalidations open", outstanding.size(), bresp_queue.size()));
+        mesh_reset(16);
+
+        // Request in the first cycle with a credit after the reset
+        first_txn = send(OP_RD_SHARED, line_address(2, 9, 24'h00E000), 3);
+      end
+    join
+    traffic_stop = 1'b0;
+    reg_read32(REG_SCRATCH, value);
+    if (value != 32'h5A5A0002 && value != 32'h0) fail($sformatf("SCRATCH %h after a write across the mesh reset", value));
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after the mesh reset");
+    wait_txn(first_txn);
+    if (sent_at[first_txn] != req_first_credit + 1) begin
+      fail($sformatf("first request sent at %0d, first credit seen at %0d", sent_at[first_txn], req_first_credit));
+    end
+    if (done_data[first_txn][23]) fail("poison survived the mesh reset");
+    note($sformatf("first lookup after the mesh reset answered in %0d cycles", latency_of(first_txn)));
+    wait_ready();
+    check_link_credits("after the mesh reset");
+    reg_expect(REG_INJECT, 0, 32'h1FF, "INJECT after the mesh reset");
+
+    // Every response credit returned right after the reset arrived
+    rsp_withhold = 1'b1;
+    for (int i = 0; i < mesh_depth; i++) txns.push_back(send(OP_RD_SHARED, line_address(i % 8, 3, 24'h00F000), 0));
+    foreach (txns[i]) wait_txn(txns[i], 600);
+    rsp_withhold = 1'b0;
+
+    // Traffic continues
+    reg_write32(REG_LOOKUPS, 0);
+    traffic_reserved_pct = 0;
+    traffic(1500);
+    drain();
+    check_drained("mesh reset");
+    reg_expect(REG_LOOKUPS, 32'(1500), 32'hFFFFFFFF, "LOOKUPS after the reset");
+  endtask
+
+  // ==========================================================================
+  // Test: register reset alone in mid-access
+  // ==========================================================================
+
+  task automatic test_register_reset();
+    bit [31:0] value;
+    bit [31:0] lookups_before;
+    bit        completed;
+    int        txn;
+
+    wait_ready();
+    reg_write32(REG_SCRATCH, 32'h1111AAAA);
+    traffic_sets = 32;
+    fork
+      traffic(100000);
+    join_none
+    wait_cycles(200);
+    reg_read32(REG_LOOKUPS, lookups_before);
+
+    // Reset while a write waits for its acknowledge
+    fork
+      begin
+        reg_access(1'b1, REG_SCRATCH, 32'h2222BBBB, value, completed);
+        if (completed) note("write finished before the register reset");
+      end
+      begin
+        repeat (3) @(posedge clk_reg);
+        #1.3;
+        rst_reg_n = 1'b0;
+        repeat (10) @(posedge clk_reg);
+        #1.3;
+        rst_reg_n = 1'b1;
+      end
+    join
+
+    // Access in the first register cycle after the reset, and a lookup in
+    // the first mesh cycle
+    fork
+      begin
+        reg_read32(REG_SCRATCH, value);
+        if (value != 32'h1111AAAA && value != 32'h2222BBBB) fail($sformatf("SCRATCH %h after the register reset", value));
+      end
+      begin
+        @(posedge clk_mesh);
+        txn = send(OP_RD_SHARED, line_address(3, 200, 24'h00F100), 2);
+      end
+    join
+    wait_txn(txn);
+    reg_write32(REG_SCRATCH, 32'h3333CCCC);
+    reg_expect(REG_SCRATCH, 32'h3333CCCC, 32'hFFFFFFFF, "SCRATCH after a fresh write");
+    reg_read32(REG_LOOKUPS, value);
+    if (value <= lookups_before) fail($sformatf("LOOKUPS %0d not kept across the register reset (was %0d)", value, lookups_before));
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after the register reset");
+
+    // Reset in mid-read, with the mesh still busy
+    fork
+      begin
+        reg_access(1'b0, REG_ID, 0, value, completed);
+        if (completed && value != ID_VALUE) fail($sformatf("ID read %h across the register reset", value));
+      end
+      begin
+        repeat (5) @(posedge clk_reg);
+        #2.1;
+        rst_reg_n = 1'b0;
+        repeat (9) @(posedge clk_reg);
+        #2.1;
+        rst_reg_n = 1'b1;
+      end
+    join
+    reg_expect(REG_SCRATCH, 32'h3333CCCC, 32'hFFFFFFFF, "SCRATCH after the second register reset");
+    traffic_stop = 1'b1;
+    drain();
+    check_drained("register reset");
+  endtask
+
+  // ==========================================================================
+  // Test: register port
+  // ==========================================================================
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] pattern;
+    int        txns [$];
+    longint    binv_at_clear;
+    int        reserves;
+    bit [15:0] unmapped [6] = '{16'h0028, 16'h002C, 16'h0040, 16'h0104, 16'h8004, 16'hFFFC};
+
+    // STATUS during the walk
+    reg_read32(REG_STATUS, value);
+    if (value[7:0] != 8'h00) fail($sformatf("STATUS %h shows slices ready during the walk", value));
+    wait_ready();
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    reserves = (link_depth < 8) ? link_depth : 8;
+    reg_expect(REG_CREDITS, 32'(link_depth - reserves), 32'h000000FF, "CREDITS after reset");
+    reg_expect(REG_SCRATCH, 0, 32'hFFFFFFFF, "SCRATCH after reset");
+    reg_expect(REG_INJECT, 0, 32'h1FF, "INJECT after reset");
+    reg_expect(REG_LOOKUPS, 0, 32'hFFFFFFFF, "LOOKUPS after reset");
+    reg_expect(REG_BINVS, 0, 32'hFFFFFFFF, "BINVS after reset");
+    reg_expect(REG_RETRIES, 0, 32'hFFFFFFFF, "RETRIES after reset");
+
+    // SCRATCH holds every bit both ways
+    for (int bit_index = 0; bit_index < 32; bit_index += 3) begin
+      pattern = 32'h1 << bit_index;
+      reg_write32(REG_SCRATCH, pattern);
+      reg_expect(REG_SCRATCH, pattern, 32'hFFFFFFFF, "SCRATCH walking one");
+      reg_write32(REG_SCRATCH, ~pattern);
+      reg_expect(REG_SCRATCH, ~pattern, 32'hFFFFFFFF, "SCRATCH walking zero");
+    end
+    reg_write32(REG_SCRATCH, 32'hFFFFFFFF);
+    reg_expect(REG_SCRATCH, 32'hFFFFFFFF, 32'hFFFFFFFF, "SCRATCH ones");
+    reg_write32(REG_SCRATCH, 32'h00000000);
+    reg_expect(REG_SCRATCH, 32'h00000000, 32'hFFFFFFFF, "SCRATCH zeros");
+
+    // Address bits 1:0 are ignored
+    reg_write32(16'h0007, 32'hA5A5C3C3);
+    reg_expect(16'h0005, 32'hA5A5C3C3, 32'hFFFFFFFF, "SCRATCH at byte offsets");
+
+    // Read-only registers ignore writes, unmapped addresses read 0
+    reg_write32(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
+    reg_write32(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, 32'h0000FFFF, 32'h0000FFFF, "STATUS after a write");
+    reg_write32(REG_CREDITS, 32'hFF);
+    reg_expect(REG_CREDITS, 32'(link_depth - reserves), 32'h000000FF, "CREDITS after a write");
+    foreach (unmapped[i]) begin
+      reg_write32(unmapped[i], 32'hFFFFFFFF);
+      reg_expect(unmapped[i], 0, 32'hFFFFFFFF, "unmapped address");
+    end
+    reg_expect(REG_SCRATCH, 32'hA5A5C3C3, 32'hFFFFFFFF, "SCRATCH after unmapped writes");
+
+    // INJECT fields read back while not armed
+    reg_write32(REG_INJECT, 32'h0000000D);
+    reg_expect(REG_INJECT, 32'h0000000D, 32'h000001FF, "INJECT fields");
+    reg_write32(REG_INJECT, 32'h00000012);
+    reg_expect(REG_INJECT, 32'h00000012, 32'h000001FF, "INJECT fields");
+    reg_write32(REG_INJECT, 32'h0);
+
+    // Counters count events of all slices and clear on a write
+    fill_set(0, 90, 24'h00A000);
+    for (int i = 0; i < 64; i++) begin
+      txns.push_back(send(OP_RD_SHARED, line_address(i % 8, 91 + i / 8, 24'h00A100), i % 4));
+    end
+    foreach (txns[i]) wait_txn(txns[i]);
+    wait_cycles(20);
+    reg_expect(REG_LOOKUPS, 32'(responses_total), 32'hFFFFFFFF, "LOOKUPS");
+    void'(send(OP_RD_SHARED, line_address(0, 90, 24'h00A200), 1));
+    void'(send(OP_RD_SHARED, line_address(0, 90, 24'h00A000), 1));
+    void'(send(OP_RD_SHARED, line_address(0, 90, 24'h00A001), 1));
+    drain();
+    reg_expect(REG_BINVS, 32'(binvs_total), 32'hFFFFFFFF, "BINVS");
+    reg_read32(REG_RETRIES, value);
+    if (value < 2) fail($sformatf("RETRIES %0d after two lookups behind a pending set", value));
+    reg_write32(REG_LOOKUPS, 32'h0);
+    reg_expect(REG_LOOKUPS, 0, 32'hFFFFFFFF, "LOOKUPS after clear");
+    reg_write32(REG_BINVS, 32'hFFFFFFFF);
+    binv_at_clear = binvs_total;
+    reg_expect(REG_BINVS, 0, 32'hFFFFFFFF, "BINVS after clear");
+    reg_write32(REG_RETRIES, 32'h1);
+    reg_expect(REG_RETRIES, 0, 32'hFFFFFFFF, "RETRIES after clear");
+    traffic_sets = 64;
+    traffic(700);
+    drain();
+    reg_expect(REG_LOOKUPS, 32'd700, 32'hFFFFFFFF, "LOOKUPS after 700");
+    reg_expect(REG_BINVS, 32'(binvs_total - binv_at_clear), 32'hFFFFFFFF, "BINVS after traffic");
+    check_drained("registers");
+    check_link_credits("registers");
+  endtask
+
+  // ==========================================================================
+  // Test: random traffic with collisions and back-pressure
+  // ==========================================================================
+
+  task automatic test_stress();
+    wait_ready();
+    traffic_sets = 4;
+    traffic_tag_pool = 10;
+    traffic_hit_pct = 30;
+    traffic_reserved_pct = 2;
+    link_latency = 30;
+    link_jitter = 250;
+    op_weights = '{30, 30, 15, 10, 15};
+    fork
+      traffic(6000);
+      begin
+        for (int i = 0; i < 30; i++) begin
+          wait_cycles($urandom_range(150, 50));
+          rsp_withhold = $urandom_range(2) == 0;
+          link_withhold = $urandom_range(2) == 0;
+          link_burst = $urandom_range(3);
+          bresp_hold = $urandom_range(4) == 0;
+          rsp_delay = $urandom_range(12, 1);
+        end
+        rsp_withhold = 1'b0;
+        link_withhold = 1'b0;
+        bresp_hold = 1'b0;
+        rsp_delay = 2;
+      end
+    join
+    drain(20000);
+    check_drained("stress");
+    check_link_credits("stress");
+  endtask
+
+
+  // ==========================================================================
+  // Test: protocol counterexample cases
+  // ==========================================================================
+
+  task automatic open_case(string name);
+    int    file;
+    string line;
+    file = $fopen({"tests/cases/", name, ".txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("case file tests/cases/%s.txt not found", name));
+      return;
+    end
+    while (!$feof(file)) begin
+      void'($fgets(line, file));
+      if (line.len() > 2 && line.substr(0, 1) == "# " && line.substr(2, 2) != "=") begin
+        note($sformatf("case %s", line.substr(2, line.len() - 2)));
+        break;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  task automatic case_binv_overtakes_grant();
+    int        txns [$];
+    int        late [$];
+    bit [34:0] lines [5];
+    longint    binv_before;
+    bit [31:0] value;
+
+    open_case("protocol_binv_overtakes_grant");
+    for (int i = 0; i < 5; i++) lines[i] = line_address(5, 140, 24'h010000 + 24'(i));
+    txns.push_back(send(OP_RD_SHARED, lines[0], 0));
+    for (int i = 1; i < 4; i++) txns.push_back(send(OP_RD_SHARED, lines[i], 1));
+    wait_txn(txns[3]);
+    for (int i = 0; i < 4; i++) if (done_data[txns[i]][22]) fail("case request of lines A to D hit");
+    wait_cycles(20);
+    binv_before = binvs_total;
+    txns.push_back(send(OP_RD_SHARED, lines[4], 1));
+    wait_txn(txns[4]);
+    if (latency_of(txns[4]) > 10) fail($sformatf("replacement miss answered in %0d cycles", latency_of(txns[4])));
+    if (binvs_total != binv_before + 1 || binv_table[binv_order[binv_order.size() - 1]].la != lines[0]
+        || binv_table[binv_order[binv_order.size() - 1]].agents != 4'b0001) begin
+      fail("request 5 did not send the back-invalidation of A to agent 0 on its first pass");
+    end
+    for (int i = 0; i < 5; i++) late.push_back(send(i % 2 ? OP_RD_OWN : OP_RD_SHARED, lines[i], 2));
+    foreach (late[i]) wait_txn(late[i], 1000);
+    if (latency_of(late[0]) < 150) fail("a lookup to the set completed before the back-invalidation response");
+    if (holdings.exists(longint'(lines[0])) && holdings[longint'(lines[0])][0]) fail("agent 0 still holds A");
+    drain();
+
+    // Variant: a state error in the way of A
+    inject(5, 2);
+    txns.delete();
+    txns.push_back(send(OP_RD_SHARED, line_address(5, 141, 24'h010000), 0));
+    wait_txn(txns[0]);
+    wait_cycles(10);
+    reg_write32(REG_ERR_LOG, 32'h1);
+    model.clear_log();
+    binv_before = binvs_total;
+    txns.push_back(send(OP_SNOOP_SHARED, line_address(5, 141, 24'h010001), 1));
+    wait_txn(txns[1], 1000);
+    if (binvs_total != binv_before + 1 || binv_table[binv_order[binv_order.size() - 1]].agents != 4'b1111) begin
+      fail("the state repair did not invalidate A at all four agents");
+    end
+    if (latency_of(txns[1]) < 150) fail("the snoop completed before the repair's back-invalidation response");
+    expect_log(1'b1, 1'b1, 5, 141, 0, "case state error");
+    drain();
+  endtask
+
+  task automatic case_credit_taken_by_younger();
+    int     first;
+    int     older;
+    int     younger;
+    longint t;
+
+    open_case("protocol_credit_taken_by_younger");
+    for (int k = 0; k <= 6; k++) begin
+      fill_set(7, 150 + 2 * k, 24'h011000);
+      fill_set(7, 151 + 2 * k, 24'h011000);
+      wait_cycles(20);
+      link_withhold = 1'b1;
+      use_every_credit();
+      older = send(OP_RD_SHARED, line_address(7, 150 + 2 * k, 24'h011100), 0);
+      wait_cycles(30);
+      first = binv_order.size();
+      younger = send(OP_RD_SHARED, line_address(7, 151 + 2 * k, 24'h011100), 1);
+      wait_cycles(1 + k);
+      link_burst = 1;
+      wait_cycles(60);
+      if (binv_order.size() != first + 1) begin
+        fail($sformatf("k=%0d: %0d back-invalidations for one credit", k, binv_order.size() - first));
+      end else if (set_of(binv_table[binv_order[first]].la) != 150 + 2 * k) begin
+        fail($sformatf("k=%0d: the younger lookup took the credit granted to the older ask", k));
+      end
+      if (done_at.exists(younger)) fail($sformatf("k=%0d: the younger lookup completed without a credit", k));
+      link_burst = 1;
+      wait_txn(younger, 300);
+      link_withhold = 1'b0;
+      drain();
+    end
+  endtask
+
+  task automatic case_snoop_overtakes_grant();
+    int        first;
+    int        second;
+    int        third;
+    longint    binv_before;
+    bit [34:0] line;
+
+    open_case("protocol_snoop_overtakes_grant");
+    line = line_address(1, 160, 24'h012000);
+    binv_before = binvs_total;
+    first = send(OP_RD_SHARED, line, 0);
+    second = send(OP_RD_OWN, line, 1);
+    wait_txn(second);
+    third = send(OP_SNOOP_INV, line, 2);
+    wait_txn(third);
+    if (done_data[first][23:16] != 8'h00) fail($sformatf("request 1 response %h", done_data[first]));
+    if (done_data[second][22] != 1'b1 || done_data[second][19:16] != 4'b0001) fail($sformatf("request 2 response %h", done_data[second]));
+    if (done_data[third][22] != 1'b1 || done_data[third][19:16] != 4'b0010 || done_data[third][21:20] != 2'd2) begin
+      fail($sformatf("request 3 response %h", done_data[third]));
+    end
+    if (binvs_total != binv_before) fail("a back-invalidation was sent");
+  endtask
+
+  task automatic case_tracker_free_same_edge();
+    int     replace;
+    int     evict;
+    int     follow;
+    int     slots;
+    int     set;
+    longint t;
+
+    open_case("protocol_tracker_free_same_edge");
+    link_latency = 1;
+    for (int k = 0; k <= 8; k++) begin
+      set = 170 + k;
+      fill_set(2, set, 24'h013000);
+      wait_cycles(20);
+      bresp_hold = 1'b1;
+      replace = send(OP_RD_SHARED, line_address(2, set, 24'h013010), 1);
+      wait_txn(replace);
+      evict = send(OP_EVICT, line_address(2, set, 24'h013000), 0);
+      wait_cycles(1);
+      t = sent_at.exists(evict) ? sent_at[evict] : cycle;
+      while (cycle < t + k) @(posedge clk_mesh);
+      bresp_release = 1;
+      wait_txn(evict, 500);
+      if (latency_of(evict) > 8 + k + 30) fail($sformatf("k=%0d: the waiting lookup took %0d cycles", k, latency_of(evict)));
+      bresp_hold = 1'b0;
+      drain();
+      follow = send(OP_RD_SHARED, line_address(2, set, 24'h013001), 3);
+      wait_txn(follow);
+      if (latency_of(follow) != 8) fail($sformatf("k=%0d: the set was not idle afterwards (%0d cycles)", k, latency_of(follow)));
+    end
+
+    // Variant: every tracker entry busy, one response at each offset
+    for (int i = 0; i < 40; i++) fill_set(6, 100 + i, 24'h014000);
+    wait_cycles(20);
+    bresp_hold = 1'b1;
+    slots = 0;
+    for (int i = 0; i < 30; i++) begin
+      longint sent_before;
+      sent_before = binvs_total;
+      replace = send(OP_RD_SHARED, line_address(6, 100 + i, 24'h014100), 2);
+      wait_cycles(40);
+      if (binvs_total == sent_before) break;
+      slots++;
+    end
+    note($sformatf("tracker entries of slice 6: %0d", slots));
+    if (slots < 8 || slots > 24) fail($sformatf("%0d tracker entries, outside 8 to 24", slots));
+    for (int k = 0; k <= 8; k++) begin
+      longint sent_before;
+      if (k > 0) begin
+        replace = send(OP_RD_SHARED, line_address(6, 100 + slots + k, 24'h014100), 2);
+        wait_cycles(1);
+      end
+      t = sent_at.exists(replace) ? sent_at[replace] : cycle;
+      while (cycle < t + k) @(posedge clk_mesh);
+      sent_before = binvs_total;
+      bresp_release = 1;
+      wait_txn(replace, 500);
+      if (binvs_total != sent_before + 1) fail($sformatf("k=%0d: the replayed miss sent %0d back-invalidations", k, binvs_total - sent_before));
+    end
+    bresp_hold = 1'b0;
+    link_latency = 200;
+    drain();
+  endtask
+
+  task automatic test_protocol();
+    wait_ready();
+    case_snoop_overtakes_grant();
+    case_binv_overtakes_grant();
+    case_credit_taken_by_younger();
+    case_tracker_free_same_edge();
+    check_drained("protocol");
+    check_link_credits("protocol");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    #1;
+    wait (cycle >= watchdog_cycles);
+    $display("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #0.5;
+    rst_mesh_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (16) @(posedge clk_mesh);
+    #0.3;
+    rst_reg_n = 1'b1;
+    rst_mesh_n = 1'b1;
+
+    case (test_name)
+      "latency":        test_latency();
+      "workload":       test_workload();
+      "retry_order":    test_retry_order();
+      "credit_burst":   test_credit_burst();
+      "full_trackers":  test_full_trackers();
+      "parity":         test_parity();
+      "backpressure":   test_backpressure();
+      "mesh_reset":     test_mesh_reset();
+      "register_reset": test_register_reset();
+      "registers":      test_registers();
+      "stress":         test_stress();
+      "protocol":       test_protocol();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("%0d requests, %0d responses, %0d back-invalidations, %0d pass-through words checked",
+                   requests_total, responses_total, binvs_total, pt_checked));
+    if (reset_active_age >= 0) note($sformatf("outputs active up to %0d cycles into a mesh reset", reset_active_age));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
