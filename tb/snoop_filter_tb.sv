@@ -43,7 +43,7 @@ module snoop_filter_tb;
       default:          watchdog_cycles = 35000;
     endcase
     if (!$value$plusargs("partner_wait=%d", partner_wait)) begin
-      partner_wait = (test_name == "mesh_reset") ? 0 : 3;
+      partner_wait = 0;
     end
   end
 
@@ -70,10 +70,12 @@ module snoop_filter_tb;
   longint cycle = 0;
   always @(posedge clk_mesh) cycle <= cycle + 1;
 
-  // Cycles since the mesh reset ended. The partners return their first
-  // credits partner_wait cycles after it.
+  // Cycles since the mesh reset ended. Each partner returns its first credit
+  // only after the block's first credit pulse on its own interface, and
+  // partner_wait cycles after the reset at the earliest.
   int mesh_up = 0;
   always @(posedge clk_mesh) mesh_up <= rst_mesh_n ? mesh_up + 1 : 0;
+
 
   // ==========================================================================
   // Design
@@ -132,6 +134,19 @@ module snoop_filter_tb;
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
+
+  // Partners start after the block's first credit pulse
+  bit stop_ready = 1'b0;
+  bit link_ready = 1'b0;
+  always @(posedge clk_mesh) begin
+    if (!rst_mesh_n) begin
+      stop_ready <= 1'b0;
+      link_ready <= 1'b0;
+    end else begin
+      if (mesh_req_credit === 1'b1) stop_ready <= 1'b1;
+      if (bi_rsp_credit === 1'b1) link_ready <= 1'b1;
+    end
+  end
 
   // ==========================================================================
   // Failure reporting
@@ -578,7 +593,7 @@ module snoop_filter_tb;
         void'(rsp_due.pop_front());
         rsp_held++;
       end
-      if (rsp_initial > 0 && mesh_up >= partner_wait) begin
+      if (rsp_initial > 0 && stop_ready && mesh_up >= partner_wait) begin
         mesh_rsp_credit <= 1'b1;
         rsp_initial--;
         rsp_credits++;
@@ -630,7 +645,7 @@ module snoop_filter_tb;
         void'(link_due.pop_front());
         link_held++;
       end
-      if (link_initial > 0 && mesh_up >= partner_wait) begin
+      if (link_initial > 0 && link_ready && mesh_up >= partner_wait) begin
         bi_req_credit <= 1'b1;
         link_initial--;
         link_credits_out++;
