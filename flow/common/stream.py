@@ -10,6 +10,8 @@
 #   top          name of the design
 #   black_boxes  regular expression of the cells that have no layout
 #   out_file     GDS to write
+# and optionally:
+#   block_gds_files  GDS of hardened blocks placed in the design, by spaces
 
 import re
 import sys
@@ -39,6 +41,23 @@ for cell in layout.each_cell():
         cell.clear()
 for path in gds_files.split():
     layout.read(path)
+
+# A hardened block comes whole from its own GDS. Only the block's cell is
+# filled from it: the kit cells and vias that it shares with the design keep
+# the layout read above, so no shape is written twice.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for path in globals().get("block_gds_files", "").split():
+    block = pya.Layout()
+    block.read(path)
+    for index in block.each_top_cell():
+        name = block.cell(index).name
+        cell = layout.cell(name)
+        if cell is None:
+            sys.exit(f"stream: {path} holds {name}, which the design does not place")
+        cell.ghost_cell = True
+    layout.read(path, block_options)
+    print(f"stream: {path} read as a hardened block")
 
 # Pin shapes are copied to the drawn datatype of their layer, so that the
 # metal of a pin is whole in any check that reads drawn layers alone.

@@ -77,10 +77,15 @@ set ground_net     VSS
 set rail_width     0.018
 set rail_pitch     0.54
 
+# The IR analysis draws each slice's current from its M5 supply pins along
+# the slice's middle row, and the 3.9 ohm/um of those 0.12 um straps then
+# dominated the top's drop (13 of 18 mV). The M6 pitch is therefore 5.36 um,
+# a 27th of the distance between the two rows' middles, and the offset puts
+# a VSS and a VDD strap 0.19 um either side of every slice's middle row.
 # layer  width  spacing  pitch  offset
 set straps {
     M5   0.12   0.072    5.4    1.5
-    M6   0.288  0.096    5.4    0.513
+    M6   0.288  0.096    5.36   2.948
     M7   0.544  0.192    10.8   2.0
     M8   1.6    1.0      10.8   3.0
     M9   1.6    1.0      10.8   3.0
@@ -100,16 +105,24 @@ set pin_hor_layer  M6          ;# west and east edges, over the slices
 set pin_ver_layer  M7          ;# north and south edges
 
 # Port groups, edge and window in um about the middle of the edge. The
-# middle of the west and east edges is the spine's.
-set pin_groups {
-    clock    top     {clk_mesh clk_reg rst_mesh_n rst_reg_n}  8
-    mesh     top     {mesh_*}                                 80
-    register top     {reg_*}                                  80
-    scan     top     {scan_*}                                 240
-    link     bottom  {bi_*}                                   80
-    pass_in  left    {pt_in_data*}                            80
-    pass_out right   {pt_out_data*}                           80
+# middle of the west and east edges is the spine's. scan_en reaches every
+# register along the spine, so it enters at the middle like the clocks, and
+# so do the top's own chains, which start and end there.
+set slice_scan_ports {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend slice_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
+set pin_groups [list \
+    clock    top     {clk_mesh clk_reg rst_mesh_n rst_reg_n}         8   \
+    enable   top     {scan_en}                                       16  \
+    chains   top     {scan_in[8] scan_in[9] scan_out[8] scan_out[9]}  24  \
+    mesh     top     {mesh_*}                                        80  \
+    register top     {reg_*}                                         80  \
+    scan     top     $slice_scan_ports                               240 \
+    link     bottom  {bi_*}                                          80  \
+    pass_in  left    {pt_in_data*}                                   80  \
+    pass_out right   {pt_out_data*}                                  80  \
+]
 
 # ============================================================================
 # Placement
@@ -121,3 +134,69 @@ set signal_layers  M2-M7
 set clock_layers   M4-M7
 set place_density  0.60
 set place_seed     1
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Chains 0 to 7 pass through the slices as the netlist connects them. Chain
+# 8 starts on the clk_reg registers at the middle of the spine and, behind
+# one lockup latch, takes the west part. Chain 9 takes the east part. Each
+# runs out along the north half of the spine and back along the south half,
+# so that it starts and ends at the middle, by its ports.
+set flow_sdc_file        [env_or FLOW_SDC_FILE flow/snoop_filter/flow.sdc]
+set scan_in_port         scan_in
+set scan_out_port        scan_out
+set slice_chains         8
+set west_chain           8
+set east_chain           9
+set scan_flop_pattern    {^SDF[HL]x}
+set sync_first_stage     {*.stage_1*}
+set scan_column_width    2.16         ;# snake columns along the spine
+set mesh_clock_port      clk_mesh
+set register_clock_port  clk_reg
+set lockup_master        DLLx1_ASAP7_75t_R
+
+# Scan enable tree: leaf bins of about 60 pins, six bins a branch
+set enable_bin_width        8.64
+set enable_bins_per_branch  6
+set enable_leaf_buffer      BUFx8_ASAP7_75t_R
+set enable_branch_buffer    BUFx8_ASAP7_75t_R
+set enable_root_buffer      BUFx16f_ASAP7_75t_R
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The tree balances the top's registers against the slices' own, whose
+# insertion delay the slice views carry. Wires are estimated as M5, as in
+# the slice, though the top's trunks may climb to M7.
+set clock_wire_layer   M5
+set clock_max_skew     30
+set clock_max_slew     60
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set hold_margin        10
+set setup_margin       10
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+set filler_masters {
+    FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+    DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*
+}
+
+# ============================================================================
+# Bumps
+# ============================================================================
+
+# Supply bumps stand on a square grid over the die, VDD and VSS taking
+# alternate sites along each row and column. Each bump is a pad over the M9
+# straps, modelled as feed points on the straps that it covers.
+set bump_pitch        40.0
+set bump_origin       {12.0 15.5}   ;# first site, so that the sites centre on the die
+set bump_pad          16.0
+set bump_point_step   1.0           ;# feed points along a strap under a pad
