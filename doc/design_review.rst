@@ -50,7 +50,7 @@ The findings are listed in the order in which they were raised.
      - The tag arrays are unknown after reset, about three entries in four fail parity, and the kit's RAM model ORs writes.
      - high
      - After every mesh reset each slice writes an invalid entry with good parity into all ways of all sets before it returns credits. The project's macro models overwrite.
-     - bench ``mesh_reset``; four-state run; gate-level runs from random starts
+     - bench ``mesh_reset``; four-state run (``make check-xstate``); gate-level runs from random starts (sign-off gatesim)
    * - DR-6
      - A tag parity error sends the back-invalidation to the wrong line, and two agents end up holding one line.
      - high
@@ -60,7 +60,7 @@ The findings are listed in the order in which they were raised.
      - A mesh reset of the block alone loses link credits and accepts stale responses.
      - medium
      - ``rst_mesh_n`` is shared with the mesh stop and the link, the register domain survives it, and the register handshake crosses as levels.
-     - bench ``mesh_reset`` and ``reg_reset``
+     - bench ``mesh_reset`` and ``register_reset``
    * - DR-8
      - The tracker count sets the back-invalidation rate, and the figure of 0.64 left out the block's own cycles.
      - medium
