@@ -94,10 +94,13 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# One whole sign-off run at a time, the partition ahead of the top.
-signoff: synth-slice synth-top
+# Every level from a clean checkout to GDS and views, then one whole sign-off
+# run at a time, the partition ahead of the top, then the own checks. A level
+# that is not signed off stops the target.
+signoff: slice-handoff top-handoff
 	signoff run signoff/sf_slice.toml
 	signoff run signoff/snoop_filter.toml
+	$(MAKE) checks
 
 # ============================================================================
 # Clean

@@ -45,7 +45,7 @@ signoff_step() {
 
 step kit            make kit
 step lock           signoff lock
-step bench          signoff_step bench signoff/snoop_filter.toml --only lock,design,bench,mutants
+step bench          signoff_step bench signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants
 step synth-slice    make synth-slice
 step place-slice    make slice-place slice-views-placed
 step floorplan      make slice-check
