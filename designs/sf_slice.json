@@ -55,7 +55,18 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=latency",
+      "+test=workload",
+      "+test=retry_order",
+      "+test=credit_burst",
+      "+test=full_trackers",
+      "+test=parity",
+      "+test=backpressure",
+      "+test=mesh_reset",
+      "+test=register_reset",
+      "+test=registers +link_credits=12",
+      "+test=stress",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",
