@@ -91,12 +91,6 @@ from = ["rst_mesh_n", "rst_reg_n"]
 modes = ["func"]
 reason = "raw resets, each into the two-register sf_sync of its own reset synchronizer"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_mesh_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "the scan flop's own multiplexer selects SI in shift, so the raw reset still reaches only the synchronizer's first stage"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
@@ -139,3 +133,8 @@ names = ["mesh_req_data[56]", "mesh_req_data[57]", "mesh_req_data[58]", "mesh_re
          "bi_rsp_data[18]", "bi_rsp_data[19]", "bi_rsp_data[20]", "bi_rsp_data[21]", "bi_rsp_data[22]",
          "bi_rsp_data[23]", "reg_addr[0]", "reg_addr[1]"]
 reason = "reserved request and response bits, ignored by the interface datasheet, and the byte offset of a 32-bit register"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_8"]
+reason = "lockup latch where scan chain 8 passes from clk_reg to clk_mesh registers, stitched in layout"
