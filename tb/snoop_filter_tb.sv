@@ -32,10 +32,10 @@ module snoop_filter_tb;
       "latency":        watchdog_cycles = 10000;
       "retry_order":    watchdog_cycles = 10000;
       "register_reset": watchdog_cycles = 8000;
-      "parity":         watchdog_cycles = 15000;
-      "full_trackers":  watchdog_cycles = 15000;
-      "backpressure":   watchdog_cycles = 18000;
-      "credit_burst":   watchdog_cycles = 18000;
+      "parity":         watchdog_cycles = 22000;
+      "full_trackers":  watchdog_cycles = 40000;
+      "backpressure":   watchdog_cycles = 25000;
+      "credit_burst":   watchdog_cycles = 25000;
       "workload":       watchdog_cycles = 25000;
       "mesh_reset":     watchdog_cycles = 25000;
       "registers":      watchdog_cycles = 25000;
@@ -319,6 +319,8 @@ module snoop_filter_tb;
   // Back-invalidation matching
   // ==========================================================================
 
+  bit trace_binv = $test$plusargs("trace_binv");
+
   function automatic int new_binv(int slice, bit [34:0] la, bit [3:0] agents);
     binv_rec_t record;
     int        id;
@@ -346,6 +348,7 @@ module snoop_filter_tb;
     entry  = int'(data[43:39]);
     slice  = int'(data[46:44]);
     binvs_total++;
+    if (trace_binv) note($sformatf("bi_req slice %0d entry %0d LA %h agents %b", int'(data[46:44]), int'(data[43:39]), data[34:0], data[38:35]));
     if (data[63:47] != 0) fail($sformatf("back-invalidation reserved bits %h", data[63:47]));
     if (int'(hash_slice(la)) != slice) fail($sformatf("back-invalidation LA %h from slice %0d, hash gives %0d", la, slice, hash_slice(la)));
     if (agents == 4'b0000) fail($sformatf("back-invalidation LA %h names no agent", la));
@@ -568,6 +571,7 @@ module snoop_filter_tb;
         lookup = req_queue.pop_front();
         lookup.sent = cycle + 1;
         sent_at[lookup.txn] = cycle + 1;
+        if (trace_binv) note($sformatf("send TXN %0d %s slice %0d set %0d", lookup.txn, op_name(lookup.op), lookup.slice, lookup.set));
         outstanding[lookup.txn] = lookup;
         mesh_req_valid <= 1'b1;
         mesh_req_data  <= pack_request(lookup, 8'($urandom));
@@ -833,6 +837,17 @@ module snoop_filter_tb;
 
   function automatic bit quiet();
     return req_queue.size() == 0 && outstanding.size() == 0 && bresp_queue.size() == 0;
+  endfunction
+
+  // Answer the back-invalidations open on one set at the next link cycle
+  function automatic void answer_set(int slice, int set);
+    foreach (bresp_queue[i]) begin
+      int id;
+      id = bresp_queue[i].id;
+      if (id >= 0 && binv_table.exists(id) && binv_table[id].slice == slice && set_of(binv_table[id].la) == set) begin
+        bresp_queue[i].due = cycle;
+      end
+    end
   endfunction
 
   // Wait until every lookup is answered and every back-invalidation closed
@@ -1255,6 +1270,53 @@ module snoop_filter_tb;
     end
   endtask
 
+  // Eight credit waiters in every slice, sent in eight groups of one per
+  // slice. Each burst of eight credits serves the oldest waiter of every
+  // slice in age order. Eight rounds put a credit waiter in every retry slot
+  // of every slice.
+  task automatic credit_rounds();
+    int     waiters [8][$];
+    int     order [8];
+    int     expected [$];
+    int     first;
+    bit [23:0] tag;
+
+    use_every_credit();
+    for (int round = 0; round < 8; round++) begin
+      for (int s = 0; s < 8; s++) waiters[s].delete();
+      tag = 24'h00E000 + 24'(round * 16);
+      for (int group = 0; group < 8; group++) begin
+        for (int i = 0; i < 8; i++) order[i] = (slice_order[i] + 3 * group + round) % 8;
+        for (int i = 0; i < 8; i++) begin
+          waiters[order[i]].push_back(send(OP_RD_SHARED, line_address(order[i], 200 + 8 * (round % 4) + group, tag + 24'(group)),
+                                           (i + group) % 4));
+        end
+      end
+      wait_sent(60);
+      for (int s = 0; s < 8; s++) foreach (waiters[s][j]) begin
+        if (done_at.exists(waiters[s][j])) fail("a credit waiter completed without a link credit");
+      end
+      for (int group = 0; group < 8; group++) begin
+        first = binv_order.size();
+        link_burst = 8;
+        wait_cycles(40);
+        expected.delete();
+        for (int i = 0; i < 8; i++) expected.push_back((slice_order[i] + 3 * group + round) % 8);
+        expect_binv_slices(first, expected, $sformatf("round %0d burst %0d", round, group));
+        if (binv_order.size() != first + 8) fail($sformatf("round %0d: %0d grants for 8 credits", round, binv_order.size() - first));
+      end
+      for (int s = 0; s < 8; s++) begin
+        foreach (waiters[s][j]) wait_txn(waiters[s][j], 300);
+        for (int j = 1; j < waiters[s].size(); j++) begin
+          if (done_at[waiters[s][j]] < done_at[waiters[s][j - 1]]) begin
+            fail($sformatf("round %0d: credit waiters of slice %0d answered out of arrival order (TXN %0d before TXN %0d)",
+                           round, s, waiters[s][j], waiters[s][j - 1]));
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_credit_burst();
     int txns [$];
     int expected [$];
@@ -1321,6 +1383,8 @@ module snoop_filter_tb;
     foreach (slice_order_b[i]) expected.push_back(slice_order_b[i]);
     expect_binv_slices(first + 8, expected, "second of two per slice");
 
+    credit_rounds();
+
     // Credits return, reserves are given again, and none is lost
     link_withhold = 1'b0;
     drain();
@@ -1364,10 +1428,12 @@ module snoop_filter_tb;
     drain();
     check_drained("full trackers");
 
+    // Every slice keeps all 24 tracker entries busy
     most = 0;
     for (int s = 0; s < 8; s++) begin
       if (pending_max[s] > most) most = pending_max[s];
-      if (pending_max[s] < 8) fail($sformatf("slice %0d kept only %0d back-invalidations open", s, pending_max[s]));
+      note($sformatf("slice %0d kept %0d back-invalidations open", s, pending_max[s]));
+      if (pending_max[s] != 24) fail($sformatf("slice %0d kept %0d back-invalidations open, it has 24 tracker entries", s, pending_max[s]));
     end
     note($sformatf("most back-invalidations open in one slice: %0d", most));
     $display("FIGURE tracker_entries %0d", most);
@@ -1375,6 +1441,41 @@ module snoop_filter_tb;
     note($sformatf("RETRIES %0d", retries));
     if (retries < 32'(8 * (28 - most))) fail($sformatf("RETRIES %0d too low for lookups that found no tracker entry", retries));
     check_link_credits("full trackers");
+
+    replacement_sweep();
+    check_link_credits("replacement sweep");
+  endtask
+
+  // Four allocations, a hit on the first line and one replacement in every
+  // set of every slice, one request per cycle. The model predicts each
+  // victim, so the pLRU bits of every set are checked, and the replacements
+  // of other sets in a slice come between each set's hit and its own victim
+  // choice.
+  task automatic replacement_sweep();
+    bit [23:0] base;
+    longint    start;
+    longint    binv_before;
+
+    base = 24'h020000;
+    link_latency = 24;
+    start = cycle;
+    binv_before = binvs_total;
+    for (int set = 0; set < 256; set++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int s = 0; s < 8; s++) void'(send(OP_RD_SHARED, line_address(s, set, base + 24'(w)), w));
+      end
+    end
+    for (int set = 0; set < 256; set++) begin
+      for (int s = 0; s < 8; s++) void'(send(OP_RD_SHARED, line_address(s, set, base), 0));
+    end
+    for (int i = 1; i <= 256; i++) begin
+      for (int s = 0; s < 8; s++) void'(send(OP_RD_OWN, line_address(s, i % 256, base + 24'h10), (s + i) % 4));
+    end
+    drain(30000);
+    check_drained("replacement sweep");
+    note($sformatf("replacement sweep: %0d lookups and %0d back-invalidations in %0d cycles",
+                   8 * 256 * 6, binvs_total - binv_before, cycle - start));
+    link_latency = 200;
   endtask
 
   // ==========================================================================
@@ -1398,6 +1499,51 @@ module snoop_filter_tb;
       fail($sformatf("%s: ERR_LOG %h, expected kind %0d slice %0d set %0d way %0d", what, value, state_kind, slice, set, way));
     end
     if (value[31:15] != 0) fail($sformatf("%s: ERR_LOG reserved bits %h", what, value));
+  endtask
+
+  // Arm one slice, then change the entry of way 1 in the set with a lookup,
+  // which makes the armed write
+  task automatic inject_write(int slice, int kind, int set, bit [23:0] tag_base);
+    int txn;
+    reg_write32(REG_INJECT, 32'h100 | (kind << 3) | slice);
+    wait_cycles(6);
+    model.arm(slice, kind);
+    txn = send(OP_RD_OWN, line_address(slice, set, tag_base + 24'd1), 1);
+    wait_txn(txn);
+  endtask
+
+  // A tag repair and a state repair in every slice
+  task automatic parity_every_slice();
+    int txn;
+
+    reg_write32(REG_ERR_LOG, 32'h1);
+    model.clear_log();
+    reg_write32(REG_ERR_COUNT, 32'h0);
+    for (int s = 0; s < 8; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        void'(send(OP_RD_SHARED, line_address(s, 190, 24'h015000 + 24'(w)), w));
+        void'(send(OP_RD_SHARED, line_address(s, 191, 24'h015000 + 24'(w)), w));
+      end
+    end
+    drain();
+
+    // Tag errors, logged one slice at a time
+    for (int s = 0; s < 8; s++) begin
+      inject_write(s, 1, 190, 24'h015000);
+      txn = send(OP_SNOOP_SHARED, line_address(s, 190, 24'h015002), 0);
+      wait_txn(txn);
+      expect_log(1'b1, 1'b0, s, 190, 1, $sformatf("tag error in slice %0d", s));
+      reg_write32(REG_ERR_LOG, 32'h1);
+      model.clear_log();
+    end
+
+    // State errors, found together in slice order
+    for (int s = 0; s < 8; s++) inject_write(s, 2, 191, 24'h015000);
+    for (int s = 0; s < 8; s++) void'(send(OP_SNOOP_SHARED, line_address(s, 191, 24'h015002), 0));
+    drain();
+    check_drained("a repair in every slice");
+    expect_log(1'b1, 1'b1, 0, 191, 1, "first of eight state errors");
+    reg_expect(REG_ERR_COUNT, 32'd16, 32'hFFFFFFFF, "a tag and a state error in every slice");
   endtask
 
   task automatic test_parity();
@@ -1488,6 +1634,8 @@ module snoop_filter_tb;
     drain();
     check_drained("parity");
 
+    parity_every_slice();
+
     // Poison lasts until the next mesh reset
     mesh_reset(10);
     wait_ready();
@@ -1504,12 +1652,79 @@ module snoop_filter_tb;
   // Test: back-pressure with a full retry queue
   // ==========================================================================
 
+  // Lookups that wait behind one pending set and never allocate
+  task automatic queue_behind(int set, int count, bit [23:0] tag_base, ref int txns [$]);
+    int ops [4] = '{OP_SNOOP_SHARED, OP_EVICT, OP_SNOOP_SHARED, OP_SNOOP_INV};
+    for (int i = 0; i < count; i++) begin
+      for (int s = 0; s < 8; s++) begin
+        txns.push_back(send(ops[i % 4], line_address(s, set, tag_base + 24'(1 + i % 3)), (s + i) % 4));
+      end
+    end
+  endtask
+
+  // Wait for the request port to take every queued request
+  task automatic wait_sent(int settle);
+    while (req_queue.size() > 0) @(posedge clk_mesh);
+    wait_cycles(settle);
+  endtask
+
+  // Every retry queue wraps with its head held at slot 61 (counting from
+  // reset). A chain behind set 110 moves the tail to 61, the head waits
+  // there on set 111, a chain behind set 112 takes slots 62 to 59, and the
+  // second lookup to set 111 lands in slot 60, so each successor search
+  // starts from a high head and wraps.
+  task automatic retry_wrap();
+    int        chain [$];
+    int        heads [$];
+    int        seconds [$];
+    bit [23:0] tag;
+
+    tag = 24'h016000;
+    link_latency = 100000;
+    for (int s = 0; s < 8; s++) begin
+      fill_set(s, 110, tag);
+      fill_set(s, 111, tag);
+      fill_set(s, 112, tag);
+    end
+    wait_cycles(30);
+
+    // Tail to slot 61
+    for (int s = 0; s < 8; s++) void'(send(OP_RD_SHARED, line_address(s, 110, tag + 24'h10), 0));
+    wait_cycles(30);
+    queue_behind(110, 61, tag, chain);
+    wait_sent(40);
+    foreach (chain[i]) if (done_at.exists(chain[i])) fail("a lookup behind a pending set completed");
+    for (int s = 0; s < 8; s++) answer_set(s, 110);
+    foreach (chain[i]) wait_txn(chain[i], 2000);
+    chain.delete();
+
+    // Head at slot 61, a chain from 62 around to 59, its successor at 60
+    for (int s = 0; s < 8; s++) void'(send(OP_RD_SHARED, line_address(s, 111, tag + 24'h10), 0));
+    wait_cycles(30);
+    for (int s = 0; s < 8; s++) heads.push_back(send(OP_SNOOP_SHARED, line_address(s, 111, tag + 24'd1), s % 4));
+    wait_cycles(20);
+    for (int s = 0; s < 8; s++) void'(send(OP_RD_SHARED, line_address(s, 112, tag + 24'h10), 0));
+    wait_cycles(30);
+    queue_behind(112, 62, tag, chain);
+    for (int s = 0; s < 8; s++) seconds.push_back(send(OP_RD_SHARED, line_address(s, 111, tag + 24'd2), s % 4));
+    wait_sent(40);
+    foreach (heads[i]) if (done_at.exists(heads[i]) || done_at.exists(seconds[i])) fail("a lookup to a pending set completed");
+    for (int s = 0; s < 8; s++) answer_set(s, 112);
+    foreach (chain[i]) wait_txn(chain[i], 2000);
+    for (int s = 0; s < 8; s++) answer_set(s, 111);
+    foreach (seconds[i]) wait_txn(seconds[i], 500);
+    link_latency = 200;
+    drain();
+    check_drained("retry queue wrap");
+  endtask
+
   task automatic test_backpressure();
     int        txn;
     bit [31:0] retries;
     longint    binv_before;
 
     wait_ready();
+    retry_wrap();
     for (int s = 0; s < 8; s++) fill_set(s, 70, 24'h008000);
     fill_set(4, 71, 24'h008000);
     wait_cycles(40);
