@@ -298,7 +298,9 @@ given one in advance, so an ordinary replacement miss is answered without
 waiting. While any slice waits, the held spare credits are returned and each
 free credit goes to the slice with the oldest waiting request. Age is compared
 on an 11-bit arrival stamp, so the order is exact for requests that have waited
-under 1024 cycles.
+under 1024 cycles. A slice's ask is seen three cycles late, and a slice stops
+asking for one cycle whenever it writes a new credit waiter, so a credit that
+arrives in such a cycle can go to a younger request in another slice.
 
 6. Timing
 =========
