@@ -81,3 +81,36 @@ fill. A record of each run that decided something stands beside this table.
      - n/a
      - 2,199.1
      - ``r04_top_place.rst``
+   * - R6
+     - c15dcbf
+     - sf_slice
+     - GDS, full sign-off
+     - +50.1 sign-off
+     - 0
+     - +7.0 sign-off
+     - 0
+     - 0
+     - 2,946.5
+     - ``r05_slice_signoff2.rst``
+   * - R7
+     - 51354e2
+     - snoop_filter
+     - GDS, full sign-off
+     - +128.4 sign-off
+     - 0
+     - +10.0 sign-off
+     - 0
+     - 0
+     - top cells 16,552
+     - ``r06_top_route.rst``
+   * - R8
+     - b94043b
+     - snoop_filter
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r07_mutants.rst``
