@@ -1465,8 +1465,26 @@ module snoop_filter_tb;
         for (int s = 0; s < 8; s++) void'(send(OP_RD_SHARED, line_address(s, set, base + 24'(w)), w));
       end
     end
+    // Hits that leave each of the three pLRU bits at both values over the
+    // sets: the victims are ways 3, 2, 0 and 1 for sets 0, 1, 2 and 3 mod 4
     for (int set = 0; set < 256; set++) begin
-      for (int s = 0; s < 8; s++) void'(send(OP_RD_SHARED, line_address(s, set, base), 0));
+      for (int s = 0; s < 8; s++) begin
+        case (set % 4)
+          0: begin
+            void'(send(OP_RD_SHARED, line_address(s, set, base + 24'd2), 2));
+            void'(send(OP_RD_SHARED, line_address(s, set, base), 0));
+          end
+          1: void'(send(OP_RD_SHARED, line_address(s, set, base), 0));
+          2: begin
+            void'(send(OP_RD_SHARED, line_address(s, set, base + 24'd1), 1));
+            void'(send(OP_RD_SHARED, line_address(s, set, base + 24'd3), 3));
+          end
+          default: begin
+            void'(send(OP_RD_SHARED, line_address(s, set, base), 0));
+            void'(send(OP_RD_SHARED, line_address(s, set, base + 24'd2), 2));
+          end
+        endcase
+      end
     end
     for (int i = 1; i <= 256; i++) begin
       for (int s = 0; s < 8; s++) void'(send(OP_RD_OWN, line_address(s, i % 256, base + 24'h10), (s + i) % 4));
@@ -1474,7 +1492,7 @@ module snoop_filter_tb;
     drain(30000);
     check_drained("replacement sweep");
     note($sformatf("replacement sweep: %0d lookups and %0d back-invalidations in %0d cycles",
-                   8 * 256 * 6, binvs_total - binv_before, cycle - start));
+                   8 * 256 * 6 + 8 * 192, binvs_total - binv_before, cycle - start));
     link_latency = 200;
   endtask
 
