@@ -450,7 +450,7 @@ stands under the left column, pins inward, beside the input arbiter. Every
 macro has a 1.08 um keep-out without rows.
 
 Signals route on M2 to M5. M1 carries the cell pins and rails. The supply
-grid has M1 and M2 rails, M5 straps of 0.12 um at a 5.4 um pitch, which are
+grid has M1 and M2 rails, M5 straps of 0.12 um at a 2.7 um pitch, which are
 the slice's supply pins, a ring of M4 and M5 in the die margin, and M4 to M5
 vias where the straps cross the macros' supply bars. Taps are at most 25 um
 apart along every row.

@@ -80,10 +80,16 @@ set power_net          VDD
 set ground_net         VSS
 set rail_width         0.018
 set rail_pitch         0.54
+
+# The IR analysis draws a macro's current from the middle of each of its M4
+# supply bars, so the drop is set by the bar between the middle and the
+# nearest strap. At a 2.7 um pitch three straps of each net cross every
+# macro, and both nets pass within 0.4 um of the left column's middle, where
+# the retry macro draws the most current.
 set strap_layer        M5
 set strap_width        0.12
 set strap_spacing      0.072
-set strap_pitch        5.4
+set strap_pitch        2.7
 set strap_offset       1.5
 set ring_layers        {M5 M4}
 set ring_width         0.12
