@@ -455,6 +455,34 @@ the slice's supply pins, a ring of M4 and M5 in the die margin, and M4 to M5
 vias where the straps cross the macros' supply bars. Taps are at most 25 um
 apart along every row.
 
+6.1 Top floorplan
+-----------------
+
+The top places the routed slice eight times in two rows of four about an
+east-west spine. The north row (``u_slice_0`` to ``u_slice_3``) is mirrored
+top to bottom, so every slice's pin edge faces the spine. Each slice is moved
+by at most a track to put its pins on the top's M5 tracks, which leaves plain
+channels of 4.25 to 4.34 um between slices, with no rows or cells. The spine
+is 72 rows (19.44 um) high, sized from the top's synthesized cells plus the
+scan swap (2,018 um2) at 40% over its 260.9 um length, and the die is
+263.088 x 271.08 um.
+
+Three regions of the spine keep their cells together: pass-through stage 1 in
+the west 13 um, stage 2 in the east 13 um, and the register block in 17.3 um
+at the centre, under the north pins. The other units are left to
+timing-driven placement, which puts each slice's response queue beside its
+slice. Fencing them at the centre, as first planned, doubled the wire length
+and raised the horizontal routing demand from 1.45 to 4.1 times the
+estimate's target. Mesh, register and scan pins are on the north edge,
+back-invalidate pins on the south edge, ``pt_in_data`` on the west edge and
+``pt_out_data`` on the east edge, each bus near the spine.
+
+Signals route on M2 to M7. The top's grid has M1 and M2 rails in the spine,
+M5 straps, M6 straps of 0.288 um at a 5.36 um pitch that join each slice's M5
+pins, M7 straps, and M8 and M9 straps of 1.6 um for power only. Supplies
+enter from bumps on M9, modelled as a 40 um grid of 16 um pads with VDD and
+VSS on alternate sites.
+
 7. Clocking
 ===========
 
@@ -472,6 +500,15 @@ after the first global placement. ``SDFH`` has only an inverted output, so
 every hop inverts, and ``scan_out`` gives the inverse of ``scan_in`` after
 4,013 shift cycles. ``scan_en`` is buffered by a tree of about 215 cells to
 the 4,101 scan and clock-gate enable pins.
+
+The top's two clock trees are built after its scan chains, with the clock
+latency that the slice's timing view carries, so the slices' registers switch
+within about 20 ps of the top's mean arrival (356 ps at SS). Top chains 0 to 7
+pass through ``u_slice_0`` to ``u_slice_7``. Chains 8 and 9 hold the top's own
+3,447 registers, stitched by location along the spine. Chain 8 starts on the
+87 ``clk_reg`` registers and passes a lockup latch (``scan_lockup_8``,
+transparent while ``clk_reg`` is low) before its ``clk_mesh`` registers. No
+chain ends on a synchronizer's first stage.
 
 8. Budgets
 ==========
