@@ -114,3 +114,14 @@ fill. A record of each run that decided something stands beside this table.
      - n/a
      - n/a
      - ``r07_mutants.rst``
+   * - R9
+     - cc8bf64
+     - sf_slice
+     - GDS, power, ir, slack, routing
+     - +54.7 sign-off
+     - 0
+     - +8.9 sign-off
+     - 0
+     - 0
+     - slice
+     - ``r08_slice_ir.rst``
