@@ -23,3 +23,9 @@ name = "clk_mesh"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline frozen with the RTL: a 60.912 x 123.120 um core, 54% starting
+# utilization of the frozen netlist's cells and macros, and 0.54 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 7700

@@ -59,3 +59,9 @@ min = 1.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 10
+
+# Outline frozen with the RTL: two rows of four slices about the spine,
+# 4.32 um channels, 263.088 x 271.080 um
+[[goal]]
+figure = "die_area_um2"
+max = 71400
