@@ -11,7 +11,7 @@ source flow/snoop_filter/figures.tcl
 
 set sdc_file $flow_sdc_file
 set ::clock_tree_built 1
-load_stage 9_route
+load_stage 10_eco
 
 # Every gap in the spine rows is filled, taps stay where they are
 filler_placement $filler_masters
@@ -41,7 +41,7 @@ puts [format "fill: every row site taken, %.1f um2" [expr {$row_area / 1e6}]]
 # Chains still whole after the hold buffers of the repairs
 set chains [trace_top_chains]
 file mkdir $reports_dir
-set chain_report [file join $reports_dir 10_fill_chains.txt]
+set chain_report [file join $reports_dir 11_fill_chains.txt]
 write_chain_report $chain_report $chains
 lassign [enable_tree [[$block findBTerm scan_en] getNet]] tree_cells tree_pins tree_levels
 set report [open $chain_report a]
@@ -49,17 +49,17 @@ puts $report "\nscan_en tree: $tree_cells buffers and inverters in $tree_levels 
 close $report
 
 # Router markers after the fill, decap metal included
-detailed_route -check_only -output_drc [file join $reports_dir 10_fill_drc.rpt]
+detailed_route -check_only -output_drc [file join $reports_dir 11_fill_drc.rpt]
 set markers [drt::detailed_route_num_drvs]
 
-save_stage 10_fill
+save_stage 11_fill
 write_db [file join $results_dir final.odb]
 write_def [file join $results_dir final.def]
 write_verilog [file join $results_dir final.v]
 
 extract_parasitics -for_timing -ext_model_file [file join $kit_platform rcx_patterns.rules]
 report_checks -corner slow -path_delay max -group_path_count 3 \
-    -format full_clock_expanded -digits 1 > [file join $reports_dir 10_fill_timing.txt]
+    -format full_clock_expanded -digits 1 > [file join $reports_dir 11_fill_timing.txt]
 report_checks -corner fast -path_delay min -group_path_count 3 \
-    -format full_clock_expanded -digits 1 >> [file join $reports_dir 10_fill_timing.txt]
-stage_figures 10_fill - $markers
+    -format full_clock_expanded -digits 1 >> [file join $reports_dir 11_fill_timing.txt]
+stage_figures 11_fill - $markers
