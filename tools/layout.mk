@@ -32,6 +32,9 @@ slice_layout_env = KIT_DIR=$(KIT_DIR) SYNTH_NETLIST=$(sf_slice_NETLIST) \
     SDC_FILE=$(sf_slice_LAYOUT_SDC) RESULTS_DIR=$(SLICE_LAYOUT) \
     REPORTS_DIR=$(SLICE_LAYOUT)/reports STAGE_CHECKS=tools/layout_checks.tcl
 
+# The ECO on the routed slice times both sign-off modes
+SLICE_ECO_INPUTS := $(call stamps,flow/common/eco.tcl flow/sf_slice/figures.tcl constraints/sf_slice.shift.sdc)
+
 # One stage: $(1) its database name, $(2) its script, $(3) its input
 define slice_stage
 $(SLICE_LAYOUT)/$(1).odb $(SLICE_LAYOUT)/$(1).def &: $(3) $(call stamps,flow/sf_slice/$(2).tcl) $(SLICE_FLOW) $(SLICE_SDC_ALL)
@@ -52,12 +55,13 @@ $(eval $(call slice_stage,6_stitch,stitch,$(SLICE_LAYOUT)/5_place.odb $(call sta
 $(eval $(call slice_stage,7_cts,cts,$(SLICE_LAYOUT)/6_stitch.odb $(call stamps,flow/sf_slice/figures.tcl)))
 $(eval $(call slice_stage,8_grt,grt,$(SLICE_LAYOUT)/7_cts.odb $(call stamps,flow/sf_slice/figures.tcl)))
 $(eval $(call slice_stage,9_route,route,$(SLICE_LAYOUT)/8_grt.odb $(call stamps,flow/sf_slice/figures.tcl)))
-$(eval $(call slice_stage,10_fill,fill,$(SLICE_LAYOUT)/9_route.odb $(call stamps,flow/sf_slice/chain.tcl flow/sf_slice/figures.tcl)))
+$(eval $(call slice_stage,10_eco,eco,$(SLICE_LAYOUT)/9_route.odb $(SLICE_ECO_INPUTS)))
+$(eval $(call slice_stage,11_fill,fill,$(SLICE_LAYOUT)/10_eco.odb $(call stamps,flow/sf_slice/chain.tcl flow/sf_slice/figures.tcl)))
 
 # Netlists for the equivalence check: placed, stitched and final
 $(SLICE_LAYOUT)/5_place.v: $(SLICE_LAYOUT)/5_place.odb ;
 $(SLICE_LAYOUT)/6_stitch.v: $(SLICE_LAYOUT)/6_stitch.odb ;
-$(SLICE_LAYOUT)/final.odb $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/final.v: $(SLICE_LAYOUT)/10_fill.odb ;
+$(SLICE_LAYOUT)/final.odb $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/final.v: $(SLICE_LAYOUT)/11_fill.odb ;
 
 # Reports of the placed slice, timing at the slow corner
 $(SLICE_LAYOUT)/reports/5_place_summary.txt: $(SLICE_LAYOUT)/5_place.odb flow/sf_slice/report.tcl $(SLICE_FLOW)

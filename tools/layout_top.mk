@@ -38,6 +38,9 @@ TOP_SDC_ALL := $(call stamps,$(snoop_filter_LAYOUT_SDC) $(wildcard constraints/d
 TOP_BACK_END := $(call stamps,flow/snoop_filter/flow.sdc flow/snoop_filter/unread_inputs.sdc flow/snoop_filter/chain.tcl \
                 flow/snoop_filter/figures.tcl tools/layout_top_settings.tcl)
 
+# The ECO on the routed top times both sign-off modes
+TOP_ECO_INPUTS := $(call stamps,flow/common/eco.tcl constraints/snoop_filter.shift.sdc)
+
 top_layout_env = KIT_DIR=$(KIT_DIR) SYNTH_NETLIST=$(snoop_filter_NETLIST) \
     SDC_FILE=$(snoop_filter_LAYOUT_SDC) RESULTS_DIR=$(TOP_LAYOUT) \
     REPORTS_DIR=$(TOP_LAYOUT)/reports STAGE_CHECKS=$(TOP_STAGE_CHECKS) \
@@ -64,11 +67,12 @@ $(eval $(call top_stage,6_stitch,stitch,$(TOP_LAYOUT)/5_place.odb $(TOP_BACK_END
 $(eval $(call top_stage,7_cts,cts,$(TOP_LAYOUT)/6_stitch.odb $(TOP_BACK_END)))
 $(eval $(call top_stage,8_grt,grt,$(TOP_LAYOUT)/7_cts.odb $(TOP_BACK_END)))
 $(eval $(call top_stage,9_route,route,$(TOP_LAYOUT)/8_grt.odb $(TOP_BACK_END)))
-$(eval $(call top_stage,10_fill,fill,$(TOP_LAYOUT)/9_route.odb $(TOP_BACK_END)))
+$(eval $(call top_stage,10_eco,eco,$(TOP_LAYOUT)/9_route.odb $(TOP_BACK_END) $(TOP_ECO_INPUTS)))
+$(eval $(call top_stage,11_fill,fill,$(TOP_LAYOUT)/10_eco.odb $(TOP_BACK_END)))
 
 # Netlists for the equivalence check: stitched and final
 $(TOP_LAYOUT)/6_stitch.v: $(TOP_LAYOUT)/6_stitch.odb ;
-$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/10_fill.odb ;
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/11_fill.odb ;
 
 # Reports of the placed top, timing at the slow corner
 $(TOP_LAYOUT)/reports/5_place_summary.txt: $(TOP_LAYOUT)/5_place.odb flow/snoop_filter/report.tcl
