@@ -32,84 +32,75 @@ report_check_types -violators -max_delay -min_delay -max_slew -max_capacitance -
     -digits 1 > [file join $reports_dir 10_eco_before.txt]
 
 # ============================================================================
-# Repair
+# Repair rounds
 # ============================================================================
 
-# Every placed cell is locked first, so that repair and legalization move
-# only the cells that repair adds or resizes.
+# A round repairs what violates, places and routes the changed cells, and
+# times the result. Ends that meet by a hair after repair can miss again
+# once their wires are drawn, so a further round takes on what is left.
+set eco_rounds 3
 set cells_before [cell_record]
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held [$inst getName]
-    }
-}
 set unwired_before [unwired_nets]
+set rerouted_nets [dict create]
+set returned 0
+set markers -
+set record $before
+set rounds 0
+set saved 0
 
-# Each repair runs only on a class that violates, against the limits and
-# slack that sign-off takes, without margin.
-global_route -start_incremental
-if {[dict get $before "slew violations"] + [dict get $before "capacitance violations"]
-    + [dict get $before "fanout violations"] > 0} {
-    repair_design
-}
-if {[sta::endpoint_violation_count max] > 0} {
-    repair_timing -setup
-}
-if {[sta::endpoint_violation_count min] > 0} {
-    repair_timing -hold
-}
+while {$rounds < $eco_rounds && [violation_total $record] > 0} {
+    incr rounds
+    set cells_round [cell_record]
 
-set added {}
-set resized {}
-set removed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        lappend added $inst
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend resized $inst
+    # Each repair runs only on a class that violates, against the limits
+    # and slack that sign-off takes. At a hold margin of 0 the repair also
+    # pads ends that meet narrowly, so its margin is 0.01 ps under 0.
+    global_route -start_incremental
+    if {[dict get $record "slew violations"] + [dict get $record "capacitance violations"]
+        + [dict get $record "fanout violations"] > 0} {
+        repair_design
+    }
+    if {[sta::endpoint_violation_count max] > 0} {
+        repair_timing -setup
+    }
+    if {[sta::endpoint_violation_count min] > 0} {
+        repair_timing -hold -hold_margin -0.01
+    }
+
+    # Only the cells that this round added or resized may move. Repair can
+    # shift a neighbour to make room, so every other cell goes back to its
+    # place and stays locked while legalization fits in the changed ones.
+    set changed {}
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_round $name]
+            || [lindex [dict get $cells_round $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+            continue
+        }
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set origin [lindex [dict get $cells_round $name] 1]
+        if {[$inst getLocation] ne $origin} {
+            $inst setLocation {*}$origin
+            incr returned
+        }
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    if {[llength $changed] > 0} {
+        detailed_placement
+        check_placement -verbose
+    }
+    foreach inst $held {
         $inst setPlacementStatus PLACED
     }
-}
-dict for {name cell} $cells_before {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
-    }
-}
-set changed [expr {[llength $added] + [llength $resized] + $removed > 0}]
 
-# ============================================================================
-# Placement and route of the changed cells
-# ============================================================================
-
-set moved {}
-set strayed 0
-if {$changed} {
-    detailed_placement
-    check_placement -verbose
-}
-foreach name $held {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        continue
-    }
-    $inst setPlacementStatus PLACED
-    if {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
-        lappend moved $inst
-        if {$inst ni $resized} {
-            incr strayed
-        }
-    }
-}
-
-# Cells that were added, resized or moved have their nets routed anew
-set rerouted 0
-set markers -
-if {$changed} {
-    global_connect
-    foreach inst [concat $added $resized $moved] {
+    # The nets of the changed cells are routed anew, with those whose wires
+    # repair took off
+    foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -117,57 +108,94 @@ if {$changed} {
             }
         }
     }
+    set unwired {}
     foreach name [unwired_nets] {
         if {$name ni $unwired_before} {
-            incr rerouted
+            lappend unwired $name
+            dict set rerouted_nets $name 1
         }
     }
-}
-global_route -end_incremental
+    global_route -end_incremental
+    if {[llength $unwired] == 0} {
+        break
+    }
 
-if {$changed} {
+    global_connect
     detailed_route -output_drc [file join $reports_dir 10_eco_drc.rpt] -verbose 1
     set markers [drt::detailed_route_num_drvs]
-}
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-save_stage 10_eco
+    # The database and DEF are written ahead of extraction, which drops the
+    # router's patches.
+    save_stage 10_eco
+    set saved 1
+    extract_parasitics -for_timing -ext_model_file $rc_rules
+    set record [timing_record]
+    puts "eco: round $rounds left [violation_total $record] violations"
+    if {$markers > 0} {
+        break
+    }
+}
+if {!$saved} {
+    save_stage 10_eco
+}
 
 # ============================================================================
 # Report
 # ============================================================================
 
-if {$changed} {
-    extract_parasitics -for_timing -ext_model_file $rc_rules
-}
-set after [timing_record]
+set after $record
 report_check_types -violators -max_delay -min_delay -max_slew -max_capacitance -max_fanout \
     -digits 1 > [file join $reports_dir 10_eco_after.txt]
+
+# Changes against the routed database
+set added {}
+set resized {}
+set moved 0
+set removed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        lappend added $inst
+        continue
+    }
+    lassign [dict get $cells_before $name] master origin
+    if {$master ne [[$inst getMaster] getName]} {
+        lappend resized [list $name $master [[$inst getMaster] getName]]
+        if {$origin ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+}
+dict for {name cell} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
 
 set report_file [file join $reports_dir 10_eco.txt]
 stage_figures 10_eco - $markers
 write_eco_report $report_file 9_route $before $after [dict create \
-    "cells added"      [llength $added] \
-    "cells resized"    [llength $resized] \
-    "cells removed"    $removed \
-    "cells moved"      [llength $moved] \
-    "unchanged cells moved" $strayed \
-    "nets routed anew" $rerouted \
-    "router markers"   $markers]
+    "repair rounds"                $rounds \
+    "cells added"                  [llength $added] \
+    "cells resized"                [llength $resized] \
+    "cells removed"                $removed \
+    "resized cells moved"          $moved \
+    "other cells put back"         $returned \
+    "nets routed anew"             [dict size $rerouted_nets] \
+    "router markers"               $markers]
 
 set cell_list [open [file join $reports_dir 10_eco_cells.txt] w]
 foreach inst $added {
     puts $cell_list "added    [$inst getName] [[$inst getMaster] getName]"
 }
-foreach inst $resized {
-    puts $cell_list "resized  [$inst getName] [lindex [dict get $cells_before [$inst getName]] 0] [[$inst getMaster] getName]"
+foreach cell $resized {
+    puts $cell_list "resized  [join $cell]"
 }
 close $cell_list
 
 if {[violation_total $before] == 0} {
     set verdict "no violations in any mode, the routed database is unchanged"
-} elseif {!$changed} {
+} elseif {[dict size $rerouted_nets] == 0} {
     set verdict "[violation_total $before] violations, which repair left unchanged"
 } else {
     set verdict "[violation_total $before] violations before, [violation_total $after] after"
