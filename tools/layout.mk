@@ -130,6 +130,17 @@ $(SLICE_VIEWS)/sf_slice.lef $(SLICE_VIEWS)/sf_slice.v $(SLICE_VIEWS)/sf_slice.sd
 	    $(LAYPNR) --no-guess --allow $(LAYPNR_ALLOW) -exit flow/sf_slice/views_abstract.tcl \
 	    > $(SLICE_LOGS)/views_abstract.log 2>&1 || { tail -20 $(SLICE_LOGS)/views_abstract.log; exit 1; }
 
+# Constraints of the shift mode as the routed tree resolves them. The
+# functional mode's are written with the abstract, as sf_slice.sdc.
+sf_slice_SHIFT_SDC ?= constraints/sf_slice.shift.sdc
+
+$(SLICE_VIEWS)/sf_slice_shift.sdc: $(SLICE_FINAL) $(SLICE_FLOW) $(SLICE_SDC_ALL) \
+    $(call stamps,flow/sf_slice/views_sdc.tcl $(sf_slice_SHIFT_SDC))
+	@mkdir -p $(SLICE_LOGS) $(SLICE_VIEWS)
+	$(slice_layout_env) SDC_FILE=$(sf_slice_SHIFT_SDC) VIEW_SDC=$@ \
+	    $(LAYPNR) --no-guess --allow $(LAYPNR_ALLOW) -exit flow/sf_slice/views_sdc.tcl \
+	    > $(SLICE_LOGS)/views_shift_sdc.log 2>&1 || { tail -20 $(SLICE_LOGS)/views_shift_sdc.log; exit 1; }
+
 # Early views of the placed slice, on estimated wires and ideal clocks, for
 # the top's flow before the slice is routed
 define slice_placed_view
@@ -162,7 +173,7 @@ $(BUILD)/sf_slice/sf_slice_routed.png: $(SLICE_LAYOUT)/final.def flow/common/ima
 .PHONY: slice-route slice-gds slice-views slice-views-placed slice-image-routed slice-handoff
 slice-route: $(SLICE_FINAL)
 slice-gds: $(SLICE_GDS)
-slice-views: $(addprefix $(SLICE_VIEWS)/sf_slice,.lef .v .sdc .gds \
+slice-views: $(addprefix $(SLICE_VIEWS)/sf_slice,.lef .v .sdc _shift.sdc .gds \
     $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
 slice-views-placed: $(addprefix $(SLICE_LAYOUT)/sf_slice,.lef _slow.lib _fast.lib)
 slice-image-routed: $(BUILD)/sf_slice/sf_slice_routed.png

@@ -149,6 +149,17 @@ $(TOP_VIEWS_DIR)/snoop_filter.lef $(TOP_VIEWS_DIR)/snoop_filter.v $(TOP_VIEWS_DI
 	    $(LAYPNR) --no-guess --allow $(TOP_LAYOUT_ALLOW_ALL) -exit flow/snoop_filter/views_abstract.tcl \
 	    > $(TOP_LOGS)/views_abstract.log 2>&1 || { tail -20 $(TOP_LOGS)/views_abstract.log; exit 1; }
 
+# Constraints of the shift mode as the routed trees resolve them. The
+# functional mode's are written with the abstract, as snoop_filter.sdc.
+snoop_filter_SHIFT_SDC ?= constraints/snoop_filter.shift.sdc
+
+$(TOP_VIEWS_DIR)/snoop_filter_shift.sdc: $(TOP_FINAL) $(TOP_FLOW) $(TOP_SDC_ALL) \
+    $(call stamps,flow/snoop_filter/views_sdc.tcl $(snoop_filter_SHIFT_SDC) flow/snoop_filter/unread_inputs.sdc)
+	@mkdir -p $(TOP_LOGS) $(TOP_VIEWS_DIR)
+	$(top_layout_env) SDC_FILE=$(snoop_filter_SHIFT_SDC) VIEW_SDC=$@ \
+	    $(LAYPNR) --no-guess --allow $(TOP_LAYOUT_ALLOW_ALL) -exit flow/snoop_filter/views_sdc.tcl \
+	    > $(TOP_LOGS)/views_shift_sdc.log 2>&1 || { tail -20 $(TOP_LOGS)/views_shift_sdc.log; exit 1; }
+
 $(TOP_VIEWS_DIR)/snoop_filter.gds: $(TOP_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -178,7 +189,7 @@ $(BUILD)/snoop_filter/snoop_filter_routed.png: $(TOP_LAYOUT)/final.def flow/snoo
 .PHONY: top-route top-gds top-views top-bumps top-image-routed top-handoff
 top-route: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
-top-views: $(addprefix $(TOP_VIEWS_DIR)/snoop_filter,.lef .v .sdc .gds \
+top-views: $(addprefix $(TOP_VIEWS_DIR)/snoop_filter,.lef .v .sdc _shift.sdc .gds \
     $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
 top-bumps: $(TOP_LAYOUT)/bumps.toml
 top-image-routed: $(BUILD)/snoop_filter/snoop_filter_routed.png
