@@ -92,6 +92,40 @@ eq-slice: $(BUILD)/sf_slice/eq/eq.pass
 eq-top: $(BUILD)/snoop_filter/eq/eq.pass
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+
+# The views that chip integration takes, gathered from both levels' builds
+# into build/handoff/LEVEL/VIEW/, with a manifest of sizes and checksums.
+# Each entry is VIEW/FILE=SOURCE.
+HANDOFF := $(BUILD)/handoff
+
+handoff_views = gds/$(1).gds=$(2)/$(1).gds lef/$(1).lef=$(2)/$(1).lef netlist/$(1).v=$(2)/$(1).v \
+    sdc/$(1)_func.sdc=$(2)/$(1).sdc sdc/$(1)_shift.sdc=$(2)/$(1)_shift.sdc \
+    $(foreach corner,ss tt ff,liberty/$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib \
+        spef/$(1)_$(corner).spef=$(2)/$(1)_$(corner).spef)
+
+HANDOFF_sf_slice     := $(call handoff_views,sf_slice,$(SLICE_VIEWS))
+HANDOFF_snoop_filter := $(call handoff_views,snoop_filter,$(TOP_VIEWS_DIR)) \
+                        bumps/snoop_filter_bumps.toml=$(TOP_LAYOUT)/bumps.toml
+
+# $(1) level, $(2) hand-off file, $(3) its source
+define handoff_copy
+$(HANDOFF)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(2)
+endef
+$(foreach level,sf_slice snoop_filter,$(foreach entry,$(HANDOFF_$(level)),\
+    $(eval $(call handoff_copy,$(level),$(word 1,$(subst =, ,$(entry))),$(word 2,$(subst =, ,$(entry)))))))
+
+$(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $@ $(HANDOFF_FILES)
+
+.PHONY: handoff
+handoff: slice-handoff top-handoff $(HANDOFF)/manifest.csv
+
+# ============================================================================
 # Protocol models
 # ============================================================================
 
