@@ -161,4 +161,4 @@ signoff: slice-handoff top-handoff
 # ============================================================================
 
 clean:
-	rm -rf $(KIT_DIR) $(BUILD)/sf_slice $(BUILD)/snoop_filter $(BUILD)/sim $(BUILD)/signoff
+	rm -rf $(KIT_DIR) $(BUILD)/sf_slice $(BUILD)/snoop_filter $(BUILD)/sim $(BUILD)/signoff $(HANDOFF)
