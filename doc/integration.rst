@@ -1,0 +1,593 @@
+.. ============================================================================
+.. integration.rst  Integration notes for the chip team
+.. ============================================================================
+
+==============================
+Snoop Filter Integration Notes
+==============================
+
+The snoop filter (``snoop_filter``) is handed to chip integration as one hard
+block, which the chip places four times on the mesh, once at each coherent
+accelerator port. Each instance contains its eight ``sf_slice`` partitions
+already placed and routed, so the chip places and connects the top level
+alone. The block is built on ASAP7 and signed off at SS, 0.63 V, 100 C, with
+hold also at FF. Its ports, messages and registers are given in the interface
+datasheet, and its internal design in the specification.
+
+Every measured figure names the run that gave it. Runs R1 to R17 are kept in
+the run table. Figures marked "build 1eb08bf" were read from the reports of a
+full rebuild of commit 1eb08bf (``make signoff``), which has no run record
+of its own. That build gave SIGNOFF PASS at both levels, passed the
+project's own checks, and repeated the timing, power and IR-drop figures of
+R14 to R16. The figures stand in tables, so that a later release run can
+replace them row by row.
+
+1. Hand-off views
+=================
+
+1.1 Views and targets
+---------------------
+
+``make handoff`` builds both levels through ``make slice-handoff`` and
+``make top-handoff``, and gathers their views into
+``build/handoff/LEVEL/VIEW/``. It also writes ``build/handoff/manifest.csv``,
+which gives each file's level, view, corner or mode, size and SHA-256
+checksum. The views of each level and
+the targets that build them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 14 30
+
+   * - View
+     - File below ``build/handoff/LEVEL/``
+     - Slice target
+     - Top target
+     - Content
+   * - GDS
+     - ``gds/LEVEL.gds``
+     - ``slice-gds``
+     - ``top-gds``
+     - Full layout. The top's GDS contains the slice's. The SRAM macros are
+       empty cells named ``fakeram7_256x32`` and ``fakeregfile_64x64``,
+       because the kit has no layout for them.
+   * - LEF
+     - ``lef/LEVEL.lef``
+     - ``slice-views``
+     - ``top-views``
+     - Abstract with pins and obstructions (section 2.3)
+   * - Liberty
+     - ``liberty/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``slice-views``
+     - ``top-views``
+     - Timing model of the functional mode at each corner, on extracted
+       parasitics and the built clock trees
+   * - Netlist
+     - ``netlist/LEVEL.v``
+     - ``slice-views``
+     - ``top-views``
+     - Routed netlist without fillers and taps. The top instantiates
+       ``sf_slice`` eight times.
+   * - SPEF
+     - ``spef/LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``slice-views``
+     - ``top-views``
+     - Parasitics of the routed level, extracted in each corner's session
+       from ASAP7's one set of rules, so the three are nearly equal
+   * - SDC
+     - ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
+     - ``slice-views``
+     - ``top-views``
+     - Constraints of each mode as resolved on the routed clock trees. Each
+       port delay is referred to a register clock pin at the mean clock
+       arrival.
+   * - Bump table
+     - ``bumps/snoop_filter_bumps.toml``
+     - none
+     - ``top-bumps``
+     - Supply feed points on the M9 straps (section 2.4)
+
+The Liberty views model the functional mode only. Shift mode is timed from
+the netlist, the SPEF and the shift SDC. The project's sources for both
+modes are ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``.
+
+1.2 Estimates
+-------------
+
+Both SRAM macros have a typical Liberty view only. Every corner reads that
+view, with a derate of 10% instead of the 5% of the cells. The figures that
+rest on it are estimates. They are listed below.
+
+* The arcs of both levels' Liberty views at SS and FF wherever a path starts
+  or ends at a macro, and every slack figure of sections 3, 6 and 9.
+* The power of both levels (section 2.4). It adds the specified 1.5 mW for
+  each ``fakeram7_256x32`` and 1.2 mW for each ``fakeregfile_64x64`` to the
+  macros' own Liberty figures, because sign-off cannot replace them, so it is
+  pessimistic.
+* The static IR drop of both levels, which follows from that power.
+
+2. Floorplan and power
+======================
+
+2.1 Outline
+-----------
+
+The outlines of both levels are given below. Edges are named for the block
+in its own orientation (R0).
+
+================  ========================  ============  ======
+Level             Die, um                   Area, um2     Run
+================  ========================  ============  ======
+``sf_slice``      61.992 x 124.200          7,699.4       R14
+``snoop_filter``  263.088 x 271.080         71,317.9      R15
+================  ========================  ============  ======
+
+The slices stand in two rows of four about an east-west spine, which holds
+the top's own logic. The north row is mirrored top to bottom, so that every
+slice's pin edge faces the spine. The slices are not placed by the chip.
+
+2.2 Pins
+--------
+
+The top has 844 signal pins and its supply straps. Each group is placed
+inside a window about the middle of its edge, as listed below, with the
+windows taken from the pin stage of build 1eb08bf.
+
+================================  =====  ======  =====  ========================
+Group                             Pins   Edge    Layer  Window, um along the edge
+================================  =====  ======  =====  ========================
+``clk_mesh``, ``clk_reg``,        4      north   M7     127.544 to 135.544
+``rst_mesh_n``, ``rst_reg_n``
+``scan_en``                       1      north   M7     123.544 to 139.544
+``scan_in``, ``scan_out`` [9:8]   4      north   M7     119.544 to 143.544
+``mesh_*``                        100    north   M7     91.544 to 171.544
+``reg_*``                         83     north   M7     91.544 to 171.544
+``scan_in``, ``scan_out`` [7:0]   16     north   M7     11.544 to 251.544
+``bi_*``                          92     south   M7     91.544 to 171.544
+``pt_in_data``                    272    west    M6     95.540 to 175.540
+``pt_out_data``                   272    east    M6     95.540 to 175.540
+================================  =====  ======  =====  ========================
+
+The west and east windows centre on the spine, the others on the die. The
+supply pins are M9 straps over the whole die (section 2.4).
+
+The slice's 193 signal pins lie on M5 along its north edge, from 9.984 to
+48.576 um, with ``clk_mesh`` at 31.0 um (build 1eb08bf). Its supply pins are
+M5 straps over its whole height at a 2.7 um pitch. The top connects them
+itself, so the chip sees only the top's pins.
+
+2.3 Routing layers
+------------------
+
+The block uses the layers below. The abstract LEF of each level blocks every
+layer that the level uses over its whole area, so the chip routes nothing
+over the block and reaches its pins from outside its edges.
+
+=======  =================================  ====================================  ==================
+Layer    Slice                              Top                                   Chip over the block
+=======  =================================  ====================================  ==================
+M1       cell pins, rails                   cell pins, rails of the spine         no
+M2, M3   signals                            signals                               no
+M4       signals, supply ring               signals                               no
+M5       signals, pins, supply straps       signals, supply straps                no
+M6       not used                           signals, west and east pins, supply   no
+M7       not used                           signals, north and south pins,        no
+                                            supply
+M8       not used                           supply straps only                    no
+M9       not used                           supply straps only, supply pins       no, bumps only
+=======  =================================  ====================================  ==================
+
+2.4 Power
+---------
+
+The supply pins are the top's M9 straps, 50 for each net, 1.6 um wide and
+running north to south over the whole die at a pitch of 5.2 um, with each
+VSS strap 2.6 um west of a VDD strap (build 1eb08bf). Supplies enter from
+bumps on M9. The sign-off IR analysis models them as a 40 um grid of 16 um
+pads, with the first site at (12.0, 15.5) um and VDD and VSS on alternate
+sites along each row and column. That gives 25 VDD and 24 VSS bumps, with
+1,248 and 1,200 feed points on the straps that they cover (build 1eb08bf,
+equal to the committed table). The table is ``signoff/snoop_filter.bumps.toml``,
+written from the routed top by ``make top-bumps-file``, and
+``make top-bumps`` writes the same table into the build. The chip's bump
+plan must put a bump of the right net on each of these sites, or the drop
+figures below no longer hold.
+
+The static IR-drop limit of 2% per rail is shared out between the levels,
+because their drops add. Each level was closed to its own share. The chip's
+package, bumps and own grid are outside these 2%.
+
+======================  ======  =============  =============  ======
+Level                   Share   Drop, VDD      Drop, VSS      Run
+======================  ======  =============  =============  ======
+``sf_slice``            0.5%    0.28%          0.27%          R14
+``snoop_filter`` own    1.5%    1.41%          1.07%          R15
+both, added             2.0%    1.69%          1.34%          R14, R15
+======================  ======  =============  =============  ======
+
+The margin at the top is 0.09 points on VDD (R15). The power behind these figures
+is given below, at the activity of the testbench's sustained workload. Both
+are estimates (section 1.2).
+
+======================  ===========================  ======
+Level                   Power                        Run
+======================  ===========================  ======
+``sf_slice``            29.0 mW                      R14
+``snoop_filter``        239.6 mW, slices included    R15
+======================  ===========================  ======
+
+3. Clocks and port budgets
+==========================
+
+3.1 Clocks
+----------
+
+The block has two clocks, listed below for both modes.
+
+=============  ============  =====================  ==================================
+Clock          ``func``      ``shift``              Relation
+=============  ============  =====================  ==================================
+``clk_mesh``   1.0 ns        10 ns                  every data port, the directory,
+                                                    the pass-through bus
+``clk_reg``    10 ns         10 ns                  asynchronous to ``clk_mesh`` in
+                                                    ``func``, in phase with it in
+                                                    ``shift``
+=============  ============  =====================  ==================================
+
+In shift mode both clock pins must be driven from one tester clock, in phase.
+Scan chain 8 passes from ``clk_reg`` registers to ``clk_mesh`` registers, and
+the shift constraints time the two clocks as one synchronous pair. Clock
+uncertainty is 30 ps for setup and 10 ps for hold on both clocks in both
+modes.
+
+3.2 Insertion delay and skew
+----------------------------
+
+The port budgets of section 3.3 count from the mean clock arrival at the
+top's own registers, so the chip must balance its clock tree against the
+insertion delays below. They run from each clock pin, driven by
+``BUFx2_ASAP7_75t_R`` as the constraints assume, to the register clock pins,
+on the routed trees of build 1eb08bf. The sign-off rows give the arrivals
+from which the top's sign-off counts the port budgets. The flat rows time
+the top with its eight slices in one session, with the late derate of 5%
+(10% at the SRAM clock pins), so their figures are a few percent higher.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 27 8 18 9 8 19
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Insertion delay, ps
+     - Mean, ps
+     - Skew, ps
+     - Source
+   * - ``clk_mesh``
+     - the top's 3,370 registers
+     - SS
+     - 311.3 to 324.7
+     - 318.2
+     - 13.4
+     - top sign-off
+   * - ``clk_mesh``
+     - the top's 3,370 registers
+     - FF
+     - 172.5 to 182.5
+     - 176.6
+     - 10.0
+     - top sign-off
+   * - ``clk_reg``
+     - the top's 87 registers and the lockup latch
+     - SS
+     - 142.9 to 147.5
+     - 146.9
+     - 4.6
+     - top sign-off
+   * - ``clk_reg``
+     - the top's 87 registers and the lockup latch
+     - FF
+     - 75.4 to 81.4
+     - 77.4
+     - 6.1
+     - top sign-off
+   * - ``clk_mesh``
+     - the top's 3,370 registers
+     - SS
+     - 333.3 to 347.9
+     - 340.7
+     - 14.6
+     - flat, late
+   * - ``clk_mesh``
+     - the slices' 32,704 registers and their SRAM clock pins
+     - SS
+     - 336.4 to 376.5
+     - 350.4
+     - 40.1
+     - flat, late
+   * - ``clk_mesh``
+     - the top's 3,370 registers
+     - FF
+     - 184.0 to 195.0
+     - 188.4
+     - 11.0
+     - flat, late
+   * - ``clk_mesh``
+     - the slices' 32,704 registers and their SRAM clock pins
+     - FF
+     - 189.4 to 224.0
+     - 203.9
+     - 34.6
+     - flat, late
+
+At sign-off the top's registers on port paths lie within 6.9 ps of the mean
+arrival, and the slice's within 10.1 ps of its own. The clock-pin slew at TT
+is at most 49.2 ps at the top and 36.7 ps in the slice (both levels'
+sign-off of build 1eb08bf).
+
+Flat, the slices' registers arrive on average 9.7 ps (SS) and 15.5 ps (FF)
+after the top's, and the latest sinks are SRAM clock pins. The slice alone,
+from its own ``clk_mesh`` pin to its 4,088 registers, has an insertion delay
+of 163.3 to 179.7 ps at SS (mean 169.3 ps, skew 16.4 ps) and 96.2 to 111.5 ps
+at FF (mean 103.3 ps, skew 15.3 ps), from the slice's sign-off of build
+1eb08bf.
+
+3.3 Port budgets
+----------------
+
+Every port is registered inside the block. The chip's paths outside it must
+fit the budgets below, which count from the mean clock arrival at the
+block's registers. An input must arrive at its pin within the input budget
+after that arrival, and must not change before it. An output changes no
+earlier than that arrival and is stable by the output budget before the next
+edge, which leaves the chip that budget for its wires and the setup of its
+capturing register. Inputs are timed as driven by ``BUFx2_ASAP7_75t_R`` and
+outputs as loaded with 4 fF.
+
+=========================  ===========  ========================  ========================
+Ports                      Clock        Input, min / max          Output, min / max
+=========================  ===========  ========================  ========================
+``mesh_*``                 clk_mesh     0 / 400 ps                0 / 400 ps
+``bi_*``                   clk_mesh     0 / 550 ps                0 / 550 ps
+``pt_in_data``,            clk_mesh     0 / 500 ps                0 / 500 ps
+``pt_out_data``
+``reg_*``                  clk_reg      0 / 4.0 ns                0 / 4.0 ns
+``scan_in``, ``scan_out``  clk_mesh     0 / 400 ps in ``func``,   0 / 400 ps in ``func``,
+                                        0 / 4.0 ns in ``shift``   0 / 4.0 ns in ``shift``
+``rst_mesh_n``,            none         asynchronous, any time
+``rst_reg_n``
+``scan_en``                none         static in each mode
+=========================  ===========  ========================  ========================
+
+In shift mode the other ports keep their functional budgets. The block met
+every budget with the margins below at sign-off, in the functional mode
+(``make check-flat-timing`` gives the same figures flat).
+
+=======================  ===========  ==========  ======
+Figure                   SS setup     FF hold     Run
+=======================  ===========  ==========  ======
+top level, worst path    +112.4 ps    +9.8 ps     R15
+=======================  ===========  ==========  ======
+
+4. Resets
+=========
+
+Each clock has its own reset, asynchronous and active low, which reaches
+only a two-register synchronizer in its own domain. A reset must be held for
+at least 8 cycles of its own clock, and that clock must run throughout. The
+logic enters and leaves reset on the fourth edge of its clock after the pin
+changes. What each reset does alone is given below.
+
+================  ==========================================  ==========================================
+Reset             Resets                                      Leaves running
+================  ==========================================  ==========================================
+``rst_mesh_n``    every ``clk_mesh`` register: input          the register port handshake on
+                  buffer, credit counters, the eight          ``clk_reg``. An access in flight completes
+                  slices, counters and control registers.     after the reset, and a read then returns
+                  The slices then invalidate every set in     an undefined value.
+                  256 cycles before lookups are served.
+``rst_reg_n``     the register port handshake only. An        every ``clk_mesh`` register and every
+                  access in flight is abandoned.              register value
+================  ==========================================  ==========================================
+
+The mesh stop and the accelerator link layer share ``rst_mesh_n`` with the
+block, so their credit counters restart with it and no back-invalidation is
+outstanding afterwards. Two rules bind the chip.
+
+Release skew (review finding DR-10)
+   The block sends its first credit pulses 16 cycles after it leaves reset,
+   launched by the 20th ``clk_mesh`` edge after ``rst_mesh_n`` rises. A
+   partner's reset may therefore end up to 12 cycles after the block's, or
+   at any time before it. Each partner must still wait for the block's first
+   credit pulse on its own interface before it sends one of its own: the
+   mesh stop for ``mesh_req_credit`` and the link for ``bi_rsp_credit``. The
+   bench run ``reset_skew`` covers partners 40 cycles early and 12 late
+   (R14, R15).
+
+Cache flush on every mesh reset (review finding DR-13)
+   A mesh reset empties the directory. On each mesh reset of a block, the
+   system must invalidate every line in the caches of all four agents behind
+   that block's port, before the first request after the reset reaches the
+   block. Otherwise an agent keeps a copy that no entry covers. The bench run ``coherence``
+   covers a mesh reset in mid-traffic with the agents flushed (R14, R15).
+
+5. Credits
+==========
+
+Every data interface is credit based (interface datasheet, section 2). The
+depths that each side returns after reset are listed below. The block counts
+the credits it receives in 8-bit counters, so a partner must return at most
+255.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 16 46
+
+   * - Credit signal
+     - Returned by
+     - Depth
+     - Note
+   * - ``mesh_req_credit``
+     - block
+     - 8
+     - one per request that leaves the input buffer
+   * - ``bi_rsp_credit``
+     - block
+     - 4
+     - one per response forwarded to a slice, a cycle later
+   * - ``mesh_rsp_credit``
+     - mesh stop
+     - its response buffer, at most 255
+     - The bench returns 16 and measured 1.000 lookups accepted and 0.997
+       answered per ns on the sustained workload (R14, R15).
+   * - ``bi_req_credit``
+     - accelerator link
+     - its back-invalidation buffer, at most 255
+     - The bench returns 8, and 12 in its register runs.
+   * - ``bi_req_credit``, depth for the back-invalidation rate
+     - accelerator link
+     - **PLACEHOLDER, being measured**
+     - The depth that sustains the tracker bound of 0.93 back-invalidations
+       per cycle stands here once it is measured.
+
+The tracker entries bound the sustained back-invalidation rate at
+8 x 24 / (200 + 6) = 0.93 per cycle for a 200-cycle link round trip, where
+24 is the entries of each slice and 6 the block's own cycles out and back.
+Slow credit returns from the link lower it further.
+
+6. Scan
+=======
+
+The block has ten scan chains, all stitched by location in layout. The
+chains are listed below, with the lengths and polarities that build 1eb08bf
+traced. The scan flops have only an inverted output, so every hop inverts,
+and a chain of odd length gives the inverse of its input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 12 46
+
+   * - Chain
+     - Ports
+     - Registers
+     - Output
+     - Clock and content
+   * - 0 to 7
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 4,088 each
+     - not inverted
+     - ``clk_mesh``, every register of ``u_slice_k``
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 1,729
+     - inverted
+     - 87 ``clk_reg`` registers, the lockup latch ``scan_lockup_8``, then
+       ``clk_mesh`` registers of the spine's west part
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - 1,728
+     - not inverted
+     - ``clk_mesh``, registers of the spine's east part
+
+``scan_en`` is 1 in shift mode and 0 in functional mode, and must be settled
+before the first shift edge. It enters at the middle of the north edge and
+is buffered at the top by a tree of 70 cells in 5 levels to 3,465 pins
+(build 1eb08bf), and inside each slice by about 215 cells to its 4,101 scan
+and clock-gate enable pins. Every clock gate takes ``scan_en`` as its test
+enable, so all gated registers shift. The lockup latch is transparent while
+``clk_reg`` is low. No chain ends on the first stage of a synchronizer.
+
+Shift mode runs both clocks at 10 ns. Its timing from flat analysis of both
+levels is given below, inside a slice and across a slice edge.
+
+=====  ======  ==========  ===================  =========  ===================  ======
+Mode   Corner  Setup, ps   Setup across edge    Hold, ps   Hold across edge     Run
+=====  ======  ==========  ===================  =========  ===================  ======
+shift  SS      +764.2      +5,603.7             +30.3      +95.0                R16
+shift  FF      +891.2      +5,756.9             +8.9       +41.8                R16
+=====  ======  ==========  ===================  =========  ===================  ======
+
+Every chain was shifted through the routed netlists in simulation without a
+wrong bit (``make check-scan-slice check-scan-top`` on build 1eb08bf).
+
+7. Pass-through bus
+===================
+
+The accelerator link's 272-bit read-data bus enters on ``pt_in_data`` at the
+west edge and leaves on ``pt_out_data`` at the east edge, both on M6 and
+centred on the spine. It passes two register stages on ``clk_mesh``. Stage 1
+stands in a 12.96 um region at the west end of the spine, and stage 2 in a
+region of the same width at the east end. The registers have no reset, no
+enable and no valid signal, and they take part in scan chains 8 and 9.
+
+The bus's owner sees a latency of two ``clk_mesh`` cycles. A word on
+``pt_in_data`` at edge N appears on ``pt_out_data`` after edge N+2. Its
+budgets are 500 ps in and 500 ps out (section 3.3). The number of stages is
+fixed by the bus's owner, and the block neither adds nor removes one.
+
+8. Kit script and the withdrawn macro
+=====================================
+
+The SRAM release withdraws the 256x128 single-port macro. ``scripts/kit.tcl``
+(``make kit``) reads the installed ASAP7 platform and writes the macro, cell
+and technology lists into ``build/kit``, with ``fakeram_256x128`` left out and
+named in ``build/kit/removed.txt``. Synthesis and layout link only against
+these lists, so any instance of the withdrawn shape fails to link. Build
+1eb08bf found 17 macros in the kit besides it.
+
+``make check-withdrawn`` reads the kit lists and every netlist, DEF, LEF and
+GDS of both levels, and fails on any cell or instance named
+``fakeram_256x128`` or ``fakeram7_256x128``. It passed on build 1eb08bf, and
+again on that build's hand-off folder.
+
+Integration checks its own netlists and layout with the same script, in a
+built checkout of this repository, by giving it the folder that holds them::
+
+   python3 scripts/check_no_withdrawn.py --also CHIP_FOLDER sf_slice snoop_filter
+
+It reads every ``.v``, ``.def``, ``.lef`` and ``.gds`` below ``CHIP_FOLDER``
+and exits 1 on a use of the withdrawn macro. GDS is read through KLayout's
+Python module, so the script must run with a Python that has it
+(``$PYTHON_EXE``).
+
+9. Known limits
+===============
+
+The limits below are known and are not closed in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Limit
+     - Figure
+     - Source
+   * - The agents' discard rule (interface datasheet, section 3.3) bounds no
+       number of discards.
+     - With every way usable the message model saw at most two discards in a
+       run. With three ways of a set poisoned, two agents can evict each
+       other's line for as long as their grants are slow.
+     - message model (``make model``)
+   * - Credit age order has two short windows (interface datasheet, section 5).
+     - A slice's ask is seen 3 cycles late, and a slice stops asking for 1
+       cycle whenever it writes a new credit waiter, so a credit that arrives
+       then can go to a younger request in another slice. Age is exact only
+       for waits under 1,024 cycles (11-bit stamp).
+     - interface datasheet, section 5
+   * - A second fault on a poisoned way removes its poison.
+     - A poisoned way holds 0x0300_0000. A flip of any of its 7 state,
+       presence or state-parity bits, of 32, makes it a state error with a
+       good all-zero tag. The repair sends a back-invalidation of tag 0 in
+       that set to all four agents and leaves the way invalid, so ERROR
+       responses for the set stop while an agent may still hold the unknown
+       line. The bench injects no second fault into a poisoned way.
+     - specification, sections 3.3 and 3.6
+   * - Hold margins are thin.
+     - +8.9 ps inside the slice at FF (R14, R16) and +9.8 ps at the top (R15),
+       over the 10 ps hold uncertainty.
+     - R14, R15, R16
+   * - The lookup rate falls before the tracker bound.
+     - With lookups spread over every set, the bench measured 1.0 lookups per
+       cycle at 0.36 back-invalidations per cycle and 0.996 at 0.42, against
+       the bound of 0.93.
+     - interface datasheet, section 6.2
