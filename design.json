@@ -70,14 +70,14 @@
       "+test=workload",
       "+test=retry_order,credit_burst",
       "+test=full_trackers,plru",
-      "+test=parity",
-      "+test=backpressure",
-      "+test=mesh_reset",
+      "+test=parity,tracker_sets",
+      "+test=backpressure,quiet_hits",
+      "+test=mesh_reset,near_sets",
       "+test=registers,register_reset +link_credits=12",
       "+test=stress",
       "+test=protocol",
       "+test=coherence",
-      "+test=reset_skew"
+      "+test=reset_skew,credit_slots,wake_slots"
     ]
   },
   "spec": "doc/specification.rst",
