@@ -351,14 +351,23 @@ A lookup that meets no contention is answered 8 cycles after it is sampled:
 misses whose back-invalidation goes out with a credit held in advance. The
 limit is 10 cycles.
 
+A lookup that waits only for the back-invalidation response of its set
+enters the retry queue once and replays once. With nothing else contending,
+its response is launched by the 11th edge after the edge that samples that
+response on ``bi_rsp_valid``.
+
 6.2 Throughput
 --------------
 
-The request port accepts one request per cycle. A slice issues at most one
-lookup per cycle when its lookups write no tag, and one every two cycles when
-each writes. Its four response credits make a loop of about seven cycles, so
-a slice completes at most four lookups in seven cycles. With addresses spread
-over the slices the block completes one lookup per cycle.
+The request port accepts one request per cycle. While it holds response
+credits, a slice issues one lookup in every cycle when its lookups write no
+tag, and one every two cycles when each writes. A lookup writes a tag entry
+of its set only when that entry changes under the rules of section 4.2, or
+when it repairs a parity error (section 4.5). A replacement miss that finds
+no link credit holds the issue as a write does. The slice's four response
+credits make a loop of about seven cycles, so a slice completes at most four
+lookups in seven cycles. With addresses spread over the slices the block
+completes one lookup per cycle.
 
 The back-invalidation rate that the block sustains is limited by the tracker
 entries: 8 x 24 / (200 + 6) = 0.93 per cycle at a 200-cycle link round trip,
@@ -427,9 +436,10 @@ Addr     Name           Access  Content
 =======  =============  ======  ============================================================
 
 The counters marked RO* are 32 bits, wrap, and are cleared by a write of any
-value. Events of several slices in one cycle all count. ``ERR_LOG`` keeps the
-first error until it is cleared, and with two errors in one cycle the lower
-slice is logged.
+value. Events of several slices in one cycle all count. ``RETRIES`` counts
+every pass of a lookup that ends in a retry queue, so a replay that has to
+wait again counts again. ``ERR_LOG`` keeps the first error until it is
+cleared, and with two errors in one cycle the lower slice is logged.
 
 ``INJECT`` with kind 1 or 2 and [8] set arms slice [2:0]. The next tag-array
 write made by a lookup in that slice (not the initialization walk) inverts the
