@@ -53,7 +53,7 @@ module snoop_filter_tb;
       "reset_skew":     return 12000;
       "plru":           return 30000;
       "quiet_hits":     return 6000;
-      "near_sets":      return 6000;
+      "near_sets":      return 9000;
       "tracker_sets":   return 8000;
       "credit_slots":   return 8000;
       "wake_slots":     return 8000;
@@ -3198,6 +3198,7 @@ module snoop_filter_tb;
   int way_count     = 4;
   int set_bits      = 8;
   int tracker_count = 24;
+  int retry_slots   = 64;
   int late_slot     = 23;
 
   // ==========================================================================
@@ -3322,59 +3323,71 @@ module snoop_filter_tb;
   // Test: lookups to sets next to a pending set
   // ==========================================================================
 
-  // Two sets of every slice wait on a back-invalidation, with one lookup in
-  // the retry queue behind each. Lookups to the sixteen sets that differ from
-  // them in one set bit must pass as if nothing waited.
+  // Sets 74 and 181 differ in every bit. In each pass both wait on a
+  // back-invalidation and lookups behind them fill the retry queues, the two
+  // sets taking turns, while lookups to the sixteen sets one bit from either
+  // must pass as if nothing waited. A pass leaves one slot free, because a
+  // new lookup issues only while it can reserve one. Over the three passes
+  // every slot of every slice waits once on each set.
   task automatic test_near_sets();
     int        pending_sets [2] = '{74, 181};
     bit [23:0] tag;
     int        waiters [$];
     int        probes [$];
-    int        set;
-    int        waited;
-    longint    binv_before;
+    int        count;
+    int        number;
 
     tag = 24'h051000;
     drain();
-    link_latency = 1;
-    bresp_hold = 1'b1;
-    binv_before = binvs_total;
     for (int i = 0; i < 2; i++) begin
       for (int s = 0; s < slice_count; s++) begin
-        for (int w = 0; w <= way_count; w++) void'(send(OP_RD_SHARED, line_address(s, pending_sets[i], tag + 24'(w)), w % 4));
-        waiters.push_back(send(OP_SNOOP_SHARED, line_address(s, pending_sets[i], tag + 24'd1), s % 4));
+        for (int w = 0; w < way_count; w++) void'(send(OP_RD_SHARED, line_address(s, pending_sets[i], tag + 24'(w)), w));
       end
     end
-    waited = 0;
-    while ((binvs_total < binv_before + 16 || req_queue.size() > 0) && waited < 500) begin
-      @(posedge clk_mesh);
-      waited++;
-    end
-    wait_cycles(30);
-    if (binvs_total < binv_before + 16) fail($sformatf("near sets: %0d of 16 replacements sent", binvs_total - binv_before));
+    drain();
 
-    for (int bit_index = 0; bit_index < set_bits; bit_index++) begin
+    link_latency = 1;
+    for (int pass = 0; pass < 3; pass++) begin
+      count = (pass < 2) ? retry_slots - 1 : 2;
+      waiters.delete();
+      probes.delete();
+      bresp_hold = 1'b1;
+
+      // A replacement in each set, with time for the reserves to return
       for (int i = 0; i < 2; i++) begin
+        for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, line_address(s, pending_sets[i], tag + 24'h10 + 24'(pass)), s % 4));
+        wait_sent(30);
+      end
+
+      for (int i = 0; i < count; i++) begin
         for (int s = 0; s < slice_count; s++) begin
-          set = pending_sets[i] ^ (1 << bit_index);
-          probes.push_back(send(bit_index % 2 ? OP_EVICT : OP_SNOOP_SHARED, line_address(s, set, tag + 24'h10), (s + i) % 4));
-          wait_cycles(2);
+          waiters.push_back(send(OP_SNOOP_SHARED, line_address(s, pending_sets[(pass < 2) ? i % 2 : 1], tag + 24'h20), (s + i) % 4));
         end
       end
-    end
-    foreach (probes[i]) begin
-      wait_txn(probes[i], 100);
-      if (done_at.exists(probes[i]) && latency_of(probes[i]) != 8) begin
-        fail($sformatf("near sets: TXN %0d to slice %0d set %0d answered after %0d cycles beside a pending set, expected 8",
-                       probes[i], i % 8, pending_sets[(i / 8) % 2] ^ (1 << (i / 16)), latency_of(probes[i])));
+      wait_sent(30);
+
+      for (int bit_index = 0; bit_index < set_bits; bit_index++) begin
+        for (int i = 0; i < 2; i++) begin
+          for (int s = 0; s < slice_count; s++) begin
+            probes.push_back(send(bit_index % 2 ? OP_EVICT : OP_SNOOP_SHARED,
+                                  line_address(s, pending_sets[i] ^ (1 << bit_index), tag + 24'h30), (s + i) % 4));
+          end
+        end
       end
+      foreach (probes[n]) begin
+        wait_txn(probes[n], 200);
+        if (done_at.exists(probes[n]) && latency_of(probes[n]) != 8) begin
+          fail($sformatf("near sets: pass %0d, lookup to slice %0d set %0d answered after %0d cycles beside a pending set, expected 8",
+                         pass, n % 8, pending_sets[(n / 8) % 2] ^ (1 << (n / 16)), latency_of(probes[n])));
+        end
+      end
+      number = 0;
+      foreach (waiters[n]) if (done_at.exists(waiters[n])) number++;
+      if (number > 0) fail($sformatf("near sets: pass %0d, %0d lookups completed while their set was pending", pass, number));
+      bresp_hold = 1'b0;
+      drain(3000);
     end
-    foreach (waiters[i]) begin
-      if (done_at.exists(waiters[i])) fail($sformatf("near sets: TXN %0d completed while its set was pending", waiters[i]));
-    end
-    bresp_hold = 1'b0;
     link_latency = 200;
-    drain(3000);
     check_drained("near sets");
   endtask
 
