@@ -79,6 +79,22 @@ module snoop_filter_tb;
   end
 
   // ==========================================================================
+  // Loop bounds
+  // ==========================================================================
+
+  // A loop whose bound is a constant, a local variable or an argument is
+  // unrolled when the bench is compiled, and every task and function call in
+  // each copy is inlined into the one test process. Loops over slices, ways
+  // and the like therefore run to module variables, which keeps the build
+  // time in hand.
+  int slice_count   = 8;
+  int way_count     = 4;
+  int set_bits      = 8;
+  int tracker_count = 24;
+  int retry_slots   = 64;
+  int late_slot     = 23;
+
+  // ==========================================================================
   // Clocks and resets
   // ==========================================================================
 
@@ -370,7 +386,7 @@ module snoop_filter_tb;
     holdings.delete();
     binv_table.delete();
     set_binvs.delete();
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       binv_unexpected[s].delete();
       binv_unobserved[s].delete();
       pending_per_slice[s] = 0;
@@ -381,7 +397,7 @@ module snoop_filter_tb;
   endfunction
 
   initial begin
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       pending_per_slice[s] = 0;
       pending_max[s] = 0;
       for (int e = 0; e < 32; e++) entry_pending[s][e] = -1;
@@ -951,7 +967,7 @@ module snoop_filter_tb;
       end
 
       // A predicted back-invalidation must appear soon after its response
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < slice_count; s++) begin
         foreach (binv_unobserved[s][i]) begin
           if (binv_table[binv_unobserved[s][i]].expected_at + 40 == cycle) begin
             fail($sformatf("slice %0d: back-invalidation of %h to agents %b never sent",
@@ -1124,7 +1140,7 @@ module snoop_filter_tb;
   task automatic check_drained(string where);
     if (req_credits != 8) fail($sformatf("%s: %0d request credits held by the mesh stop, expected 8", where, req_credits));
     if (bresp_credits != 4) fail($sformatf("%s: %0d response credits held by the link, expected 4", where, bresp_credits));
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       foreach (binv_unexpected[s][i]) begin
         fail($sformatf("%s: slice %0d sent an unexplained back-invalidation of %h to %b",
                        where, s, binv_table[binv_unexpected[s][i]].la, binv_table[binv_unexpected[s][i]].agents));
@@ -1177,7 +1193,7 @@ module snoop_filter_tb;
   // Fill one set with four lines, agents 0 to 3, and wait for the answers
   task automatic fill_set(int slice, int set, bit [23:0] tag_base);
     int txn;
-    for (int w = 0; w < 4; w++) begin
+    for (int w = 0; w < way_count; w++) begin
       txn = send(OP_RD_SHARED, line_address(slice, set, tag_base + 24'(w)), w);
     end
     wait_txn(txn);
@@ -1283,11 +1299,11 @@ module snoop_filter_tb;
     note($sformatf("first lookup after reset answered after %0d cycles", latency_of(first_txn)));
 
     // Cold misses, then hits of each opcode
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       measure(OP_RD_SHARED, line_address(s, 20 + s, 24'h000100), s % 4, "cold miss", worst_cold);
       measure(OP_RD_OWN, line_address(s, 40 + s, 24'h000200), (s + 1) % 4, "cold miss", worst_cold);
     end
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       measure(OP_RD_SHARED, line_address(s, 20 + s, 24'h000100), (s + 1) % 4, "hit", worst_hit);
       measure(OP_RD_OWN, line_address(s, 20 + s, 24'h000100), (s + 2) % 4, "hit", worst_hit);
       measure(OP_SNOOP_SHARED, line_address(s, 40 + s, 24'h000200), 0, "hit", worst_hit);
@@ -1297,13 +1313,13 @@ module snoop_filter_tb;
     end
 
     // Replacement misses in a warm filter
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       fill_set(s, 80 + s, 24'h000400);
       fill_set(s, 100 + s, 24'h000500);
     end
     wait_cycles(50);
     for (int round = 0; round < 2; round++) begin
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < slice_count; s++) begin
         longint binv_before;
         binv_before = binvs_total;
         measure(round == 0 ? OP_RD_SHARED : OP_RD_OWN, line_address(s, 80 + 20 * round + s, 24'h000600), s % 4,
@@ -1406,8 +1422,8 @@ module snoop_filter_tb;
     // Lookups behind a pending back-invalidation keep their order, and other
     // sets of the slice go past them
     fill_set(2, 30, 24'h001000);
-    for (int w = 0; w < 4; w++) lines[w] = line_address(2, 30, 24'h001000 + 24'(w));
-    for (int s = 0; s < 8; s++) fill_set(s, 31, 24'h001100);
+    for (int w = 0; w < way_count; w++) lines[w] = line_address(2, 30, 24'h001000 + 24'(w));
+    for (int s = 0; s < slice_count; s++) fill_set(s, 31, 24'h001100);
     wait_cycles(30);
     replace_txn = send(OP_RD_OWN, line_address(2, 30, 24'h001010), 1);
     wait_txn(replace_txn);
@@ -1437,10 +1453,10 @@ module snoop_filter_tb;
     check_drained("blocked set");
 
     // Lookups waiting for a credit replay in arrival order
-    for (int s = 0; s < 8; s++) for (int set = 50; set < 54; set++) fill_set(s, set, 24'h002000);
+    for (int s = 0; s < slice_count; s++) for (int set = 50; set < 54; set++) fill_set(s, set, 24'h002000);
     wait_cycles(40);
     link_withhold = 1'b1;
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       void'(send(OP_RD_SHARED, line_address(s, 50, 24'h002100), 0));
       wait_cycles(3);
     end
@@ -1636,7 +1652,7 @@ module snoop_filter_tb;
     int rounds;
     rounds = 0;
     while (link_credits_out > 0 && rounds < 3) begin
-      for (int s = 0; s < 8; s++) fill_set(s, spare_set, 24'h00A000);
+      for (int s = 0; s < slice_count; s++) fill_set(s, spare_set, 24'h00A000);
       wait_cycles(20);
       slice = 0;
       while (link_credits_out > 0 && slice < 8) begin
@@ -1679,17 +1695,17 @@ module snoop_filter_tb;
 
     use_every_credit();
     for (int round = 0; round < 8; round++) begin
-      for (int s = 0; s < 8; s++) waiters[s].delete();
+      for (int s = 0; s < slice_count; s++) waiters[s].delete();
       tag = 24'h00E000 + 24'(round * 16);
       for (int group = 0; group < 8; group++) begin
-        for (int i = 0; i < 8; i++) order[i] = (slice_order[i] + 3 * group + round) % 8;
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < slice_count; i++) order[i] = (slice_order[i] + 3 * group + round) % 8;
+        for (int i = 0; i < slice_count; i++) begin
           waiters[order[i]].push_back(send(OP_RD_SHARED, line_address(order[i], 200 + 8 * (round % 4) + group, tag + 24'(group)),
                                            (i + group) % 4));
         end
       end
       wait_sent(60);
-      for (int s = 0; s < 8; s++) foreach (waiters[s][j]) begin
+      for (int s = 0; s < slice_count; s++) foreach (waiters[s][j]) begin
         if (done_at.exists(waiters[s][j])) fail("a credit waiter completed without a link credit");
       end
       for (int group = 0; group < 8; group++) begin
@@ -1697,11 +1713,11 @@ module snoop_filter_tb;
         link_burst = 8;
         wait_cycles(40);
         expected.delete();
-        for (int i = 0; i < 8; i++) expected.push_back((slice_order[i] + 3 * group + round) % 8);
+        for (int i = 0; i < slice_count; i++) expected.push_back((slice_order[i] + 3 * group + round) % 8);
         expect_binv_slices(first, expected, $sformatf("round %0d burst %0d", round, group));
         if (binv_order.size() != first + 8) fail($sformatf("round %0d: %0d grants for 8 credits", round, binv_order.size() - first));
       end
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < slice_count; s++) begin
         foreach (waiters[s][j]) wait_txn(waiters[s][j], 300);
         for (int j = 1; j < waiters[s].size(); j++) begin
           if (done_at[waiters[s][j]] < done_at[waiters[s][j - 1]]) begin
@@ -1719,7 +1735,7 @@ module snoop_filter_tb;
     int first;
 
     wait_ready();
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       for (int set = 200; set < 232; set++) fill_set(s, set, 24'h009000);
     end
     wait_cycles(40);
@@ -1738,7 +1754,7 @@ module snoop_filter_tb;
     // Every slice asks, then eight credits arrive in consecutive cycles
     use_every_credit();
     txns.delete();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < slice_count; i++) begin
       txns.push_back(send(OP_RD_OWN, line_address(slice_order[i], 220, 24'h00C000), i % 4));
       wait_cycles(2);
     end
@@ -1755,11 +1771,11 @@ module snoop_filter_tb;
     // Two waiting per slice; the first burst serves each slice's oldest
     use_every_credit();
     txns.delete();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < slice_count; i++) begin
       txns.push_back(send(OP_RD_SHARED, line_address(slice_order[i], 221, 24'h00D000), i % 4));
       wait_cycles(1);
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < slice_count; i++) begin
       txns.push_back(send(OP_RD_SHARED, line_address(slice_order_b[i], 222, 24'h00D000), i % 4));
       wait_cycles(1);
     end
@@ -1802,21 +1818,21 @@ module snoop_filter_tb;
 
     wait_ready();
     link_latency = 500;
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       for (int set = 0; set < 28; set++) fill_set(s, set, 24'h003000);
     end
     wait_cycles(40);
     reg_write32(REG_RETRIES, 0);
-    for (int s = 0; s < 8; s++) pending_max[s] = 0;
+    for (int s = 0; s < slice_count; s++) pending_max[s] = 0;
 
     // Twenty-eight replacements in every slice, then hits to other sets
     for (int set = 0; set < 28; set++) begin
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < slice_count; s++) begin
         txns.push_back(send(set % 2 ? OP_RD_OWN : OP_RD_SHARED, line_address(s, set, 24'h003100), (s + set) % 4));
       end
     end
     wait_cycles(150);
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       fill_set(s, 60, 24'h003200);
       hits.push_back(send(OP_RD_SHARED, line_address(s, 60, 24'h003201), 3));
     end
@@ -1826,7 +1842,7 @@ module snoop_filter_tb;
 
     // Every slice keeps all 24 tracker entries busy
     most = 0;
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       if (pending_max[s] > most) most = pending_max[s];
       note($sformatf("slice %0d kept %0d back-invalidations open", s, pending_max[s]));
       if (pending_max[s] != 24) fail($sformatf("slice %0d kept %0d back-invalidations open, it has 24 tracker entries", s, pending_max[s]));
@@ -1857,14 +1873,14 @@ module snoop_filter_tb;
     start = cycle;
     binv_before = binvs_total;
     for (int set = 0; set < 256; set++) begin
-      for (int w = 0; w < 4; w++) begin
-        for (int s = 0; s < 8; s++) void'(send(OP_RD_SHARED, line_address(s, set, base + 24'(w)), w));
+      for (int w = 0; w < way_count; w++) begin
+        for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, line_address(s, set, base + 24'(w)), w));
       end
     end
     // Hits that leave each of the three pLRU bits at both values over the
     // sets: the victims are ways 3, 2, 0 and 1 for sets 0, 1, 2 and 3 mod 4
     for (int set = 0; set < 256; set++) begin
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < slice_count; s++) begin
         case (set % 4)
           0: begin
             void'(send(OP_RD_SHARED, line_address(s, set, base + 24'd2), 2));
@@ -1883,7 +1899,7 @@ module snoop_filter_tb;
       end
     end
     for (int i = 1; i <= 256; i++) begin
-      for (int s = 0; s < 8; s++) void'(send(OP_RD_OWN, line_address(s, i % 256, base + 24'h10), (s + i) % 4));
+      for (int s = 0; s < slice_count; s++) void'(send(OP_RD_OWN, line_address(s, i % 256, base + 24'h10), (s + i) % 4));
     end
     drain(30000);
     check_drained("replacement sweep");
@@ -1921,9 +1937,9 @@ module snoop_filter_tb;
     binv_before = binvs_total;
 
     // Fill the free ways
-    for (int w = 0; w < 4; w++) begin
+    for (int w = 0; w < way_count; w++) begin
       for (int set = 0; set < 256; set++) begin
-        for (int s = 0; s < 8; s++) begin
+        for (int s = 0; s < slice_count; s++) begin
           if (model.ways[s][set][w].state == STATE_I) void'(send(OP_RD_SHARED, line_address(s, set, base + 24'(w)), w));
         end
       end
@@ -1935,7 +1951,7 @@ module snoop_filter_tb;
     // start from states that are neither equal nor one replacement apart, so
     // a set whose bits follow the other set's touches takes a wrong victim.
     for (int set = 0; set < 256; set++) begin
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < slice_count; s++) begin
         int way;
         way = 2 * (popcount8(8'(set)) % 2) + (s % 2);
         void'(send(OP_RD_SHARED, model.line_of_way(s, set, way), (set + way) % 4));
@@ -1944,7 +1960,7 @@ module snoop_filter_tb;
     drain();
 
     // Victim order from the bits that the model holds now
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       for (int set = 0; set < 256; set++) begin
         bit [2:0] bits;
         int       first;
@@ -1953,7 +1969,7 @@ module snoop_filter_tb;
         first  = bits[0] ? (bits[2] ? 3 : 2) : (bits[1] ? 1 : 0);
         second = bits[0] ? (bits[1] ? 1 : 0) : (bits[2] ? 3 : 2);
         order[s][set] = '{first, second, first ^ 1, second ^ 1};
-        for (int w = 0; w < 4; w++) lines[s][set][w] = model.line_of_way(s, set, w);
+        for (int w = 0; w < way_count; w++) lines[s][set][w] = model.line_of_way(s, set, w);
       end
     end
 
@@ -1964,7 +1980,7 @@ module snoop_filter_tb;
     from = binv_order.size();
     for (int round = 0; round < 4; round++) begin
       for (int set = 0; set < 256; set++) begin
-        for (int s = 0; s < 8; s++) begin
+        for (int s = 0; s < slice_count; s++) begin
           void'(send(round % 2 ? OP_RD_OWN : OP_RD_SHARED, line_address(s, set, base + 24'h10 + 24'(round)),
                      (s + set + round) % 4));
         end
@@ -1980,7 +1996,7 @@ module snoop_filter_tb;
       evicted[record.slice * 256 + set_of(record.la)].push_back(record.la);
     end
     checked = 0;
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       for (int set = 0; set < 256; set++) begin
         int key;
         key = s * 256 + set;
@@ -1993,7 +2009,7 @@ module snoop_filter_tb;
             int got;
             want = order[s][set][round];
             got  = -1;
-            for (int w = 0; w < 4; w++) begin
+            for (int w = 0; w < way_count; w++) begin
               if (lines[s][set][w] == evicted[key][round]) got = w;
             end
             if (got != want) begin
@@ -2054,8 +2070,8 @@ module snoop_filter_tb;
     reg_write32(REG_ERR_LOG, 32'h1);
     model.clear_log();
     reg_write32(REG_ERR_COUNT, 32'h0);
-    for (int s = 0; s < 8; s++) begin
-      for (int w = 0; w < 4; w++) begin
+    for (int s = 0; s < slice_count; s++) begin
+      for (int w = 0; w < way_count; w++) begin
         void'(send(OP_RD_SHARED, line_address(s, 190, 24'h015000 + 24'(w)), w));
         void'(send(OP_RD_SHARED, line_address(s, 191, 24'h015000 + 24'(w)), w));
       end
@@ -2063,7 +2079,7 @@ module snoop_filter_tb;
     drain();
 
     // Tag errors, logged one slice at a time
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       inject_write(s, 1, 190, 24'h015000);
       txn = send(OP_SNOOP_SHARED, line_address(s, 190, 24'h015002), 0);
       wait_txn(txn);
@@ -2073,8 +2089,8 @@ module snoop_filter_tb;
     end
 
     // State errors, found together in slice order
-    for (int s = 0; s < 8; s++) inject_write(s, 2, 191, 24'h015000);
-    for (int s = 0; s < 8; s++) void'(send(OP_SNOOP_SHARED, line_address(s, 191, 24'h015002), 0));
+    for (int s = 0; s < slice_count; s++) inject_write(s, 2, 191, 24'h015000);
+    for (int s = 0; s < slice_count; s++) void'(send(OP_SNOOP_SHARED, line_address(s, 191, 24'h015002), 0));
     drain();
     check_drained("a repair in every slice");
     expect_log(1'b1, 1'b1, 0, 191, 1, "first of eight state errors");
@@ -2257,7 +2273,7 @@ module snoop_filter_tb;
   task automatic queue_behind(int set, int count, bit [23:0] tag_base, ref int txns [$]);
     int ops [4] = '{OP_SNOOP_SHARED, OP_EVICT, OP_SNOOP_SHARED, OP_SNOOP_INV};
     for (int i = 0; i < count; i++) begin
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < slice_count; s++) begin
         txns.push_back(send(ops[i % 4], line_address(s, set, tag_base + 24'(1 + i % 3)), (s + i) % 4));
       end
     end
@@ -2282,7 +2298,7 @@ module snoop_filter_tb;
 
     tag = 24'h016000;
     link_latency = 100000;
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       fill_set(s, 110, tag);
       fill_set(s, 111, tag);
       fill_set(s, 112, tag);
@@ -2290,29 +2306,29 @@ module snoop_filter_tb;
     wait_cycles(30);
 
     // Tail to slot 61
-    for (int s = 0; s < 8; s++) void'(send(OP_RD_SHARED, line_address(s, 110, tag + 24'h10), 0));
+    for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, line_address(s, 110, tag + 24'h10), 0));
     wait_cycles(30);
     queue_behind(110, 61, tag, chain);
     wait_sent(40);
     foreach (chain[i]) if (done_at.exists(chain[i])) fail("a lookup behind a pending set completed");
-    for (int s = 0; s < 8; s++) answer_set(s, 110);
+    for (int s = 0; s < slice_count; s++) answer_set(s, 110);
     foreach (chain[i]) wait_txn(chain[i], 2000);
     chain.delete();
 
     // Head at slot 61, a chain from 62 around to 59, its successor at 60
-    for (int s = 0; s < 8; s++) void'(send(OP_RD_SHARED, line_address(s, 111, tag + 24'h10), 0));
+    for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, line_address(s, 111, tag + 24'h10), 0));
     wait_cycles(30);
-    for (int s = 0; s < 8; s++) heads.push_back(send(OP_SNOOP_SHARED, line_address(s, 111, tag + 24'd1), s % 4));
+    for (int s = 0; s < slice_count; s++) heads.push_back(send(OP_SNOOP_SHARED, line_address(s, 111, tag + 24'd1), s % 4));
     wait_cycles(20);
-    for (int s = 0; s < 8; s++) void'(send(OP_RD_SHARED, line_address(s, 112, tag + 24'h10), 0));
+    for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, line_address(s, 112, tag + 24'h10), 0));
     wait_cycles(30);
     queue_behind(112, 62, tag, chain);
-    for (int s = 0; s < 8; s++) seconds.push_back(send(OP_RD_SHARED, line_address(s, 111, tag + 24'd2), s % 4));
+    for (int s = 0; s < slice_count; s++) seconds.push_back(send(OP_RD_SHARED, line_address(s, 111, tag + 24'd2), s % 4));
     wait_sent(40);
     foreach (heads[i]) if (done_at.exists(heads[i]) || done_at.exists(seconds[i])) fail("a lookup to a pending set completed");
-    for (int s = 0; s < 8; s++) answer_set(s, 112);
+    for (int s = 0; s < slice_count; s++) answer_set(s, 112);
     foreach (chain[i]) wait_txn(chain[i], 2000);
-    for (int s = 0; s < 8; s++) answer_set(s, 111);
+    for (int s = 0; s < slice_count; s++) answer_set(s, 111);
     foreach (seconds[i]) wait_txn(seconds[i], 500);
     link_latency = 200;
     drain();
@@ -2326,7 +2342,7 @@ module snoop_filter_tb;
 
     wait_ready();
     retry_wrap();
-    for (int s = 0; s < 8; s++) fill_set(s, 70, 24'h008000);
+    for (int s = 0; s < slice_count; s++) fill_set(s, 70, 24'h008000);
     fill_set(4, 71, 24'h008000);
     wait_cycles(40);
     reg_write32(REG_RETRIES, 0);
@@ -2352,7 +2368,7 @@ module snoop_filter_tb;
     for (int i = 0; i < 40; i++) begin
       void'(send(OP_RD_SHARED, line_address(i % 8, 72 + i / 8, 24'h008200), i % 4));
     end
-    for (int s = 0; s < 8; s++) void'(send(OP_RD_OWN, line_address(s, 70, 24'h008300), 2));
+    for (int s = 0; s < slice_count; s++) void'(send(OP_RD_OWN, line_address(s, 70, 24'h008300), 2));
     wait_cycles(1200);
     if (outstanding.size() == 0) fail("nothing outstanding while responses were withheld");
     rsp_withhold = 1'b0;
@@ -3169,8 +3185,8 @@ module snoop_filter_tb;
     // Replacements in every slice, then drained
     wait_ready();
     binv_before = binvs_total;
-    for (int s = 0; s < 8; s++) fill_set(s, 40, tag);
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) fill_set(s, 40, tag);
+    for (int s = 0; s < slice_count; s++) begin
       txns.push_back(send(OP_RD_OWN, line_address(s, 40, tag + 24'h10), s % 4));
       txns.push_back(send(OP_RD_SHARED, line_address(s, 40, tag + 24'h11), (s + 1) % 4));
     end
@@ -3185,21 +3201,6 @@ module snoop_filter_tb;
     skew_case(-partner_early, 24'h01C000);
     skew_case(partner_late, 24'h01D000);
   endtask
-
-  // ==========================================================================
-  // Loop bounds of the directed tests below
-  // ==========================================================================
-
-  // A loop whose bound is a constant, a local variable or an argument is
-  // unrolled when the bench is compiled, and every task and function call in
-  // each copy is inlined. Loops without a timing control in these tests
-  // therefore run to module variables, which keeps the build time in hand.
-  int slice_count   = 8;
-  int way_count     = 4;
-  int set_bits      = 8;
-  int tracker_count = 24;
-  int retry_slots   = 64;
-  int late_slot     = 23;
 
   // ==========================================================================
   // Test: issue rate of lookups that write no tag
