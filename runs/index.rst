@@ -213,3 +213,14 @@ fill. A record of each run that decided something stands beside this table.
      - n/a
      - n/a
      - ``r10_full_signoff.rst``
+   * - R18
+     - e5dafbb
+     - both
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r11_mutant_tests.rst``
