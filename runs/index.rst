@@ -224,3 +224,25 @@ fill. A record of each run that decided something stands beside this table.
      - n/a
      - n/a
      - ``r11_mutant_tests.rst``
+   * - R19
+     - 1eb08bf
+     - both
+     - ``make signoff`` from empty, SIGNOFF PASS both
+     - +54.7 / +112.4 sign-off
+     - 0
+     - +8.9 / +9.8 sign-off
+     - 0
+     - 0
+     - 2,925.2 / 2,404.3
+     - ``r12_rebuild_and_eco.rst``
+   * - R20
+     - 5fe7cfb
+     - both
+     - ECO stage on the routed layouts of R19
+     - +44.0 / +101.2
+     - 0
+     - +9.2 / +10.2
+     - n/a
+     - 0
+     - unchanged
+     - ``r12_rebuild_and_eco.rst``
