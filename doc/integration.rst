@@ -14,12 +14,12 @@ alone. The block is built on ASAP7 and signed off at SS, 0.63 V, 100 C, with
 hold also at FF. Its ports, messages and registers are given in the interface
 datasheet, and its internal design in the specification.
 
-Every measured figure names the run that gave it. Runs R1 to R17 are kept in
-the run table. Figures marked "build 1eb08bf" were read from the reports of a
-full rebuild of commit 1eb08bf (``make signoff``), which has no run record
-of its own. That build gave SIGNOFF PASS at both levels, passed the
-project's own checks, and repeated the timing, power and IR-drop figures of
-R14 to R16. The figures stand in tables, so that a later release run can
+Every measured figure names the run that gave it. Runs R1 to R20 are kept in
+the run table. Figures marked "build 1eb08bf" were read from the reports of
+R19, a full rebuild of commit 1eb08bf (``make signoff`` from an empty build
+folder). That build gave SIGNOFF PASS at both levels, passed the project's
+own checks, and repeated the timing, power and IR-drop figures of R14 to
+R16. The figures stand in tables, so that a later release run can
 replace them row by row.
 
 1. Hand-off views
