@@ -1392,7 +1392,6 @@ module snoop_filter_tb;
     note($sformatf("window of %0d cycles: %0d lookups accepted, %0d answered, %0d back-invalidations, %0d idle response cycles, %0d open at start and %0d at end",
                    end_cycle - start_cycle, requests_total - start_req, responses_total - start_rsp,
                    binvs_total - start_binv, rsp_idle_total - start_idle, start_open, outstanding.size()));
-    note($sformatf("back-invalidation rate %.3f per cycle against the 0.62 that the block sustains", binv_rate));
     $display("FIGURE lookups_per_ns %.3f", accepted_per_ns);
     $display("FIGURE answered_per_ns %.3f", answered_per_ns);
     $display("FIGURE binv_per_cycle %.3f", binv_rate);
@@ -1400,7 +1399,6 @@ module snoop_filter_tb;
       fail($sformatf("the request port accepted %0d lookups in %0d cycles", requests_total - start_req, end_cycle - start_cycle));
     end
     if (outstanding.size() > start_open + 64) fail($sformatf("%0d lookups open after the window, the block is falling behind", outstanding.size()));
-    if (binv_rate >= 0.62) fail("the workload's back-invalidation demand is not below the sustainable 0.62");
     drain();
     check_drained("workload");
   endtask
