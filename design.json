@@ -74,7 +74,7 @@
       "+test=backpressure,quiet_hits",
       "+test=mesh_reset,near_sets",
       "+test=registers,register_reset +link_credits=12",
-      "+test=stress",
+      "+test=stress,binv_rate",
       "+test=protocol",
       "+test=coherence",
       "+test=reset_skew,credit_slots,wake_slots"

@@ -57,6 +57,7 @@ module snoop_filter_tb;
       "tracker_sets":   return 8000;
       "credit_slots":   return 8000;
       "wake_slots":     return 8000;
+      "binv_rate":      return 40000;
       default:          return 35000;
     endcase
   endfunction
@@ -2675,6 +2676,220 @@ module snoop_filter_tb;
     check_link_credits("stress");
   endtask
 
+  // ==========================================================================
+  // Test: sustained back-invalidation rate
+  // ==========================================================================
+
+  // Credits of the link loop, summed over the measuring window. The link
+  // and the block's total are exact from the ports. The block's pool and
+  // the slices' held credits come from CREDITS and STATUS samples.
+  real    binv_demand = 0.64;
+  longint binv_offered = 0;
+  bit     binv_window = 1'b0;
+  longint binv_window_cycles = 0;
+  longint link_returning_sum = 0;
+  longint block_credit_sum = 0;
+  longint pool_sample_sum = 0;
+  longint held_sample_sum = 0;
+  real    block_sample_sum = 0.0;
+  int     credit_samples = 0;
+
+  // Credit pulses as the block samples them, matched in order to the
+  // back-invalidations that spend them
+  longint pulse_times [$];
+  longint pulse_to_binv_sum = 0;
+  longint pulse_to_binv_count = 0;
+  longint pulse_to_binv_min = -1;
+
+  always @(posedge clk_mesh) begin
+    if (!partner_rst_n) begin
+      pulse_times.delete();
+    end else begin
+      if (bi_req_valid === 1'b1 && pulse_times.size() > 0) begin
+        longint spent;
+        spent = cycle - pulse_times.pop_front();
+        if (binv_window) begin
+          pulse_to_binv_sum += spent;
+          pulse_to_binv_count++;
+          if (pulse_to_binv_min < 0 || spent < pulse_to_binv_min) pulse_to_binv_min = spent;
+        end
+      end
+      if (bi_req_credit === 1'b1) pulse_times.push_back(cycle);
+    end
+    if (binv_window) begin
+      binv_window_cycles++;
+      link_returning_sum += link_initial + link_held + link_due.size();
+      block_credit_sum   += link_credits_out;
+    end
+  end
+
+  bit sampling = 1'b0;
+
+  task automatic sample_credits();
+    bit [31:0] pool;
+    bit [31:0] status;
+    int        in_block;
+    sampling = 1'b1;
+    while (binv_window) begin
+      in_block = link_credits_out;
+      reg_read32(REG_CREDITS, pool);
+      reg_read32(REG_STATUS, status);
+      if (!binv_window) break;
+      pool_sample_sum  += pool[7:0];
+      held_sample_sum  += popcount8(status[15:8]);
+      block_sample_sum += real'(in_block + link_credits_out) / 2.0;
+      credit_samples++;
+    end
+    sampling = 1'b0;
+  endtask
+
+  // Judged to two decimals, because the counts at the window's edges move
+  // by the few lookups and back-invalidations in flight
+  function automatic bit below(real rate, real bar);
+    return $rtoi(rate * 100.0 + 0.5) < $rtoi(bar * 100.0 + 0.5);
+  endfunction
+
+  // One lookup offered in every cycle over all 256 sets of every slice.
+  // A share of them, binv_demand, reads a line that the full set does not
+  // hold and so replaces a valid way. The rest hit lines that the set holds.
+  task automatic binv_load();
+    real       share;
+    int        slice;
+    int        set;
+    int        way;
+    int        agent;
+    bit [34:0] la;
+    share = 0.0;
+    while (!traffic_stop) begin
+      @(posedge clk_mesh);
+      while (req_queue.size() < 4) begin
+        slice = $urandom_range(7);
+        set   = $urandom_range(255);
+        agent = $urandom_range(3);
+        share += binv_demand;
+        if (share >= 1.0) begin
+          share -= 1.0;
+          la = line_address(slice, set, fresh_tag());
+          void'(send($urandom_range(1) ? OP_RD_OWN : OP_RD_SHARED, la, agent, 1));
+          if (binv_window) binv_offered++;
+        end else begin
+          way = $urandom_range(3);
+          la  = model.line_of_way(slice, set, way);
+          void'(send($urandom_range(1) ? OP_SNOOP_SHARED : OP_RD_SHARED, la, agent));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_binv_rate();
+    int     depth;
+    int     warm;
+    int     window;
+    longint start_cycle;
+    longint start_req;
+    longint start_rsp;
+    longint start_binv;
+    longint start_open;
+    longint cycles;
+    longint accepted;
+    longint answered;
+    longint sent;
+    longint end_open;
+    real    accepted_per_ns;
+    real    answered_per_ns;
+    real    binv_rate;
+    real    link_credits;
+    real    block_credits;
+    real    pool_credits;
+    real    held_credits;
+    real    flight_credits;
+
+    if (!$value$plusargs("binv_demand=%f", binv_demand)) binv_demand = 0.64;
+    if (!$value$plusargs("binv_credits=%d", depth)) depth = 12;
+    if (!$value$plusargs("binv_warm=%d", warm)) warm = 2000;
+    if (!$value$plusargs("binv_window=%d", window)) window = 5000;
+
+    // The directory starts empty and the link at the test's depth
+    link_depth = depth;
+    link_latency = 200;
+    link_jitter = 0;
+    link_credit_delay = 4;
+    rsp_delay = 2;
+    mesh_reset(16);
+    wait_ready();
+
+    // Four lines in every set of every slice
+    for (int w = 0; w < way_count; w++) begin
+      for (int set = 0; set < (1 << set_bits); set++) begin
+        for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, line_address(s, set, 24'h030000 + 24'(w)), w));
+      end
+    end
+    drain();
+    for (int s = 0; s < slice_count; s++) begin
+      for (int set = 0; set < (1 << set_bits); set++) begin
+        if (!model.set_full(s, set)) fail($sformatf("binv_rate: slice %0d set %0d not full after the fill", s, set));
+      end
+    end
+
+    // Load, warm-up, then the measuring window
+    traffic_stop = 1'b0;
+    fork
+      binv_load();
+    join_none
+    wait_cycles(warm);
+    start_cycle = cycle;
+    start_req   = requests_total;
+    start_rsp   = responses_total;
+    start_binv  = binvs_total;
+    start_open  = outstanding.size();
+    binv_window = 1'b1;
+    fork
+      sample_credits();
+    join_none
+    wait_cycles(window);
+    binv_window = 1'b0;
+    cycles   = cycle - start_cycle;
+    accepted = requests_total - start_req;
+    answered = responses_total - start_rsp;
+    sent     = binvs_total - start_binv;
+    end_open = outstanding.size();
+    traffic_stop = 1'b1;
+    wait (!sampling);
+
+    accepted_per_ns = real'(accepted) / (real'(cycles) * period_ns);
+    answered_per_ns = real'(answered) / (real'(cycles) * period_ns);
+    binv_rate       = real'(sent) / real'(cycles);
+    link_credits    = real'(link_returning_sum) / real'(binv_window_cycles);
+    block_credits   = real'(block_credit_sum) / real'(binv_window_cycles);
+    pool_credits    = credit_samples > 0 ? real'(pool_sample_sum) / credit_samples : 0.0;
+    held_credits    = credit_samples > 0 ? real'(held_sample_sum) / credit_samples : 0.0;
+    flight_credits  = credit_samples > 0 ? block_sample_sum / credit_samples - pool_credits - held_credits : 0.0;
+
+    note($sformatf("binv_rate: link depth %0d, round trip %0d cycles, %.2f of the lookups and %.3f per cycle replace a valid way",
+                   link_depth, link_latency, binv_demand, real'(binv_offered) / real'(cycles)));
+    note($sformatf("binv_rate: window of %0d cycles: %0d lookups accepted, %0d answered, %0d back-invalidations, %0d open at start and %0d at end",
+                   cycles, accepted, answered, sent, start_open, end_open));
+    note($sformatf("binv_rate: credits on average: link %.2f returning, block %.2f (pool %.2f, slices %.2f, in flight %.2f from %0d register samples)",
+                   link_credits, block_credits, pool_credits, held_credits, flight_credits, credit_samples));
+    if (pulse_to_binv_count > 0) begin
+      note($sformatf("binv_rate: credit pulse sampled to back-invalidation sampled, in order: mean %.1f, least %0d cycles; whole loop %.1f cycles",
+                     real'(pulse_to_binv_sum) / pulse_to_binv_count, pulse_to_binv_min,
+                     binv_rate > 0.0 ? real'(link_depth) / binv_rate : 0.0));
+    end
+    $display("FIGURE binv_rate_per_cycle %.3f", binv_rate);
+    $display("FIGURE binv_rate_lookups_per_ns %.3f", accepted_per_ns);
+    $display("FIGURE binv_rate_answered_per_ns %.3f", answered_per_ns);
+
+    if (below(accepted_per_ns, 1.0)) fail($sformatf("binv_rate: %.3f lookups accepted per ns, below 1.0", accepted_per_ns));
+    if (below(answered_per_ns, 1.0)) fail($sformatf("binv_rate: %.3f lookups answered per ns, below 1.0", answered_per_ns));
+    if (below(binv_rate, binv_demand)) begin
+      fail($sformatf("binv_rate: %.3f back-invalidations per cycle left the block, %.2f were demanded", binv_rate, binv_demand));
+    end
+    drain();
+    check_drained("binv_rate");
+    check_link_credits("binv_rate");
+  endtask
+
 
   // ==========================================================================
   // Test: protocol counterexample cases
@@ -3643,6 +3858,7 @@ module snoop_filter_tb;
         "tracker_sets":   test_tracker_sets();
         "credit_slots":   test_credit_slots();
         "wake_slots":     test_wake_slots();
+        "binv_rate":      test_binv_rate();
         default:          fail($sformatf("unknown test %s", test_list[i]));
       endcase
     end
