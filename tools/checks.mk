@@ -22,7 +22,7 @@ TOP_SYNTH   := $(BUILD)/snoop_filter/synth/snoop_filter.v
 need_input = test -f $(1) || { echo "$@: missing $(1), made by $(2)" >&2; exit 1; }
 
 .PHONY: checks check-xstate check-xstate-rtl check-xstate-netlist check-vt check-withdrawn check-scan-slice \
-        check-scan-top check-flat-timing check-floorplan
+        check-scan-top check-flat-timing check-floorplan probe-binv-rate
 
 # Every check in turn, each with its log and one line of result
 CHECK_STEPS := check-xstate check-vt check-withdrawn check-floorplan check-scan-slice check-scan-top \
@@ -256,3 +256,24 @@ check-floorplan: scripts/check_floorplan.tcl scripts/check_top_floorplan.tcl
 	@$(call floorplan_run,top_routed,scripts/check_top_floorplan.tcl $(FLOORPLAN_TOP_LAYOUT)/final.def \
 	    $(FLOORPLAN_SLICE_LEF) routed)
 	@echo "floorplan: PASS on the placed and routed slice and top"
+
+# ============================================================================
+# Wait counts of the back-invalidation rate run
+# ============================================================================
+
+# The bench's binv_rate run with counters bound into every slice and the top.
+# The sign-off bench may not reach inside the design, so this build stands
+# apart from it and from make checks. PROBE_ARGS adds plusargs, for example
+# PROBE_ARGS="+binv_demand=0.93 +binv_credits=32".
+PROBE_FILES := tests/probe/sf_probe_pkg.sv tests/probe/sf_slice_probe.sv tests/probe/sf_credit_probe.sv
+PROBE_DIR   := $(CHECKS)/probe_binv_rate
+PROBE_SEED  ?= 1
+PROBE_ARGS  ?=
+
+probe-binv-rate: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(PROBE_FILES)
+	@mkdir -p $(PROBE_DIR)
+	$(POPPY) sim --top snoop_filter_tb --seed $(PROBE_SEED) --timescale 1ns/1ps $(MODEL_FILES) $(RTL_FILES) \
+	    $(BENCH_FILES) $(PROBE_FILES) $(addprefix -v ,$(KIT_CELL_VERILOG)) +test=binv_rate +period_ns=1 $(PROBE_ARGS) \
+	    > $(PROBE_DIR)/run.log 2>&1; \
+	    grep -h "binv_rate:\|^FIGURE\|^ERROR\|^BENCH\|^probe:" $(PROBE_DIR)/run.log | sed 's/^\[[0-9]*\] //'; \
+	    grep -q "^probe: link credits" $(PROBE_DIR)/run.log || { echo "$@: no counts, see $(PROBE_DIR)/run.log" >&2; exit 1; }
