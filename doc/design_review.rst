@@ -64,8 +64,8 @@ The findings are listed in the order in which they were raised.
    * - DR-8
      - The tracker count sets the back-invalidation rate, and the figure of 0.64 left out the block's own cycles.
      - medium
-     - No change to the rule. The rate is stated as 8 x entries / (200 + 6). The first synthesis put the slice 5,400 cells under its estimate, so 24 entries were chosen, for 0.93 per cycle.
-     - bench ``workload`` (reported rate)
+     - No change to the rule. The rate is stated as 8 x entries / (200 + 6). The first synthesis put the slice 5,400 cells under its estimate, so 24 entries were chosen, for 0.93 per cycle. The bench measured 0.74 at most, because a slice holds one link credit at a time, and 0.64 with a link of 12 credits.
+     - bench ``stress,binv_rate`` (measured rate)
    * - Minor
      - Lines 31 and 32 fold to the same slice, so consecutive lines do not always go to different slices.
      - low

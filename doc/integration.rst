@@ -443,17 +443,23 @@ the credits it receives in 8-bit counters, so a partner must return at most
    * - ``bi_req_credit``
      - accelerator link
      - its back-invalidation buffer, at most 255
-     - The bench returns 8, and 12 in its register runs.
+     - The bench returns 8, and 12 in its register runs and in ``binv_rate``.
    * - ``bi_req_credit``, depth for the back-invalidation rate
      - accelerator link
-     - **PLACEHOLDER, being measured**
-     - The depth that sustains the tracker bound of 0.93 back-invalidations
-       per cycle stands here once it is measured.
+     - at least R x (t + 13.5)
+     - For R back-invalidations per cycle from a link that launches each
+       credit pulse t cycles after it samples a back-invalidation. For the
+       0.64 per cycle of the requirements and t = 4 this is 12, which the
+       bench run ``binv_rate`` measured (interface datasheet, section 6.3).
 
-The tracker entries bound the sustained back-invalidation rate at
+The tracker entries bound the back-invalidation rate at
 8 x 24 / (200 + 6) = 0.93 per cycle for a 200-cycle link round trip, where
 24 is the entries of each slice and 6 the block's own cycles out and back.
-Slow credit returns from the link lower it further.
+A slice holds one link credit at a time, so the block sustains less: the
+bench run ``binv_rate`` measured 0.74 per cycle with 0.93 of its lookups
+replacing a way, at 0.79 lookups accepted per ns, with 32 link credits and
+with 64. A link with fewer credits than the rule above, or slower returns,
+lowers the rate further (interface datasheet, section 6.2).
 
 6. Scan
 =======
@@ -586,8 +592,10 @@ The limits below are known and are not closed in this release.
      - +8.9 ps inside the slice at FF (R14, R16) and +9.8 ps at the top (R15),
        over the 10 ps hold uncertainty.
      - R14, R15, R16
-   * - The lookup rate falls before the tracker bound.
-     - With lookups spread over every set, the bench measured 1.0 lookups per
-       cycle at 0.36 back-invalidations per cycle and 0.996 at 0.42, against
-       the bound of 0.93.
-     - interface datasheet, section 6.2
+   * - The back-invalidation rate stops short of the tracker bound.
+     - A slice holds one link credit at a time, so the block sends at most
+       about 0.74 back-invalidations per cycle against the bound of 0.93. At
+       the 0.64 of the requirements, with 12 link credits, the bench run
+       ``binv_rate`` measured 0.639 per cycle and 0.998 lookups accepted per
+       ns over 20,000 cycles.
+     - interface datasheet, sections 6.2 and 6.3

@@ -369,14 +369,52 @@ credits make a loop of about seven cycles, so a slice completes at most four
 lookups in seven cycles. With addresses spread over the slices the block
 completes one lookup per cycle.
 
-The back-invalidation rate that the block sustains is limited by the tracker
-entries: 8 x 24 / (200 + 6) = 0.93 per cycle at a 200-cycle link round trip,
-where 24 is the number of tracker entries in each slice and 6 is the block's
-own cycles out and back. The lookup rate falls below one per cycle earlier:
-with lookups spread over all 256 sets of every slice the testbench measured
-one lookup per cycle at 0.36 back-invalidations per cycle and 0.996 at 0.42,
-because lookups that wait for a set or a credit also hold response slots and
-issue cycles.
+Every back-invalidation spends one link credit, and a slice holds at most
+one credit at a time (section 5). Under load nearly every replacement miss
+therefore waits in the retry queue for a credit and runs a second time. A
+slice takes 5.3 cycles on average from the grant of a credit to the
+back-invalidation that spends it, and 5.3 more to the grant of its next
+credit. The eight slices together therefore send at most 8 / 10.6 = 0.75
+back-invalidations per cycle however deep the link is, and the testbench
+measured 0.74. The tracker entries would allow
+8 x 24 / (200 + 6) = 0.93 per cycle at a 200-cycle link round trip, where 24
+is the number of tracker entries in each slice and 6 is the block's own
+cycles out and back. Below the block's own limit the rate is set by the
+link's credits (section 6.3). The two loop times come from the counters that
+``make probe-binv-rate`` binds into the slices, with 0.93 of the lookups
+replacing a way and a link of 32 credits.
+
+The testbench's ``binv_rate`` run offers a lookup in every cycle, spread over
+all 256 sets of every slice, with a 200-cycle link round trip. A given share
+of the lookups reads a line that its full set does not hold, so each of them
+replaces a valid way, and the others hit. The link returns each credit 4
+cycles after it samples the back-invalidation. The table gives the rates that
+the run measured over 5,000 cycles after warm-up, and over 20,000 where a
+second figure is given. Each row is the run ``+test=binv_rate`` with
+``+binv_credits`` set to the link credits, ``+binv_demand=0.93`` for the
+share of 0.93 and ``+binv_window=20000`` for the second figures. The
+sign-off bench runs it after ``stress`` with 12 credits.
+
+================  ============  ==================  ================  ================
+Share replacing   Link credits  Back-invalidations  Lookups accepted  Lookups answered
+                                per cycle           per ns            per ns
+================  ============  ==================  ================  ================
+0.64              8             0.464               0.733             0.719
+0.64              10            0.577               0.934             0.904
+0.64              11            0.630, 0.629        1.000, 0.994      0.988, 0.982
+0.64              12            0.639, 0.639        1.000, 0.998      0.999, 0.997
+0.64              16            0.640               0.998             0.998
+0.93              32            0.744, 0.736        0.795, 0.791      0.800, 0.790
+0.93              64            0.744               0.795             0.800
+================  ============  ==================  ================  ================
+
+With 12 credits the block sustains the 0.64 back-invalidations per cycle and
+the one lookup per cycle of the requirements. It still loses about 0.2% of
+the request cycles, in which the steering waits on a slice whose issue is
+held for a response credit or by a tag write while that slice works through
+its replays. At 0.93 demanded, 64 credits give the same figures as 32,
+because the pool never runs empty and the slices' own credit loop sets the
+rate.
 
 6.3 Credits
 -----------
@@ -394,6 +432,30 @@ The first pulse of each count comes 16 cycles after the block leaves reset
 (section 1). The block holds no initial credits of its own. It sends responses only against
 ``mesh_rsp_credit`` pulses and back-invalidations only against
 ``bi_req_credit`` pulses.
+
+The link's back-invalidation credits must cover the loop that each credit
+makes. While credits are short, a credit spends 12.5 cycles in the block on
+average from the edge that samples its ``bi_req_credit`` pulse to the edge
+at which the link samples the back-invalidation that spends it, and never
+less than 12. A link that launches each credit pulse t cycles after it
+samples a back-invalidation therefore needs at least R x (t + 13.5) credits
+for R back-invalidations per cycle, up to the block's own limit of about
+0.74 (section 6.2). For 0.64 per cycle and t = 4 this gives 11.2, so 12
+credits. The table gives where the credits of the testbench's link stood in
+the ``binv_rate`` run with 11 credits and 0.64 of the lookups replacing a
+way, over 20,000 cycles at 0.629 back-invalidations per cycle. The pool and
+the slices' credits are averages of ``CREDITS`` and ``STATUS`` reads, and
+the credits in flight are the rest of those that the block holds.
+
+=======================================  =======  ======
+Place of the credit                      Credits  Cycles
+=======================================  =======  ======
+link, from back-invalidation to pulse    2.52     4.0
+pool of the credit manager               0.69     1.1
+held by slices (``STATUS`` [15:8])       6.02     9.6
+in flight in the block                   1.80     2.9
+whole loop                               11       17.5
+=======================================  =======  ======
 
 6.4 Initialization
 ------------------

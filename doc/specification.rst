@@ -421,10 +421,15 @@ placed (8 slices)      191,000      146,618
 A tracker entry costs about 25 cells, so ``TRACKER_ENTRIES`` moves the slice
 by only 400 cells over its range (15,845 at 8 entries, 16,238 at 24 in the
 first count). The largest value, 24, is nearest the estimate and is used.
-It sets the sustained back-invalidation rate to 8 x 24 / (200 + 6) = 0.93
-per cycle. Layout adds about 2,000 cells to each slice (scan enable tree,
-port buffers, clock tree and hold buffers), which brings a routed slice to
-18,847.
+With it the tracker entries bound the back-invalidation rate at
+8 x 24 / (200 + 6) = 0.93 per cycle. The block sustains less, because a
+slice holds one link credit at a time: the testbench's ``binv_rate`` run
+measured 0.74 per cycle with 0.93 of its lookups replacing a way and a link
+of 32 credits, and 0.64 per cycle at one lookup per cycle with a link of 12
+credits (interface datasheet, sections 6.2 and 6.3).
+
+Layout adds about 2,000 cells to each slice (scan enable tree, port buffers,
+clock tree and hold buffers), which brings a routed slice to 18,847.
 
 6. Slice floorplan
 ==================

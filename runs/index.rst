@@ -246,3 +246,14 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - unchanged
      - ``r12_rebuild_and_eco.rst``
+   * - R21
+     - 627b9b7
+     - snoop_filter
+     - bench ``binv_rate``, 8 to 64 link credits
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r13_binv_rate.rst``
