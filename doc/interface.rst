@@ -369,9 +369,10 @@ credits make a loop of about seven cycles, so a slice completes at most four
 lookups in seven cycles. With addresses spread over the slices the block
 completes one lookup per cycle.
 
-Every back-invalidation spends one link credit, and a slice holds at most
-one credit at a time (section 5). Under load nearly every replacement miss
-therefore waits in the retry queue for a credit and runs a second time. A
+Every back-invalidation spends one link credit. A slice holds at most one
+credit at a time, and is given one in advance only while no slice asks
+(section 5), so under load nearly every replacement miss waits in the retry
+queue for a credit and runs a second time. A
 slice takes 5.3 cycles on average from the grant of a credit to the
 back-invalidation that spends it, and 5.3 more to the grant of its next
 credit. The eight slices together therefore send at most 8 / 10.6 = 0.75
@@ -437,10 +438,11 @@ The link's back-invalidation credits must cover the loop that each credit
 makes. While credits are short, a credit spends 12.5 cycles in the block on
 average from the edge that samples its ``bi_req_credit`` pulse to the edge
 at which the link samples the back-invalidation that spends it, and never
-less than 12. A link that launches each credit pulse t cycles after it
-samples a back-invalidation therefore needs at least R x (t + 13.5) credits
-for R back-invalidations per cycle, up to the block's own limit of about
-0.74 (section 6.2). For 0.64 per cycle and t = 4 this gives 11.2, so 12
+less than 12. With a link that launches each credit pulse t cycles after it
+samples a back-invalidation, one round of a credit takes t + 1 + 12.5
+cycles, so the link needs at least R x (t + 13.5) credits for R
+back-invalidations per cycle, up to the block's own limit of about 0.74
+(section 6.2). For 0.64 per cycle and t = 4 this gives 11.2, so 12
 credits. The table gives where the credits of the testbench's link stood in
 the ``binv_rate`` run with 11 credits and 0.64 of the lookups replacing a
 way, over 20,000 cycles at 0.629 back-invalidations per cycle. The pool and
