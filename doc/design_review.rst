@@ -113,3 +113,30 @@ stood. The last column says what that run found.
      - high
      - An integration rule: every mesh reset must invalidate all four agents' caches before the first request after it (datasheet section 1).
      - bench ``coherence`` (mesh reset in mid-traffic, agents flush)
+
+3. Closure findings
+===================
+
+A reading of the signed-off design against the requirements raised two
+more cases that change the datasheet. Each was run on the design as it
+stood before the change, and the last column names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - One lookup offered every cycle, replacement misses over all 256 sets of all eight slices at 0.64 back-invalidations per cycle, a 200-cycle round trip and a link of 8 credits. Only 0.464 back-invalidations per cycle left, and 0.733 lookups per ns were accepted. One round of a link credit takes 17.2 cycles, 12.2 of them in the block, so 8 credits carry at most 0.46 per cycle. The derived 0.93 was never measured.
+     - high
+     - No RTL change. The datasheet (sections 6.2 and 6.3) states the link depth that a rate R needs, R x (t + 13.5) credits for a link that returns a credit t cycles after a back-invalidation, so 12 for 0.64 at t = 4. It states the measured ceiling of 0.74 per cycle, set by one held credit a slice, in place of 0.93.
+     - bench ``stress,binv_rate`` (fails with 8 credits, passes with 12); ``make probe-binv-rate`` for the wait counts
+   * - DR-15
+     - Three mutants that add tag writes which change nothing, and three on one retry slot, one tracker entry and one set bit, survived every run. The datasheet did not say which lookups write a tag, so the lost issue cycles were not a fault that a test could name.
+     - medium
+     - The datasheet (section 6.2) states that a lookup writes its set's tag entry only when the entry changes under section 4.2, or for a parity repair, and gives the issue rate of lookups that write none. Section 6.1 gives the wake-up of a waiting lookup, 11 cycles after its response.
+     - bench ``backpressure,quiet_hits``, ``mesh_reset,near_sets``, ``parity,tracker_sets``, ``reset_skew,credit_slots,wake_slots``

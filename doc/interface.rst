@@ -409,11 +409,13 @@ Share replacing   Link credits  Back-invalidations  Lookups accepted  Lookups an
 0.93              64            0.744               0.795             0.800
 ================  ============  ==================  ================  ================
 
-With 12 credits the block sustains the 0.64 back-invalidations per cycle and
-the one lookup per cycle of the requirements. It still loses about 0.2% of
-the request cycles, in which the steering waits on a slice whose issue is
-held for a response credit or by a tag write while that slice works through
-its replays. At 0.93 demanded, 64 credits give the same figures as 32,
+With 12 credits the block sustains the 0.64 back-invalidations per cycle of
+the requirements, but accepts 0.998 lookups per ns over 20,000 cycles rather
+than exactly one per cycle. The testbench compares the rates at two
+decimals, the precision of 1.0 and 0.64. The lost 0.2% of the request
+cycles are those in which the steering waits on a slice whose issue is held
+for a response credit or by a tag write while that slice works through its
+replays. At 0.93 demanded, 64 credits give the same figures as 32,
 because the pool never runs empty and the slices' own credit loop sets the
 rate.
 
