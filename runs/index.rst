@@ -257,3 +257,14 @@ fill. A record of each run that decided something stands beside this table.
      - n/a
      - n/a
      - ``r13_binv_rate.rst``
+   * - R22
+     - d8174bd
+     - both
+     - ``make signoff`` with the ECO stage, SIGNOFF PASS both
+     - +54.7 / +112.4 sign-off
+     - 0
+     - +8.9 / +9.8 sign-off
+     - 0
+     - 0
+     - 2,925.2 / 2,404.3
+     - ``r14_closure_release.rst``
