@@ -247,10 +247,8 @@ The port budgets of section 3.3 count from the mean clock arrival at the
 top's own registers, so the chip must balance its clock tree against the
 insertion delays below. They run from each clock pin, driven by
 ``BUFx2_ASAP7_75t_R`` as the constraints assume, to the register clock pins,
-on the routed trees of build 1eb08bf. The sign-off rows give the arrivals
-from which the top's sign-off counts the port budgets. The flat rows time
-the top with its eight slices in one session, with the late derate of 5%
-(10% at the SRAM clock pins), so their figures are a few percent higher.
+on the routed trees of build 1eb08bf. They are the arrivals
+from which the top's sign-off counts the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -291,44 +289,14 @@ the top with its eight slices in one session, with the late derate of 5%
      - 77.4
      - 6.1
      - top sign-off
-   * - ``clk_mesh``
-     - the top's 3,370 registers
-     - SS
-     - 333.3 to 347.9
-     - 340.7
-     - 14.6
-     - flat, late
-   * - ``clk_mesh``
-     - the slices' 32,704 registers and their SRAM clock pins
-     - SS
-     - 336.4 to 376.5
-     - 350.4
-     - 40.1
-     - flat, late
-   * - ``clk_mesh``
-     - the top's 3,370 registers
-     - FF
-     - 184.0 to 195.0
-     - 188.4
-     - 11.0
-     - flat, late
-   * - ``clk_mesh``
-     - the slices' 32,704 registers and their SRAM clock pins
-     - FF
-     - 189.4 to 224.0
-     - 203.9
-     - 34.6
-     - flat, late
 
 At sign-off the top's registers on port paths lie within 6.9 ps of the mean
 arrival, and the slice's within 10.1 ps of its own. The clock-pin slew at TT
 is at most 49.2 ps at the top and 36.7 ps in the slice (both levels'
 sign-off of build 1eb08bf).
 
-Flat, the slices' registers arrive on average 9.7 ps (SS) and 15.5 ps (FF)
-after the top's, and the latest sinks are SRAM clock pins. The slice alone,
-from its own ``clk_mesh`` pin to its 4,088 registers, has an insertion delay
-of 163.3 to 179.7 ps at SS (mean 169.3 ps, skew 16.4 ps) and 96.2 to 111.5 ps
+The slice alone, from its own ``clk_mesh`` pin to its 4,088 registers, has
+an insertion delay of 163.3 to 179.7 ps at SS (mean 169.3 ps, skew 16.4 ps) and 96.2 to 111.5 ps
 at FF (mean 103.3 ps, skew 15.3 ps), from the slice's sign-off of build
 1eb08bf.
 
