@@ -1,6 +1,9 @@
 name,figure,value
 sf_slice,bench_answered_per_ns,0.997
 sf_slice,bench_binv_per_cycle,0.208
+sf_slice,bench_binv_rate_answered_per_ns,0.996
+sf_slice,bench_binv_rate_lookups_per_ns,0.999
+sf_slice,bench_binv_rate_per_cycle,0.641
 sf_slice,bench_lookup_latency_cycles,8
 sf_slice,bench_lookups_per_ns,1
 sf_slice,bench_tracker_entries,24
@@ -19,6 +22,9 @@ sf_slice,timed_endpoints,17246
 sf_slice,wire_length_um,116293
 snoop_filter,bench_answered_per_ns,0.997
 snoop_filter,bench_binv_per_cycle,0.208
+snoop_filter,bench_binv_rate_answered_per_ns,0.996
+snoop_filter,bench_binv_rate_lookups_per_ns,0.999
+snoop_filter,bench_binv_rate_per_cycle,0.641
 snoop_filter,bench_lookup_latency_cycles,8
 snoop_filter,bench_lookups_per_ns,1
 snoop_filter,bench_tracker_entries,24
