@@ -268,3 +268,14 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 2,925.2 / 2,404.3
      - ``r14_closure_release.rst``
+   * - R23
+     - 1d4d70c
+     - sf_slice
+     - ``make signoff`` from empty, slice FAIL on the record check
+     - +54.7 sign-off
+     - 0
+     - +8.9 sign-off
+     - 0
+     - 0
+     - 2,925.2
+     - ``r14_closure_release.rst``
