@@ -14,13 +14,12 @@ alone. The block is built on ASAP7 and signed off at SS, 0.63 V, 100 C, with
 hold also at FF. Its ports, messages and registers are given in the interface
 datasheet, and its internal design in the specification.
 
-Every measured figure names the run that gave it. Runs R1 to R20 are kept in
-the run table. Figures marked "build 1eb08bf" were read from the reports of
-R19, a full rebuild of commit 1eb08bf (``make signoff`` from an empty build
-folder). That build gave SIGNOFF PASS at both levels, passed the project's
-own checks, and repeated the timing, power and IR-drop figures of R14 to
-R16. The figures stand in tables, so that a later release run can
-replace them row by row.
+Every measured figure names the run that gave it. Runs are kept in the run
+table. Most figures come from R24, the release run of version 1.0: ``make
+signoff`` from an empty build folder at commit 56c4de6, then the release
+bars at both levels on the same build. Its timing, power and IR-drop figures
+equal those of R14 to R16 and R19. The figures stand in tables, so that a
+later release can replace them row by row.
 
 1. Hand-off views
 =================
@@ -118,8 +117,8 @@ in its own orientation (R0).
 ================  ========================  ============  ======
 Level             Die, um                   Area, um2     Run
 ================  ========================  ============  ======
-``sf_slice``      61.992 x 124.200          7,699.4       R14
-``snoop_filter``  263.088 x 271.080         71,317.9      R15
+``sf_slice``      61.992 x 124.200          7,699.4       R24
+``snoop_filter``  263.088 x 271.080         71,317.9      R24
 ================  ========================  ============  ======
 
 The slices stand in two rows of four about an east-west spine, which holds
@@ -131,7 +130,7 @@ slice's pin edge faces the spine. The slices are not placed by the chip.
 
 The top has 844 signal pins and its supply straps. Each group is placed
 inside a window about the middle of its edge, as listed below, with the
-windows taken from the pin stage of build 1eb08bf.
+windows taken from the pin stage of R24.
 
 ================================  =====  ======  =====  ========================
 Group                             Pins   Edge    Layer  Window, um along the edge
@@ -152,7 +151,7 @@ The west and east windows centre on the spine, the others on the die. The
 supply pins are M9 straps over the whole die (section 2.4).
 
 The slice's 193 signal pins lie on M5 along its north edge, from 9.984 to
-48.576 um, with ``clk_mesh`` at 31.0 um (build 1eb08bf). Its supply pins are
+48.576 um, with ``clk_mesh`` at 31.0 um (R24). Its supply pins are
 M5 straps over its whole height at a 2.7 um pitch. The top connects them
 itself, so the chip sees only the top's pins.
 
@@ -182,11 +181,11 @@ M9       not used                           supply straps only, supply pins     
 
 The supply pins are the top's M9 straps, 50 for each net, 1.6 um wide and
 running north to south over the whole die at a pitch of 5.2 um, with each
-VSS strap 2.6 um west of a VDD strap (build 1eb08bf). Supplies enter from
+VSS strap 2.6 um west of a VDD strap (R24). Supplies enter from
 bumps on M9. The sign-off IR analysis models them as a 40 um grid of 16 um
 pads, with the first site at (12.0, 15.5) um and VDD and VSS on alternate
 sites along each row and column. That gives 25 VDD and 24 VSS bumps, with
-1,248 and 1,200 feed points on the straps that they cover (build 1eb08bf,
+1,248 and 1,200 feed points on the straps that they cover (R24,
 equal to the committed table). The table is ``signoff/snoop_filter.bumps.toml``,
 written from the routed top by ``make top-bumps-file``, and
 ``make top-bumps`` writes the same table into the build. The chip's bump
@@ -200,20 +199,20 @@ package, bumps and own grid are outside these 2%.
 ======================  ======  =============  =============  ======
 Level                   Share   Drop, VDD      Drop, VSS      Run
 ======================  ======  =============  =============  ======
-``sf_slice``            0.5%    0.28%          0.27%          R14
-``snoop_filter`` own    1.5%    1.41%          1.07%          R15
-both, added             2.0%    1.69%          1.34%          R14, R15
+``sf_slice``            0.5%    0.28%          0.27%          R24
+``snoop_filter`` own    1.5%    1.41%          1.07%          R24
+both, added             2.0%    1.69%          1.34%          R24
 ======================  ======  =============  =============  ======
 
-The margin at the top is 0.09 points on VDD (R15). The power behind these figures
+The margin at the top is 0.09 points on VDD (R24). The power behind these figures
 is given below, at the activity of the testbench's sustained workload. Both
 are estimates (section 1.2).
 
 ======================  ===========================  ======
 Level                   Power                        Run
 ======================  ===========================  ======
-``sf_slice``            29.0 mW                      R14
-``snoop_filter``        239.6 mW, slices included    R15
+``sf_slice``            29.0 mW                      R24
+``snoop_filter``        239.6 mW, slices included    R24
 ======================  ===========================  ======
 
 3. Clocks and port budgets
@@ -247,7 +246,7 @@ The port budgets of section 3.3 count from the mean clock arrival at the
 top's own registers, so the chip must balance its clock tree against the
 insertion delays below. They run from each clock pin, driven by
 ``BUFx2_ASAP7_75t_R`` as the constraints assume, to the register clock pins,
-on the routed trees of build 1eb08bf. They are the arrivals
+on the routed trees of R24. They are the arrivals
 from which the top's sign-off counts the port budgets.
 
 .. list-table::
@@ -293,12 +292,11 @@ from which the top's sign-off counts the port budgets.
 At sign-off the top's registers on port paths lie within 6.9 ps of the mean
 arrival, and the slice's within 10.1 ps of its own. The clock-pin slew at TT
 is at most 49.2 ps at the top and 36.7 ps in the slice (both levels'
-sign-off of build 1eb08bf).
+sign-off of R24).
 
 The slice alone, from its own ``clk_mesh`` pin to its 4,088 registers, has
 an insertion delay of 163.3 to 179.7 ps at SS (mean 169.3 ps, skew 16.4 ps) and 96.2 to 111.5 ps
-at FF (mean 103.3 ps, skew 15.3 ps), from the slice's sign-off of build
-1eb08bf.
+at FF (mean 103.3 ps, skew 15.3 ps), from the slice's sign-off of R24.
 
 3.3 Port budgets
 ----------------
@@ -334,7 +332,7 @@ every budget with the margins below at sign-off, in the functional mode
 =======================  ===========  ==========  ======
 Figure                   SS setup     FF hold     Run
 =======================  ===========  ==========  ======
-top level, worst path    +112.4 ps    +9.8 ps     R15
+top level, worst path    +112.4 ps    +9.8 ps     R24
 =======================  ===========  ==========  ======
 
 4. Resets
@@ -370,14 +368,14 @@ Release skew (review finding DR-10)
    credit pulse on its own interface before it sends one of its own: the
    mesh stop for ``mesh_req_credit`` and the link for ``bi_rsp_credit``. The
    bench run ``reset_skew`` covers partners 40 cycles early and 12 late
-   (R14, R15).
+   (R24).
 
 Cache flush on every mesh reset (review finding DR-13)
    A mesh reset empties the directory. On each mesh reset of a block, the
    system must invalidate every line in the caches of all four agents behind
    that block's port, before the first request after the reset reaches the
    block. Otherwise an agent keeps a copy that no entry covers. The bench run ``coherence``
-   covers a mesh reset in mid-traffic with the agents flushed (R14, R15).
+   covers a mesh reset in mid-traffic with the agents flushed (R24).
 
 5. Credits
 ==========
@@ -407,7 +405,7 @@ the credits it receives in 8-bit counters, so a partner must return at most
      - mesh stop
      - its response buffer, at most 255
      - The bench returns 16 and measured 1.000 lookups accepted and 0.997
-       answered per ns on the sustained workload (R14, R15).
+       answered per ns on the sustained workload (R24).
    * - ``bi_req_credit``
      - accelerator link
      - its back-invalidation buffer, at most 255
@@ -433,7 +431,7 @@ lowers the rate further (interface datasheet, section 6.2).
 =======
 
 The block has ten scan chains, all stitched by location in layout. The
-chains are listed below, with the lengths and polarities that build 1eb08bf
+chains are listed below, with the lengths and polarities that R24
 traced. The scan flops have only an inverted output, so every hop inverts,
 and a chain of odd length gives the inverse of its input.
 
@@ -466,7 +464,7 @@ and a chain of odd length gives the inverse of its input.
 ``scan_en`` is 1 in shift mode and 0 in functional mode, and must be settled
 before the first shift edge. It enters at the middle of the north edge and
 is buffered at the top by a tree of 70 cells in 5 levels to 3,465 pins
-(build 1eb08bf), and inside each slice by about 215 cells to its 4,101 scan
+(R24), and inside each slice by about 215 cells to its 4,101 scan
 and clock-gate enable pins. Every clock gate takes ``scan_en`` as its test
 enable, so all gated registers shift. The lockup latch is transparent while
 ``clk_reg`` is low. No chain ends on the first stage of a synchronizer.
@@ -477,12 +475,12 @@ levels is given below, inside a slice and across a slice edge.
 =====  ======  ==========  ===================  =========  ===================  ======
 Mode   Corner  Setup, ps   Setup across edge    Hold, ps   Hold across edge     Run
 =====  ======  ==========  ===================  =========  ===================  ======
-shift  SS      +764.2      +5,603.7             +30.3      +95.0                R16
-shift  FF      +891.2      +5,756.9             +8.9       +41.8                R16
+shift  SS      +764.2      +5,603.7             +30.3      +95.0                R24
+shift  FF      +891.2      +5,756.9             +8.9       +41.8                R24
 =====  ======  ==========  ===================  =========  ===================  ======
 
 Every chain was shifted through the routed netlists in simulation without a
-wrong bit (``make check-scan-slice check-scan-top`` on build 1eb08bf).
+wrong bit (``make check-scan-slice check-scan-top`` on R24).
 
 7. Pass-through bus
 ===================
@@ -506,12 +504,12 @@ The SRAM release withdraws the 256x128 single-port macro. ``scripts/kit.tcl``
 (``make kit``) reads the installed ASAP7 platform and writes the macro, cell
 and technology lists into ``build/kit``, with ``fakeram_256x128`` left out and
 named in ``build/kit/removed.txt``. Synthesis and layout link only against
-these lists, so any instance of the withdrawn shape fails to link. Build
-1eb08bf found 17 macros in the kit besides it.
+these lists, so any instance of the withdrawn shape fails to link. In R24 the
+kit held 17 macros besides it.
 
 ``make check-withdrawn`` reads the kit lists and every netlist, DEF, LEF and
 GDS of both levels, and fails on any cell or instance named
-``fakeram_256x128`` or ``fakeram7_256x128``. It passed on build 1eb08bf, and
+``fakeram_256x128`` or ``fakeram7_256x128``. It passed on R24, and
 again on that build's hand-off folder.
 
 Integration checks its own netlists and layout with the same script, in a
@@ -557,9 +555,9 @@ The limits below are known and are not closed in this release.
        line. The bench injects no second fault into a poisoned way.
      - specification, sections 3.3 and 3.6
    * - Hold margins are thin.
-     - +8.9 ps inside the slice at FF (R14, R16) and +9.8 ps at the top (R15),
+     - +8.9 ps inside the slice at FF (R24) and +9.8 ps at the top (R24),
        over the 10 ps hold uncertainty.
-     - R14, R15, R16
+     - R24
    * - The back-invalidation rate stops short of the tracker bound.
      - A slice holds one link credit at a time, so the block sends at most
        about 0.74 back-invalidations per cycle against the bound of 0.93. At

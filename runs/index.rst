@@ -279,3 +279,14 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 2,925.2
      - ``r14_closure_release.rst``
+   * - R24
+     - 56c4de6
+     - both
+     - release 1.0: ``make signoff`` from empty and ``--release``, SIGNOFF PASS both
+     - +54.7 / +112.4 sign-off
+     - 0
+     - +8.9 / +9.8 sign-off
+     - 0
+     - 0
+     - 2,925.2 / 2,404.3
+     - ``r14_closure_release.rst``
