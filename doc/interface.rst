@@ -289,8 +289,29 @@ repairs the lowest-numbered way in error and then runs again:
 * Tag error. The line is unknown, so the way is written as poisoned. A
   poisoned way never hits and is never replaced until the next reset of
   ``clk_mesh``. Every response for its set has ERROR set and SNOOP = 4'b1111.
+* A second error in a poisoned way. A way that was poisoned and then has any
+  one of its 32 bits flipped, in its tag, state, presence or either parity
+  bit, stays poisoned: it is written as poisoned again, as for a tag error,
+  with no back-invalidation, and the set keeps ERROR and SNOOP = 4'b1111 in
+  every response. The lookup that finds it completes on its next pass like
+  any lookup to a poisoned set.
 
 Each repair is recorded in ``ERR_LOG`` and ``ERR_COUNT``.
+
+Release 1.1 changed the outcome of the second error only. In release 1.0 a
+flip of a poisoned way's state, presence or state-parity bit was repaired as
+a state error: a back-invalidation to all four agents of a line the way never
+held, a tracker entry and a link credit, ``ERR_LOG`` kind 1, and the way made
+invalid, after which the set's responses lost ERROR while an agent could still
+hold the line whose tag had been lost. Now no back-invalidation leaves, no
+credit or tracker entry is taken, ``ERR_LOG`` shows kind 0 (tag), and the set
+stays poisoned. The same word can also come from one flip of a valid entry
+whose tag is ``0xFF_FFFF`` and which one agent holds, when the flip sets the
+other state bit or clears the presence bit. Such a way is now poisoned instead
+of back-invalidated, and its line stays covered by the set's SNOOP =
+4'b1111. Every other single flip of any entry is repaired as before, and
+responses, back-invalidations, credits and latency of every other case are
+unchanged.
 
 5. Ordering and shared resources
 ================================

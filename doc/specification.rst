@@ -304,8 +304,11 @@ edges 4 and 5 the update unit decides the outcome, in this order of priority:
 2. Older lookup to the set in the retry queue (new lookups only): retry queue,
    waiting on the older entry.
 3. Parity error in the set: repair the lowest way in error, then retry queue,
-   ready at once. A state error needs a free tracker entry and a held credit.
-   Without them the lookup waits for a credit.
+   ready at once. A tag error rewrites the way poisoned. A state error needs a
+   free tracker entry and a held credit, and without them the lookup waits for
+   a credit. A word one bit from the poisoned word is a poisoned way with a
+   flipped bit and is repaired as a tag error, whichever of its bits flipped
+   (section 3.6).
 4. Miss that replaces a valid way: with a free tracker entry and a held credit,
    send the back-invalidation, allocate the tracker entry and complete.
    Without them, retry queue, waiting for a credit.
@@ -382,6 +385,43 @@ An invalid entry with good parity is the all-zero word. After every reset the
 walk writes it into all four ways of every set, one set per cycle, and the
 slice returns its lookup credits only when the walk ends. The pLRU bits reset
 to 0 in their registers.
+
+A poisoned entry is the word ``0x03FF_FFFF``: tag ``0xFF_FFFF``, state 3,
+presence 0 and both parity bits 0. Its tag is the one that is never compared,
+because a poisoned way never hits, and it keeps the poisoned word 26 bits from
+the invalid word. Release 1.0 wrote ``0x0300_0000``, two bits from the invalid
+word, so that a flip of bit 24 or 25 of an invalid way and a flip of bit 25 or
+24 of a poisoned way gave the same word, and one repair rule could not serve
+both.
+
+A read word that differs from the poisoned word in exactly one bit is a
+poisoned way with a flipped bit. The repair treats it as a tag error: it writes
+the poisoned word again, sends no back-invalidation, takes no tracker entry or
+credit, logs kind 0 (tag) and counts one error. The lookup goes to the retry
+queue ready at once and on its next pass is answered as in a poisoned set,
+with ERROR set and SNOOP = 4'b1111. A flip in each field of a poisoned word
+now does this:
+
+==============================  ============  ==================================  ==================================
+Flipped bit of a poisoned way   Parity        Release 1.0                         Now
+==============================  ============  ==================================  ==================================
+tag, 23:0                       tag error     rewritten poisoned                  rewritten poisoned, unchanged
+tag parity, 30                  tag error     rewritten poisoned                  rewritten poisoned, unchanged
+state, 25:24                    state error   back-invalidation of the stored     rewritten poisoned, logged as a
+                                              tag to all agents, way invalid      tag error
+presence, 29:26                 state error   as for state                        as for state
+state parity, 31                state error   as for state                        as for state
+==============================  ============  ==================================  ==================================
+
+No word one bit from the poisoned word can be read from any other entry
+with a single flip, but for a valid entry of tag ``0xFF_FFFF`` held by one
+agent: a flip that sets its other state bit or clears its presence bit gives
+such a word. Its way is then poisoned instead of back-invalidated and made
+invalid. The line stays covered, because every response for a poisoned set
+asks the requester to snoop every agent, and the way is lost until the next
+reset of ``clk_mesh``. Every other single flip of any entry, the invalid one
+included, is repaired as in release 1.0. A word two or more bits from the
+poisoned word is judged by its parity bits alone, as before.
 
 3.7 Back-invalidation address
 -----------------------------
