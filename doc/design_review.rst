@@ -140,3 +140,48 @@ stood before the change, and the last column names the run that covers it.
      - medium
      - The datasheet (section 6.2) states that a lookup writes its set's tag entry only when the entry changes under section 4.2, or for a parity repair, and gives the issue rate of lookups that write none. Section 6.1 gives the wake-up of a waiting lookup, 11 cycles after its response.
      - bench ``backpressure,quiet_hits``, ``mesh_reset,near_sets``, ``parity,tracker_sets``, ``reset_skew,credit_slots,wake_slots``
+
+4. Release 1.1 findings
+=======================
+
+Release 1.0 listed a second fault in a poisoned way as a known limit. It is
+fixed in release 1.1 as an ECO on the routed slice. The changed rule
+(specification, sections 3.3 and 3.6, and datasheet, section 4.5) was read
+once before the RTL change by a reviewer with no part in it, given only the
+requirements and the changed sections. DR-16 is the fault itself, and DR-17 to
+DR-20 are that reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - A poisoned way held ``0x0300_0000``. A flip of any of its 7 state, presence or state-parity bits made a state error with a good tag of 0, so the repair back-invalidated line tag 0 of the set at all four agents and left the way invalid. ERROR responses for the set then stopped while an agent could still hold the line whose tag had been lost.
+     - high
+     - The poisoned word is ``0x03FF_FFFF``, 26 bits from the all-zero word, and a word one bit from it is repaired as a tag error, so any single flip leaves the way poisoned. RTL changed in ``sf_way_compare`` and ``sf_update`` by the ECO patch.
+     - bench ``parity,tracker_sets,poison_second_fault`` (all 32 bits, several slices and ways); fails on release 1.0's RTL
+   * - DR-17
+     - A valid entry of tag ``0xFF_FFFF`` held by one agent (``0x05FF_FFFF``) loses its presence bit and reads ``0x01FF_FFFF``, which is also the poisoned word with bit 25 flipped. An invalid entry that kept tag ``0xFF_FFFF`` (``0x00FF_FFFF``, after ``EVICT`` or ``SNOOP_INV``) reaches the same words by a flip of bit 24 or 25. Release 1.0 back-invalidated such a line and reused the way. Release 1.1 poisons it, so its set answers with ERROR until the next reset.
+     - medium
+     - Accepted and stated (specification, section 3.6, and datasheet, section 4.5). Any rule on the word alone has the case, because a valid entry with the poisoned word's tag lies two bits from any poisoned word. No line is lost, since a poisoned set asks for a snoop of every agent. A poison flag per way in registers (1,024 in each slice) would remove the case but is no small patch to a routed slice.
+     - reasoning in the specification, section 3.6
+   * - DR-18
+     - The changed sections did not say that a valid entry always has a presence bit, nor that an invalid entry can keep its tag, and described the new case by the way's history, which neither the hardware nor a testbench can see. They also promised an answer on the lookup's next pass, which another error, a pending tracker entry or a missing credit can delay.
+     - low
+     - The specification, section 3.6, classifies each way by the word read, with the repair, log kind and cost of each class, and states both entry rules. Both documents say that the lookup goes on by the priority list.
+     - specification, section 3.6
+   * - DR-19
+     - A stuck bit that disagrees with the poisoned word makes the lookup repair the way on every pass and never complete, and holds newer lookups to the set behind it. Release 1.0 had the same loop, with a back-invalidation and a credit each pass.
+     - low
+     - Left as it is. A permanent fault in a tag macro is outside the single-upset model of the parity scheme.
+     - listed in the integration notes' known limits
+   * - DR-20
+     - The detect of a word one bit from the poisoned word lies in the cycle from edge 3 to edge 4, which already holds the four-way compare. A lookup to the same set one cycle behind a repair might read the word before the rewrite.
+     - note
+     - The detect is a 24-input AND of the tag and a 7-bit one-hot test, beside the tag parity tree, and the ECO's timing shows its cost. The set-conflict stall of section 3.3 already holds the second lookup until the rewrite has been sampled.
+     - ECO timing report; bench ``parity,tracker_sets,poison_second_fault``

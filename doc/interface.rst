@@ -279,39 +279,41 @@ Each way entry carries an even parity bit over its tag and one over its state
 and presence. When a lookup reads its set and finds a parity error, it first
 repairs the lowest-numbered way in error and then runs again:
 
-* State or presence error with a good tag. The line is known, so a
-  back-invalidation to all four agents is sent for it and the way becomes
-  invalid. This needs a tracker entry and a link credit like a replacement.
-  The lookup that found the error then waits for that back-invalidation's
-  response, as any lookup to a pending set does, even when the way held its
-  own line. It completes afterwards as a miss, so its requester never reads
-  memory while an agent may still hold modified data.
-* Tag error. The line is unknown, so the way is written as poisoned. A
-  poisoned way never hits and is never replaced until the next reset of
-  ``clk_mesh``. Every response for its set has ERROR set and SNOOP = 4'b1111.
-* A second error in a poisoned way. A way that was poisoned and then has any
-  one of its 32 bits flipped, in its tag, state, presence or either parity
-  bit, stays poisoned: it is written as poisoned again, as for a tag error,
-  with no back-invalidation, and the set keeps ERROR and SNOOP = 4'b1111 in
-  every response. The lookup that finds it completes on its next pass like
-  any lookup to a poisoned set.
+* A word one bit from the poisoned word, ``0x03FF_FFFF``. It is taken as a poisoned
+  way with one flipped bit, in its tag, state, presence or either parity bit.
+  It is written as poisoned again, as for a tag error, with no
+  back-invalidation, and the set keeps ERROR and SNOOP = 4'b1111 in every
+  response.
+* Otherwise, a tag error. The line is unknown, so the way is written as
+  poisoned. A poisoned way never hits and is never replaced until the next
+  reset of ``clk_mesh``. Every response for its set has ERROR set and SNOOP =
+  4'b1111.
+* Otherwise, a state or presence error. The tag is good, so the line is known,
+  and a back-invalidation to all four agents is sent for it and the way
+  becomes invalid. This needs a tracker entry and a link credit like a
+  replacement. The lookup that found the error then waits for that
+  back-invalidation's response, as any lookup to a pending set does, even
+  when the way held its own line. It completes afterwards as a miss, so its
+  requester never reads memory while an agent may still hold modified data.
 
-Each repair is recorded in ``ERR_LOG`` and ``ERR_COUNT``.
+Each repair is recorded in ``ERR_LOG`` and ``ERR_COUNT``, and the lookup then
+goes on as section 4.4 and the ordering rules say.
 
-Release 1.1 changed the outcome of the second error only. In release 1.0 a
-flip of a poisoned way's state, presence or state-parity bit was repaired as
-a state error: a back-invalidation to all four agents of a line the way never
-held, a tracker entry and a link credit, ``ERR_LOG`` kind 1, and the way made
-invalid, after which the set's responses lost ERROR while an agent could still
-hold the line whose tag had been lost. Now no back-invalidation leaves, no
-credit or tracker entry is taken, ``ERR_LOG`` shows kind 0 (tag), and the set
-stays poisoned. The same word can also come from one flip of a valid entry
-whose tag is ``0xFF_FFFF`` and which one agent holds, when the flip sets the
-other state bit or clears the presence bit. Such a way is now poisoned instead
-of back-invalidated, and its line stays covered by the set's SNOOP =
-4'b1111. Every other single flip of any entry is repaired as before, and
-responses, back-invalidations, credits and latency of every other case are
-unchanged.
+Release 1.1 changed the outcome of a second error in a poisoned way. In
+release 1.0 a poisoned way held ``0x0300_0000``, and a flip of its state,
+presence or state-parity bit was repaired as a state error: a
+back-invalidation to all four agents of a line that the way never held, a
+tracker entry and a link credit, ``ERR_LOG`` kind 1, and the way made invalid,
+after which the set's responses lost ERROR while an agent could still hold the
+line whose tag had been lost. Now no back-invalidation leaves, no credit or
+tracker entry is taken, ``ERR_LOG`` shows kind 0 (tag), and the set stays
+poisoned. One other case changed with it, because it reads the same words. An
+entry of tag ``0xFF_FFFF`` that is valid with one agent present, or invalid,
+can reach a word one bit from the poisoned word by one flip (its other state
+bit set or its presence bit cleared, or bit 24 or 25 set). Such a way is now
+poisoned instead of back-invalidated, and its line stays covered by the set's
+SNOOP = 4'b1111. Responses, back-invalidations, credits and latency of every
+other case are unchanged.
 
 5. Ordering and shared resources
 ================================

@@ -306,9 +306,8 @@ edges 4 and 5 the update unit decides the outcome, in this order of priority:
 3. Parity error in the set: repair the lowest way in error, then retry queue,
    ready at once. A tag error rewrites the way poisoned. A state error needs a
    free tracker entry and a held credit, and without them the lookup waits for
-   a credit. A word one bit from the poisoned word is a poisoned way with a
-   flipped bit and is repaired as a tag error, whichever of its bits flipped
-   (section 3.6).
+   a credit. A word one bit from the poisoned word is repaired as a tag
+   error, whichever of its bits differs (section 3.6).
 4. Miss that replaces a valid way: with a free tracker entry and a held credit,
    send the back-invalidation, allocate the tracker entry and complete.
    Without them, retry queue, waiting for a credit.
@@ -386,24 +385,36 @@ walk writes it into all four ways of every set, one set per cycle, and the
 slice returns its lookup credits only when the walk ends. The pLRU bits reset
 to 0 in their registers.
 
-A poisoned entry is the word ``0x03FF_FFFF``: tag ``0xFF_FFFF``, state 3,
-presence 0 and both parity bits 0. Its tag is the one that is never compared,
-because a poisoned way never hits, and it keeps the poisoned word 26 bits from
-the invalid word. Release 1.0 wrote ``0x0300_0000``, two bits from the invalid
-word, so that a flip of bit 24 or 25 of an invalid way and a flip of bit 25 or
-24 of a poisoned way gave the same word, and one repair rule could not serve
-both.
+A valid entry (S or E) always has at least one presence bit set, and E
+exactly one. An entry made invalid by ``EVICT`` or ``SNOOP_INV`` keeps its
+tag, with state and presence 0.
 
-A read word that differs from the poisoned word in exactly one bit is a
-poisoned way with a flipped bit. The repair treats it as a tag error: it writes
-the poisoned word again, sends no back-invalidation, takes no tracker entry or
-credit, logs kind 0 (tag) and counts one error. The lookup goes to the retry
-queue ready at once and on its next pass is answered as in a poisoned set,
-with ERROR set and SNOOP = 4'b1111. A flip in each field of a poisoned word
-now does this:
+A poisoned entry is the word ``0x03FF_FFFF``: tag ``0xFF_FFFF``, state 3,
+presence 0 and both parity bits 0. A poisoned way never hits, whatever its
+tag, so the tag field only sets the word's distance from other entries. With
+all ones it stands 26 bits from the all-zero word that reset writes. Release
+1.0 wrote ``0x0300_0000``, two bits from the all-zero word, so that one flip of
+bit 24 or 25 of an empty way and one flip of bit 25 or 24 of a poisoned way
+gave the same word, and no rule on the word could serve both.
+
+The repair classifies each way by the word it reads:
+
+==============================================  ===========================================  ========  ==================
+Word read                                       Repair                                       ERR_LOG   Credit, tracker
+==============================================  ===========================================  ========  ==================
+good parity in both fields                      none                                         -         -
+one bit from ``0x03FF_FFFF``                    written poisoned                             kind 0    none
+otherwise, tag parity odd                       written poisoned                             kind 0    none
+otherwise, state parity odd                     back-invalidation of the stored tag to all   kind 1    one each
+                                                agents, written invalid (all zero)
+==============================================  ===========================================  ========  ==================
+
+Every repair counts one error, and the lookup then goes on by the priority
+list of section 3.3. A single flip of a poisoned word therefore always leaves
+the way poisoned. A flip in each of its fields now does this:
 
 ==============================  ============  ==================================  ==================================
-Flipped bit of a poisoned way   Parity        Release 1.0                         Now
+Flipped bit of a poisoned way   Parity        Release 1.0                         Release 1.1
 ==============================  ============  ==================================  ==================================
 tag, 23:0                       tag error     rewritten poisoned                  rewritten poisoned, unchanged
 tag parity, 30                  tag error     rewritten poisoned                  rewritten poisoned, unchanged
@@ -413,15 +424,17 @@ presence, 29:26                 state error   as for state                      
 state parity, 31                state error   as for state                        as for state
 ==============================  ============  ==================================  ==================================
 
-No word one bit from the poisoned word can be read from any other entry
-with a single flip, but for a valid entry of tag ``0xFF_FFFF`` held by one
-agent: a flip that sets its other state bit or clears its presence bit gives
-such a word. Its way is then poisoned instead of back-invalidated and made
-invalid. The line stays covered, because every response for a poisoned set
-asks the requester to snoop every agent, and the way is lost until the next
-reset of ``clk_mesh``. Every other single flip of any entry, the invalid one
-included, is repaired as in release 1.0. A word two or more bits from the
-poisoned word is judged by its parity bits alone, as before.
+One flip of another entry gives a word one bit from the poisoned word only
+where that entry has tag ``0xFF_FFFF`` and is either valid with one agent
+present, when the flip sets its other state bit or clears its presence bit, or
+invalid, when the flip sets bit 24 or 25. Such a way is now poisoned instead
+of back-invalidated and made invalid. No line is lost, because every response
+for a poisoned set asks the requester to snoop every agent, but the way stays
+out of use until the next reset of ``clk_mesh``. This is forced: for any
+poisoned word, some valid entry with the same tag lies two bits from it. Every
+other single flip of any entry is repaired as in release 1.0. Two flips in one
+word can still turn a poisoned way into an invalid or a valid one, as in
+release 1.0.
 
 3.7 Back-invalidation address
 -----------------------------
