@@ -17,7 +17,7 @@ switch -- $::stage {
     7_cts - 8_grt {
         check_run {placement power_grid clocked timed}
     }
-    9_route - 10_eco - 11_fill {
+    9_route - 10_eco - 11_fill - 11_patch - 12_repair - 13_fill {
         check_run {placement power_grid routed route_violations clocked timed}
     }
     views {
