@@ -79,6 +79,7 @@ include tools/flow.mk
 
 include tools/layout.mk
 include tools/layout_top.mk
+include tools/layout_eco.mk
 include tools/checks.mk
 
 $(eval $(call synth_rules,sf_slice))
@@ -124,6 +125,31 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py
 
 .PHONY: handoff
 handoff: slice-handoff top-handoff $(HANDOFF)/manifest.csv
+
+# ============================================================================
+# Functional ECO
+# ============================================================================
+
+# The ECO patches the release's routed slice, so its base must be the
+# release's build exactly. The sums of the base's layout, GDS and views
+# were taken from the release build (R24) by
+#   make eco-base-sums BASE_BUILD=FOLDER
+# and check-eco-base holds a rebuilt base against them.
+ECO_BASE_SUMS  := eco/$(ECO_NAME)/release_1.0.sha256
+ECO_BASE_FILES := sf_slice/layout/10_eco.def sf_slice/layout/final.def sf_slice/layout/final.v \
+    sf_slice/final.gds $(addprefix sf_slice/views/sf_slice,.lef .v .sdc _shift.sdc \
+        $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef)) \
+    snoop_filter/layout/final.def snoop_filter/layout/final.v snoop_filter/layout/bumps.toml \
+    snoop_filter/final.gds $(addprefix snoop_filter/views/snoop_filter,.lef .v .sdc _shift.sdc \
+        $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
+
+.PHONY: eco-base-sums check-eco-base
+eco-base-sums:
+	@test -n "$(BASE_BUILD)" || { echo "eco-base-sums: give BASE_BUILD, the release's build folder"; exit 1; }
+	cd $(BASE_BUILD) && sha256sum $(ECO_BASE_FILES) > $(abspath $(ECO_BASE_SUMS))
+
+check-eco-base: $(addprefix $(BUILD)/,$(ECO_BASE_FILES))
+	cd $(BUILD) && sha256sum --check --strict $(abspath $(ECO_BASE_SUMS))
 
 # ============================================================================
 # Protocol models

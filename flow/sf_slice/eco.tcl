@@ -18,7 +18,11 @@ set signoff_modes {
 }
 set libraries(slow) [concat $kit_cell_lib(ss) $kit_macro_lib(ss)]
 set libraries(fast) [concat $kit_cell_lib(ff) $kit_macro_lib(ff)]
-load_modes 9_route $signoff_modes libraries
+# The stage that the repair reads and the one it writes: the routed stage
+# in the layout, the patched stage in a functional ECO
+set eco_input [env_or ECO_INPUT 9_route]
+set eco_output [env_or ECO_OUTPUT 10_eco]
+load_modes $eco_input $signoff_modes libraries
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -27,7 +31,7 @@ extract_parasitics -for_timing -ext_model_file $rc_rules
 set before [timing_record]
 file mkdir $reports_dir
 report_check_types -violators -max_delay -min_delay -max_slew -max_capacitance -max_fanout \
-    -digits 1 > [file join $reports_dir 10_eco_before.txt]
+    -digits 1 > [file join $reports_dir ${eco_output}_before.txt]
 
 # ============================================================================
 # Repair rounds
@@ -119,12 +123,12 @@ while {$rounds < $eco_rounds && [violation_total $record] > 0} {
     }
 
     global_connect
-    detailed_route -output_drc [file join $reports_dir 10_eco_drc.rpt] -verbose 1
+    detailed_route -output_drc [file join $reports_dir ${eco_output}_drc.rpt] -verbose 1
     set markers [drt::detailed_route_num_drvs]
 
     # The database and DEF are written ahead of extraction, which drops the
     # router's patches.
-    save_stage 10_eco
+    save_stage $eco_output
     set saved 1
     extract_parasitics -for_timing -ext_model_file $rc_rules
     set record [timing_record]
@@ -134,7 +138,7 @@ while {$rounds < $eco_rounds && [violation_total $record] > 0} {
     }
 }
 if {!$saved} {
-    save_stage 10_eco
+    save_stage $eco_output
 }
 
 # ============================================================================
@@ -143,7 +147,7 @@ if {!$saved} {
 
 set after $record
 report_check_types -violators -max_delay -min_delay -max_slew -max_capacitance -max_fanout \
-    -digits 1 > [file join $reports_dir 10_eco_after.txt]
+    -digits 1 > [file join $reports_dir ${eco_output}_after.txt]
 
 # Changes against the routed database
 set added {}
@@ -170,9 +174,9 @@ dict for {name cell} $cells_before {
     }
 }
 
-set report_file [file join $reports_dir 10_eco.txt]
-stage_figures 10_eco - $markers
-write_eco_report $report_file 9_route $before $after [dict create \
+set report_file [file join $reports_dir $eco_output.txt]
+stage_figures $eco_output - $markers
+write_eco_report $report_file $eco_input $before $after [dict create \
     "repair rounds"                $rounds \
     "cells added"                  [llength $added] \
     "cells resized"                [llength $resized] \
@@ -182,7 +186,7 @@ write_eco_report $report_file 9_route $before $after [dict create \
     "nets routed anew"             [dict size $rerouted_nets] \
     "router markers"               $markers]
 
-set cell_list [open [file join $reports_dir 10_eco_cells.txt] w]
+set cell_list [open [file join $reports_dir ${eco_output}_cells.txt] w]
 foreach inst $added {
     puts $cell_list "added    [$inst getName] [[$inst getMaster] getName]"
 }

@@ -10,7 +10,9 @@ source flow/sf_slice/figures.tcl
 
 set sdc_file $flow_sdc_file
 set ::clock_tree_built 1
-load_stage 10_eco
+set fill_input [env_or FILL_INPUT 10_eco]
+set fill_output [env_or FILL_OUTPUT 11_fill]
+load_stage $fill_input
 
 # Every gap in the rows is filled, taps stay where they are
 filler_placement $filler_masters
@@ -41,23 +43,23 @@ puts [format "fill: every row site taken, %.1f um2" [expr {$row_area / 1e6}]]
 set chain [trace_chain]
 lassign [enable_tree [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]] tree_cells tree_pins tree_levels
 file mkdir $reports_dir
-set report [open [file join $reports_dir 11_fill_chain.txt] w]
+set report [open [file join $reports_dir ${fill_output}_chain.txt] w]
 puts $report "chain 0: [llength $chain] registers from $scan_in_port to $scan_out_port"
 puts $report "scan_en tree: $tree_cells buffers and inverters in $tree_levels levels, $tree_pins pins"
 close $report
 
 # Router markers after the fill, decap metal included
-detailed_route -check_only -output_drc [file join $reports_dir 11_fill_drc.rpt]
+detailed_route -check_only -output_drc [file join $reports_dir ${fill_output}_drc.rpt]
 set markers [drt::detailed_route_num_drvs]
 
-save_stage 11_fill
+save_stage $fill_output
 write_db [file join $results_dir final.odb]
 write_def [file join $results_dir final.def]
 write_verilog [file join $results_dir final.v]
 
 extract_parasitics -for_timing -ext_model_file [file join $kit_platform rcx_patterns.rules]
 report_checks -corner slow -path_delay max -path_group $clock_port \
-    -format full_clock_expanded -digits 1 > [file join $reports_dir 11_fill_timing.txt]
+    -format full_clock_expanded -digits 1 > [file join $reports_dir ${fill_output}_timing.txt]
 report_checks -corner fast -path_delay min -path_group $clock_port \
-    -format full_clock_expanded -digits 1 >> [file join $reports_dir 11_fill_timing.txt]
-stage_figures 11_fill - $markers
+    -format full_clock_expanded -digits 1 >> [file join $reports_dir ${fill_output}_timing.txt]
+stage_figures $fill_output - $markers
