@@ -33,10 +33,22 @@ LINT_TOP    ?= snoop_filter
 STAMP_DIR := $(BUILD)/stamps
 stamps     = $(patsubst %,$(STAMP_DIR)/%.sum,$(1))
 
+# A stamp written for the first time takes the date of its file's last
+# commit, or the file's own date where the file is not committed as it
+# stands. A build folder carried from another checkout then keeps every
+# output made after that commit. The recipe also runs under make -n and -q,
+# because these would otherwise take every stamp as new.
 .PHONY: FORCE
 $(STAMP_DIR)/%.sum: % FORCE
-	@mkdir -p $(@D)
-	@sum=$$(sha256sum < $<); if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+	+@mkdir -p $(@D)
+	+@sum=$$(sha256sum < $<); \
+	if [ ! -f $@ ]; then \
+	    echo "$$sum" > $@; commit=""; \
+	    if [ "$$(git hash-object $< 2>/dev/null)" = "$$(git rev-parse -q --verify HEAD:$< 2>/dev/null || echo none)" ]; then \
+	        commit=$$(git log -1 --format=%ct -- $< 2>/dev/null); \
+	    fi; \
+	    if [ -n "$$commit" ]; then touch -d @$$commit $@; else touch -r $< $@; fi; \
+	elif [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
 
 # ============================================================================
 # Levels
@@ -62,7 +74,7 @@ snoop_filter_BLACKBOX := sf_slice
 
 # Macro, cell and technology lists of the installed kit, without the
 # withdrawn 256x128 shape. Synthesis and layout link only against these.
-$(KIT_DIR)/kit.mk $(KIT_DIR)/kit.tcl &: scripts/kit.tcl
+$(KIT_DIR)/kit.mk $(KIT_DIR)/kit.tcl &: $(call stamps,scripts/kit.tcl)
 	tclsh scripts/kit.tcl $(KIT_DIR)
 
 kit: $(KIT_DIR)/kit.mk
@@ -120,7 +132,7 @@ endef
 $(foreach level,sf_slice snoop_filter,$(foreach entry,$(HANDOFF_$(level)),\
     $(eval $(call handoff_copy,$(level),$(word 1,$(subst =, ,$(entry))),$(word 2,$(subst =, ,$(entry)))))))
 
-$(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py
+$(HANDOFF)/manifest.csv: $(HANDOFF_FILES) $(call stamps,scripts/handoff_manifest.py)
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $@ $(HANDOFF_FILES)
 
 .PHONY: handoff
