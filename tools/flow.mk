@@ -53,7 +53,7 @@ EQ_BUDGET ?= 1800
 define eq_rules
 $(1)_EQ_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
 
-$(BUILD)/$(1)/eq/eq.pass: $$($(1)_EQ_NETLIST) tools/eq_job.tcl | $(BUILD)/$(1)/synth/$(1).v
+$(BUILD)/$(1)/eq/eq.pass: $$($(1)_EQ_NETLIST) $$(call stamps,tools/eq_job.tcl) | $(BUILD)/$(1)/synth/$(1).v
 	@rm -f $$@
 	$(TCLSH) tools/eq_job.tcl top=$(1) rtl=$(BUILD)/$(1)/synth/rtl.list \
 	    netlist=$$($(1)_EQ_NETLIST) dir=$(BUILD)/$(1)/eq stages=$(BUILD)/$(1)/synth/stages \

@@ -64,14 +64,14 @@ $(SLICE_LAYOUT)/6_stitch.v: $(SLICE_LAYOUT)/6_stitch.odb ;
 $(SLICE_LAYOUT)/final.odb $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/final.v: $(SLICE_LAYOUT)/11_fill.odb ;
 
 # Reports of the placed slice, timing at the slow corner
-$(SLICE_LAYOUT)/reports/5_place_summary.txt: $(SLICE_LAYOUT)/5_place.odb flow/sf_slice/report.tcl $(SLICE_FLOW)
+$(SLICE_LAYOUT)/reports/5_place_summary.txt: $(SLICE_LAYOUT)/5_place.odb $(call stamps,flow/sf_slice/report.tcl) $(SLICE_FLOW)
 	@mkdir -p $(SLICE_LOGS)
 	$(slice_layout_env) $(LAYPNR) -exit flow/sf_slice/report.tcl \
 	    > $(SLICE_LOGS)/report.log 2>&1 || { tail -20 $(SLICE_LOGS)/report.log; exit 1; }
 	@cat $@
 
 # Picture of the placed slice
-$(SLICE_LAYOUT)/sf_slice_placed.png: $(SLICE_LAYOUT)/5_place.def flow/common/image.tcl
+$(SLICE_LAYOUT)/sf_slice_placed.png: $(SLICE_LAYOUT)/5_place.def $(call stamps,flow/common/image.tcl)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    $(OPENROAD) -exit flow/common/image.tcl > $(SLICE_LOGS)/image.log 2>&1 \
 	    || { tail -20 $(SLICE_LOGS)/image.log; exit 1; }
@@ -102,7 +102,7 @@ SLICE_FINAL := $(SLICE_LAYOUT)/final.odb $(SLICE_LAYOUT)/final.def
 SLICE_GDS_TECH    ?= $(KIT_PLATFORM)/KLayout/asap7.lyt
 SLICE_BLACK_BOXES ?= fake.*
 
-$(SLICE_GDS): $(SLICE_LAYOUT)/final.def flow/common/stream.py $(KIT_DIR)/kit.mk
+$(SLICE_GDS): $(SLICE_LAYOUT)/final.def $(call stamps,flow/common/stream.py) $(KIT_DIR)/kit.mk
 	@mkdir -p $(SLICE_LOGS)
 	$(KLAYOUT) -zz -rd tech_file=$(SLICE_GDS_TECH) \
 	    -rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF)" \
@@ -114,7 +114,7 @@ $(SLICE_GDS): $(SLICE_LAYOUT)/final.def flow/common/stream.py $(KIT_DIR)/kit.mk
 
 # One timing view and SPEF for each corner, each in a session of its own
 define slice_corner_view
-$(SLICE_VIEWS)/sf_slice_$(1).lib $(SLICE_VIEWS)/sf_slice_$(1).spef &: $(SLICE_FINAL) flow/sf_slice/views_timing.tcl $(SLICE_FLOW) $(SLICE_SDC_ALL)
+$(SLICE_VIEWS)/sf_slice_$(1).lib $(SLICE_VIEWS)/sf_slice_$(1).spef &: $(SLICE_FINAL) $(call stamps,flow/sf_slice/views_timing.tcl) $(SLICE_FLOW) $(SLICE_SDC_ALL)
 	@mkdir -p $(SLICE_LOGS) $(SLICE_VIEWS)
 	$(slice_layout_env) VIEW_CORNER=$(1) VIEW_STAGE=final \
 	    VIEW_LIB=$(SLICE_VIEWS)/sf_slice_$(1).lib VIEW_SPEF=$(SLICE_VIEWS)/sf_slice_$(1).spef \
@@ -123,7 +123,7 @@ $(SLICE_VIEWS)/sf_slice_$(1).lib $(SLICE_VIEWS)/sf_slice_$(1).spef &: $(SLICE_FI
 endef
 $(foreach corner,ss tt ff,$(eval $(call slice_corner_view,$(corner))))
 
-$(SLICE_VIEWS)/sf_slice.lef $(SLICE_VIEWS)/sf_slice.v $(SLICE_VIEWS)/sf_slice.sdc &: $(SLICE_FINAL) flow/sf_slice/views_abstract.tcl $(SLICE_FLOW) $(SLICE_SDC_ALL)
+$(SLICE_VIEWS)/sf_slice.lef $(SLICE_VIEWS)/sf_slice.v $(SLICE_VIEWS)/sf_slice.sdc &: $(SLICE_FINAL) $(call stamps,flow/sf_slice/views_abstract.tcl) $(SLICE_FLOW) $(SLICE_SDC_ALL)
 	@mkdir -p $(SLICE_LOGS) $(SLICE_VIEWS)
 	$(slice_layout_env) VIEW_STAGE=final VIEW_LEF=$(SLICE_VIEWS)/sf_slice.lef \
 	    VIEW_NETLIST=$(SLICE_VIEWS)/sf_slice.v VIEW_SDC=$(SLICE_VIEWS)/sf_slice.sdc \
@@ -144,7 +144,7 @@ $(SLICE_VIEWS)/sf_slice_shift.sdc: $(SLICE_FINAL) $(SLICE_FLOW) $(SLICE_SDC_ALL)
 # Early views of the placed slice, on estimated wires and ideal clocks, for
 # the top's flow before the slice is routed
 define slice_placed_view
-$(SLICE_LAYOUT)/sf_slice_$(1).lib: $(SLICE_LAYOUT)/5_place.odb flow/sf_slice/views_timing.tcl $(SLICE_FLOW) $(SLICE_SDC_ALL)
+$(SLICE_LAYOUT)/sf_slice_$(1).lib: $(SLICE_LAYOUT)/5_place.odb $(call stamps,flow/sf_slice/views_timing.tcl) $(SLICE_FLOW) $(SLICE_SDC_ALL)
 	@mkdir -p $(SLICE_LOGS)
 	$(slice_layout_env) VIEW_CORNER=$(2) VIEW_STAGE=5_place VIEW_LIB=$$@ \
 	    $(LAYPNR) --no-guess --allow $(LAYPNR_ALLOW) -exit flow/sf_slice/views_timing.tcl \
@@ -153,7 +153,7 @@ endef
 $(eval $(call slice_placed_view,slow,ss))
 $(eval $(call slice_placed_view,fast,ff))
 
-$(SLICE_LAYOUT)/sf_slice.lef: $(SLICE_LAYOUT)/5_place.odb flow/sf_slice/views_abstract.tcl $(SLICE_FLOW) $(SLICE_SDC_ALL)
+$(SLICE_LAYOUT)/sf_slice.lef: $(SLICE_LAYOUT)/5_place.odb $(call stamps,flow/sf_slice/views_abstract.tcl) $(SLICE_FLOW) $(SLICE_SDC_ALL)
 	@mkdir -p $(SLICE_LOGS)
 	$(slice_layout_env) VIEW_STAGE=5_place VIEW_LEF=$@ \
 	    $(LAYPNR) --no-guess --allow $(LAYPNR_ALLOW) -exit flow/sf_slice/views_abstract.tcl \
@@ -164,7 +164,7 @@ $(SLICE_VIEWS)/sf_slice.gds: $(SLICE_GDS)
 	cp $< $@
 
 # Picture of the routed slice
-$(BUILD)/sf_slice/sf_slice_routed.png: $(SLICE_LAYOUT)/final.def flow/common/image.tcl
+$(BUILD)/sf_slice/sf_slice_routed.png: $(SLICE_LAYOUT)/final.def $(call stamps,flow/common/image.tcl)
 	@mkdir -p $(SLICE_LOGS)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    $(OPENROAD) -exit flow/common/image.tcl > $(SLICE_LOGS)/image_routed.log 2>&1 \

@@ -75,14 +75,14 @@ $(TOP_LAYOUT)/6_stitch.v: $(TOP_LAYOUT)/6_stitch.odb ;
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/11_fill.odb ;
 
 # Reports of the placed top, timing at the slow corner
-$(TOP_LAYOUT)/reports/5_place_summary.txt: $(TOP_LAYOUT)/5_place.odb flow/snoop_filter/report.tcl
+$(TOP_LAYOUT)/reports/5_place_summary.txt: $(TOP_LAYOUT)/5_place.odb $(call stamps,flow/snoop_filter/report.tcl)
 	@mkdir -p $(TOP_LOGS)
 	$(top_layout_env) $(LAYPNR) -exit flow/snoop_filter/report.tcl \
 	    > $(TOP_LOGS)/report.log 2>&1 || { tail -20 $(TOP_LOGS)/report.log; exit 1; }
 	@cat $@
 
 # Picture of the placed top
-$(BUILD)/snoop_filter/snoop_filter_placed.png: $(TOP_LAYOUT)/5_place.def flow/snoop_filter/image.tcl $(TOP_SLICE_LEF)
+$(BUILD)/snoop_filter/snoop_filter_placed.png: $(TOP_LAYOUT)/5_place.def $(call stamps,flow/snoop_filter/image.tcl) $(TOP_SLICE_LEF)
 	@mkdir -p $(TOP_LOGS)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) SLICE_LEF=$(TOP_SLICE_LEF) IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    $(OPENROAD) -exit flow/snoop_filter/image.tcl > $(TOP_LOGS)/image.log 2>&1 \
@@ -115,7 +115,7 @@ TOP_SLICE_GDS ?= $(BUILD)/sf_slice/final.gds
 TOP_GDS_TECH    ?= $(KIT_PLATFORM)/KLayout/asap7.lyt
 TOP_BLACK_BOXES ?= fake.*
 
-$(TOP_GDS): $(TOP_LAYOUT)/final.def $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) flow/common/stream.py $(KIT_DIR)/kit.mk
+$(TOP_GDS): $(TOP_LAYOUT)/final.def $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) $(call stamps,flow/common/stream.py) $(KIT_DIR)/kit.mk
 	@mkdir -p $(TOP_LOGS)
 	$(KLAYOUT) -zz -rd tech_file=$(TOP_GDS_TECH) \
 	    -rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) $(abspath $(TOP_SLICE_LEF))" \
@@ -133,7 +133,7 @@ $(TOP_GDS): $(TOP_LAYOUT)/final.def $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) flow/commo
 TOP_VIEW_ALLOW := $(TOP_LAYOUT_ALLOW_ALL),LPN-0006
 
 define top_corner_view
-$(TOP_VIEWS_DIR)/snoop_filter_$(1).lib $(TOP_VIEWS_DIR)/snoop_filter_$(1).spef &: $(TOP_FINAL) flow/snoop_filter/views_timing.tcl $(TOP_FLOW) $(TOP_SDC_ALL) $(BUILD)/sf_slice/views/sf_slice_$(1).lib
+$(TOP_VIEWS_DIR)/snoop_filter_$(1).lib $(TOP_VIEWS_DIR)/snoop_filter_$(1).spef &: $(TOP_FINAL) $(call stamps,flow/snoop_filter/views_timing.tcl) $(TOP_FLOW) $(TOP_SDC_ALL) $(BUILD)/sf_slice/views/sf_slice_$(1).lib
 	@mkdir -p $(TOP_LOGS) $(TOP_VIEWS_DIR)
 	$(top_layout_env) VIEW_CORNER=$(1) SLICE_LIB=$(BUILD)/sf_slice/views/sf_slice_$(1).lib \
 	    VIEW_LIB=$(TOP_VIEWS_DIR)/snoop_filter_$(1).lib VIEW_SPEF=$(TOP_VIEWS_DIR)/snoop_filter_$(1).spef \
@@ -142,7 +142,7 @@ $(TOP_VIEWS_DIR)/snoop_filter_$(1).lib $(TOP_VIEWS_DIR)/snoop_filter_$(1).spef &
 endef
 $(foreach corner,ss tt ff,$(eval $(call top_corner_view,$(corner))))
 
-$(TOP_VIEWS_DIR)/snoop_filter.lef $(TOP_VIEWS_DIR)/snoop_filter.v $(TOP_VIEWS_DIR)/snoop_filter.sdc &: $(TOP_FINAL) flow/snoop_filter/views_abstract.tcl $(TOP_FLOW) $(TOP_SDC_ALL)
+$(TOP_VIEWS_DIR)/snoop_filter.lef $(TOP_VIEWS_DIR)/snoop_filter.v $(TOP_VIEWS_DIR)/snoop_filter.sdc &: $(TOP_FINAL) $(call stamps,flow/snoop_filter/views_abstract.tcl) $(TOP_FLOW) $(TOP_SDC_ALL)
 	@mkdir -p $(TOP_LOGS) $(TOP_VIEWS_DIR)
 	$(top_layout_env) VIEW_LEF=$(TOP_VIEWS_DIR)/snoop_filter.lef \
 	    VIEW_NETLIST=$(TOP_VIEWS_DIR)/snoop_filter.v VIEW_SDC=$(TOP_VIEWS_DIR)/snoop_filter.sdc \
@@ -165,7 +165,7 @@ $(TOP_VIEWS_DIR)/snoop_filter.gds: $(TOP_GDS)
 	cp $< $@
 
 # Supply bump feed points on the M9 straps, as the sign-off [power] table
-$(TOP_LAYOUT)/bumps.toml: $(TOP_FINAL) flow/snoop_filter/bumps.tcl $(TOP_FLOW)
+$(TOP_LAYOUT)/bumps.toml: $(TOP_FINAL) $(call stamps,flow/snoop_filter/bumps.tcl) $(TOP_FLOW)
 	@mkdir -p $(TOP_LOGS)
 	$(top_layout_env) BUMP_FILE=$@ $(LAYPNR) -exit flow/snoop_filter/bumps.tcl \
 	    > $(TOP_LOGS)/bumps.log 2>&1 || { tail -20 $(TOP_LOGS)/bumps.log; exit 1; }
@@ -180,7 +180,7 @@ top-bumps-file: $(TOP_FINAL) flow/snoop_filter/bumps.tcl
 	@grep "^bumps:" $(TOP_LOGS)/bumps_file.log
 
 # Picture of the routed top
-$(BUILD)/snoop_filter/snoop_filter_routed.png: $(TOP_LAYOUT)/final.def flow/snoop_filter/image.tcl $(TOP_SLICE_LEF)
+$(BUILD)/snoop_filter/snoop_filter_routed.png: $(TOP_LAYOUT)/final.def $(call stamps,flow/snoop_filter/image.tcl) $(TOP_SLICE_LEF)
 	@mkdir -p $(TOP_LOGS)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) SLICE_LEF=$(TOP_SLICE_LEF) IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    $(OPENROAD) -exit flow/snoop_filter/image.tcl > $(TOP_LOGS)/image_routed.log 2>&1 \
