@@ -38,17 +38,15 @@ stamps     = $(patsubst %,$(STAMP_DIR)/%.sum,$(1))
 # stands. A build folder carried from another checkout then keeps every
 # output made after that commit. The recipe also runs under make -n and -q,
 # because these would otherwise take every stamp as new.
+stamp_update = sum=$$(sha256sum < $<); [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
+stamp_create = mkdir -p $(@D) && sha256sum < $< > $@ && commit="" && \
+    if [ "$$(git hash-object $< 2>/dev/null)" = "$$(git rev-parse -q --verify HEAD:$< 2>/dev/null || echo none)" ]; then \
+        commit=$$(git log -1 --format=%ct -- $< 2>/dev/null); fi && \
+    if [ -n "$$commit" ]; then touch -d @$$commit $@; else touch -r $< $@; fi
+
 .PHONY: FORCE
 $(STAMP_DIR)/%.sum: % FORCE
-	+@mkdir -p $(@D)
-	+@sum=$$(sha256sum < $<); \
-	if [ ! -f $@ ]; then \
-	    echo "$$sum" > $@; commit=""; \
-	    if [ "$$(git hash-object $< 2>/dev/null)" = "$$(git rev-parse -q --verify HEAD:$< 2>/dev/null || echo none)" ]; then \
-	        commit=$$(git log -1 --format=%ct -- $< 2>/dev/null); \
-	    fi; \
-	    if [ -n "$$commit" ]; then touch -d @$$commit $@; else touch -r $< $@; fi; \
-	elif [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+	+@$(if $(wildcard $@),$(stamp_update),$(stamp_create))
 
 # ============================================================================
 # Levels
