@@ -100,8 +100,10 @@ check-vt:
 
 # The GDS is read through KLayout's Python module. The netlists and DEFs
 # that the last sign-off runs exported are read too, where they exist.
+WITHDRAWN_ALSO ?=
+
 check-withdrawn:
-	$(KLAYOUT_PYTHON) scripts/check_no_withdrawn.py --build $(BUILD) --kit $(KIT_DIR) \
+	$(KLAYOUT_PYTHON) scripts/check_no_withdrawn.py --build $(BUILD) --kit $(KIT_DIR) $(addprefix --also ,$(WITHDRAWN_ALSO)) \
 	    --also $(FLAT_SLICE_RUN)/layout --also $(FLAT_TOP_RUN)/layout sf_slice snoop_filter
 
 # ============================================================================
