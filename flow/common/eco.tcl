@@ -63,6 +63,16 @@ proc timing_record {} {
     return $record
 }
 
+# Whether the worst hold slack of any mode and corner lies under TARGET ps
+proc hold_short {record target} {
+    dict for {figure value} $record {
+        if {[string match "* hold WNS, *" $figure] && $value < $target} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc violation_total {record} {
     set total 0
     foreach class {setup hold slew capacitance fanout} {

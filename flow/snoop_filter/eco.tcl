@@ -48,13 +48,19 @@ set record $before
 set rounds 0
 set saved 0
 
-while {$rounds < $eco_rounds && [violation_total $record] > 0} {
+# Hold is repaired to 1 ps, not to 0. On release 1.0 (R24) the router's
+# hold figure at FF was 0.3 ps above sign-off's in the slice (9.2 against
+# 8.9 ps) and 0.4 ps above it at the top (10.2 against 9.8 ps), so an end
+# that the router reads at 0 can miss at sign-off. The target covers that gap
+# more than twice.
+set hold_target 1.0
+while {$rounds < $eco_rounds && ([violation_total $record] > 0 || [hold_short $record $hold_target])} {
     incr rounds
     set cells_round [cell_record]
 
     # Each repair runs only on a class that violates, against the limits
-    # and slack that sign-off takes. At a hold margin of 0 the repair also
-    # pads ends that meet narrowly, so its margin is 0.01 ps under 0.
+    # and slack that sign-off takes, and hold also where it is short of
+    # its target.
     global_route -start_incremental
     if {[dict get $record "slew violations"] + [dict get $record "capacitance violations"]
         + [dict get $record "fanout violations"] > 0} {
@@ -63,8 +69,8 @@ while {$rounds < $eco_rounds && [violation_total $record] > 0} {
     if {[sta::endpoint_violation_count max] > 0} {
         repair_timing -setup
     }
-    if {[sta::endpoint_violation_count min] > 0} {
-        repair_timing -hold -hold_margin -0.01
+    if {[hold_short $record $hold_target]} {
+        repair_timing -hold -hold_margin $hold_target
     }
 
     # Only the cells that this round added or resized may move. Repair can
@@ -193,7 +199,7 @@ foreach cell $resized {
 }
 close $cell_list
 
-if {[violation_total $before] == 0} {
+if {[violation_total $before] == 0 && ![hold_short $before $hold_target]} {
     set verdict "no violations in any mode, the routed database is unchanged"
 } elseif {[dict size $rerouted_nets] == 0} {
     set verdict "[violation_total $before] violations, which repair left unchanged"
