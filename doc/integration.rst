@@ -562,6 +562,7 @@ The limits below are known and are not closed in this release.
      - A slice holds one link credit at a time, so the block sends at most
        about 0.74 back-invalidations per cycle against the bound of 0.93. At
        the 0.64 of the requirements, with 12 link credits, the bench run
-       ``binv_rate`` measured 0.639 per cycle and 0.998 lookups accepted per
-       ns over 20,000 cycles.
+       ``binv_rate`` measured 0.641 per cycle and 0.999 lookups accepted per
+       ns over its window (R24), and a run of 20,000 cycles measured 0.639
+       and 0.998 (R21).
      - interface datasheet, sections 6.2 and 6.3

@@ -417,7 +417,8 @@ the run measured over 5,000 cycles after warm-up, and over 20,000 where a
 second figure is given. Each row is the run ``+test=binv_rate`` with
 ``+binv_credits`` set to the link credits, ``+binv_demand=0.93`` for the
 share of 0.93 and ``+binv_window=20000`` for the second figures. The
-sign-off bench runs it after ``stress`` with 12 credits.
+sign-off bench runs it after ``stress`` with 12 credits. The figures are
+those of run R21.
 
 ================  ============  ==================  ================  ================
 Share replacing   Link credits  Back-invalidations  Lookups accepted  Lookups answered
