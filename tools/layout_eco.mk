@@ -30,9 +30,13 @@ $(ECO_SRC)/design.json: $(call stamps,$(ECO_PATCHES) $(RTL_FILES) $(MODEL_FILES)
     design.json $(wildcard designs/*.json) scripts/eco_source.py)
 	$(PYTHON) scripts/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES)
 
-$(ECO_SLICE)/synth/sf_slice.v: $(ECO_SRC)/design.json $(call stamps,$(sf_slice_SDC) tools/synth.tcl $(KIT_DIR)/kit.tcl)
+# Synthesis follows the content of the patched RTL, not the copy's dates
+ECO_SLICE_RTL := $(addprefix $(ECO_SRC)/,$(sf_slice_RTL))
+$(ECO_SLICE_RTL): $(ECO_SRC)/design.json ;
+
+$(ECO_SLICE)/synth/sf_slice.v: $(call stamps,$(ECO_SLICE_RTL) $(sf_slice_SDC) tools/synth.tcl $(KIT_DIR)/kit.tcl)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(abspath $(addprefix $(ECO_SRC)/,$(sf_slice_RTL))) > $(@D)/rtl.list
+	@printf '%s\n' $(abspath $(ECO_SLICE_RTL)) > $(@D)/rtl.list
 	$(GATESYN) tools/synth.tcl top=sf_slice rtl=$(@D)/rtl.list out=$(@D) kit=$(KIT_DIR) \
 	    sdc=$(sf_slice_SDC) sdc_dir=$(SDC_READ_DIR) resets=$(sf_slice_RESETS) blackbox= box_libs= \
 	    slvt=$(SYNTH_SLVT) leak_price=$(SYNTH_LEAK_PRICE) effort=$(SYNTH_EFFORT) threads=$(THREADS) \
@@ -64,8 +68,8 @@ $(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def &: $(3) $(call stamps,flow/sf_slic
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(ECO_LOGS)/times.txt
 endef
 
-$(eval $(call eco_stage,11_patch,patch,$(ECO_LAYOUT)/10_base.odb $(ECO_SLICE)/synth/sf_slice.v \
-    $(call stamps,scripts/eco_patch.py $(SLICE_ECO_INPUTS)),ECO_NETLIST=$(ECO_SLICE)/synth/sf_slice.v))
+$(eval $(call eco_stage,11_patch,patch,$(ECO_LAYOUT)/10_base.odb \
+    $(call stamps,$(ECO_SLICE)/synth/sf_slice.v scripts/eco_patch.py) $(SLICE_ECO_INPUTS),ECO_NETLIST=$(ECO_SLICE)/synth/sf_slice.v))
 $(eval $(call eco_stage,12_repair,eco,$(ECO_LAYOUT)/11_patch.odb $(SLICE_ECO_INPUTS),ECO_INPUT=11_patch ECO_OUTPUT=12_repair))
 $(eval $(call eco_stage,13_fill,fill,$(ECO_LAYOUT)/12_repair.odb $(call stamps,flow/sf_slice/chain.tcl flow/sf_slice/figures.tcl),FILL_INPUT=12_repair FILL_OUTPUT=13_fill))
 
