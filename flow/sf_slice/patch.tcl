@@ -111,6 +111,43 @@ foreach name $patch_nets {
 set rerouted [unwired_nets]
 global_route -end_incremental
 global_connect
+
+# No path through the patch may come within 15 ps of the release's worst
+# setup slack, so that the patch never holds the block's worst path. The
+# router's slack ran 10.7 ps under sign-off's on release 1.0 (44.0 against
+# 54.7 ps), which the margin covers. A patch cell on a slower path takes the
+# next faster flavour of its cell, which keeps its footprint and pins.
+estimate_parasitics -global_routing
+set patch_floor [expr {[dict get $before "func setup WNS, slow"] + 15.0}]
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set swapped {}
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach name $patch_cells {
+        set master [[[$block findInst $name] getMaster] getName]
+        set slack 1e9
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+        if {$slack >= $patch_floor} {
+            continue
+        }
+        foreach {from to} $faster {
+            if {[string match *$from $master]} {
+                set swap [string range $master 0 end-[string length $from]]$to
+                if {[[ord::get_db] findMaster $swap] ne "NULL"} {
+                    replace_cell $name $swap
+                    lappend swapped "$name $master $swap [format %.1f $slack]"
+                    incr changed
+                }
+                break
+            }
+        }
+    }
+    if {$changed == 0} {
+        break
+    }
+}
 detailed_route -output_drc [file join $reports_dir 11_patch_drc.rpt] -verbose 1
 set markers [drt::detailed_route_num_drvs]
 save_stage 11_patch
@@ -165,8 +202,14 @@ write_eco_report $report_file 10_base $before $after [dict create \
     "cells removed"                $removed \
     "cells resized"                $resized \
     "cells moved"                  $moved \
+    "patch cells made faster"      [llength $swapped] \
     "nets routed anew"             [llength $rerouted] \
     "router markers"               $markers]
+set out [open $report_file a]
+foreach line $swapped {
+    puts $out "faster   $line ps"
+}
+close $out
 puts "patch: $added cells added, $removed removed, $moved moved, [llength $rerouted] nets routed anew"
 if {$moved > 0} {
     error "patch: $moved released cells moved"
