@@ -27,8 +27,9 @@ later release can replace them row by row.
 1.1 Views and targets
 ---------------------
 
-``make handoff`` builds both levels through ``make slice-handoff`` and
-``make top-handoff``, and gathers their views into
+``make handoff`` builds release 1.1 through ``make eco-slice-handoff`` and
+``make eco-top-handoff`` (on top of release 1.0's ``slice-handoff`` and
+``top-handoff``, which the ECO starts from), and gathers the views into
 ``build/handoff/LEVEL/VIEW/``. It also writes ``build/handoff/manifest.csv``,
 which gives each file's level, view, corner or mode, size and SHA-256
 checksum. The views of each level and
@@ -45,37 +46,37 @@ the targets that build them are listed below.
      - Content
    * - GDS
      - ``gds/LEVEL.gds``
-     - ``slice-gds``
-     - ``top-gds``
+     - ``eco-gds``
+     - ``eco-top-handoff``
      - Full layout. The top's GDS contains the slice's. The SRAM macros are
        empty cells named ``fakeram7_256x32`` and ``fakeregfile_64x64``,
        because the kit has no layout for them.
    * - LEF
      - ``lef/LEVEL.lef``
-     - ``slice-views``
+     - ``eco-views``
      - ``top-views``
      - Abstract with pins and obstructions (section 2.3)
    * - Liberty
      - ``liberty/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``slice-views``
-     - ``top-views``
+     - ``eco-views``
+     - ``eco-top-handoff``
      - Timing model of the functional mode at each corner, on extracted
        parasitics and the built clock trees
    * - Netlist
      - ``netlist/LEVEL.v``
-     - ``slice-views``
+     - ``eco-views``
      - ``top-views``
      - Routed netlist without fillers and taps. The top instantiates
        ``sf_slice`` eight times.
    * - SPEF
      - ``spef/LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - ``slice-views``
-     - ``top-views``
+     - ``eco-views``
+     - ``eco-top-handoff``
      - Parasitics of the routed level, extracted in each corner's session
        from ASAP7's one set of rules, so the three are nearly equal
    * - SDC
      - ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
-     - ``slice-views``
+     - ``eco-views``
      - ``top-views``
      - Constraints of each mode as resolved on the routed clock trees. Each
        port delay is referred to a register clock pin at the mean clock
@@ -90,7 +91,35 @@ The Liberty views model the functional mode only. Shift mode is timed from
 the netlist, the SPEF and the shift SDC. The project's sources for both
 modes are ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``.
 
-1.2 Estimates
+1.2 Changes in release 1.1
+--------------------------
+
+Release 1.1 changes one rule inside the slice: a second fault in a poisoned
+way now leaves it poisoned (datasheet, section 4.5). It was made as an ECO on
+release 1.0's routed slice, so only the slice's inside changed. The slice's
+pins, pin order, outline, abstract and constraints are release 1.0's, every
+released cell kept its place, and the top's own netlist, placement and
+routing did not change. The table compares each hand-off file of release 1.1
+with release 1.0's by the SHA-256 checksum of the manifest.
+
+==========================================  =================  ==========================================
+File                                        Checksum           Reason
+==========================================  =================  ==========================================
+``sf_slice`` GDS, netlist                   changed            134 cells added, 29 removed, 395 nets
+                                                               routed again
+``sf_slice`` Liberty, SPEF (SS, TT, FF)     changed            arcs and parasitics of the patched nets
+``sf_slice`` LEF, SDC (func, shift)         same
+``snoop_filter`` GDS                        changed            holds the patched slice's GDS
+``snoop_filter`` Liberty (SS, TT, FF)       changed            made on the patched slice's views
+``snoop_filter`` LEF, netlist, SPEF         same               the top's own layout did not change
+``snoop_filter`` SDC (func, shift), bumps   same
+==========================================  =================  ==========================================
+
+A chip that holds release 1.0 takes the new GDS and Liberty views of the
+top. Its placement, pins, routing over the block and supply connections
+stay as they are.
+
+1.3 Estimates
 -------------
 
 Both SRAM macros have a typical Liberty view only. Every corner reads that
@@ -206,7 +235,7 @@ both, added             2.0%    1.69%          1.34%          R24
 
 The margin at the top is 0.09 points on VDD (R24). The power behind these figures
 is given below, at the activity of the testbench's sustained workload. Both
-are estimates (section 1.2).
+are estimates (section 1.3).
 
 ======================  ===========================  ======
 Level                   Power                        Run
@@ -546,14 +575,19 @@ The limits below are known and are not closed in this release.
        then can go to a younger request in another slice. Age is exact only
        for waits under 1,024 cycles (11-bit stamp).
      - interface datasheet, section 5
-   * - A second fault on a poisoned way removes its poison.
-     - A poisoned way holds 0x0300_0000. A flip of any of its 7 state,
-       presence or state-parity bits, of 32, makes it a state error with a
-       good all-zero tag. The repair sends a back-invalidation of tag 0 in
-       that set to all four agents and leaves the way invalid, so ERROR
-       responses for the set stop while an agent may still hold the unknown
-       line. The bench injects no second fault into a poisoned way.
-     - specification, sections 3.3 and 3.6
+   * - A flip of an entry of tag ``0xFF_FFFF`` can poison its way.
+     - A valid entry of that tag held by one agent, or an invalid one that
+       kept it, reaches a word one bit from the poisoned word by one flip of
+       a state or presence bit. The way is then poisoned and its set answers
+       with ERROR until the next reset, where release 1.0 back-invalidated
+       the line. No line is lost. The testbench does not make this case
+       (DR-17).
+     - specification, section 3.6
+   * - A stuck bit in a poisoned way repairs forever.
+     - A tag macro bit stuck against the poisoned word makes every lookup to
+       the set repair the way again and never complete, as in release 1.0
+       (DR-19).
+     - specification, section 3.6
    * - Hold margins are thin.
      - +8.9 ps inside the slice at FF (R24) and +9.8 ps at the top (R24),
        over the 10 ps hold uncertainty.

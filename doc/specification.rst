@@ -19,10 +19,14 @@ release that withdraws the 256x128 single-port macro.
 The ports, message formats, registers and ordering rules are given in the
 interface datasheet. This document gives the internal design.
 
-The RTL is frozen at commit de345aa, the last RTL change, which delays the
-initial credit pulses after reset (review finding DR-10). Every later change
-to ``rtl/`` must name, in its commit message, the report, review finding or
-failing test that calls for it.
+Release 1.0's RTL is frozen at commit de345aa, the last change to ``rtl/``,
+which delays the initial credit pulses after reset (review finding DR-10).
+Release 1.1 changes the slice by a functional ECO: its RTL change is the
+patch ``eco/second_fault/rtl.patch``, frozen at commit 3126bcd for the
+failing case DR-16, which make applies to a copy of the sources, while
+``rtl/`` stays as release 1.0 has it so that its layout rebuilds. Every later
+change to the RTL must name, in its commit message, the report, review
+finding or failing test that calls for it.
 
 1. Levels, clocks and resets
 ============================
