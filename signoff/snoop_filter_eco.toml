@@ -14,9 +14,11 @@ synth = "build/snoop_filter/synth/snoop_filter.v"
 def = "build/snoop_filter/layout/final.def"
 gds = "build/eco/snoop_filter/final.gds"
 
-# Nothing of the top itself may change
+# Nothing of the top itself may change. The start is release 1.0's routed
+# top before fill, since sign-off refuses a start equal to the final layout;
+# the filled top is held against release 1.0's sums by make check-eco-base.
 [frozen]
-start = "build/snoop_filter/layout/final.def"
+start = "build/snoop_filter/layout/10_eco.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 reason = "the functional ECO changes only the inside of the slice"
 
