@@ -290,3 +290,25 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 2,925.2 / 2,404.3
      - ``r14_closure_release.rst``
+   * - R25
+     - 4041971
+     - both
+     - bench ``poison_second_fault`` on release 1.0's RTL, FAIL at bits 24 to 29 and 31
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r15_release_1_1.rst``
+   * - R26
+     - 75bafee
+     - sf_slice
+     - first functional ECO, sign-off without function, FAIL on ``frozen``
+     - +51.9 sign-off
+     - 0
+     - +9.0 sign-off
+     - 0
+     - 0
+     - 2,935.9
+     - ``r15_release_1_1.rst``
