@@ -105,6 +105,10 @@ foreach line [split $annotation \n] {
         miss "parasitics: unparsed line '$line'"
         continue
     }
+    # An output pin left unconnected has no net, which the query gives as NULL
+    if {$net eq "NULL"} {
+        continue
+    }
     if {$net eq "" || [llength [sta::net_load_pins $net]] > 0} {
         lappend unannotated $name
     }
