@@ -18,8 +18,11 @@ Every measured figure names the run that gave it. Runs are kept in the run
 table. Most figures come from R24, the release run of version 1.0: ``make
 signoff`` from an empty build folder at commit 56c4de6, then the release
 bars at both levels on the same build. Its timing, power and IR-drop figures
-equal those of R14 to R16 and R19. The figures stand in tables, so that a
-later release can replace them row by row.
+equal those of R14 to R16 and R19. Release 1.1 (R28) changed only the inside
+of the slice by a functional ECO (section 1.2). The figures of this document
+equal R28's to the digit given unless a row says otherwise, so the rows keep
+the run that first gave them. The figures stand in tables, so that a later
+release can replace them row by row.
 
 1. Hand-off views
 =================
@@ -100,13 +103,13 @@ release 1.0's routed slice, so only the slice's inside changed. The slice's
 pins, pin order, outline, abstract and constraints are release 1.0's, every
 released cell kept its place, and the top's own netlist, placement and
 routing did not change. The table compares each hand-off file of release 1.1
-with release 1.0's by the SHA-256 checksum of the manifest.
+(R28) with release 1.0's (R24) by the SHA-256 checksum of the manifest.
 
 ==========================================  =================  ==========================================
 File                                        Checksum           Reason
 ==========================================  =================  ==========================================
-``sf_slice`` GDS, netlist                   changed            134 cells added, 29 removed, 395 nets
-                                                               routed again
+``sf_slice`` GDS, netlist                   changed            134 cells added, 29 removed, 384 nets
+                                                               routed again (R28)
 ``sf_slice`` Liberty, SPEF (SS, TT, FF)     changed            arcs and parasitics of the patched nets
 ``sf_slice`` LEF, SDC (func, shift)         same
 ``snoop_filter`` GDS                        changed            holds the patched slice's GDS
@@ -325,7 +328,9 @@ sign-off of R24).
 
 The slice alone, from its own ``clk_mesh`` pin to its 4,088 registers, has
 an insertion delay of 163.3 to 179.7 ps at SS (mean 169.3 ps, skew 16.4 ps) and 96.2 to 111.5 ps
-at FF (mean 103.3 ps, skew 15.3 ps), from the slice's sign-off of R24.
+at FF (mean 103.3 ps, skew 15.3 ps), from the slice's sign-off of R24. The
+ECO of release 1.1 left the tree as it was, and the slice's sign-off of R28
+gives a mean of 169.6 ps and a skew of 16.2 ps at SS.
 
 3.3 Port budgets
 ----------------
@@ -504,8 +509,8 @@ levels is given below, inside a slice and across a slice edge.
 =====  ======  ==========  ===================  =========  ===================  ======
 Mode   Corner  Setup, ps   Setup across edge    Hold, ps   Hold across edge     Run
 =====  ======  ==========  ===================  =========  ===================  ======
-shift  SS      +764.2      +5,603.7             +30.3      +95.0                R24
-shift  FF      +891.2      +5,756.9             +8.9       +41.8                R24
+shift  SS      +764.2      +5,612.0             +30.5      +95.1                R28
+shift  FF      +891.2      +5,761.5             +9.0       +41.8                R28
 =====  ======  ==========  ===================  =========  ===================  ======
 
 Every chain was shifted through the routed netlists in simulation without a
@@ -589,8 +594,8 @@ The limits below are known and are not closed in this release.
        (DR-19).
      - specification, section 3.6
    * - Hold margins are thin.
-     - +8.9 ps inside the slice at FF (R24) and +9.8 ps at the top (R24),
-       over the 10 ps hold uncertainty.
+     - +9.0 ps inside the slice at FF (R28, +8.9 ps in R24) and +9.8 ps at
+       the top (R24 and R28), over the 10 ps hold uncertainty.
      - R24
    * - The back-invalidation rate stops short of the tracker bound.
      - A slice holds one link credit at a time, so the block sends at most

@@ -312,3 +312,25 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 2,935.9
      - ``r15_release_1_1.rst``
+   * - R27
+     - afd05a5, 54679f8
+     - both
+     - patched slice whole run, SIGNOFF PASS; top without the decks, all 28 pass
+     - +54.7 / +112.4 sign-off
+     - 0
+     - +9.0 / +9.8 sign-off
+     - 0
+     - 0
+     - 2,935.9 / 2,404.3
+     - ``r15_release_1_1.rst``
+   * - R28
+     - 8100e24
+     - both
+     - release 1.1: ``make signoff`` from empty and ``--release``, SIGNOFF PASS both
+     - +54.7 / +112.4 sign-off
+     - 0
+     - +9.0 / +9.8 sign-off
+     - 0
+     - 0
+     - 2,935.9 / 2,404.3
+     - ``r15_release_1_1.rst``

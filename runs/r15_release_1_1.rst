@@ -152,3 +152,111 @@ check found no change in ports, netlist, clock tree, logic, placement, pins,
 pin order or outline against release 1.0's routed top. Setup (+112.4 ps),
 hold (+9.8 ps), IR drop (1.41% and 1.07%) and the mutant draw (29 of 30, 20
 of 20) equal R24's, and power rose from 239.6 to 239.6 mW (239.57 to 239.61).
+
+R28 Release run of version 1.1 at 8100e24
+=========================================
+
+Commit 8100e24 is release 1.1. ``make signoff`` ran in a fresh checkout with
+an empty build folder from 20:16:48 UTC. A first start at 83e32e2 was stopped
+after 26 minutes, when the flat-timing check, run on the development build,
+crashed on the patch cells' unconnected outputs (the ``CON`` pin of a full
+adder). Commit 8100e24 lets that check skip a driver pin with no net, and
+the run was started afresh.
+
+The run rebuilt release 1.0 (slice layout 2.3 minutes, top 9.6 minutes, of
+which 7.2 in the top's detailed route), and ``check-eco-base`` found all 28
+files equal to release 1.0's sums:
+
+::
+
+   build_sums: PASS, 28 files equal to eco/second_fault/release_1.0.sums
+
+It then built the ECO (patch 108 s, repair 22 s, fill 11 s), gave SIGNOFF
+PASS for the patched slice and then for the top on it, and ran the own
+checks on release 1.1. The patch stage's own report:
+
+::
+
+   end points compared                4699
+   end points told apart by simulation 96
+   end points changed                 97
+   cells copied                       134
+   cells swept                        29
+   end points proved after the patch  4699
+
+   ECO on 10_base                             before        after
+   func setup WNS, slow                         44.0         44.0 ps
+   func hold WNS, fast                           9.2          9.2 ps
+   shift setup WNS, slow                      3683.1       3685.9 ps
+   shift hold WNS, fast                          9.2          9.2 ps
+   slew violations                                 0            9
+   cells added                                   134
+   cells removed                                  29
+   cells moved                                     0
+   patch cells made faster                         2
+   nets routed anew                              314
+
+The repair stage then mended the 9 slew misses by a faster flavour of 10
+patch cells. The release bars (``signoff run --release``) passed on the same
+build, each level with its own output folder: the slice's
+(``build/signoff/release_slice``, 20 minutes) started once the slice's plain
+run had passed, and the top's (``build/signoff/release_top``) once the top's
+had. ``make handoff`` then collected the views.
+
+::
+
+   SIGNOFF PASS sf_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make signoff`` ended at 21:34:28 UTC (77.7 minutes) with every own check
+passing on release 1.1. Flat timing of both levels read:
+
+::
+
+   func  SS  setup    54.7 TNS      0.0 boundary   212.0   hold    30.5 TNS      0.0 boundary    95.1   pass
+   func  FF  setup   282.0 TNS      0.0 boundary   361.5   hold     9.0 TNS      0.0 boundary    41.8   pass
+   shift SS  setup   764.2 TNS      0.0 boundary  5612.0   hold    30.5 TNS      0.0 boundary    95.1   pass
+   shift FF  setup   891.2 TNS      0.0 boundary  5761.5   hold     9.0 TNS      0.0 boundary    41.8   pass
+
+Across a slice edge, setup at SS rose from +203.7 ps (R24) to +212.0 ps, and
+hold at FF stayed at +41.8 ps.
+
+Sign-off's ``frozen`` figures (slice, against release 1.0's routed slice
+before fill):
+
+==============================  =========
+Figure                          Slice
+==============================  =========
+``cells_added``                 134
+``cells_removed``               29
+``cells_resized``               0
+``cells_moved``                 0
+``nets_rerouted``               384
+==============================  =========
+
+The top's ``frozen`` check found 0 changes in ports, netlist, clock tree,
+logic, placement, pins, pin order and outline, and its ``levels`` check read
+the patched slice's PASS.
+
+Release 1.1 against release 1.0, at sign-off:
+
+===============================  ==============  ==============  ==============  ==============
+Figure                           Slice, R24      Slice, R28      Top, R24        Top, R28
+===============================  ==============  ==============  ==============  ==============
+setup slack, SS                  +54.7 ps        +54.7 ps        +112.4 ps       +112.4 ps
+hold slack, FF                   +8.9 ps         +9.0 ps         +9.8 ps         +9.8 ps
+IR drop, VDD                     0.28%           0.28%           1.41%           1.41%
+IR drop, VSS                     0.27%           0.27%           1.07%           1.07%
+power, workload                  29.0 mW         29.0 mW         239.6 mW        239.6 mW
+cells synthesized                16,838          16,950          11,853          11,853
+cells placed and routed          18,730          18,835          16,077          16,077
+clock latency, skew              169.3, 16.4 ps  169.6, 16.2 ps  318.2, 13.4 ps  318.2, 13.4 ps
+mutants, all and control         30/30, 20/20    30/30, 20/20    29/30, 20/20    29/30, 20/20
+coverage, lines and branches     100%, 100%      100%, 100%      100%, 100%      100%, 100%
+DRC markers judged               0               0               0               0
+===============================  ==============  ==============  ==============  ==============
+
+Power rose by 6 uW in the slice (29.016 to 29.022 mW) and by 43 uW at the
+top (239.568 to 239.611 mW). No margin moved by more than 0.1 ps, so no
+repair of a taken margin was needed beyond the two faster patch cells of
+R26.
