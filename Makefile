@@ -116,17 +116,8 @@ handoff_views = gds/$(1).gds=$(2)/$(1).gds lef/$(1).lef=$(2)/$(1).lef netlist/$(
     $(foreach corner,ss tt ff,liberty/$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib \
         spef/$(1)_$(corner).spef=$(2)/$(1)_$(corner).spef)
 
-# Release 1.1 hands off the patched slice's views, and the top's GDS and
-# timing views made on them. The top's abstract, netlist, constraints and
-# bump table are release 1.0's, since its own layout did not change.
-HANDOFF_sf_slice     := $(call handoff_views,sf_slice,$(ECO_VIEWS))
-HANDOFF_snoop_filter := gds/snoop_filter.gds=$(ECO_TOP_VIEWS)/snoop_filter.gds \
-                        lef/snoop_filter.lef=$(TOP_VIEWS_DIR)/snoop_filter.lef \
-                        netlist/snoop_filter.v=$(TOP_VIEWS_DIR)/snoop_filter.v \
-                        sdc/snoop_filter_func.sdc=$(TOP_VIEWS_DIR)/snoop_filter.sdc \
-                        sdc/snoop_filter_shift.sdc=$(TOP_VIEWS_DIR)/snoop_filter_shift.sdc \
-                        $(foreach corner,ss tt ff,liberty/snoop_filter_$(corner).lib=$(ECO_TOP_VIEWS)/snoop_filter_$(corner).lib \
-                            spef/snoop_filter_$(corner).spef=$(ECO_TOP_VIEWS)/snoop_filter_$(corner).spef) \
+HANDOFF_sf_slice     := $(call handoff_views,sf_slice,$(BUILD)/sf_slice/views)
+HANDOFF_snoop_filter := $(call handoff_views,snoop_filter,$(TOP_VIEWS_DIR)) \
                         bumps/snoop_filter_bumps.toml=$(TOP_LAYOUT)/bumps.toml
 
 # $(1) level, $(2) hand-off file, $(3) its source
@@ -143,7 +134,7 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_FILES) $(call stamps,scripts/handoff_manifest
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $@ $(HANDOFF_FILES)
 
 .PHONY: handoff
-handoff: eco-slice-handoff eco-top-handoff $(HANDOFF)/manifest.csv
+handoff: slice-handoff top-handoff $(HANDOFF)/manifest.csv
 
 # ============================================================================
 # Functional ECO
@@ -196,31 +187,13 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Release 1.0 rebuilt from a clean checkout and held against its sums, then
-# the functional ECO on its routed slice, then one whole sign-off run at a
-# time of release 1.1, the partition ahead of the top, then the own checks on
-# release 1.1. A level that is not signed off stops the target.
+# Both levels rebuilt from a clean checkout, then one whole sign-off run at
+# a time, the partition ahead of the top, then the own checks. A level that
+# is not signed off stops the target.
 signoff: slice-handoff top-handoff
-	$(MAKE) check-eco-base
-	$(MAKE) eco-slice-handoff eco-top-handoff
-	signoff run signoff/sf_slice_eco.toml
-	signoff run signoff/snoop_filter_eco.toml
-	$(MAKE) checks-eco
-
-# The own checks on release 1.1: the patched RTL and slice netlists, the
-# patched slice's GDS, and flat timing from the two sign-off runs of the ECO.
-# The floorplan checks read the release's stages, which the ECO keeps.
-ECO_CHECK_VARS = CHECKS=$(ECO_BUILD)/checks RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" \
-    XCHECK_NETLISTS="$(ECO_SLICE)/synth/sf_slice.v $(BUILD)/snoop_filter/synth/snoop_filter.v" \
-    VT_NETLISTS="$(ECO_SLICE)/synth/sf_slice.v $(BUILD)/snoop_filter/synth/snoop_filter.v" \
-    VT_OPTIONAL_NETLISTS="$(ECO_LAYOUT)/final.v $(BUILD)/snoop_filter/layout/final.v" \
-    SCAN_SLICE_OPTIONAL=$(ECO_LAYOUT)/final.v SCAN_TOP_SLICE_NETLIST=$(ECO_LAYOUT)/final.v \
-    FLAT_SLICE_RUN=$(BUILD)/signoff/sf_slice_eco FLAT_TOP_RUN=$(BUILD)/signoff/snoop_filter_eco \
-    WITHDRAWN_ALSO="$(ECO_SLICE) $(ECO_TOP)"
-
-.PHONY: checks-eco
-checks-eco: eco-source
-	$(MAKE) checks $(ECO_CHECK_VARS)
+	signoff run signoff/sf_slice.toml
+	signoff run signoff/snoop_filter.toml
+	$(MAKE) checks
 
 # ============================================================================
 # Clean

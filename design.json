@@ -61,6 +61,9 @@
       "tb/snoop_filter_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SF_SRAM_UPSET"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -70,7 +73,7 @@
       "+test=workload",
       "+test=retry_order,credit_burst",
       "+test=full_trackers,plru",
-      "+test=parity,tracker_sets",
+      "+test=parity,tracker_sets,poison_second_fault",
       "+test=backpressure,quiet_hits",
       "+test=mesh_reset,near_sets",
       "+test=registers,register_reset +link_credits=12",

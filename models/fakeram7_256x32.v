@@ -20,6 +20,16 @@ module fakeram7_256x32 (
             rd_out <= memory[addr_in];
             if (we_in) begin
                 memory[addr_in] <= wd_in;
+`ifdef SF_SRAM_UPSET
+                // Testbench builds only. The testbench cannot reach a macro
+                // by name in a netlist, so it sets sram_upset instead, and
+                // the next poisoned word that any instance writes is stored
+                // with those bits flipped.
+                if (wd_in[25:24] == 2'd3 && sf_tb_pkg::sram_upset != 32'd0) begin
+                    memory[addr_in] <= wd_in ^ sf_tb_pkg::sram_upset;
+                    sf_tb_pkg::sram_upset = 32'd0;
+                end
+`endif
             end
         end
     end

@@ -58,6 +58,7 @@ module sf_update (
     localparam STATE_INVALID   = 2'd0;
     localparam STATE_SHARED    = 2'd1;
     localparam STATE_EXCLUSIVE = 2'd2;
+    localparam POISONED_WORD   = 32'h03FF_FFFF;
 
     wire [2:0]  opcode    = stage4_lookup[2:0];
     wire [1:0]  agent     = stage4_lookup[4:3];
@@ -134,8 +135,8 @@ module sf_update (
         endcase
     end
 
-    // Tag write. A tag error leaves a poisoned way with an empty tag, a
-    // state error an invalid way, both with good parity.
+    // Tag write. A tag error leaves a poisoned way, a state error an invalid
+    // way, both with good parity.
     wire [1:0]  write_way = stage4_error ? stage4_error_way
                           : stage4_hit   ? stage4_hit_way
                           : stage4_allocate_way;
@@ -143,7 +144,7 @@ module sf_update (
                           & (repair_tag | (repair_state & credit_ok)
                              | (complete & (stage4_hit ? stage4_hit_change : allocate)));
     wire [31:0] entry_word = {^{new_presence, new_state}, ^tag, new_presence, new_state, tag};
-    wire [31:0] clean_word = repair_tag   ? 32'h0300_0000
+    wire [31:0] clean_word = repair_tag   ? POISONED_WORD
                            : repair_state ? 32'h0000_0000
                            : entry_word;
 

@@ -45,9 +45,7 @@ signoff_step() {
 
 step kit            make kit
 step lock           signoff lock
-step bench-1.0      signoff_step bench_1_0 signoff/snoop_filter.toml --only lock,design,bench
-step eco-source     make eco-source
-step bench          signoff_step bench signoff/snoop_filter_eco.toml --only lock,design,bench,coverage,mutants
+step bench          signoff_step bench signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants
 step synth-slice    make synth-slice
 step place-slice    make slice-place slice-views-placed
 step floorplan      make slice-check

@@ -14,6 +14,7 @@ package sf_ref_model_pkg;
     bit [3:0]  presence;
     bit        tag_bad;
     bit        state_bad;
+    bit [31:0] upset;
   } way_t;
 
   // The model is advanced once for every completed lookup, in the order in
@@ -25,6 +26,8 @@ package sf_ref_model_pkg;
     way_t      ways [8][256][4];
     bit [2:0]  plru [8][256];
     int        armed [8];
+    bit [31:0] upsets [$];
+    int        pass_limit = 64;
 
     // Error log and counter as the registers show them
     bit        log_valid;
@@ -49,6 +52,7 @@ package sf_ref_model_pkg;
 
     // Mesh reset
     function void reset();
+      upsets.delete();
       for (int s = 0; s < 8; s++) begin
         armed[s] = 0;
         for (int set = 0; set < 256; set++) begin
@@ -70,6 +74,15 @@ package sf_ref_model_pkg;
 
     function void arm(int slice, int kind);
       armed[slice] = kind;
+    endfunction
+
+    // Flips for the next poisoned words written, one word each
+    function void arm_upset(bit [31:0] mask);
+      upsets.push_back(mask);
+    endfunction
+
+    function void clear_upsets();
+      upsets.delete();
     endfunction
 
     function void clear_log();
@@ -100,6 +113,26 @@ package sf_ref_model_pkg;
 
     function bit [34:0] line_of_way(int slice, int set, int way);
       return line_address(slice, set, ways[slice][set][way].tag);
+    endfunction
+
+    // Word as the tag macro holds it
+    function bit [31:0] stored_word(int slice, int set, int way);
+      way_t      entry;
+      bit [31:0] word;
+      entry = ways[slice][set][way];
+      word  = {^{entry.presence, entry.state} ^ entry.state_bad, ^entry.tag ^ entry.tag_bad,
+               entry.presence, entry.state, entry.tag};
+      return word ^ entry.upset;
+    endfunction
+
+    function bit word_in_error(bit [31:0] word);
+      return ^{word[30], word[23:0]} || ^{word[31], word[29:24]};
+    endfunction
+
+    // A word one bit from the poisoned word is repaired as a tag error,
+    // whichever bit flipped
+    function bit tag_repair(bit [31:0] word);
+      return $countones(word ^ POISON_WORD) == 1 || ^{word[30], word[23:0]};
     endfunction
 
     function int hit_way(int slice, int set, bit [23:0] tag);
@@ -165,21 +198,24 @@ package sf_ref_model_pkg;
     // Parity repairs, lowest way first, one per pass. A repair write is a
     // lookup's write too, so an armed injection lands on it.
     function void repair_set(int slice, int set);
-      int way;
-      for (int pass = 0; pass < 8; pass++) begin
+      int        way;
+      bit [31:0] word;
+      for (int pass = 0; pass < pass_limit; pass++) begin
         way = -1;
         for (int w = 3; w >= 0; w--) begin
-          if (ways[slice][set][w].tag_bad || ways[slice][set][w].state_bad) way = w;
+          if (word_in_error(stored_word(slice, set, w))) way = w;
         end
         if (way < 0) return;
-        if (ways[slice][set][way].tag_bad) begin
-          ways[slice][set][way].state     = 2'(STATE_POISON);
-          ways[slice][set][way].tag_bad   = 1'b0;
-          ways[slice][set][way].state_bad = 1'b0;
+        word = stored_word(slice, set, way);
+        if (tag_repair(word)) begin
+          ways[slice][set][way]       = '0;
+          ways[slice][set][way].tag   = POISON_WORD[23:0];
+          ways[slice][set][way].state = 2'(STATE_POISON);
+          if (upsets.size() > 0) ways[slice][set][way].upset = upsets.pop_front();
           record_repair(slice, set, way, 1'b0);
         end else begin
           binv_t binv;
-          binv.la     = line_of_way(slice, set, way);
+          binv.la     = line_address(slice, set, word[23:0]);
           binv.agents = 4'b1111;
           out_binvs.push_back(binv);
           ways[slice][set][way] = '0;
@@ -302,6 +338,7 @@ package sf_ref_model_pkg;
           ways[slice][set][target].presence  = agent_bit;
           ways[slice][set][target].tag_bad   = 1'b0;
           ways[slice][set][target].state_bad = 1'b0;
+          ways[slice][set][target].upset     = 32'd0;
           touch(slice, set, target);
           last_wrote = 1'b1;
           last_way   = target;

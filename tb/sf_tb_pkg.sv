@@ -21,6 +21,16 @@ package sf_tb_pkg;
   localparam int STATE_E      = 2;
   localparam int STATE_POISON = 3;
 
+  localparam bit [31:0] POISON_WORD = 32'h03FF_FFFF;
+
+  // ==========================================================================
+  // SRAM upset
+  // ==========================================================================
+
+  // Bits that the tag macro model flips in the next poisoned word written to
+  // any way. The model clears it once it has made the flip.
+  bit [31:0] sram_upset = 32'd0;
+
   // ==========================================================================
   // Registers
   // ==========================================================================

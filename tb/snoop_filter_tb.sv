@@ -38,27 +38,28 @@ module snoop_filter_tb;
 
   function automatic longint watchdog_of(string name);
     case (name)
-      "latency":        return 10000;
-      "retry_order":    return 16000;
-      "register_reset": return 8000;
-      "parity":         return 23000;
-      "full_trackers":  return 40000;
-      "backpressure":   return 25000;
-      "credit_burst":   return 25000;
-      "workload":       return 25000;
-      "mesh_reset":     return 25000;
-      "registers":      return 25000;
-      "protocol":       return 30000;
-      "coherence":      return 30000;
-      "reset_skew":     return 12000;
-      "plru":           return 30000;
-      "quiet_hits":     return 6000;
-      "near_sets":      return 9000;
-      "tracker_sets":   return 8000;
-      "credit_slots":   return 8000;
-      "wake_slots":     return 8000;
-      "binv_rate":      return 40000;
-      default:          return 35000;
+      "latency":             return 10000;
+      "retry_order":         return 16000;
+      "register_reset":      return 8000;
+      "parity":              return 23000;
+      "full_trackers":       return 40000;
+      "backpressure":        return 25000;
+      "credit_burst":        return 25000;
+      "workload":            return 25000;
+      "mesh_reset":          return 25000;
+      "registers":           return 25000;
+      "protocol":            return 30000;
+      "coherence":           return 30000;
+      "reset_skew":          return 12000;
+      "plru":                return 30000;
+      "quiet_hits":          return 6000;
+      "near_sets":           return 9000;
+      "tracker_sets":        return 8000;
+      "poison_second_fault": return 25000;
+      "credit_slots":        return 8000;
+      "wake_slots":          return 8000;
+      "binv_rate":           return 40000;
+      default:               return 35000;
     endcase
   endfunction
 
@@ -70,6 +71,7 @@ module snoop_filter_tb;
     if (!$value$plusargs("rsp_credits=%d", mesh_depth)) mesh_depth = 16;
     if (!$value$plusargs("partner_late=%d", partner_late)) partner_late = 12;
     if (!$value$plusargs("partner_early=%d", partner_early)) partner_early = 40;
+    if (!$value$plusargs("max_errors=%d", error_limit)) error_limit = 20;
     void'($urandom(seed));
     split_tests(test_name);
     watchdog_cycles = 0;
@@ -207,11 +209,12 @@ module snoop_filter_tb;
   // ==========================================================================
 
   int errors = 0;
+  int error_limit = 20;
 
   function automatic void fail(string message);
     errors++;
     $display("ERROR %0d at cycle %0d (%s): %s", errors, cycle, test_name, message);
-    if (errors >= 20) begin
+    if (errors >= error_limit) begin
       $display("too many errors, stopping");
       $display("BENCH FAIL");
       $finish;
@@ -271,6 +274,7 @@ module snoop_filter_tb;
   int      set_order [int][$];
   longint  done_at [int];
   bit [31:0] done_data [int];
+  bit      response_mismatch [int];
   longint  sent_at [int];
   int      next_txn = 1;
   longint  next_seq = 0;
@@ -394,6 +398,7 @@ module snoop_filter_tb;
       for (int e = 0; e < 32; e++) entry_pending[s][e] = -1;
     end
     model.reset();
+    sf_tb_pkg::sram_upset = 32'd0;
     agents_reset();
   endfunction
 
@@ -582,6 +587,7 @@ module snoop_filter_tb;
     expect_rsp = model.last_response;
     if (data[19:16] != expect_rsp.snoop || data[21:20] != expect_rsp.prior
         || data[22] != expect_rsp.hit || data[23] != expect_rsp.error) begin
+      response_mismatch[txn] = 1'b1;
       fail($sformatf("%s: SNOOP %b PRIOR %0d HIT %b ERROR %b, expected SNOOP %b PRIOR %0d HIT %b ERROR %b",
                      what, data[19:16], data[21:20], data[22], data[23],
                      expect_rsp.snoop, expect_rsp.prior, expect_rsp.hit, expect_rsp.error));
@@ -1081,6 +1087,7 @@ module snoop_filter_tb;
     set_order[lookup.slice * 256 + lookup.set].push_back(lookup.txn);
     done_at.delete(lookup.txn);
     sent_at.delete(lookup.txn);
+    response_mismatch.delete(lookup.txn);
     return lookup.txn;
   endfunction
 
@@ -2262,6 +2269,286 @@ module snoop_filter_tb;
     if (done_data[txn][23]) fail("poison survived the mesh reset");
     drain();
     check_drained("parity after reset");
+  endtask
+
+  // ==========================================================================
+  // Test: second fault in a poisoned way
+  // ==========================================================================
+
+  // Bit b of the poisoned word is flipped in slice b % 8, set 200 + b and
+  // way (b / 8 + b) % 4, so the 32 bits take every slice and way once. The
+  // ways below it hold lines first.
+  int        upset_bits = 32;
+  int        upset_lines = 13;
+  int        upset_new = 5;
+  int        upset_first_set = 200;
+  int        upset_chain_set = 240;
+  bit [23:0] upset_tag = 24'h0A0000;
+  bit        upset_placed [longint];
+  bit [34:0] upset_la [int];
+  int        upset_op [int];
+  int        upset_txns [32][$];
+  int        upset_probes [32][$];
+  string     upset_failed [32];
+
+  // Flips still to come, each loaded once the tag macro model has taken the
+  // one before
+  bit [31:0] upset_chain [$];
+
+  always @(posedge clk_mesh) begin
+    if (sf_tb_pkg::sram_upset == 32'd0 && upset_chain.size() > 0) sf_tb_pkg::sram_upset = upset_chain.pop_front();
+  end
+
+  function automatic void arm_upset(bit [31:0] mask);
+    upset_chain.push_back(mask);
+    model.arm_upset(mask);
+  endfunction
+
+  // Flips that no poisoned word took
+  function automatic int upsets_left();
+    int left;
+    left = upset_chain.size() + int'(sf_tb_pkg::sram_upset != 32'd0);
+    upset_chain.delete();
+    sf_tb_pkg::sram_upset = 32'd0;
+    model.clear_upsets();
+    return left;
+  endfunction
+
+  function automatic int upset_way(int b);
+    return (b / 8 + b) % 4;
+  endfunction
+
+  function automatic bit [34:0] upset_line(int b, int index);
+    return line_address(b % 8, upset_first_set + b, upset_tag + 24'(32 * b + index));
+  endfunction
+
+  function automatic int upset_send(int b, int op, int index, int agent);
+    bit [34:0] la;
+    int        txn;
+    la = upset_line(b, index);
+    if (op == OP_RD_SHARED || op == OP_RD_OWN) upset_placed[longint'(la)] = 1'b1;
+    txn = send(op, la, agent);
+    upset_la[txn] = la;
+    upset_op[txn] = op;
+    return txn;
+  endfunction
+
+  // One lookup to the set of every bit
+  function automatic void upset_round(int op, int index, int agent);
+    for (int b = 0; b < upset_bits; b++) upset_txns[b].push_back(upset_send(b, op, index, agent));
+  endfunction
+
+  function automatic void upset_mark(int b, string check);
+    if (upset_failed[b] != "") upset_failed[b] = {upset_failed[b], ", "};
+    upset_failed[b] = {upset_failed[b], check};
+  endfunction
+
+  function automatic void upset_miss(int b, string check, string message);
+    upset_mark(b, check);
+    fail($sformatf("second fault, bit %0d (slice %0d set %0d way %0d): %s",
+                   b, b % 8, upset_first_set + b, upset_way(b), message));
+  endfunction
+
+  function automatic bit poison_flags(int txn);
+    return done_data.exists(txn) && done_data[txn][23] == 1'b1 && done_data[txn][19:16] == 4'b1111;
+  endfunction
+
+  // Every flip of the state, presence and state-parity bits in turn, in
+  // every way of set 240 of every slice. One lookup finds the tag error and
+  // then the seven second faults, and the set ends with four poisoned ways.
+  task automatic chained_faults(ref int passed);
+    int        trigger;
+    int        last_slice;
+    int        last_way;
+    int        txn;
+    int        left;
+    int        first_binv;
+    bit [34:0] line;
+
+    passed     = 0;
+    trigger    = -1;
+    first_binv = binv_next_id;
+    reg_write32(REG_ERR_LOG, 32'h1);
+    model.clear_log();
+    for (int i = 0; i <= slice_count * way_count; i++) begin
+      if (i < slice_count * way_count) begin
+        reg_write32(REG_INJECT, 32'h100 | (1 << 3) | (i % slice_count));
+        wait_cycles(6);
+      end
+
+      // The lookup before must have taken every flip
+      if (trigger >= 0) begin
+        wait_txn(trigger, 2000);
+        left = upsets_left();
+        if (left > 0 || !poison_flags(trigger)) begin
+          fail($sformatf("chained faults in slice %0d set %0d way %0d: %0d flips not taken, response %h",
+                         last_slice, upset_chain_set, last_way, left, done_data.exists(trigger) ? done_data[trigger] : 32'h0));
+        end else begin
+          passed++;
+        end
+      end
+      if (i == slice_count * way_count) break;
+
+      last_slice = i % slice_count;
+      last_way   = i / slice_count;
+      line       = line_address(last_slice, upset_chain_set, upset_tag + 24'h1000 + 24'(last_way));
+      model.arm(last_slice, 1);
+      txn = send(OP_RD_SHARED, line, last_way);
+      wait_txn(txn);
+      for (int b = 0; b < upset_bits; b++) begin
+        if (b >= 24 && b != 30) arm_upset(32'h1 << b);
+      end
+      trigger = send(OP_SNOOP_SHARED, line, i % 4);
+    end
+    expect_log(1'b1, 1'b0, 0, upset_chain_set, 0, "chained faults");
+
+    // A set of four poisoned ways allocates nothing
+    for (int s = 0; s < slice_count; s++) begin
+      line = line_address(s, upset_chain_set, upset_tag + 24'h1010);
+      void'(send(OP_RD_SHARED, line, s % 4));
+      void'(send(OP_RD_OWN, line, (s + 1) % 4));
+      txn = send(OP_RD_SHARED, line, (s + 2) % 4);
+      wait_txn(txn);
+      if (!poison_flags(txn) || done_data[txn][22]) begin
+        fail($sformatf("slice %0d set %0d with four poisoned ways: third read of one line answered %h, expected a miss with ERROR and SNOOP 1111",
+                       s, upset_chain_set, done_data[txn]));
+      end
+    end
+    drain();
+    foreach (binv_table[id]) begin
+      if (id >= first_binv && binv_table[id].observed && set_of(binv_table[id].la) == upset_chain_set) begin
+        fail($sformatf("slice %0d set %0d: back-invalidation of LA %h to %b from a poisoned way",
+                       binv_table[id].slice, upset_chain_set, binv_table[id].la, binv_table[id].agents));
+      end
+    end
+  endtask
+
+  task automatic test_poison_second_fault();
+    int        txn;
+    int        first_binv;
+    int        chained;
+    longint    first_count;
+    longint    started;
+    bit [31:0] value;
+
+    wait_ready();
+    started     = cycle;
+    first_binv  = binv_next_id;
+    first_count = model.error_count;
+    reg_write32(REG_ERR_LOG, 32'h1);
+    model.clear_log();
+    reg_write32(REG_ERR_COUNT, 32'h0);
+
+    // Lines below the way to be poisoned
+    for (int b = 0; b < upset_bits; b++) begin
+      upset_failed[b] = "";
+      for (int k = 0; k < upset_way(b); k++) txn = upset_send(b, OP_RD_SHARED, k, k);
+    end
+    drain();
+
+    // A tag error on an allocating write, found by a lookup whose repair
+    // write is stored with bit b flipped. The same lookup meets the second
+    // fault on its next pass.
+    for (int b = 0; b < upset_bits; b++) begin
+      reg_write32(REG_INJECT, 32'h100 | (1 << 3) | (b % 8));
+      wait_cycles(6);
+      model.arm(b % 8, 1);
+      txn = upset_send(b, OP_RD_OWN, 3, upset_way(b));
+      wait_txn(txn);
+
+      arm_upset(32'h1 << b);
+      txn = upset_send(b, OP_SNOOP_SHARED, 3, b % 4);
+      upset_txns[b].push_back(txn);
+      wait_txn(txn, 1000);
+      if (upsets_left() > 0) upset_miss(b, "hook", "no poisoned word was written to take the flip");
+
+      reg_read32(REG_ERR_LOG, value);
+      if (value[14:0] != {2'(upset_way(b)), 8'(upset_first_set + b), 3'(b % 8), 1'b0, 1'b1} || value[31:15] != 0) begin
+        upset_miss(b, "log", $sformatf("ERR_LOG %h, expected the tag error of slice %0d set %0d way %0d",
+                                       value, b % 8, upset_first_set + b, upset_way(b)));
+      end
+      reg_write32(REG_ERR_LOG, 32'h1);
+      model.clear_log();
+    end
+
+    // Every agent and opcode on the poisoned sets, with more new lines than
+    // the sets have free ways
+    link_latency = 16;
+    for (int a = 0; a < way_count; a++) upset_round(OP_RD_SHARED, 3, a);
+    for (int i = 0; i < upset_new; i++) upset_round(OP_RD_OWN, 4 + i, i % 4);
+    upset_round(OP_EVICT, 8, 0);
+    upset_round(OP_SNOOP_SHARED, 7, 1);
+    upset_round(OP_SNOOP_INV, 6, 2);
+    upset_round(OP_EVICT, 3, 3);
+    for (int a = 0; a < way_count; a++) upset_round(OP_RD_SHARED, 9 + a, (9 + a) % 4);
+    drain();
+
+    // After four allocations in a row exactly three lines of the testbench
+    // must hit
+    for (int b = 0; b < upset_bits; b++) begin
+      for (int i = 0; i < upset_lines; i++) begin
+        if (i >= upset_way(b) && i < 3) continue;
+        txn = upset_send(b, OP_SNOOP_SHARED, i, i % 4);
+        upset_txns[b].push_back(txn);
+        upset_probes[b].push_back(txn);
+      end
+    end
+    drain();
+    link_latency = 200;
+
+    // Responses and ways, bit by bit
+    for (int b = 0; b < upset_bits; b++) begin
+      int hits;
+      int unflagged;
+      int first;
+      hits      = 0;
+      unflagged = 0;
+      first     = -1;
+      foreach (upset_txns[b][i]) begin
+        txn = upset_txns[b][i];
+        if (response_mismatch.exists(txn) && upset_failed[b].len() == 0) upset_mark(b, "model");
+        if (!poison_flags(txn)) begin
+          if (first < 0) first = txn;
+          unflagged++;
+        end
+      end
+      if (unflagged > 0) begin
+        upset_miss(b, "response", $sformatf("%0d of %0d responses without ERROR and SNOOP 1111, the first TXN %0d %s LA %h answered %h",
+                                            unflagged, upset_txns[b].size(), first, op_name(upset_op[first]), upset_la[first],
+                                            done_data.exists(first) ? done_data[first] : 32'h0));
+      end
+      foreach (upset_probes[b][i]) hits += int'(done_data[upset_probes[b][i]][22]);
+      if (hits != 3) upset_miss(b, "ways", $sformatf("%0d lines of the testbench hit after four allocations, expected 3", hits));
+    end
+
+    // No back-invalidation of a line that the testbench never placed
+    foreach (binv_table[id]) begin
+      int b;
+      if (id < first_binv || !binv_table[id].observed) continue;
+      b = set_of(binv_table[id].la) - upset_first_set;
+      if (b < 0 || b >= upset_bits || binv_table[id].slice != b % 8) continue;
+      if (!upset_placed.exists(longint'(binv_table[id].la))) begin
+        upset_miss(b, "binv", $sformatf("back-invalidation of LA %h (tag %h) to %b, a line never placed in the set",
+                                        binv_table[id].la, tag_of(binv_table[id].la), binv_table[id].agents));
+      end
+    end
+    for (int b = 0; b < upset_bits; b++) begin
+      note($sformatf("second fault bit %0d slice %0d set %0d way %0d: %s", b, b % 8, upset_first_set + b, upset_way(b),
+                     upset_failed[b] == "" ? "passed" : {"failed ", upset_failed[b]}));
+    end
+
+    chained_faults(chained);
+    note($sformatf("chained faults: %0d of %0d ways took all seven flips and stayed poisoned", chained, slice_count * way_count));
+
+    // A tag error and a second fault for every bit, and a tag error and
+    // seven second faults in every chained way
+    if (model.error_count - first_count != longint'(2 * upset_bits + 8 * slice_count * way_count)) begin
+      fail($sformatf("second fault: the reference model made %0d repairs, expected %0d",
+                     model.error_count - first_count, 2 * upset_bits + 8 * slice_count * way_count));
+    end
+    reg_expect(REG_ERR_COUNT, 32'(2 * upset_bits + 8 * slice_count * way_count), 32'hFFFFFFFF, "repairs of the second-fault test");
+    check_drained("second fault");
+    note($sformatf("second fault: %0d cycles", cycle - started));
   endtask
 
   // ==========================================================================
@@ -3838,28 +4125,29 @@ module snoop_filter_tb;
 
     foreach (test_list[i]) begin
       case (test_list[i])
-        "latency":        test_latency();
-        "workload":       test_workload();
-        "retry_order":    test_retry_order();
-        "credit_burst":   test_credit_burst();
-        "full_trackers":  test_full_trackers();
-        "parity":         test_parity();
-        "backpressure":   test_backpressure();
-        "mesh_reset":     test_mesh_reset();
-        "register_reset": test_register_reset();
-        "registers":      test_registers();
-        "stress":         test_stress();
-        "protocol":       test_protocol();
-        "coherence":      test_coherence();
-        "reset_skew":     test_reset_skew();
-        "plru":           test_plru();
-        "quiet_hits":     test_quiet_hits();
-        "near_sets":      test_near_sets();
-        "tracker_sets":   test_tracker_sets();
-        "credit_slots":   test_credit_slots();
-        "wake_slots":     test_wake_slots();
-        "binv_rate":      test_binv_rate();
-        default:          fail($sformatf("unknown test %s", test_list[i]));
+        "latency":             test_latency();
+        "workload":            test_workload();
+        "retry_order":         test_retry_order();
+        "credit_burst":        test_credit_burst();
+        "full_trackers":       test_full_trackers();
+        "parity":              test_parity();
+        "backpressure":        test_backpressure();
+        "mesh_reset":          test_mesh_reset();
+        "register_reset":      test_register_reset();
+        "registers":           test_registers();
+        "stress":              test_stress();
+        "protocol":            test_protocol();
+        "coherence":           test_coherence();
+        "reset_skew":          test_reset_skew();
+        "plru":                test_plru();
+        "quiet_hits":          test_quiet_hits();
+        "near_sets":           test_near_sets();
+        "tracker_sets":        test_tracker_sets();
+        "poison_second_fault": test_poison_second_fault();
+        "credit_slots":        test_credit_slots();
+        "wake_slots":          test_wake_slots();
+        "binv_rate":           test_binv_rate();
+        default:               fail($sformatf("unknown test %s", test_list[i]));
       endcase
     end
 
