@@ -331,6 +331,9 @@ Lookup to a set with a pending tracker entry    waits, completes after the respo
 Lookup that needs a back-invalidation, no       waits in the retry queue, asks for a credit;
 credit or no free tracker entry                 credits go to the oldest asker across slices
 Two slices ask for one credit                   the older request wins, ties to the lower slice
+A slice holds a credit for its oldest waiter,   the older request wins; a request never draws
+and its next waiter and an older request        a second credit
+elsewhere ask
 A new lookup and an older waiter in one slice   the waiter takes the credit or tracker entry;
 need one credit or tracker entry                the new lookup waits in the retry queue
 Response granting a line and a later            unordered at the ports; the agent rule of
@@ -352,15 +355,32 @@ tracker entry, only the replay of the oldest such request may take them. A
 new lookup that needs either goes to the retry queue behind it, even when a
 credit and an entry are free when it reaches them.
 
-The link's back-invalidation credits are shared by age. A slice holds at most
-one credit. While no slice waits for a credit, every slice that holds none is
-given one in advance, so an ordinary replacement miss is answered without
-waiting. While any slice waits, the held spare credits are returned and each
-free credit goes to the slice with the oldest waiting request. Age is compared
-on an 11-bit arrival stamp, so the order is exact for requests that have waited
-under 1024 cycles. A slice's ask is seen three cycles late, and a slice stops
-asking for one cycle whenever it writes a new credit waiter, so a credit that
-arrives in such a cycle can go to a younger request in another slice.
+The link's back-invalidation credits are shared by age. A slice holds up to
+two credits, and each is set aside for one of its waiting requests, oldest
+first, as far as the slice has free tracker entries. A slice asks with the
+stamp of its oldest waiting request that has no credit set aside, and each
+free credit goes to the slice with the oldest such request. Age is compared on
+an 11-bit arrival stamp, so the order is exact for requests that have waited
+under 1024 cycles.
+
+While no slice waits for a credit, every slice that holds none is given one
+in advance, the reserve, so an ordinary replacement miss is answered without
+waiting. A slice never holds a second reserve. While any slice waits, every
+held credit that no waiting request in its slice can spend is returned, one
+per slice and cycle, the reserves included.
+
+A slice's ask is seen three cycles late. After each grant to a slice, its ask
+is not live for four cycles, until the ask formed after the grant arrives, so
+one waiting request never draws two credits. A slice also stops asking for
+one cycle whenever it writes a new credit waiter, and is given no credit
+while its held credits and its back-invalidations waiting in the block's
+merge make two (specification, section 2.4). A credit that arrives in these cycles goes to the oldest live ask, which can be a younger request in
+another slice, or stays free until an ask is live. For example, slice 0 waits
+with requests of stamps 10 and 12 and slice 1 with stamp 11, and three
+credits arrive in consecutive cycles, so that the second and third arrive
+while the grant of the first is on its way to slice 0. Stamp 10 gets exactly
+one credit, stamp 11 the second, and stamp 12 the third once slice 0's ask
+for it is live.
 
 6. Timing
 =========
@@ -387,61 +407,46 @@ credits, a slice issues one lookup in every cycle when its lookups write no
 tag, and one every two cycles when each writes. A lookup writes a tag entry
 of its set only when that entry changes under the rules of section 4.2, or
 when it repairs a parity error (section 4.5). A replacement miss that finds
-no link credit holds the issue as a write does. The slice's four response
+no link credit writes no tag on that pass and goes to the retry queue
+without holding the issue for a second cycle. The slice's four response
 credits make a loop of about seven cycles, so a slice completes at most four
 lookups in seven cycles. With addresses spread over the slices the block
 completes one lookup per cycle.
 
-Every back-invalidation spends one link credit. A slice holds at most one
-credit at a time, and is given one in advance only while no slice asks
-(section 5), so under load nearly every replacement miss waits in the retry
-queue for a credit and runs a second time. A
-slice takes 5.3 cycles on average from the grant of a credit to the
-back-invalidation that spends it, and 5.3 more to the grant of its next
-credit. The eight slices together therefore send at most 8 / 10.6 = 0.75
-back-invalidations per cycle however deep the link is, and the testbench
-measured 0.74. The tracker entries would allow
-8 x 24 / (200 + 6) = 0.93 per cycle at a 200-cycle link round trip, where 24
-is the number of tracker entries in each slice and 6 is the block's own
-cycles out and back. Below the block's own limit the rate is set by the
-link's credits (section 6.3). The two loop times come from the counters that
-``make probe-binv-rate`` binds into the slices, with 0.93 of the lookups
-replacing a way and a link of 32 credits.
+Every back-invalidation spends one link credit and holds one tracker entry
+until its response. Under load a tracker entry is held about 215 cycles at a
+200-cycle link round trip: 206 out and back, and about 10 in which a freed
+entry is seen, asked for and spent. With 24 entries in each slice the eight
+slices therefore send at most 8 x 24 / 215 = 0.89 back-invalidations per
+cycle. A slice keeps a second credit for its next waiting request while its
+first is being spent, so its own credit loop does not limit the block below
+that bound. Below the bound the rate is set by the link's credits (section
+6.3).
 
 The testbench's ``binv_rate`` run offers a lookup in every cycle, spread over
 all 256 sets of every slice, with a 200-cycle link round trip. A given share
 of the lookups reads a line that its full set does not hold, so each of them
 replaces a valid way, and the others hit. The link returns each credit 4
-cycles after it samples the back-invalidation. The table gives the rates that
-the run measured over 5,000 cycles after warm-up, and over 20,000 where a
-second figure is given. Each row is the run ``+test=binv_rate`` with
-``+binv_credits`` set to the link credits, ``+binv_demand=0.93`` for the
-share of 0.93 and ``+binv_window=20000`` for the second figures. The
-sign-off bench runs it after ``stress`` with 12 credits. The figures are
-those of run R21.
+cycles after it samples the back-invalidation. The run counts, over a window
+of 5,000 cycles after warm-up, the back-invalidations sent, the lookups
+accepted and answered, and the request cycles refused. Its plusargs are
+``+binv_credits`` for the link credits, ``+binv_demand`` for the share of
+replacing lookups (0.64 unless given) and ``+binv_window`` for the window. The
+``binv_peak`` run is the same with 0.80 of the lookups replacing a way, 90% of
+the bound above. Rates are compared at two decimals, because a window counts
+what leaves it, which differs from what entered by what is open at its
+edges. Acceptance is counted exactly, as lookups accepted over lookups
+offered in the window.
 
-================  ============  ==================  ================  ================
-Share replacing   Link credits  Back-invalidations  Lookups accepted  Lookups answered
-                                per cycle           per ns            per ns
-================  ============  ==================  ================  ================
-0.64              8             0.464               0.733             0.719
-0.64              10            0.577               0.934             0.904
-0.64              11            0.630, 0.629        1.000, 0.994      0.988, 0.982
-0.64              12            0.639, 0.639        1.000, 0.998      0.999, 0.997
-0.64              16            0.640               0.998             0.998
-0.93              32            0.744, 0.736        0.795, 0.791      0.800, 0.790
-0.93              64            0.744               0.795             0.800
-================  ============  ==================  ================  ================
-
-With 12 credits the block sustains the 0.64 back-invalidations per cycle of
-the requirements, but accepts 0.998 lookups per ns over 20,000 cycles rather
-than exactly one per cycle. The testbench compares the rates at two
-decimals, the precision of 1.0 and 0.64. The lost 0.2% of the request
-cycles are those in which the steering waits on a slice whose issue is held
-for a response credit or by a tag write while that slice works through its
-replays. At 0.93 demanded, 64 credits give the same figures as 32,
-because the pool never runs empty and the slices' own credit loop sets the
-rate.
+In release 1.x a slice held at most one credit and was given one in advance
+only while no slice asked, so under load nearly every replacement miss
+waited in the retry queue for a credit, held the issue for a second cycle
+and ran a second time. A slice took 5.3 cycles on average from the grant of
+a credit to the back-invalidation that spent it, and 5.3 more to its next
+grant, so the eight slices sent at most 8 / 10.6 = 0.75 back-invalidations
+per cycle however deep the link was. The testbench measured 0.74 with 0.93
+of the lookups replacing a way and 32 or 64 link credits (R21). At 0.64 with
+12 credits it accepted 0.999 and answered 0.996 lookups per ns (R24).
 
 6.3 Credits
 -----------
@@ -461,29 +466,20 @@ The first pulse of each count comes 16 cycles after the block leaves reset
 ``bi_req_credit`` pulses.
 
 The link's back-invalidation credits must cover the loop that each credit
-makes. While credits are short, a credit spends 12.5 cycles in the block on
-average from the edge that samples its ``bi_req_credit`` pulse to the edge
-at which the link samples the back-invalidation that spends it, and never
-less than 12. With a link that launches each credit pulse t cycles after it
-samples a back-invalidation, one round of a credit takes t + 1 + 12.5
-cycles, so the link needs at least R x (t + 13.5) credits for R
-back-invalidations per cycle, up to the block's own limit of about 0.74
-(section 6.2). For 0.64 per cycle and t = 4 this gives 11.2, so 12
-credits. The table gives where the credits of the testbench's link stood in
-the ``binv_rate`` run with 11 credits and 0.64 of the lookups replacing a
-way, over 20,000 cycles at 0.629 back-invalidations per cycle. The pool and
-the slices' credits are averages of ``CREDITS`` and ``STATUS`` reads, and
-the credits in flight are the rest of those that the block holds.
+makes. A link that launches each credit pulse t cycles after it samples a
+back-invalidation keeps a credit for t + 1 cycles. The block keeps it from
+the edge that samples its ``bi_req_credit`` pulse to the edge at which the
+link samples the back-invalidation that spends it, in the manager's pool,
+then held by a slice, then in flight through the merge. For R
+back-invalidations per cycle the link needs at least R times the whole
+round, taken while credits are short, up to the tracker bound of section
+6.2. The credits that the block holds at any moment are those of the pool
+and those held by slices, both in ``CREDITS`` (section 7), and those in
+flight.
 
-=======================================  =======  ======
-Place of the credit                      Credits  Cycles
-=======================================  =======  ======
-link, from back-invalidation to pulse    2.52     4.0
-pool of the credit manager               0.69     1.1
-held by slices (``STATUS`` [15:8])       6.02     9.6
-in flight in the block                   1.80     2.9
-whole loop                               11       17.5
-=======================================  =======  ======
+In release 1.x a credit spent 12.5 cycles in the block on average while
+credits were short, and never less than 12, so the link needed
+R x (t + 13.5) credits, 12 for 0.64 per cycle at t = 4 (R21).
 
 6.4 Initialization
 ------------------
@@ -513,7 +509,8 @@ Addr     Name           Access  Content
 =======  =============  ======  ============================================================
 0x00     ``ID``         RO      0x5346_0001
 0x04     ``SCRATCH``    RW      32 bits, no effect
-0x08     ``STATUS``     RO      [7:0] slice initialized, [15:8] slice holds a link credit
+0x08     ``STATUS``     RO      [7:0] slice initialized, [15:8] slice holds at least one
+                                link credit
 0x0C     ``INJECT``     RW      [2:0] slice, [4:3] kind (1 tag, 2 state/presence),
                                 [8] armed; hardware clears [8] when done
 0x10     ``ERR_LOG``    RW1C    [0] valid, [1] kind (0 tag, 1 state), [4:2] slice,
@@ -522,7 +519,8 @@ Addr     Name           Access  Content
 0x18     ``LOOKUPS``    RO*     lookups completed
 0x1C     ``BINVS``      RO*     back-invalidations sent
 0x20     ``RETRIES``    RO*     lookups written to a retry queue
-0x24     ``CREDITS``    RO      [7:0] link credits free in the credit manager
+0x24     ``CREDITS``    RO      [7:0] link credits free in the credit manager,
+                                [9+2s:8+2s] link credits held by slice s (0, 1 or 2)
 =======  =============  ======  ============================================================
 
 The counters marked RO* are 32 bits, wrap, and are cleared by a write of any
@@ -530,6 +528,19 @@ value. Events of several slices in one cycle all count. ``RETRIES`` counts
 every pass of a lookup that ends in a retry queue, so a replay that has to
 wait again counts again. ``ERR_LOG`` keeps the first error until it is
 cleared, and with two errors in one cycle the lower slice is logged.
+
+A slice holds a credit from its grant until its back-invalidation is written
+into the merge or the slice returns the credit (section 5). All fields of
+``CREDITS`` are sampled in one cycle, so one read gives the free and held
+credits at one instant, and bits 31:24 read 0. At a quiet point, when no
+grant, return, credit pulse or back-invalidation is moving in the block, the
+credits that the link has given equal the free credits, plus the credits
+held by all slices, plus the back-invalidations that the link has not yet
+answered with a credit pulse. ``STATUS`` [8+s] is 1 while slice s holds one
+or two credits.
+
+In release 1.x a slice held at most one credit, and ``CREDITS`` [31:8] read
+0.
 
 ``INJECT`` with kind 1 or 2 and [8] set arms slice [2:0]. The next tag-array
 write made by a lookup in that slice (not the initialization walk) inverts the

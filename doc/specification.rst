@@ -23,10 +23,11 @@ Release 1.0's RTL is frozen at commit de345aa, the last change to ``rtl/``,
 which delays the initial credit pulses after reset (review finding DR-10).
 Release 1.1 changes the slice by a functional ECO: its RTL change is the
 patch ``eco/second_fault/rtl.patch``, frozen at commit 3126bcd for the
-failing case DR-16, which make applies to a copy of the sources, while
-``rtl/`` stays as release 1.0 has it so that its layout rebuilds. Every later
-change to the RTL must name, in its commit message, the report, review
-finding or failing test that calls for it.
+failing case DR-16. That patch is folded into ``rtl/`` at commit 8e06ccd,
+and releases 1.0 and 1.1 build from commits 56c4de6 and 8100e24. Release 2.0
+changes the sharing of link credits, so that a slice holds up to two (sections
+2.4, 2.5, 3.3 and 3.4). Every later change to the RTL must name, in its commit
+message, the report, review finding or failing test that calls for it.
 
 1. Levels, clocks and resets
 ============================
@@ -69,10 +70,11 @@ Module                    Function
                           request credits
 ``sf_steering``           arrival stamp, per-slice lookup credits, one
                           broadcast register for each row of slices
-``sf_credit_manager``     link credit pool, reserve and age-ordered grants
+``sf_credit_manager``     link credit pool, held counts, reserve and
+                          age-ordered grants
 ``sf_response_merge``     4-entry queue per slice, round-robin merge, 4-entry
                           output queue, response credits
-``sf_binv_merge``         one register per slice, round-robin merge, output register
+``sf_binv_merge``         two entries per slice, round-robin merge, output register
 ``sf_binv_router``        back-invalidation responses to slices, response credits
 ``sf_register_block``     ``clk_reg`` handshake, crossing, registers and counters
 ``sf_pass_through``       two 272-bit register stages
@@ -118,11 +120,18 @@ exactly these three edges.
 --------------------------
 
 A slice sends a back-invalidation only while it holds a link credit, so the
-merge never stalls. The slice launches it at edge 5, the merge captures it in
-the slice's register at edge 6, and a round-robin arbiter moves one per cycle
-into the output register, which launches ``bi_req_valid`` at edge 7. The
-credit manager never grants a slice a credit while that slice's register is
-full.
+merge never stalls. The slice launches it at edge 5, the merge writes it into
+the slice's two-entry queue at edge 6, and a round-robin arbiter moves one
+queue head per cycle into the output register, which launches
+``bi_req_valid`` at edge 7.
+
+A slice that holds two credits can send its second back-invalidation about 6
+cycles after its first, while the first can still wait up to 7 cycles behind
+the other slices' entries. The credit manager therefore grants a slice a
+credit only while the credits it holds and its entries in the merge are
+fewer than two together, so every held credit has a free entry waiting for
+its back-invalidation. An assertion in the merge checks that no entry is
+written while both are full.
 
 Responses from the link are sampled into an input register, decoded by SLICE
 and sent to the slice's ``bresp_`` port from one register per row. They are
@@ -134,23 +143,35 @@ response is forwarded, and 4 credits after reset. Those initial credits wait
 ------------------
 
 The manager counts the free link credits (``bi_req_credit`` pulses in, grants
-out, returns in), and for each slice a held flag. A slice's credit is held from
-the grant until its back-invalidation reaches the merge register or the slice
-returns it. Each cycle it makes at most one grant:
+out, returns in), and for each slice the credits it holds, 0, 1 or 2. A
+slice's credit is held from the grant until its back-invalidation is written
+into the merge or the slice returns it. A slice is eligible for a grant while
+its held credits and its entries in the merge are fewer than two together
+(section 2.4). Each cycle the manager makes at most one grant:
 
-* A slice asks (``crd_req``) with the stamp of its oldest request that waits for
-  a credit and has a free tracker entry. Askers that hold no credit and whose
-  merge register is empty are eligible.
+* A slice asks (``crd_req``) with the stamp of its oldest waiting request that
+  needs a credit, has a free tracker entry and has no held credit set aside
+  for it (section 3.4).
 * While any slice asks, the manager raises ``crd_recall`` to every slice, which
-  returns an unused held credit, and it grants a free credit to the eligible
-  asker with the largest age, ``(now - stamp) mod 2048``. Ties go to the lower
-  slice.
-* While no slice asks, it grants a free credit to the lowest-numbered slice
-  that holds none, as a reserve.
+  then returns any held credit that no waiting request can spend. It grants a
+  free credit to the eligible slice whose live ask has the largest age,
+  ``(now - stamp) mod 2048``. Ties go to the lower slice.
+* While no slice asks, it grants a free credit to the lowest-numbered eligible
+  slice that holds none, as a reserve. A slice never holds a second reserve.
 
 Ask, stamp, grant, recall and return are registered at both ends, so a slice's
-ask is seen three cycles late. Because a slice that holds a credit is never
-granted another, a stale ask cannot win a second credit.
+ask is seen three cycles late. The ask that a slice sends in the cycles after
+a grant was formed before the slice saw it, and still carries the stamp of the
+request that the grant is for. An ask is therefore not live from the grant
+until an ask formed after the slice received the grant reaches the manager.
+The grant register, the slice's input pin register, its held count, its
+output pin register and the manager's input register make five edges, so the
+manager ignores a slice's ask in the four cycles after each grant to it, and
+one waiting request never draws two credits.
+
+In release 1.x a slice held at most one credit, and a slice that held one was
+never granted another, which alone kept a stale ask from winning a second
+credit. The merge kept one register for each slice.
 
 2.6 Register block
 ------------------
@@ -211,10 +232,10 @@ Port                Dir   Width  Function
 ``bresp_valid``     in    1      back-invalidation response valid
 ``bresp_entry``     in    5      tracker entry answered
 ``crd_req``         out   1      asks for a link credit
-``crd_stamp``       out   11     stamp of the oldest waiting request
-``crd_return``      out   1      returns the held credit
+``crd_stamp``       out   11     stamp of the oldest waiter without a credit
+``crd_return``      out   1      returns one held credit
 ``crd_grant``       in    1      one credit granted
-``crd_recall``      in    1      return the held credit if unused
+``crd_recall``      in    1      return held credits that no waiter can spend
 ``evt_ready``       out   1      initialization walk done
 ``evt_lookup``      out   1      a lookup completed
 ``evt_binv``        out   1      a back-invalidation was sent
@@ -282,8 +303,9 @@ applies, and then it stays where it is:
 Write-port stall
    The stage-4 lookup intends a tag write, which the macro of one way samples
    at this edge. The four macros are read together, so the issue waits. The
-   intent is registered at edge 4 and assumes a credit, so a lookup that then
-   goes to the retry queue still holds the issue for one cycle.
+   intent is registered at edge 4 together with the credit check, so a
+   replacement miss or state repair that finds no credit registers no intent
+   and does not hold the issue.
 
 Set-conflict stall
    The set equals that of a valid lookup in stage 3 or stage 4. The issue
@@ -300,25 +322,36 @@ There is no bypass from stage 4 or 5 to an issuing lookup.
 
 At issue the set is compared with every valid tracker entry and every valid
 retry slot. Between edges 3 and 4 the four ways and the pLRU bits of the set
-are read and compared, and the results are registered at edge 4. Between
-edges 4 and 5 the update unit decides the outcome, in this order of priority:
+are read and compared, and the results are registered at edge 4. The credit
+check is made in the same cycle: a lookup finds a credit when the slice
+holds one that it may use (section 3.4) and has a free tracker entry. The
+result is registered at edge 4 with the write intent, and the update follows
+it. A credit found at edge 4 is kept for the lookup and is not returned at
+edge 5, and a credit that arrives after edge 4 is left for a later lookup.
+Between edges 4 and 5 the update unit decides the outcome, in this order of
+priority:
 
 1. Tracker pending on the set: the lookup goes to the retry queue, waiting on
    that tracker entry.
 2. Older lookup to the set in the retry queue (new lookups only): retry queue,
    waiting on the older entry.
 3. Parity error in the set: repair the lowest way in error, then retry queue,
-   ready at once. A tag error rewrites the way poisoned. A state error needs a
-   free tracker entry and a held credit, and without them the lookup waits for
-   a credit. A word one bit from the poisoned word is repaired as a tag
+   ready at once. A tag error rewrites the way poisoned. A state error needs
+   the credit check to have found a credit, and without one the lookup waits
+   for a credit. A word one bit from the poisoned word is repaired as a tag
    error, whichever of its bits differs (section 3.6).
-4. Miss that replaces a valid way: with a free tracker entry and a held credit,
+4. Miss that replaces a valid way: when the credit check found a credit,
    send the back-invalidation, allocate the tracker entry and complete.
-   Without them, retry queue, waiting for a credit.
+   Otherwise, retry queue, waiting for a credit.
 5. Otherwise complete: write the entry if it changed, update the pLRU bits,
    and send the response.
 
 A lookup that completes frees its retry slot, if it had one.
+
+Release 1.x registered the write intent of a replacement miss as if it had a
+credit, so a miss that then went to the retry queue still held the issue for
+one cycle. Under load nearly every replacement miss did so, and those cycles
+were the ones in which the steering waited on the slice.
 
 3.4 Retry queue
 ---------------
@@ -347,14 +380,32 @@ The flags are updated by events:
   slot with the same set.
 * A replay that goes back to the queue keeps its slot and gets new flags.
 
-The slice asks for a credit while some slot waits for one, it has a free
-tracker entry and it holds no credit. The stamp is that of the oldest such
-slot. It returns a held credit when ``crd_recall`` is high, no credit replay
-is in flight, the credit is not used at that edge, and no slot waits for a
-credit while a tracker entry is free. The last condition keeps a credit that
-is about to serve the slice's own oldest waiter, which would otherwise be
-returned and asked for again. While any slot waits for a credit, only the
-replay of the oldest waiter may use the held credit.
+The slice holds up to two link credits and counts them. Held credits are set
+aside for the slots that wait for a credit in age order, the first for the
+oldest, the second for the next, but only as far as free tracker entries
+reach. The number of credits that the slice can spend is therefore the
+smallest of the slots that wait for a credit (a slot whose credit replay is
+in flight included), the free tracker entries, and two. The slice asks while
+it holds fewer credits than it can spend, except in the cycle after it writes
+a new credit wait. The stamp is that of the oldest waiting slot that no held
+credit is set aside for, so with one credit held the second-oldest waiter
+asks.
+
+While ``crd_recall`` is high and the slice holds more credits than it can
+spend, it returns one credit per cycle. A credit that is used at that edge,
+or that the credit check of section 3.3 has found for the lookup in stage 4,
+is not returned. A reserve credit, held while no slot waits, is returned in
+this way, and so is a credit whose waiter no longer needs one, for example
+because its replay hit.
+
+While any slot waits for a credit, held credits are used only by credit
+replays, one at a time, oldest waiter first, so a slice's second
+back-invalidation leaves about 6 cycles after its first. While no slot
+waits, a new lookup can use a held credit.
+
+In release 1.x the slice held at most one credit, asked only while it held
+none, and returned it on ``crd_recall`` unless a slot waited for a credit
+while a tracker entry was free.
 
 A new lookup that finds both a pending tracker entry and an older slot for its
 set is written with both waits, so it cannot overtake the older slot once the
@@ -478,12 +529,17 @@ placed (8 slices)      191,000      146,618
 A tracker entry costs about 25 cells, so ``TRACKER_ENTRIES`` moves the slice
 by only 400 cells over its range (15,845 at 8 entries, 16,238 at 24 in the
 first count). The largest value, 24, is nearest the estimate and is used.
-With it the tracker entries bound the back-invalidation rate at
-8 x 24 / (200 + 6) = 0.93 per cycle. The block sustains less, because a
-slice holds one link credit at a time: the testbench's ``binv_rate`` run
-measured 0.74 per cycle with 0.93 of its lookups replacing a way and a link
-of 32 credits, and 0.64 per cycle at one lookup per cycle with a link of 12
-credits (interface datasheet, sections 6.2 and 6.3).
+With it the tracker entries bound the back-invalidation rate at a 200-cycle
+link round trip. Under load an entry is held about 215 cycles: 206 out and
+back (the round trip and the block's own 6 cycles), and about 10 in which a
+freed entry is seen, asked for and spent. The bound is therefore
+8 x 24 / 215 = 0.89 per cycle, and the rate that a link allows below it is
+given in the interface datasheet, sections 6.2 and 6.3.
+
+Release 1.x stated the bound as 8 x 24 / (200 + 6) = 0.93, without the idle
+cycles of an entry, and sustained less than either, because a slice held one
+link credit at a time. Its ``binv_rate`` run measured 0.74 per cycle with
+0.93 of the lookups replacing a way and a link of 32 credits (R21).
 
 Layout adds about 2,000 cells to each slice (scan enable tree, port buffers,
 clock tree and hold buffers), which brings a routed slice to 18,847.
@@ -686,7 +742,7 @@ grant of the line landed       the agent now discards such a grant and sends
 A tracker entry freed on the   The free also wakes the slot written at that
 edge that wrote a waiting      edge, and edge 5 checks the live tracker match
 slot, which then never woke
-A younger lookup took a new    A lookup takes the held credit only if no older
+A younger lookup took a new    A lookup takes a held credit only if no older
 credit ahead of an older       slot waits for one (section 3.4)
 waiting slot
 =============================  =================================================
