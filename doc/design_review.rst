@@ -169,7 +169,7 @@ DR-20 are that reading's findings.
      - A valid entry of tag ``0xFF_FFFF`` held by one agent (``0x05FF_FFFF``) loses its presence bit and reads ``0x01FF_FFFF``, which is also the poisoned word with bit 25 flipped. An invalid entry that kept tag ``0xFF_FFFF`` (``0x00FF_FFFF``, after ``EVICT`` or ``SNOOP_INV``) reaches the same words by a flip of bit 24 or 25. Release 1.0 back-invalidated such a line and reused the way. Release 1.1 poisons it, so its set answers with ERROR until the next reset.
      - medium
      - Accepted and stated (specification, section 3.6, and datasheet, section 4.5). Any rule on the word alone has the case, because a valid entry with the poisoned word's tag lies two bits from any poisoned word. No line is lost, since a poisoned set asks for a snoop of every agent. A poison flag per way in registers (1,024 in each slice) would remove the case but is no small patch to a routed slice.
-     - reasoning in the specification, section 3.6
+     - reasoning in the specification, section 3.6; from release 2.0, bench ``poison_neighbours`` (each entry flipped once)
    * - DR-18
      - The changed sections did not say that a valid entry always has a presence bit, nor that an invalid entry can keep its tag, and described the new case by the way's history, which neither the hardware nor a testbench can see. They also promised an answer on the lookup's next pass, which another error, a pending tracker entry or a missing credit can delay.
      - low
@@ -185,3 +185,69 @@ DR-20 are that reading's findings.
      - note
      - The detect is a 24-input AND of the tag and a 7-bit one-hot test, beside the tag parity tree, and the ECO's timing shows its cost. The set-conflict stall of section 3.3 already holds the second lookup until the rewrite has been sampled.
      - ECO timing report; bench ``parity,tracker_sets,poison_second_fault``
+
+
+5. Release 2.0 findings
+=======================
+
+Release 2.0 lets a slice hold up to two link credits, so that the block can
+send back-invalidations up to the tracker bound, and lays both levels out
+anew with spare cells. Its plan was read once, by reading only, against the
+requirements, the plan and the released datasheet. The reading found no
+deadlock, lost credit or coherence hole in the credit rule.
+
+5.1 Plan
+--------
+
+The findings on the plan are listed below with the fix that the
+specification and the datasheet now carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The ``binv_rate`` run marks exactly 0.64 of its lookups as replacing, so a perfect block prints 0.640. A 5,000-cycle window counts what leaves it, which differs from what entered by what is open at its edges (0.639 in R21 and 0.641 in R24 for the same block). Bars of 0.64, or 0.999 answered, at three decimals fail on the seed alone. A peak run at 0.85 replacing with 0.99 of the lookups accepted allows 0.842 and fails its own bar.
+     - high
+     - Rates are judged at two decimals. Acceptance is counted exactly, as lookups accepted over lookups offered in the window, and its bar of 1.000 at three decimals allows at most 2 refused request cycles in 5,000. The peak run's acceptance bar is 1.00 at two decimals.
+     - bench ``binv_rate`` (refused cycles counted), ``binv_peak``
+   * - CR-2
+     - A peak run at 0.85 replacing loads the trackers to 95% of their bound of 8 x 24 / 215 = 0.89, which counts the about 10 cycles in which a freed entry sits idle before it is spent again. Each slice gets 0.106 replacing lookups per cycle at random, and the line of lookups waiting for an entry then reaches the 64 retry slots in its longer runs, a full retry queue stops new lookups to that slice, and the in-order steering stops every slice.
+     - high
+     - The peak run offers 0.80 replacing, 90% of the bound, and the documents state the bound as 0.89 (specification, section 5, and datasheet, section 6.2).
+     - bench ``binv_peak``
+   * - CR-3
+     - At 0.64 with 12 link credits, reserves go out only while no slice asks, so under load every replacement miss still finds no credit, holds the issue for a second cycle and replays. Those are the cycles that the steering waits on: release 1.1 refused 5 request cycles in 5,000 (R24). Two held credits alone do not remove them.
+     - medium
+     - The write intent is registered together with the credit check at edge 4, so a replacement miss that finds no credit does not hold the issue (specification, section 3.3). The bar stays 1.000 at three decimals.
+     - bench ``binv_rate`` at 0.64 (refused cycles counted)
+   * - CR-4
+     - The message model had one tracker entry in each slice and one link credit, so no slice could hold two credits. Slice 0 waits with stamps 10 and 12 and slice 1 with 11, and three credits arrive while the grant for stamp 10 is still on the registered loop. Stamp 10 must get exactly one credit and stamp 11 must be served before stamp 12, and nothing checked the live-ask rule and the held count before their RTL.
+     - medium
+     - The message model grows to two tracker entries in each slice, three link credits, a retry queue of three and the registered ask delay, and is run before the RTL. The case is stated in the datasheet, section 5.
+     - message model (``make model``); bench ``credit_order``
+   * - Minor
+     - A slice's second back-invalidation can follow its first by about 6 cycles, while the merge kept one register for each slice and its first entry can wait up to 7 cycles behind the other slices'.
+     - low
+     - The merge keeps two entries for each slice, and the manager grants a slice a credit only while its held credits and merge entries are fewer than two together (specification, section 2.4). An assertion in the merge checks that no entry is overwritten.
+     - merge assertion in every bench run, among them ``binv_peak`` and ``credit_bursts``
+
+The rest of the changed rule is covered by the directed bench runs
+``credit_two_held`` (a slice holds two credits while an older request in
+another slice asks), ``credit_recall`` (the recall of a second credit),
+``credit_reset`` (a mesh reset with two credits held), ``credit_depths``
+(links of fewer than 8 and of 8 to 16 credits) and ``credit_bursts``
+(bursts of credits from the link).
+
+5.2 Reading of the changed sections
+-----------------------------------
+
+The changed sections (specification, sections 2.4, 2.5, 3.3 and 3.4, and
+datasheet, sections 5, 6.2, 6.3 and 7) are read once before the RTL change,
+against the requirements alone, by a reviewer with no part in them. Its
+findings are kept here, in the format of the table above.
