@@ -247,7 +247,94 @@ another slice asks), ``credit_recall`` (the recall of a second credit),
 5.2 Reading of the changed sections
 -----------------------------------
 
-The changed sections (specification, sections 2.4, 2.5, 3.3 and 3.4, and
-datasheet, sections 5, 6.2, 6.3 and 7) are read once before the RTL change,
-against the requirements alone, by a reviewer with no part in them. Its
-findings are kept here, in the format of the table above.
+The changed sections (specification, sections 2.4, 2.5, 3.3, 3.4 and 5, and
+datasheet, sections 5, 6.2, 6.3 and 7) were read once before the RTL change
+by a reviewer with no part in them, given only the requirements and those
+sections. Each finding below was worked through a concrete case, and all
+fifteen are accepted. RV-1 and RV-2 would have let the link be overrun.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - A slice holds one credit and one free tracker entry, no slot waits, and two replacement misses issue in consecutive cycles. The second is checked while the first is in stage 4 and has not yet spent, so both find the credit and the entry: two back-invalidations on one link credit, two allocations of one entry and a held count of -1.
+     - high
+     - The check counts the slice as it will stand after the edge that registers it, without the credit and entry that the stage-4 lookup spends there (specification, section 3.3). A slot whose credit replay is in flight waits for every rule (section 3.4). The datasheet (section 6.3) states that back-invalidations sent never exceed the credits given.
+     - bench ``credit_back_to_back`` (a new lookup or a credit replay in stage 4, the last credit and the last entry); the link model's overrun check in every run; assertions on the held count and on allocation
+   * - RV-2
+     - A slice holds a reserve, no slot waits and another slice asks. A replacement miss in stage 3 finds the reserve in the cycle in which the recall returns it, and then sends its back-invalidation on a credit that is already back in the pool.
+     - high
+     - The return is decided first, and the check does not count a credit returned at its edge, so the lookup waits and its slice asks (specification, sections 3.3 and 3.4, and datasheet, section 5).
+     - bench ``credit_return_race`` (reserve, recall and replacement miss in one cycle, at each offset of the recall)
+   * - RV-3
+     - The slice dropped its ask in the cycle after each new credit wait. Replacement misses without a credit, written in 64 consecutive cycles, kept slice 0's ask down, and every credit went to younger requests in slice 1 while slice 0's oldest waiter stayed unserved.
+     - medium
+     - The pause is removed. The ask is formed from the waiting slots as registered one edge earlier, so a new waiter joins it one cycle late while the others keep asking. A new waiter can be passed only by grants in the three cycles before the manager sees it and in the four after each grant to its slice (specification, section 3.4, and datasheet, section 5).
+     - bench ``credit_starve`` (a waiter in slice 0, younger waiters in slice 1, then 64 new credit waiters in slice 0)
+   * - RV-4
+     - A waiter with a credit set aside hits on its replay, the credit moves to the next waiter, and that waiter's asks already on the way win it a second credit ahead of an older request in another slice. Two such hits while no slice asks leave a slice with two reserves.
+     - medium
+     - A credit replay that does not spend its credit returns it at once, and the next waiter keeps asking. While no slice asks, a slice that holds two credits and can spend fewer returns one, so it never holds a second reserve (specification, section 3.4, and datasheet, section 5).
+     - bench ``credit_replay_hit`` (stamps 10 and 12 in slice 0, 13 in slice 1, the replay of 10 hits); ``CREDITS`` reads in ``credit_two_held``
+   * - RV-5
+     - With slices 2 to 7 holding no credit, reading "no slice asks" as no live ask makes the third credit of the datasheet's example a reserve for slice 2 instead of stamp 12's credit. The datasheet also promised a reserve to every slice, which fewer free credits than slices cannot give.
+     - medium
+     - Recall and reserves follow the registered ``crd_req``, live or not. Reserves go one per cycle to the lowest-numbered eligible slice that holds none, while free credits last (specification, section 2.5, and datasheet, section 5).
+     - bench ``credit_order`` with slices 2 to 7 holding no credit
+   * - RV-6
+     - The datasheet promised the link depth that release 2.0 needs but gave only release 1.x's R x (t + 13.5), and ``+binv_credits`` had no default for ``binv_peak``. The text supports both 14 and 19 credits.
+     - medium
+     - The rule is R x (t + 1 + H), with H the mean time a credit spends in the block while credits are short, which a named run measures. The defaults are 12 credits for ``binv_rate`` and 16 for ``binv_peak``, which allow H up to 13.75 and 15 cycles against release 1.x's 12.5, and a window of 5,000 cycles (datasheet, sections 6.2 and 6.3).
+     - ``binv_rate`` with ``+binv_credits=8`` (measures H); ``binv_rate`` and ``binv_peak`` at their defaults
+   * - RV-7
+     - The runs did not say what the measured rate is compared with or what acceptance must reach. A share of replacing lookups drawn at random at 0.80 rounds to 0.80 in only about 62% of windows.
+     - medium
+     - The bench draws the share by an accumulator, so every window holds it to one lookup. The rate must round to the demand at two decimals, acceptance (lookups accepted over offered) must be at least 0.9995 in ``binv_rate`` and 1.00 at two decimals in ``binv_peak``, and lookups answered per ns must round to 1.00 (datasheet, section 6.2).
+     - ``binv_rate``, ``binv_peak``
+   * - RV-8
+     - A mesh reset with credits held, back-invalidations in the merge and others on the link left the link's credits undefined in the changed sections, and with them every later replacement miss.
+     - medium
+     - Already a rule: the link shares ``rst_mesh_n``, restarts its credits with it and keeps no back-invalidation outstanding (datasheet, section 1). Section 6.3 now says what the reset does to the pool, the held counts and the link's depth.
+     - bench ``credit_reset``, extended to back-invalidations in the merge and on the link, and a replacement miss as the first lookup after the walk
+   * - RV-9
+     - The tracker bound added 206 and about 10 to 215 instead of 216, and the 24 entries were chosen by the cell estimate, not by the rate that they carry.
+     - low
+     - The sum is corrected, and with the round trip counted by edges (RV-15) an entry is held about 217 cycles, for a bound of 8 x 24 / 217 = 0.885. The 24 entries are chosen because ``binv_peak`` at 0.80 needs at least 22 (specification, section 5, and datasheet, section 6.2).
+     - ``binv_peak`` (0.80 with 24 entries)
+   * - RV-10
+     - The size section gave the slice 16,843 cells in its table and 16,238 at 24 entries in its text, and 16,843 and about 2,000 do not make the stated 18,847.
+     - low
+     - The text takes R1's counts (15,845 at 8 entries, 16,843 at 24), from which the unique and placed totals already follow, and gives a routed slice as about 18,800 (18,835 in release 1.1, R27).
+     - runs R1 and R27
+   * - RV-11
+     - With the age taken as (now - stamp) mod 2048, the order is exact up to 2047 cycles of waiting, not 1024, and nothing was said of longer waits, which a link of 2 credits and full retry queues can reach.
+     - low
+     - Both documents state 2047, and that the order of a request that has waited 2048 cycles or more is free (specification, section 2.5, and datasheet, section 5).
+     - bench ``credit_order`` (age checked under 2048 cycles); ``credit_depths`` at 2 credits (completion only)
+   * - RV-12
+     - ``CREDITS`` had no sampling edge and no edge at which each event moves its counts, and balanced only at a quiet point, which a sustained run never has.
+     - low
+     - The datasheet (section 7) names the sampling edge and the edge of each change, and gives a balance with the link's pulses and back-invalidations that holds at every read.
+     - every ``CREDITS`` read in the windows of ``binv_rate`` and ``binv_peak``; ``credit_two_held``
+   * - RV-13
+     - A lookup that found no credit is still in stage 4 when a reserve arrives, and the next new lookup takes the reserve ahead of it, against the datasheet's rule that the waiter takes the credit.
+     - low
+     - A lookup in stage 4 that will be written with a credit wait already counts as a waiter, so the new lookup leaves the credit to it (specification, section 3.4).
+     - bench ``credit_back_to_back`` (a reserve arriving as the first lookup is written)
+   * - RV-14
+     - A state repair spends a credit and allocates a tracker entry on its own set, then goes back ready at once. The text did not say whether its replay meets that entry and retries again, which changes ``RETRIES``.
+     - low
+     - Stated as release 1.x does it: the slot is written ready, its replay meets the entry and waits on it, and ``RETRIES`` counts both passes (specification, section 3.3, and datasheet, section 7).
+     - bench ``parity`` (``RETRIES`` read after one state repair)
+   * - RV-15
+     - The 200-cycle round trip and the block's own 6 cycles were not given by edges, and the largest link depth that the 8-bit free count can hold was not stated.
+     - low
+     - The round trip counts from the edge at which the link samples ``bi_req_valid`` to the edge at which it launches the response. The block adds 3 cycles out and 4 back, 207 in all, and the link may give at most 255 credits (datasheet, sections 6.2 and 6.3).
+     - the link model of ``binv_rate`` and ``binv_peak``
+
