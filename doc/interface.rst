@@ -336,6 +336,10 @@ and its next waiter and an older request        a second credit
 elsewhere ask
 A new lookup and an older waiter in one slice   the waiter takes the credit or tracker entry;
 need one credit or tracker entry                the new lookup waits in the retry queue
+Two lookups in consecutive cycles need the      the earlier takes it, the later waits in the
+slice's last credit or tracker entry            retry queue
+A slice returns a credit that a lookup in it    the return wins; the lookup waits and its slice
+could use, in one cycle                         asks
 Response granting a line and a later            unordered at the ports; the agent rule of
 back-invalidation of that line                  section 3.3 keeps every copy covered
 Back-invalidation response and a lookup to      the response always wins, lookups never block it
@@ -359,28 +363,41 @@ The link's back-invalidation credits are shared by age. A slice holds up to
 two credits, and each is set aside for one of its waiting requests, oldest
 first, as far as the slice has free tracker entries. A slice asks with the
 stamp of its oldest waiting request that has no credit set aside, and each
-free credit goes to the slice with the oldest such request. Age is compared on
-an 11-bit arrival stamp, so the order is exact for requests that have waited
-under 1024 cycles.
+free credit goes to the slice with the oldest such request. Age is compared
+on an 11-bit arrival stamp, so the order is exact between requests that have
+both waited at most 2047 cycles. A request that has waited 2048 cycles or
+more appears younger by a multiple of 2048, and its order against others is
+free.
 
-While no slice waits for a credit, every slice that holds none is given one
-in advance, the reserve, so an ordinary replacement miss is answered without
-waiting. A slice never holds a second reserve. While any slice waits, every
-held credit that no waiting request in its slice can spend is returned, one
-per slice and cycle, the reserves included.
+While no slice asks, the free credits are given in advance as reserves, one
+per cycle, each to the lowest-numbered slice that holds none, while free
+credits last, so an ordinary replacement miss is answered without waiting.
+A slice keeps at most one credit that no waiting request can spend, and
+returns any other. While any slice asks, every held credit that no waiting
+request in its slice can spend is returned, one per slice and cycle, the
+reserves included. A credit set aside for a request that then no longer
+needs it, for example because its replay hit, is returned at once and is not
+passed to the slice's next waiting request.
 
 A slice's ask is seen three cycles late. After each grant to a slice, its ask
 is not live for four cycles, until the ask formed after the grant arrives, so
-one waiting request never draws two credits. A slice also stops asking for
-one cycle whenever it writes a new credit waiter, and is given no credit
+one waiting request never draws two credits. An ask that is not live still
+counts as asking for the recall and the reserves. A request that starts to
+wait for a credit joins its slice's ask one cycle later, while the slice
+keeps asking for its other waiting requests. A slice is given no credit
 while its held credits and its back-invalidations waiting in the block's
-merge make two (specification, section 2.4). A credit that arrives in these cycles goes to the oldest live ask, which can be a younger request in
-another slice, or stays free until an ask is live. For example, slice 0 waits
-with requests of stamps 10 and 12 and slice 1 with stamp 11, and three
-credits arrive in consecutive cycles, so that the second and third arrive
-while the grant of the first is on its way to slice 0. Stamp 10 gets exactly
-one credit, stamp 11 the second, and stamp 12 the third once slice 0's ask
-for it is live.
+merge make two (specification, section 2.4). A credit that arrives in these
+cycles goes to the oldest live ask, which can be a younger request in
+another slice, or stays free until an ask is live. A waiting request can
+therefore be passed by a younger request in another slice only in the three
+cycles after it starts to wait, in the four cycles after each grant to its
+slice, and while its slice's held credits and merge entries make two.
+
+For example, slice 0 waits with requests of stamps 10 and 12 and slice 1
+with stamp 11, and three credits arrive in consecutive cycles, so that the
+second and third arrive while the grant of the first is on its way to
+slice 0. Stamp 10 gets exactly one credit, stamp 11 the second, and stamp 12
+the third once slice 0's ask for it is live.
 
 6. Timing
 =========
@@ -414,29 +431,51 @@ lookups in seven cycles. With addresses spread over the slices the block
 completes one lookup per cycle.
 
 Every back-invalidation spends one link credit and holds one tracker entry
-until its response. Under load a tracker entry is held about 215 cycles at a
-200-cycle link round trip: 206 out and back, and about 10 in which a freed
-entry is seen, asked for and spent. With 24 entries in each slice the eight
-slices therefore send at most 8 x 24 / 215 = 0.89 back-invalidations per
-cycle. A slice keeps a second credit for its next waiting request while its
-first is being spent, so its own credit loop does not limit the block below
-that bound. Below the bound the rate is set by the link's credits (section
-6.3).
+until its response. The link's round trip T is counted from the edge at
+which it samples ``bi_req_valid`` to the edge at which it launches the
+response on ``bi_rsp_valid``. The entry is allocated 3 cycles before the
+link samples the back-invalidation, or more while the merge is busy, and is
+free again 4 cycles after the response is launched (input register, row
+register, the slice's pin register, then the free), so it is held for at
+least T + 7 cycles. At T = 200 that is 207 cycles, and under load about 10
+more pass before a freed entry is seen, asked for and spent again. With 24
+entries in each slice the eight slices therefore send at most
+8 x 24 / 217 = 0.885 back-invalidations per cycle. A slice keeps a second
+credit for its next waiting request while its first is being spent, so its
+own credit loop does not limit the block below that bound. Below the bound the rate is set by the link's credits (section 6.3).
 
-The testbench's ``binv_rate`` run offers a lookup in every cycle, spread over
-all 256 sets of every slice, with a 200-cycle link round trip. A given share
-of the lookups reads a line that its full set does not hold, so each of them
-replaces a valid way, and the others hit. The link returns each credit 4
-cycles after it samples the back-invalidation. The run counts, over a window
-of 5,000 cycles after warm-up, the back-invalidations sent, the lookups
-accepted and answered, and the request cycles refused. Its plusargs are
-``+binv_credits`` for the link credits, ``+binv_demand`` for the share of
-replacing lookups (0.64 unless given) and ``+binv_window`` for the window. The
-``binv_peak`` run is the same with 0.80 of the lookups replacing a way, 90% of
-the bound above. Rates are compared at two decimals, because a window counts
-what leaves it, which differs from what entered by what is open at its
-edges. Acceptance is counted exactly, as lookups accepted over lookups
-offered in the window.
+The testbench's ``binv_rate`` run offers a lookup in every cycle, spread at
+random over all 256 sets of every slice, with a link round trip of T = 200
+and credit pulses launched 4 cycles after the link samples each
+back-invalidation. A given share of the lookups reads a line that its full
+set does not hold, so each of them replaces a valid way, and the others hit.
+The share is not drawn at random: each lookup adds the share to a running
+sum and replaces a way when the sum reaches one, so every run of N
+consecutive lookups holds N times the share, rounded up or down. After a
+warm-up of 2,000 cycles the run counts, over a window, the
+back-invalidations sent, the lookups accepted and answered, and the request
+cycles refused. The ``binv_peak`` run is the same with 0.80 of the lookups
+replacing a way, 90% of the bound above. Their plusargs and defaults are
+listed below.
+
+==================  ==============  ==============  =====================================
+Plusarg             ``binv_rate``   ``binv_peak``   Meaning
+==================  ==============  ==============  =====================================
+``+binv_demand``    0.64            0.80            share of lookups that replace a way
+``+binv_credits``   12              16              link credits (section 6.3)
+``+binv_window``    5000            5000            cycles counted
+==================  ==============  ==============  =====================================
+
+Each run passes when all of these hold in its window:
+
+* The back-invalidations sent per cycle equal the demand when both are
+  rounded to two decimals. A window counts what leaves it, which differs
+  from what entered by what is open at its edges, so the third decimal is
+  not judged.
+* Acceptance, the lookups accepted over the lookups offered, is at least
+  0.9995 in ``binv_rate`` (at most 2 refused request cycles in 5,000) and
+  rounds to 1.00 in ``binv_peak``.
+* The lookups answered per ns round to 1.00.
 
 In release 1.x a slice held at most one credit and was given one in advance
 only while no slice asked, so under load nearly every replacement miss
@@ -467,19 +506,39 @@ The first pulse of each count comes 16 cycles after the block leaves reset
 
 The link's back-invalidation credits must cover the loop that each credit
 makes. A link that launches each credit pulse t cycles after it samples a
-back-invalidation keeps a credit for t + 1 cycles. The block keeps it from
-the edge that samples its ``bi_req_credit`` pulse to the edge at which the
-link samples the back-invalidation that spends it, in the manager's pool,
-then held by a slice, then in flight through the merge. For R
-back-invalidations per cycle the link needs at least R times the whole
-round, taken while credits are short, up to the tracker bound of section
-6.2. The credits that the block holds at any moment are those of the pool
-and those held by slices, both in ``CREDITS`` (section 7), and those in
-flight.
+back-invalidation keeps a credit for t + 1 cycles. The block keeps it for H
+cycles, from the edge that samples its ``bi_req_credit`` pulse to the edge at
+which the link samples the back-invalidation that spends it: in the
+manager's pool, then held by a slice, then in flight through the merge. For R
+back-invalidations per cycle, up to the tracker bound of section 6.2, the
+link needs at least R x (t + 1 + H) credits, with H the average taken while
+credits are short.
 
-In release 1.x a credit spent 12.5 cycles in the block on average while
-credits were short, and never less than 12, so the link needed
-R x (t + 13.5) credits, 12 for 0.64 per cycle at t = 4 (R21).
+H is measured by the ``binv_rate`` run with ``+binv_credits=8``, which keeps
+credits short throughout, as the mean time from each credit pulse to the
+back-invalidation that spends it, pulses and back-invalidations matched in
+order. In release 1.x that run measured 12.2 cycles, never less than 12
+(R21), and the rule was written with 12.5, as R x (t + 13.5). The defaults
+of section 6.2 allow H up to 13.75 cycles in ``binv_rate`` (12 / 0.64 - 5)
+and 15 cycles in ``binv_peak`` (16 / 0.80 - 5). Release 1.x's 12.5 would
+give 0.80 x 17.5 = 14 credits for ``binv_peak``, with no margin, and release
+2.0 can hold a credit longer, because a slice's second credit waits for the
+first one's replay. Both defaults are to be confirmed by that run, and a
+default that it shows short is raised to R x (t + 1 + H) at t = 4, rounded
+up.
+
+The block never sends more back-invalidations than it has sampled
+``bi_req_credit`` pulses since its last reset, and the testbench's link
+model checks this at every back-invalidation. The manager's pool and
+``CREDITS`` [7:0] count to 255, so a link may give at most 255 credits.
+
+A reset of ``clk_mesh`` clears the pool and every held count, and empties
+the merge. The link resets with the block (section 1), so it drops the
+back-invalidations that are outstanding, sends no response for them, and
+gives its credits afresh once the block's first ``bi_rsp_credit`` pulse after
+the reset has arrived. Credits and back-invalidations from before the reset
+are never seen again. The new credits arrive long before the initialization
+walk ends, so the first replacement miss after it finds a reserve.
 
 6.4 Initialization
 ------------------
@@ -526,18 +585,40 @@ Addr     Name           Access  Content
 The counters marked RO* are 32 bits, wrap, and are cleared by a write of any
 value. Events of several slices in one cycle all count. ``RETRIES`` counts
 every pass of a lookup that ends in a retry queue, so a replay that has to
-wait again counts again. ``ERR_LOG`` keeps the first error until it is
-cleared, and with two errors in one cycle the lower slice is logged.
+wait again counts again. A state repair (section 4.5) counts two, because
+its replay waits once more for its own back-invalidation. ``ERR_LOG`` keeps
+the first error until it is cleared, and with two errors in one cycle the
+lower slice is logged.
 
 A slice holds a credit from its grant until its back-invalidation is written
-into the merge or the slice returns the credit (section 5). All fields of
-``CREDITS`` are sampled in one cycle, so one read gives the free and held
-credits at one instant, and bits 31:24 read 0. At a quiet point, when no
-grant, return, credit pulse or back-invalidation is moving in the block, the
-credits that the link has given equal the free credits, plus the credits
-held by all slices, plus the back-invalidations that the link has not yet
-answered with a credit pulse. ``STATUS`` [8+s] is 1 while slice s holds one
-or two credits.
+into the merge or the slice returns the credit (section 5). The held counts
+in ``CREDITS`` are the credit manager's, and bits 31:24 read 0. All fields
+are sampled at one edge of ``clk_mesh``. The block samples ``reg_req`` at a
+rising edge of ``clk_reg``, takes the access at the next one, and passes it
+to ``clk_mesh`` through a two-register synchronizer. The sampling edge is
+the third rising edge of ``clk_mesh`` after the ``clk_reg`` edge that takes
+the access, and the read returns the counts as the edge before it left them.
+The counts change at these edges:
+
+==============================  ================  ===========================================
+Event                           Change            Edge
+==============================  ================  ===========================================
+``bi_req_credit`` pulse         free +1           the edge after the one that samples it
+grant                           free -1, held +1  one edge
+back-invalidation               held -1           the edge after its entry is written into
+                                                  the merge, 0 to 15 cycles before the
+                                                  merge launches it on ``bi_req_valid``
+return by a slice               held -1, free +1  one edge
+==============================  ================  ===========================================
+
+Let P be the ``bi_req_credit`` pulses sampled since reset up to two edges
+before the sampling edge, and L the back-invalidations launched on
+``bi_req_valid`` up to the edge before it. Then P - L, less the free
+credits and the held credits of all slices that the read returns, counts
+the back-invalidations waiting in the merge whose credits have left the held
+counts. It is never negative and at most 16, and it is 0 when no
+back-invalidation is launched in the 16 cycles from the sampling edge on.
+``STATUS`` [8+s] is 1 while slice s holds one or two credits.
 
 In release 1.x a slice held at most one credit, and ``CREDITS`` [31:8] read
 0.

@@ -156,8 +156,20 @@ its held credits and its entries in the merge are fewer than two together
   then returns any held credit that no waiting request can spend. It grants a
   free credit to the eligible slice whose live ask has the largest age,
   ``(now - stamp) mod 2048``. Ties go to the lower slice.
-* While no slice asks, it grants a free credit to the lowest-numbered eligible
-  slice that holds none, as a reserve. A slice never holds a second reserve.
+* While no slice asks, it grants a free credit, as a reserve, to the
+  lowest-numbered eligible slice that holds none. It gives one reserve per
+  cycle while free credits last, so with fewer free credits than slices the
+  higher-numbered slices get none.
+
+A slice asks, for the recall and the reserves, whenever the manager's input
+register holds its ``crd_req``, whether or not that ask is live. An ask that
+the manager ignores after a grant (below) therefore keeps ``crd_recall`` high
+and holds the reserves back.
+
+The age order is exact between requests that have both waited at most 2047
+cycles. A request that has waited 2048 cycles or more appears younger by a
+multiple of 2048, so its order against the others is free. This happens only
+with very few link credits and full retry queues.
 
 Ask, stamp, grant, recall and return are registered at both ends, so a slice's
 ask is seen three cycles late. The ask that a slice sends in the cycles after
@@ -168,6 +180,9 @@ The grant register, the slice's input pin register, its held count, its
 output pin register and the manager's input register make five edges, so the
 manager ignores a slice's ask in the four cycles after each grant to it, and
 one waiting request never draws two credits.
+
+Assertions in the manager check that no held count goes below 0 or above 2
+and that no grant is made from an empty pool.
 
 In release 1.x a slice held at most one credit, and a slice that held one was
 never granted another, which alone kept a stale ask from winning a second
@@ -323,11 +338,28 @@ There is no bypass from stage 4 or 5 to an issuing lookup.
 At issue the set is compared with every valid tracker entry and every valid
 retry slot. Between edges 3 and 4 the four ways and the pLRU bits of the set
 are read and compared, and the results are registered at edge 4. The credit
-check is made in the same cycle: a lookup finds a credit when the slice
-holds one that it may use (section 3.4) and has a free tracker entry. The
-result is registered at edge 4 with the write intent, and the update follows
-it. A credit found at edge 4 is kept for the lookup and is not returned at
-edge 5, and a credit that arrives after edge 4 is left for a later lookup.
+check is made in the same cycle, before the lookup is known to need a
+credit. It counts the slice as it will stand after edge 4:
+
+* the held credits, less the one that the stage-4 lookup spends at that
+  edge and the one that the slice returns at that edge (section 3.4)
+* the free tracker entries, less the one that the stage-4 lookup allocates
+  at that edge
+
+A lookup finds a credit when at least one of each remains and it may use the
+credit (section 3.4). The held count and the tracker change at the edge of
+the spend, so no lookup beyond stage 4 needs to be taken off. The result is
+registered at edge 4 with the write intent, and the update follows it, so
+the credit is spent at edge 5 only by a lookup that needs it. A credit that
+reaches the held count at edge 4 or later is left for a later lookup. The stage-4
+lookup's spend comes from its update decision, so that decision feeds the
+check of the stage-3 lookup within the same cycle.
+
+Two lookups therefore never spend one credit or one tracker entry, and the
+slice never sends more back-invalidations than it has been granted credits.
+Assertions in the slice check that the held count never goes below 0 and
+that no tracker entry is allocated while none is free.
+
 Between edges 4 and 5 the update unit decides the outcome, in this order of
 priority:
 
@@ -338,8 +370,12 @@ priority:
 3. Parity error in the set: repair the lowest way in error, then retry queue,
    ready at once. A tag error rewrites the way poisoned. A state error needs
    the credit check to have found a credit, and without one the lookup waits
-   for a credit. A word one bit from the poisoned word is repaired as a tag
-   error, whichever of its bits differs (section 3.6).
+   for a credit. A state repair sends its back-invalidation and allocates a
+   tracker entry on the lookup's own set, and its slot is still written
+   without a tracker wait, as in release 1.x. Its replay meets that entry at
+   issue and goes back waiting on it, so the lookup passes the retry queue
+   twice for the repair. A word one bit from the poisoned word is repaired as
+   a tag error, whichever of its bits differs (section 3.6).
 4. Miss that replaces a valid way: when the credit check found a credit,
    send the back-invalidation, allocate the tracker entry and complete.
    Otherwise, retry queue, waiting for a credit.
@@ -380,32 +416,61 @@ The flags are updated by events:
   slot with the same set.
 * A replay that goes back to the queue keeps its slot and gets new flags.
 
-The slice holds up to two link credits and counts them. Held credits are set
-aside for the slots that wait for a credit in age order, the first for the
-oldest, the second for the next, but only as far as free tracker entries
-reach. The number of credits that the slice can spend is therefore the
-smallest of the slots that wait for a credit (a slot whose credit replay is
-in flight included), the free tracker entries, and two. The slice asks while
-it holds fewer credits than it can spend, except in the cycle after it writes
-a new credit wait. The stamp is that of the oldest waiting slot that no held
-credit is set aside for, so with one credit held the second-oldest waiter
-asks.
-
-While ``crd_recall`` is high and the slice holds more credits than it can
-spend, it returns one credit per cycle. A credit that is used at that edge,
-or that the credit check of section 3.3 has found for the lookup in stage 4,
-is not returned. A reserve credit, held while no slot waits, is returned in
-this way, and so is a credit whose waiter no longer needs one, for example
-because its replay hit.
+The slice holds up to two link credits and counts them. A lookup waits for a
+credit, for every rule of this section and of section 3.3, from the cycle in
+which it is in stage 4 and will be written with a credit wait at edge 5
+until edge 5 of the credit replay that ends the wait. A slot whose credit
+replay is in flight therefore still waits. Held credits are set aside for the
+waiting slots in age order, the first for the oldest, the second for the
+next, but only as far as free tracker entries reach. The number of credits
+that the slice can spend is the smallest of the waiting slots, the free
+tracker entries, and two. Like the credit check, the rules below count the
+slice after the spend of the stage-4 lookup.
 
 While any slot waits for a credit, held credits are used only by credit
 replays, one at a time, oldest waiter first, so a slice's second
 back-invalidation leaves about 6 cycles after its first. While no slot
-waits, a new lookup can use a held credit.
+waits, a new lookup can use a held credit. A new lookup that is checked while
+the stage-4 lookup is about to be written as a credit waiter therefore finds
+no credit, and the credit stays with that waiter.
+
+The slice asks while it holds fewer credits than it can spend. The stamp is
+that of the oldest waiting slot that no held credit is set aside for, so with
+one credit held the second-oldest waiter asks. The ask and its stamp are
+formed from the waiting slots and free tracker entries as registered at the
+previous edge, and from the held count as it stands. A credit replay that
+ended at the previous edge still shows in the registered slots, so its
+credit is counted as still held for that cycle. A credit wait written at an
+edge joins the ask one cycle later, and the slice keeps asking for its other
+waiters meanwhile. The manager first decides on a new waiter's ask in the
+cycle that starts at the third edge after the one that writes its wait. A
+younger request in another slice can pass it only by grants decided in those
+three cycles, in the four cycles after each grant to its slice (section
+2.5), and while the slice is not eligible because of its merge entries
+(section 2.4).
+
+The slice returns at most one credit per cycle. The return is registered at
+the edge that takes the credit off the held count, and is decided before the
+credit check of section 3.3, which does not count it. A credit is returned
+in these cases, the first going ahead of the others, which depend only on
+the counts and follow in later cycles:
+
+* A credit replay whose check found a credit ends at its edge 5 without
+  spending it, because its replay hit or went back to the retry queue for
+  another cause. Its credit is returned whatever ``crd_recall`` is, and is
+  never passed to the next waiter, whose ask stays up.
+* ``crd_recall`` is high and the slice holds more credits than it can spend.
+  A reserve is returned in this way.
+* ``crd_recall`` is low, and the slice holds two credits and can spend fewer
+  than two.
+
+A credit that the stage-4 lookup spends is never returned. A slice therefore
+keeps at most one credit that no waiter can spend, its reserve.
 
 In release 1.x the slice held at most one credit, asked only while it held
-none, and returned it on ``crd_recall`` unless a slot waited for a credit
-while a tracker entry was free.
+none, paused its ask in the cycle after it wrote a credit wait, and returned
+its credit on ``crd_recall`` unless a slot waited for a credit while a
+tracker entry was free.
 
 A new lookup that finds both a pending tracker entry and an older slot for its
 set is written with both waits, so it cannot overtake the older slot once the
@@ -526,15 +591,18 @@ unique                 37,000       28,717
 placed (8 slices)      191,000      146,618
 =====================  ===========  ==========  ==============================
 
-A tracker entry costs about 25 cells, so ``TRACKER_ENTRIES`` moves the slice
-by only 400 cells over its range (15,845 at 8 entries, 16,238 at 24 in the
-first count). The largest value, 24, is nearest the estimate and is used.
-With it the tracker entries bound the back-invalidation rate at a 200-cycle
-link round trip. Under load an entry is held about 215 cycles: 206 out and
-back (the round trip and the block's own 6 cycles), and about 10 in which a
-freed entry is seen, asked for and spent. The bound is therefore
-8 x 24 / 215 = 0.89 per cycle, and the rate that a link allows below it is
-given in the interface datasheet, sections 6.2 and 6.3.
+``TRACKER_ENTRIES`` moves the slice by about 1,000 cells over its range
+(15,845 cells at 8 entries and 16,843 at 24, R1), so the cell estimate
+cannot choose it. It is set to 24 by the back-invalidation rate. A tracker
+entry is held from edge 5 of the lookup that allocates it until the edge
+that frees it, which is 207 cycles at a 200-cycle link round trip (interface
+datasheet, section 6.2), and under load about 10 more pass before a freed
+entry is seen, asked for and spent again. An entry's round is therefore
+about 217 cycles, and the eight slices send at most 8 x 24 / 217 = 0.885
+back-invalidations per cycle. The ``binv_peak`` run offers 0.80 per cycle,
+which needs at least 22 entries in each slice (0.80 x 217 / 8 = 21.7), so
+24 is used. The rate that a link allows below the bound is given in the
+interface datasheet, sections 6.2 and 6.3.
 
 Release 1.x stated the bound as 8 x 24 / (200 + 6) = 0.93, without the idle
 cycles of an entry, and sustained less than either, because a slice held one
@@ -542,7 +610,8 @@ link credit at a time. Its ``binv_rate`` run measured 0.74 per cycle with
 0.93 of the lookups replacing a way and a link of 32 credits (R21).
 
 Layout adds about 2,000 cells to each slice (scan enable tree, port buffers,
-clock tree and hold buffers), which brings a routed slice to 18,847.
+clock tree and hold buffers), which brings a routed slice to about 18,800
+(18,835 in release 1.1, R27).
 
 6. Slice floorplan
 ==================
