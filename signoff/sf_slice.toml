@@ -11,6 +11,41 @@ def = "build/sf_slice/layout/final.def"
 gds = "build/sf_slice/final.gds"
 
 # ============================================================================
+# Release 2.0 goals
+# ============================================================================
+
+# Rates are judged at two decimals, so a goal of 0.64 is met from 0.635.
+# Acceptance in binv_rate is exact: 0.9995 allows at most 2 refused request
+# cycles in its 5,000-cycle window.
+[[goal]]
+figure = "bench_binv_rate_per_cycle"
+min = 0.635
+
+[[goal]]
+figure = "bench_binv_rate_lookups_per_ns"
+min = 0.9995
+
+[[goal]]
+figure = "bench_binv_rate_answered_per_ns"
+min = 0.995
+
+[[goal]]
+figure = "bench_binv_peak_per_cycle"
+min = 0.795
+
+[[goal]]
+figure = "bench_binv_peak_lookups_per_ns"
+min = 0.995
+
+[[goal]]
+figure = "bench_lookup_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_lookups_per_ns"
+min = 0.9995
+
+# ============================================================================
 # Modes
 # ============================================================================
 
