@@ -51,6 +51,11 @@ eco_layout_env = KIT_DIR=$(KIT_DIR) SYNTH_NETLIST=$(ECO_SLICE)/synth/sf_slice.v 
     SDC_FILE=$(sf_slice_LAYOUT_SDC) RESULTS_DIR=$(ECO_LAYOUT) \
     REPORTS_DIR=$(ECO_LAYOUT)/reports STAGE_CHECKS=tools/layout_checks.tcl
 
+# The patch stage names the changed end points and proves the patch with
+# eqcheck, register by register against the new synthesis, scan_en held at 0
+ECO_EQUIV = $(PYTHON) tools/eco_equiv.py --kit $(KIT_DIR) $(addprefix --clock ,$(subst $(comma), ,$(sf_slice_CLOCKS))) \
+    --constant scan_en=0 --remove scan_out --threads $(THREADS)
+
 # The base is the release's routed slice, before fill
 $(ECO_LAYOUT)/10_base.odb: $(SLICE_LAYOUT)/10_eco.odb
 	@mkdir -p $(@D)
@@ -69,7 +74,8 @@ $(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def &: $(3) $(call stamps,flow/sf_slic
 endef
 
 $(eval $(call eco_stage,11_patch,patch,$(ECO_LAYOUT)/10_base.odb \
-    $(call stamps,$(ECO_SLICE)/synth/sf_slice.v scripts/eco_patch.py) $(SLICE_ECO_INPUTS),ECO_NETLIST=$(ECO_SLICE)/synth/sf_slice.v))
+    $(call stamps,$(ECO_SLICE)/synth/sf_slice.v scripts/eco_patch.py tools/eco_equiv.py) $(SLICE_ECO_INPUTS),\
+    ECO_NETLIST=$(ECO_SLICE)/synth/sf_slice.v ECO_EQUIV='$$(ECO_EQUIV)'))
 $(eval $(call eco_stage,12_repair,eco,$(ECO_LAYOUT)/11_patch.odb $(SLICE_ECO_INPUTS),ECO_INPUT=11_patch ECO_OUTPUT=12_repair))
 $(eval $(call eco_stage,13_fill,fill,$(ECO_LAYOUT)/12_repair.odb $(call stamps,flow/sf_slice/chain.tcl flow/sf_slice/figures.tcl),FILL_INPUT=12_repair FILL_OUTPUT=13_fill))
 
