@@ -5,39 +5,32 @@
 
 """Compute a functional ECO patch for a routed database.
 
-The base netlist is the synthesis of the RTL that the routed database was
-built from, the new netlist the synthesis of the changed RTL. Every register,
+The new netlist is the synthesis of the changed RTL. Every register,
 clock-gate and macro input and every output port is an end point. An end
-point whose fan-in cone differs in structure between the two netlists is
-changed. Its cone is copied from the new netlist into the database, stopping
-at every net whose structure the base netlist also has and that the database
-still carries, and at registers, macros and ports, which keep their names.
-The database's old driver of each changed end point is then swept back as far
-as nothing else reads it.
+point is changed where the equivalence checker cannot prove it equal between
+the database and the new netlist. Its cone is copied from the new netlist
+into the database, stopping at every net whose simulated value the database
+also carries, and at registers, macros and ports, which keep their names.
+The database's old driver of each changed end point is then swept back as
+far as nothing else reads it, and the patched netlist is proved equal to the
+new one.
 
 Output is a Tcl script of database edits and a record of what changed.
 """
 
 import argparse
 import collections
+import os
 import re
+import shlex
+import subprocess
 import sys
 
 sys.setrecursionlimit(100000)
 
 BOUNDARY_CELL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
 TIE_CELL = re.compile(r"^TIE(HI|LO)")
-BUFFER_BASES = {"BUF", "HB1", "HB2", "HB3", "HB4"}
-SYMMETRIC_BASES = {"AND2", "AND3", "AND4", "AND5", "NAND2", "NAND3", "NAND4", "NAND5",
-                   "OR2", "OR3", "OR4", "OR5", "NOR2", "NOR3", "NOR4", "NOR5",
-                   "XOR2", "XNOR2", "MAJ", "MAJI"}
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
-
-
-def cell_base(master):
-    """Function of a kit cell: its name without drive strength and flavour."""
-    base = re.sub(r"_ASAP7_75t_(R|L|SL)$", "", master)
-    return re.sub(r"x(p?\d+)(p\d+)?(_f|f)?$", "", base)
 
 
 def plain(name):
@@ -114,6 +107,7 @@ def read_verilog(path):
     header_end = text.index(";", start)
     body = text[header_end + 1:text.rindex("endmodule")]
     netlist = Netlist()
+    netlist.module = plain(re.match(r"module\s+(\\\S+|\w+)", text[start:]).group(1))
     aliases = {}
     for statement in split_statements(body):
         statement = statement.strip()
@@ -202,52 +196,10 @@ def read_dump(path):
 
 
 # ============================================================================
-# Structure
+# End points
 # ============================================================================
 
-class Signatures:
-    """Structural signatures shared by both synthesized netlists."""
-
-    def __init__(self):
-        self.table = {}
-
-    def intern(self, key):
-        if key not in self.table:
-            self.table[key] = len(self.table)
-        return self.table[key]
-
-    def of_netlist(self, netlist):
-        memo = {}
-
-        def signature(net):
-            if net in memo:
-                return memo[net]
-            if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
-                result = self.intern(("const", net[-1]))
-            elif net in netlist.inputs:
-                result = self.intern(("port", net))
-            elif net not in netlist.driver:
-                result = self.intern(("undriven", net))
-            else:
-                name, pin = netlist.driver[net]
-                master, pins = netlist.insts[name]
-                base = cell_base(master)
-                if netlist.boundary(name):
-                    result = self.intern(("register", register_name(name), pin))
-                elif TIE_CELL.match(master):
-                    result = self.intern(("const", "1" if master.startswith("TIEHI") else "0"))
-                elif base in BUFFER_BASES:
-                    result = signature(pins["A"])
-                else:
-                    inputs = [signature(pins[p]) for p in sorted(pins)
-                              if netlist.direction(master, p) != "OUTPUT"]
-                    if base in SYMMETRIC_BASES:
-                        inputs.sort()
-                    result = self.intern((base, pin, tuple(inputs)))
-            memo[net] = result
-            return result
-
-        return signature
+EXCLUDED_PORTS = {"scan_out"}
 
 
 def end_points(netlist):
@@ -350,121 +302,124 @@ class Simulator:
 # Equivalence of end points
 # ============================================================================
 
-EXCLUDED_PORTS = {"scan_out"}
-MACRO_CLOCK_PINS = {"clk", "rclk", "wclk"}
+def write_netlist(netlist, module, path):
+    """The netlist as structural Verilog, for the equivalence checker. Ports
+    keep their buses, and names lose the escapes of the database."""
 
+    def name_of(text):
+        return "\\" + text.replace("\\", "") + " "
 
-def escaped(name):
-    return "\\" + name + " "
-
-
-def write_everted(netlist, module, path, exclude=()):
-    """The combinational logic between sources and end points, as a module
-    whose inputs are the sources and whose outputs are the end points, each
-    named by register and pin so that two netlists pair up."""
-    inputs = []
-    outputs = []
+    buses = collections.defaultdict(list)
+    for port in netlist.inputs | netlist.outputs:
+        match = re.match(r"^(.*)\[(\d+)\]$", port)
+        if match:
+            buses[match.group(1)].append(int(match.group(2)))
+        else:
+            buses[port] = []
+    expression = {}
     assigns = []
+    for port in sorted(netlist.inputs) + sorted(netlist.outputs):
+        net = netlist.port_net.get(port, port)
+        if net in expression:
+            assigns.append(f"  assign {port} = {expression[net]};")
+        else:
+            expression[net] = port
+
+    def connect(net):
+        return expression.get(net) or name_of(net)
+
+    wires = set()
     cells = []
-    for name, (master, pins) in netlist.insts.items():
-        plain_name = register_name(name.replace("\\", ""))
-        if netlist.boundary(name):
-            for pin, net in pins.items():
-                if netlist.direction(master, pin) == "OUTPUT":
-                    port = f"src:{plain_name}:{pin}"
-                    inputs.append(port)
-                    assigns.append(f"  assign {escaped(net)} = {escaped(port)};")
-            continue
+    unconnected = 0
+    for name, (master, pins) in sorted(netlist.insts.items()):
         if not pins:
             continue
-        connections = ", ".join(f".{pin}({escaped(net)})" for pin, net in sorted(pins.items()))
-        cells.append(f"  {master} {escaped('c:' + name)} ({connections});")
-    for port in sorted(netlist.inputs):
-        net = netlist.port_net.get(port, port)
-        if net != port:
-            assigns.append(f"  assign {escaped(net)} = {escaped(port)};")
-    for point, net in sorted(end_points(netlist).items()):
-        if point in exclude:
-            continue
-        port = f"end:{point[0]}:{point[1]}"
-        outputs.append(port)
-        assigns.append(f"  assign {escaped(port)} = {escaped(net)};")
-    wires = set()
-    for name, (master, pins) in netlist.insts.items():
-        wires.update(pins.values())
+        groups = collections.defaultdict(dict)
+        for pin in netlist.directions[master]:
+            match = re.match(r"^(.*)\[(\d+)\]$", pin)
+            if match:
+                groups[match.group(1)][int(match.group(2))] = pin
+        connections = []
+        for pin, net in sorted(pins.items()):
+            wires.add(net)
+            if not re.match(r"^(.*)\[(\d+)\]$", pin):
+                connections.append(f".{pin}({connect(net)})")
+        for bus, bits in sorted(groups.items()):
+            if not any(bit in pins for bit in bits.values()):
+                continue
+            items = []
+            for index in sorted(bits, reverse=True):
+                net = pins.get(bits[index])
+                if net is None:
+                    unconnected += 1
+                    net = f"eco_unconnected_{unconnected}"
+                    wires.add(net)
+                items.append(connect(net))
+            connections.append(f".{bus}({{{', '.join(items)}}})")
+        cells.append(f"  {master} {name_of(name)} ({', '.join(connections)});")
+
     with open(path, "w") as out:
-        ports = [f"input {escaped(p)}" for p in sorted(netlist.inputs)] + \
-                [f"input {escaped(p)}" for p in sorted(inputs)] + [f"output {escaped(p)}" for p in outputs]
-        out.write(f"module {module} (\n  " + ",\n  ".join(ports) + "\n);\n")
-        for wire in sorted(wires - netlist.inputs):
-            if not wire.startswith("1'"):
-                out.write(f"  wire {escaped(wire)};\n")
-        out.write("\n".join(cells) + "\n" + "\n".join(assigns) + "\nendmodule\n")
-    return len(outputs)
+        out.write(f"module {module} ({', '.join(sorted(buses))});\n")
+        for bus, indices in sorted(buses.items()):
+            bits = [f"{bus}[{index}]" for index in indices] or [bus]
+            kind = "input" if bits[0] in netlist.inputs else "output"
+            width = f" [{max(indices)}:{min(indices)}]" if indices else ""
+            out.write(f"  {kind}{width} {bus};\n")
+        for wire in sorted(wires - set(expression)):
+            out.write(f"  wire {name_of(wire)};\n")
+        out.write("\n".join(cells + assigns) + "\nendmodule\n")
 
 
-def prove(gold, gate, libraries, folder, exclude):
-    """Combinational proof of every end point not excluded. Gives the end
-    points that failed (the prover names only some of them) and the count
-    compared."""
-    import os
-    import subprocess
-    jobs = []
-    compared = 0
-    for netlist, module in ((gold, "gold"), (gate, "gate")):
-        compared = write_everted(netlist, module, os.path.join(folder, f"{module}.v"), exclude)
-        script = os.path.join(folder, f"{module}.ys")
-        with open(script, "w") as out:
-            for library in libraries:
-                out.write(f"read_liberty -ignore_miss_func {library}\n")
-            out.write(f"read_verilog {os.path.join(folder, module + '.v')}\n")
-            out.write(f"hierarchy -top {module}\nflatten\ntechmap\nopt_clean\nsetundef -zero -undriven\n")
-            out.write(f"write_blif {os.path.join(folder, module + '.blif')}\n")
-        jobs.append(subprocess.Popen(["yosys", "-q", "-l", os.path.join(folder, f"{module}.log"), "-s", script],
-                                     stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL))
-    for job in jobs:
-        if job.wait() != 0:
-            raise SystemExit(f"eco_patch: the netlist conversion failed, see {folder}")
-    result = subprocess.run(["yosys-abc", "-c", f"cec -T 900 {os.path.join(folder, 'gold.blif')} "
-                             f"{os.path.join(folder, 'gate.blif')}"], capture_output=True, text=True)
-    text = result.stdout + result.stderr
-    with open(os.path.join(folder, "cec.log"), "w") as out:
-        out.write("\n".join(line[:2000] for line in text.splitlines()) + "\n")
-    if "Networks are equivalent" in text:
-        return set(), compared
-    if "NOT EQUIVALENT" not in text:
-        raise SystemExit(f"eco_patch: the proof ended undecided, see {folder}/cec.log")
-    failed = set()
-    for match in re.finditer(r"(?:outputs:|Output) ((?:end:\S+ ?)+)", text):
-        for name in match.group(1).split():
-            name = name.rstrip(":")
-            if name.startswith("end:"):
-                register, pin = name[4:].rsplit(":", 1)
-                failed.add((register, pin))
-    if not failed:
-        raise SystemExit(f"eco_patch: the proof failed but named no end point, see {folder}/cec.log")
-    return failed, compared
+class Checker:
+    """The equivalence checker, run by the command that --equiv gives."""
+
+    def __init__(self, command, golden, module, folder):
+        self.command = shlex.split(command)
+        self.golden = golden
+        self.module = module
+        self.folder = folder
+        self.runs = 0
+
+    def compare(self, netlist, name):
+        """Proves the netlist equal to the golden one, or gives the end
+        points that it cannot prove, as (kind, name, pin) triples."""
+        self.runs += 1
+        candidate = os.path.join(self.folder, f"{name}.v")
+        write_netlist(netlist, self.module, candidate)
+        points_file = os.path.join(self.folder, f"{name}_points.txt")
+        result = subprocess.run(self.command + [
+            "--golden", self.golden, "--candidate", candidate, "--top", self.module,
+            "--dir", os.path.join(self.folder, f"{name}_equiv"), "--points", points_file])
+        if result.returncode not in (0, 1):
+            raise SystemExit(f"eco_patch: the equivalence checker gave no answer for {candidate}")
+        lines = [line.split() for line in open(points_file) if line.strip()]
+        if not lines or lines[0][0] != "compared":
+            raise SystemExit(f"eco_patch: {points_file} does not start with the count compared")
+        points = [tuple(words[1:]) for words in lines[1:]]
+        if (result.returncode == 0) != (not points):
+            raise SystemExit(f"eco_patch: the verdict and {points_file} disagree")
+        return points, int(lines[0][1])
 
 
-def changed_end_points(gold, gate, libraries, folder, simulator):
-    """End points whose cones differ: first those that simulation tells
-    apart, then those that the proof finds, until the rest are proved."""
-    gold_value = simulator.of_netlist(gold)
-    gate_value = simulator.of_netlist(gate)
-    gold_points = end_points(gold)
-    gate_points = end_points(gate)
-    if set(gold_points) != set(gate_points):
-        only_gold = sorted(set(gold_points) - set(gate_points))[:10]
-        only_gate = sorted(set(gate_points) - set(gold_points))[:10]
-        raise SystemExit(f"eco_patch: end points differ, {only_gold} against {only_gate}")
-    changed = {point for point in gate_points if gold_value(gold_points[point]) != gate_value(gate_points[point])}
-    simulated = len(changed)
-    for _ in range(50):
-        failed, compared = prove(gold, gate, libraries, folder, changed)
-        if not failed:
-            return changed, simulated, compared
-        changed |= failed
-    raise SystemExit("eco_patch: the proof kept finding changed end points")
+def resolve(points, targets):
+    """End points of the netlists named by the checker's points."""
+    by_register = collections.defaultdict(set)
+    for point in targets:
+        by_register[point[0]].add(point)
+    found = set()
+    for kind, name, *pin in points:
+        if kind == "port":
+            point = {("port", name)}
+        elif kind == "pin":
+            point = {(register_name(name.replace("\\", "")), pin[0])}
+        elif kind == "register":
+            point = by_register.get(register_name(name.replace("\\", "")), set())
+        else:
+            raise SystemExit(f"eco_patch: unknown kind of point {kind} {name}")
+        if not point or not point <= set(targets):
+            raise SystemExit(f"eco_patch: the checker's point {kind} {name} {' '.join(pin)} is no end point")
+        found |= point
+    return found
 
 
 # ============================================================================
@@ -476,6 +431,7 @@ def main():
     parser.add_argument("--new", required=True, help="synthesis of the changed RTL")
     parser.add_argument("--dump", required=True, help="dump of the routed database")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the cells")
+    parser.add_argument("--equiv", required=True, help="command of the equivalence checker's hook")
     parser.add_argument("--work", required=True, help="folder for the proofs")
     parser.add_argument("--tcl", required=True, help="database edits, written")
     parser.add_argument("--record", required=True, help="record of the patch, written")
@@ -489,12 +445,15 @@ def main():
         netlist.finish(directions, block_masters)
     port_net = database.port_net
 
-    # End points whose cone changed: by simulation where random patterns
-    # tell the netlists apart, by proof for the rest
-    functions = read_functions(args.liberty)
-    simulator = Simulator(functions, args.patterns, 1)
-    changed_points, simulated, compared = changed_end_points(database, new, args.liberty, args.work, simulator)
+    # End points whose cone changed, as the equivalence checker names them
+    checker = Checker(args.equiv, args.new, new.module, args.work)
     new_points = end_points(new)
+    if set(end_points(database)) != set(new_points):
+        only_database = sorted(set(end_points(database)) - set(new_points))[:10]
+        only_new = sorted(set(new_points) - set(end_points(database)))[:10]
+        raise SystemExit(f"eco_patch: end points differ, {only_database} against {only_new}")
+    points, compared = checker.compare(database, "base")
+    changed_points = resolve(points, new_points)
     if any(point[0] == "port" for point in changed_points):
         raise SystemExit(f"eco_patch: output ports changed, which a patch does not take: {sorted(changed_points)[:5]}")
 
@@ -511,6 +470,8 @@ def main():
     # value looked constant, or depends on a net that did: such nets can
     # hide logic that random patterns never reach, as the new rule's wide
     # compare does.
+    functions = read_functions(args.liberty)
+    simulator = Simulator(functions, args.patterns, 1)
     new_value = simulator.of_netlist(new)
     database_value = simulator.of_netlist(database)
     constant = (0, simulator.mask)
@@ -643,7 +604,8 @@ def main():
     for attempt in range(2):
         new_cells, reconnect = build_patch(copy_whole)
         patched, removed = apply_patch(new_cells, reconnect)
-        unproven, _, proved_points = changed_end_points(patched, new, args.liberty, args.work, simulator)
+        points, proved_points = checker.compare(patched, f"patched_{attempt}")
+        unproven = resolve(points, new_points)
         if not unproven:
             break
         copy_whole |= unproven
@@ -702,13 +664,13 @@ def main():
         out.write("set patch_removed [list " + " ".join("{" + c + "}" for c in removed) + "]\n")
 
     with open(args.record, "w") as out:
-        out.write(f"end points compared                {compared + len(changed_points)}\n")
-        out.write(f"end points told apart by simulation {simulated}\n")
-        out.write(f"end points changed                 {len(changed_points)}\n")
+        out.write(f"compare points                      {compared}\n")
+        out.write(f"end points changed                  {len(changed_points)}\n")
         out.write(f"end points copied down to registers {len(copy_whole)}\n")
-        out.write(f"cells copied                       {len(new_cells)}\n")
-        out.write(f"cells swept                        {len(removed)}\n")
-        out.write(f"end points proved after the patch  {proved_points}\n\n")
+        out.write(f"cells copied                        {len(new_cells)}\n")
+        out.write(f"cells swept                         {len(removed)}\n")
+        out.write(f"compare points proved after patch   {proved_points}\n")
+        out.write(f"runs of the equivalence checker     {checker.runs}\n\n")
         for point in sorted(changed_points):
             out.write(f"changed  {point[0]} {point[1]}\n")
         for cell, (master, pins) in sorted(new_cells.items()):
@@ -716,7 +678,7 @@ def main():
         for name in removed:
             out.write(f"removed  {name} {database.insts[name][0]}\n")
     print(f"eco_patch: {len(changed_points)} end points changed, {len(new_cells)} cells copied, "
-          f"{len(removed)} swept, {proved_points} end points proved")
+          f"{len(removed)} swept, {proved_points} compare points proved")
 
 
 if __name__ == "__main__":

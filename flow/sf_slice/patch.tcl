@@ -11,6 +11,10 @@ source flow/common/eco.tcl
 set ::clock_tree_built 1
 set new_netlist [env_or ECO_NETLIST ""]
 need_file $new_netlist "synthesis of the changed RTL"
+set equiv_command [env_or ECO_EQUIV ""]
+if {$equiv_command eq ""} {
+    error "patch: ECO_EQUIV, the command of the equivalence checker, is not set"
+}
 set work_dir [file join $results_dir patch]
 file mkdir $work_dir $reports_dir
 
@@ -69,7 +73,7 @@ foreach bterm [$block getBTerms] {
 close $dump
 
 # The cones that changed, copied from the new synthesis, with a proof of the
-# patched netlist against it
+# patched netlist against it by the equivalence checker
 set combinational_libs {}
 foreach lib $kit_cell_lib(ss) {
     if {![string match *SEQ* [file tail $lib]]} {
@@ -77,7 +81,7 @@ foreach lib $kit_cell_lib(ss) {
     }
 }
 exec python3 scripts/eco_patch.py --new $new_netlist --dump [file join $work_dir database.txt] \
-    --liberty {*}$combinational_libs --work $work_dir \
+    --liberty {*}$combinational_libs --equiv $equiv_command --work $work_dir \
     --tcl [file join $work_dir edits.tcl] --record [file join $reports_dir 11_patch_cells.txt] \
     >@ stdout 2>@ stderr
 
@@ -183,10 +187,12 @@ dict for {name cell} $cells_before {
     }
 }
 
+# The stage's figures start the report, and the patch's record follows them
 set report_file [file join $reports_dir 11_patch.txt]
-set out [open $report_file w]
-puts $out "Functional ECO on the routed slice, an all-layer patch: the base has no spare cells"
+stage_figures 11_patch - $markers
+set out [open $report_file a]
 puts $out ""
+puts $out "Functional ECO on the routed slice: new cells on free sites, routed on all layers"
 set record [open [file join $reports_dir 11_patch_cells.txt]]
 foreach line [split [read $record] "\n"] {
     if {$line eq ""} {
@@ -196,7 +202,6 @@ foreach line [split [read $record] "\n"] {
 }
 close $record
 close $out
-stage_figures 11_patch - $markers
 write_eco_report $report_file 10_base $before $after [dict create \
     "cells added"                  $added \
     "cells removed"                $removed \
