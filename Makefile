@@ -37,9 +37,10 @@ stamps     = $(patsubst %,$(STAMP_DIR)/%.sum,$(1))
 # commit, or the file's own date where the file is not committed as it
 # stands. A build folder carried from another checkout then keeps every
 # output made after that commit. The recipe also runs under make -n and -q,
-# because these would otherwise take every stamp as new.
+# because these would otherwise take every stamp as new. A generated file
+# that a dry run has not made gets no stamp.
 stamp_update = sum=$$(sha256sum < $<); [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
-stamp_create = mkdir -p $(@D) && sha256sum < $< > $@ && commit="" && \
+stamp_create = test -e $< || exit 0; mkdir -p $(@D) && sha256sum < $< > $@ && commit="" && \
     if [ "$$(git hash-object $< 2>/dev/null)" = "$$(git rev-parse -q --verify HEAD:$< 2>/dev/null || echo none)" ]; then \
         commit=$$(git log -1 --format=%ct -- $< 2>/dev/null); fi && \
     if [ -n "$$commit" ]; then touch -d @$$commit $@; else touch -r $< $@; fi
