@@ -5,7 +5,10 @@
 
 # Usage: tclsh scripts/kit.tcl OUTPUT_DIR [PLATFORM_DIR]
 
-set out_dir [file normalize [lindex $argv 0]]
+# The lists name the plain Liberty copies under OUTPUT_DIR as it is given.
+# Make gives build/kit, so a build folder carried into another checkout
+# reads its own copies there.
+set out_dir [lindex $argv 0]
 if {$out_dir eq ""} {
     puts stderr "usage: kit.tcl OUTPUT_DIR \[PLATFORM_DIR\]"
     exit 2
