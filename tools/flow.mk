@@ -26,10 +26,12 @@ SYNTH_LEAK_PRICE ?=
 # Constraints may source the sign-off command's helpers from here.
 SDC_READ_DIR ?= /opt/signoff
 
+# Source lists name files relative to the checkout, which every tool runs
+# from, so a build folder carried into another checkout reads its files.
 define synth_rules
 $(BUILD)/$(1)/synth/$(1).v: $$(call stamps,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(KIT_DIR)/kit.tcl)
 	@mkdir -p $$(@D)
-	@printf '%s\n' $$(abspath $$($(1)_RTL)) > $$(@D)/rtl.list
+	@printf '%s\n' $$($(1)_RTL) > $$(@D)/rtl.list
 	$(GATESYN) tools/synth.tcl top=$(1) rtl=$$(@D)/rtl.list out=$$(@D) kit=$(KIT_DIR) \
 	    sdc=$$($(1)_SDC) sdc_dir=$(SDC_READ_DIR) resets=$$($(1)_RESETS) \
 	    blackbox=$$($(1)_BLACKBOX) box_libs=$$($(1)_BOX_LIBS) \
@@ -76,9 +78,9 @@ SEED     ?= 1
 PLUSARGS ?=
 CELL_LIBRARY_FILES = $(addprefix -v ,$(KIT_CELL_VERILOG))
 
-$(BUILD)/sim/files.f: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+$(BUILD)/sim/files.f: $(call stamps,$(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES))
 	@mkdir -p $(@D)
-	@printf '%s\n' $(abspath $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES)) > $@
+	@printf '%s\n' $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $@
 
 .PHONY: sim lint
 sim: $(BUILD)/sim/files.f

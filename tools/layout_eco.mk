@@ -36,7 +36,7 @@ $(ECO_SLICE_RTL): $(ECO_SRC)/design.json ;
 
 $(ECO_SLICE)/synth/sf_slice.v: $(call stamps,$(ECO_SLICE_RTL) $(sf_slice_SDC) tools/synth.tcl $(KIT_DIR)/kit.tcl)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(abspath $(ECO_SLICE_RTL)) > $(@D)/rtl.list
+	@printf '%s\n' $(ECO_SLICE_RTL) > $(@D)/rtl.list
 	$(GATESYN) tools/synth.tcl top=sf_slice rtl=$(@D)/rtl.list out=$(@D) kit=$(KIT_DIR) \
 	    sdc=$(sf_slice_SDC) sdc_dir=$(SDC_READ_DIR) resets=$(sf_slice_RESETS) blackbox= box_libs= \
 	    slvt=$(SYNTH_SLVT) leak_price=$(SYNTH_LEAK_PRICE) effort=$(SYNTH_EFFORT) threads=$(THREADS) \
