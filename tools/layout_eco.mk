@@ -7,9 +7,9 @@
 # slice, patches the routed slice of the release with the changed cones,
 # and repairs, fills and streams the result. The top's own netlist and
 # layout are the release's; only its GDS and timing views are remade on the
-# patched slice. Expects the variables of layout.mk and layout_top.mk.
+# patched slice. Expects the variables of layout.mk and layout_top.mk, and
+# ECO_NAME, the folder of eco/ that holds the ECO's patches.
 
-ECO_NAME    ?= second_fault
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_BUILD   := $(BUILD)/eco
 ECO_SRC     := $(ECO_BUILD)/src
@@ -26,8 +26,14 @@ ECO_TOP_VIEWS := $(ECO_TOP)/views
 # Sources and synthesis
 # ============================================================================
 
-$(ECO_SRC)/design.json: $(call stamps,$(ECO_PATCHES) $(RTL_FILES) $(MODEL_FILES) $(BENCH_ALL) \
-    design.json $(wildcard designs/*.json) scripts/eco_source.py)
+# The list of patches is rewritten only when it changes, so that another
+# ECO, or a patch taken away, redoes the copy
+$(ECO_BUILD)/patches.list: FORCE
+	+@mkdir -p $(@D); list="$(ECO_PATCHES)"; [ "$$(cat $@ 2>/dev/null)" = "$$list" ] || echo "$$list" > $@
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/patches.list $(call stamps,$(ECO_PATCHES) $(RTL_FILES) $(MODEL_FILES) \
+    $(BENCH_ALL) design.json $(wildcard designs/*.json) scripts/eco_source.py)
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/$(ECO_NAME); ECO_NAME names the ECO's folder of eco/"; exit 1; }
 	$(PYTHON) scripts/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES)
 
 # Synthesis follows the content of the patched RTL, not the copy's dates
@@ -163,7 +169,7 @@ $(ECO_TOP_VIEWS)/snoop_filter.gds: $(ECO_TOP_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: eco-source eco-synth eco-route eco-gds eco-views eco-image eco-slice-handoff eco-top-handoff eco-handoff
+.PHONY: eco-source eco-synth eco-route eco-gds eco-views eco-image eco-slice-handoff eco-top-handoff
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_SLICE)/synth/sf_slice.v
 eco-route: $(ECO_FINAL)
