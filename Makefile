@@ -23,6 +23,10 @@ BENCH_FILES := $(filter %_pkg.sv,$(BENCH_ALL)) $(filter-out %_pkg.sv,$(BENCH_ALL
 BENCH_TOP   ?= snoop_filter_tb
 LINT_TOP    ?= snoop_filter
 
+# The release's functional ECO, a folder of eco/ with its patches. While
+# none is named, make signoff and make handoff build no ECO.
+ECO_NAME ?=
+
 # ============================================================================
 # Content stamps
 # ============================================================================
@@ -37,9 +41,10 @@ stamps     = $(patsubst %,$(STAMP_DIR)/%.sum,$(1))
 # commit, or the file's own date where the file is not committed as it
 # stands. A build folder carried from another checkout then keeps every
 # output made after that commit. The recipe also runs under make -n and -q,
-# because these would otherwise take every stamp as new.
+# because these would otherwise take every stamp as new. A generated file
+# that a dry run has not made gets no stamp.
 stamp_update = sum=$$(sha256sum < $<); [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
-stamp_create = mkdir -p $(@D) && sha256sum < $< > $@ && commit="" && \
+stamp_create = test -e $< || exit 0; mkdir -p $(@D) && sha256sum < $< > $@ && commit="" && \
     if [ "$$(git hash-object $< 2>/dev/null)" = "$$(git rev-parse -q --verify HEAD:$< 2>/dev/null || echo none)" ]; then \
         commit=$$(git log -1 --format=%ct -- $< 2>/dev/null); fi && \
     if [ -n "$$commit" ]; then touch -d @$$commit $@; else touch -r $< $@; fi
@@ -116,9 +121,26 @@ handoff_views = gds/$(1).gds=$(2)/$(1).gds lef/$(1).lef=$(2)/$(1).lef netlist/$(
     $(foreach corner,ss tt ff,liberty/$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib \
         spef/$(1)_$(corner).spef=$(2)/$(1)_$(corner).spef)
 
+# With an ECO, the patched slice's views go out, and the top's GDS and
+# timing views made on them. The top's abstract, netlist, constraints and
+# bump table stay the release's, since its own layout does not change.
+ifeq ($(ECO_NAME),)
 HANDOFF_sf_slice     := $(call handoff_views,sf_slice,$(BUILD)/sf_slice/views)
 HANDOFF_snoop_filter := $(call handoff_views,snoop_filter,$(TOP_VIEWS_DIR)) \
                         bumps/snoop_filter_bumps.toml=$(TOP_LAYOUT)/bumps.toml
+HANDOFF_BUILDS       := slice-handoff top-handoff
+else
+HANDOFF_sf_slice     := $(call handoff_views,sf_slice,$(ECO_VIEWS))
+HANDOFF_snoop_filter := gds/snoop_filter.gds=$(ECO_TOP_VIEWS)/snoop_filter.gds \
+                        lef/snoop_filter.lef=$(TOP_VIEWS_DIR)/snoop_filter.lef \
+                        netlist/snoop_filter.v=$(TOP_VIEWS_DIR)/snoop_filter.v \
+                        sdc/snoop_filter_func.sdc=$(TOP_VIEWS_DIR)/snoop_filter.sdc \
+                        sdc/snoop_filter_shift.sdc=$(TOP_VIEWS_DIR)/snoop_filter_shift.sdc \
+                        $(foreach corner,ss tt ff,liberty/snoop_filter_$(corner).lib=$(ECO_TOP_VIEWS)/snoop_filter_$(corner).lib \
+                            spef/snoop_filter_$(corner).spef=$(ECO_TOP_VIEWS)/snoop_filter_$(corner).spef) \
+                        bumps/snoop_filter_bumps.toml=$(TOP_LAYOUT)/bumps.toml
+HANDOFF_BUILDS       := eco-slice-handoff eco-top-handoff
+endif
 
 # $(1) level, $(2) hand-off file, $(3) its source
 define handoff_copy
@@ -134,19 +156,20 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_FILES) $(call stamps,scripts/handoff_manifest
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $@ $(HANDOFF_FILES)
 
 .PHONY: handoff
-handoff: slice-handoff top-handoff $(HANDOFF)/manifest.csv
+handoff: $(HANDOFF_BUILDS) $(HANDOFF)/manifest.csv
 
 # ============================================================================
 # Functional ECO
 # ============================================================================
 
-# The ECO patches the release's routed slice, so its base must be the
-# release's build exactly. The sums of the base's layout, GDS and views
-# were taken from the release build (R24) by
-#   make eco-base-sums BASE_BUILD=FOLDER
+# An ECO patches the routed slice of the release named here, so its base
+# must be that release's build exactly. The sums of the base's layout, GDS
+# and views are taken from the build folder of the release run by
+#   make eco-base-sums BASE_BUILD=FOLDER BASE_RUN=RUN
 # and check-eco-base holds a rebuilt base against them. A GDS is summed
 # without the dates that it carries.
-ECO_BASE_SUMS  := eco/$(ECO_NAME)/release_1.0.sums
+ECO_BASE       := 2.0
+ECO_BASE_SUMS  := eco/release_$(ECO_BASE).sums
 ECO_BASE_FILES := sf_slice/layout/10_eco.def sf_slice/layout/final.def sf_slice/layout/final.v \
     sf_slice/final.gds $(addprefix sf_slice/views/sf_slice,.lef .v .sdc _shift.sdc \
         $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef)) \
@@ -154,15 +177,31 @@ ECO_BASE_FILES := sf_slice/layout/10_eco.def sf_slice/layout/final.def sf_slice/
     snoop_filter/final.gds $(addprefix snoop_filter/views/snoop_filter,.lef .v .sdc _shift.sdc \
         $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
 
-.PHONY: eco-base-sums check-eco-base
+.PHONY: eco-base-sums check-eco-base checks-eco
 eco-base-sums:
-	@test -n "$(BASE_BUILD)" || { echo "eco-base-sums: give BASE_BUILD, the release's build folder"; exit 1; }
+	@test -n "$(BASE_BUILD)" -a -n "$(BASE_RUN)" || \
+	    { echo "eco-base-sums: give BASE_BUILD, the build folder of release $(ECO_BASE), and BASE_RUN, its run"; exit 1; }
 	$(PYTHON) scripts/build_sums.py --root $(BASE_BUILD) --sums $(ECO_BASE_SUMS) \
-	    --comment "Generated by make eco-base-sums from release 1.0's build folder (run R24)" \
+	    --comment "Generated by make eco-base-sums from release $(ECO_BASE)'s build folder (run $(BASE_RUN))" \
 	    --write $(ECO_BASE_FILES)
 
 check-eco-base: $(addprefix $(BUILD)/,$(ECO_BASE_FILES))
+	@test -f $(ECO_BASE_SUMS) || { echo "check-eco-base: no $(ECO_BASE_SUMS), made by make eco-base-sums"; exit 1; }
 	$(PYTHON) scripts/build_sums.py --root $(BUILD) --sums $(ECO_BASE_SUMS)
+
+# The own checks on the ECO: the patched RTL and slice netlists, the patched
+# slice's GDS, and flat timing from the two sign-off runs of the ECO. The
+# floorplan checks read the release's stages, which the ECO keeps.
+ECO_CHECK_VARS = CHECKS=$(ECO_BUILD)/checks RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" \
+    XCHECK_NETLISTS="$(ECO_SLICE)/synth/sf_slice.v $(BUILD)/snoop_filter/synth/snoop_filter.v" \
+    VT_NETLISTS="$(ECO_SLICE)/synth/sf_slice.v $(BUILD)/snoop_filter/synth/snoop_filter.v" \
+    VT_OPTIONAL_NETLISTS="$(ECO_LAYOUT)/final.v $(BUILD)/snoop_filter/layout/final.v" \
+    SCAN_SLICE_OPTIONAL=$(ECO_LAYOUT)/final.v SCAN_TOP_SLICE_NETLIST=$(ECO_LAYOUT)/final.v \
+    FLAT_SLICE_RUN=$(BUILD)/signoff/sf_slice_eco FLAT_TOP_RUN=$(BUILD)/signoff/snoop_filter_eco \
+    WITHDRAWN_ALSO="$(ECO_SLICE) $(ECO_TOP)"
+
+checks-eco: eco-source
+	$(MAKE) checks $(ECO_CHECK_VARS)
 
 # ============================================================================
 # Protocol models
@@ -188,12 +227,22 @@ ci:
 	bash scripts/ci.sh
 
 # Both levels rebuilt from a clean checkout, then one whole sign-off run at
-# a time, the partition ahead of the top, then the own checks. A level that
-# is not signed off stops the target.
+# a time, the partition ahead of the top, then the own checks. With an ECO,
+# the rebuilt release is held against its sums in place of its own sign-off,
+# and the ECO is built and signed off at both levels. A level that is not
+# signed off stops the target.
 signoff: slice-handoff top-handoff
+ifeq ($(ECO_NAME),)
 	signoff run signoff/sf_slice.toml
 	signoff run signoff/snoop_filter.toml
 	$(MAKE) checks
+else
+	$(MAKE) check-eco-base
+	$(MAKE) eco-slice-handoff eco-top-handoff
+	signoff run signoff/sf_slice_eco.toml
+	signoff run signoff/snoop_filter_eco.toml
+	$(MAKE) checks-eco
+endif
 
 # ============================================================================
 # Clean

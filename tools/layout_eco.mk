@@ -7,9 +7,9 @@
 # slice, patches the routed slice of the release with the changed cones,
 # and repairs, fills and streams the result. The top's own netlist and
 # layout are the release's; only its GDS and timing views are remade on the
-# patched slice. Expects the variables of layout.mk and layout_top.mk.
+# patched slice. Expects the variables of layout.mk and layout_top.mk, and
+# ECO_NAME, the folder of eco/ that holds the ECO's patches.
 
-ECO_NAME    ?= second_fault
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_BUILD   := $(BUILD)/eco
 ECO_SRC     := $(ECO_BUILD)/src
@@ -26,8 +26,14 @@ ECO_TOP_VIEWS := $(ECO_TOP)/views
 # Sources and synthesis
 # ============================================================================
 
-$(ECO_SRC)/design.json: $(call stamps,$(ECO_PATCHES) $(RTL_FILES) $(MODEL_FILES) $(BENCH_ALL) \
-    design.json $(wildcard designs/*.json) scripts/eco_source.py)
+# The list of patches is rewritten only when it changes, so that another
+# ECO, or a patch taken away, redoes the copy
+$(ECO_BUILD)/patches.list: FORCE
+	+@mkdir -p $(@D); list="$(ECO_PATCHES)"; [ "$$(cat $@ 2>/dev/null)" = "$$list" ] || echo "$$list" > $@
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/patches.list $(call stamps,$(ECO_PATCHES) $(RTL_FILES) $(MODEL_FILES) \
+    $(BENCH_ALL) design.json $(wildcard designs/*.json) scripts/eco_source.py)
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/$(ECO_NAME); ECO_NAME names the ECO's folder of eco/"; exit 1; }
 	$(PYTHON) scripts/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES)
 
 # Synthesis follows the content of the patched RTL, not the copy's dates
@@ -36,7 +42,7 @@ $(ECO_SLICE_RTL): $(ECO_SRC)/design.json ;
 
 $(ECO_SLICE)/synth/sf_slice.v: $(call stamps,$(ECO_SLICE_RTL) $(sf_slice_SDC) tools/synth.tcl $(KIT_DIR)/kit.tcl)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(abspath $(ECO_SLICE_RTL)) > $(@D)/rtl.list
+	@printf '%s\n' $(ECO_SLICE_RTL) > $(@D)/rtl.list
 	$(GATESYN) tools/synth.tcl top=sf_slice rtl=$(@D)/rtl.list out=$(@D) kit=$(KIT_DIR) \
 	    sdc=$(sf_slice_SDC) sdc_dir=$(SDC_READ_DIR) resets=$(sf_slice_RESETS) blackbox= box_libs= \
 	    slvt=$(SYNTH_SLVT) leak_price=$(SYNTH_LEAK_PRICE) effort=$(SYNTH_EFFORT) threads=$(THREADS) \
@@ -50,6 +56,11 @@ $(ECO_SLICE)/synth/sf_slice.v: $(call stamps,$(ECO_SLICE_RTL) $(sf_slice_SDC) to
 eco_layout_env = KIT_DIR=$(KIT_DIR) SYNTH_NETLIST=$(ECO_SLICE)/synth/sf_slice.v \
     SDC_FILE=$(sf_slice_LAYOUT_SDC) RESULTS_DIR=$(ECO_LAYOUT) \
     REPORTS_DIR=$(ECO_LAYOUT)/reports STAGE_CHECKS=tools/layout_checks.tcl
+
+# The patch stage names the changed end points and proves the patch with
+# eqcheck, register by register against the new synthesis, scan_en held at 0
+ECO_EQUIV = $(PYTHON) tools/eco_equiv.py --kit $(KIT_DIR) $(addprefix --clock ,$(subst $(comma), ,$(sf_slice_CLOCKS))) \
+    --constant scan_en=0 --remove scan_out --threads $(THREADS)
 
 # The base is the release's routed slice, before fill
 $(ECO_LAYOUT)/10_base.odb: $(SLICE_LAYOUT)/10_eco.odb
@@ -69,7 +80,8 @@ $(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def &: $(3) $(call stamps,flow/sf_slic
 endef
 
 $(eval $(call eco_stage,11_patch,patch,$(ECO_LAYOUT)/10_base.odb \
-    $(call stamps,$(ECO_SLICE)/synth/sf_slice.v scripts/eco_patch.py) $(SLICE_ECO_INPUTS),ECO_NETLIST=$(ECO_SLICE)/synth/sf_slice.v))
+    $(call stamps,$(ECO_SLICE)/synth/sf_slice.v scripts/eco_patch.py tools/eco_equiv.py) $(SLICE_ECO_INPUTS),\
+    ECO_NETLIST=$(ECO_SLICE)/synth/sf_slice.v ECO_EQUIV='$$(ECO_EQUIV)'))
 $(eval $(call eco_stage,12_repair,eco,$(ECO_LAYOUT)/11_patch.odb $(SLICE_ECO_INPUTS),ECO_INPUT=11_patch ECO_OUTPUT=12_repair))
 $(eval $(call eco_stage,13_fill,fill,$(ECO_LAYOUT)/12_repair.odb $(call stamps,flow/sf_slice/chain.tcl flow/sf_slice/figures.tcl),FILL_INPUT=12_repair FILL_OUTPUT=13_fill))
 
@@ -157,7 +169,7 @@ $(ECO_TOP_VIEWS)/snoop_filter.gds: $(ECO_TOP_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: eco-source eco-synth eco-route eco-gds eco-views eco-image eco-slice-handoff eco-top-handoff eco-handoff
+.PHONY: eco-source eco-synth eco-route eco-gds eco-views eco-image eco-slice-handoff eco-top-handoff
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_SLICE)/synth/sf_slice.v
 eco-route: $(ECO_FINAL)
