@@ -11,6 +11,7 @@ module sf_binv_merge (
     input      [31:0]  binv_agents,
     input      [39:0]  binv_entry,
     output     [7:0]   binv_pending,
+    output     [7:0]   binv_full,
 
     output reg         bi_req_valid,
     output     [63:0]  bi_req_data
@@ -19,11 +20,12 @@ module sf_binv_merge (
     integer i;
 
     // ------------------------------------------------------------------------
-    // Register of each slice
+    // Two entries for each slice
     // ------------------------------------------------------------------------
 
-    // A slice sends only with a granted credit, and the credit manager grants
-    // none while its register is full, so a register is never overwritten.
+    // A slice sends only with a link credit, and the credit manager grants it
+    // none while its held credits and its entries here make two, so a third
+    // never arrives. The head takes the second entry when it leaves.
     wire [351:0] slot_word;
     wire [7:0]   grant;
 
@@ -31,23 +33,50 @@ module sf_binv_merge (
     generate
         for (k = 0; k < 8; k = k + 1) begin : g_slice
             reg        valid;
+            reg        second_valid;
             reg [43:0] word;
+            reg [43:0] second_word;
+
+            wire [43:0] incoming  = {binv_entry[k*5 +: 5], binv_agents[k*4 +: 4], binv_addr[k*35 +: 35]};
+            wire        move_up   = grant[k] & second_valid;
+            wire        to_head   = binv_valid[k] & (~valid | (grant[k] & ~second_valid));
+            wire        to_second = binv_valid[k] & ~to_head;
 
             always @(posedge clk) begin
                 if (reset) begin
-                    valid <= 1'b0;
+                    valid        <= 1'b0;
+                    second_valid <= 1'b0;
                 end else begin
-                    valid <= binv_valid[k] | (valid & ~grant[k]);
+                    valid        <= to_head | move_up | (valid & ~grant[k]);
+                    second_valid <= to_second | (second_valid & ~grant[k]);
                 end
             end
 
             always @(posedge clk) begin
-                if (binv_valid[k]) begin
-                    word <= {binv_entry[k*5 +: 5], binv_agents[k*4 +: 4], binv_addr[k*35 +: 35]};
+                if (move_up) begin
+                    word <= second_word;
+                end else if (to_head) begin
+                    word <= incoming;
                 end
             end
 
+            always @(posedge clk) begin
+                if (to_second) begin
+                    second_word <= incoming;
+                end
+            end
+
+`ifndef SYNTHESIS
+            // Entry overwritten before it left
+            always @(posedge clk) begin
+                if (!reset && binv_valid[k] && second_valid && !grant[k]) begin
+                    $error("sf_binv_merge: back-invalidation of slice %0d overwrites an entry that has not left", k);
+                end
+            end
+`endif
+
             assign binv_pending[k]       = valid;
+            assign binv_full[k]          = second_valid;
             assign slot_word[k*44 +: 44] = word;
         end
     endgenerate

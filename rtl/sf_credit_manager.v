@@ -15,8 +15,11 @@ module sf_credit_manager (
     output reg [7:0]  crd_grant,
     output reg [7:0]  crd_recall,
 
+    input      [7:0]  binv_valid,
     input      [7:0]  binv_pending,
-    output reg [7:0]  credit_held,
+    input      [7:0]  binv_full,
+    output     [15:0] held_count,
+    output     [7:0]  credit_held,
     output reg [7:0]  credits_free
 );
 
@@ -30,16 +33,19 @@ module sf_credit_manager (
     reg [7:0]  ask;
     reg [87:0] ask_stamp;
     reg [7:0]  returned;
+    reg [7:0]  arrived;
 
     always @(posedge clk) begin
         if (reset) begin
             link_credit <= 1'b0;
             ask         <= 8'd0;
             returned    <= 8'd0;
+            arrived     <= 8'd0;
         end else begin
             link_credit <= bi_req_credit;
             ask         <= crd_req;
             returned    <= crd_return;
+            arrived     <= binv_valid;
         end
     end
 
@@ -84,11 +90,32 @@ module sf_credit_manager (
     // Grant
     // ------------------------------------------------------------------------
 
+    // A slice's ask shows a grant to it only three cycles after the grant, so
+    // its ask is not live for those three cycles. A slice is eligible while
+    // its held credits and its entries in the merge are fewer than two, which
+    // keeps the merge within its two entries for each slice. A reserve goes
+    // only to a slice that holds none and whose merge entries are empty.
+    reg  [7:0] granted_1;
+    reg  [7:0] granted_2;
+
+    wire [7:0] live  = ask & ~crd_grant & ~granted_1 & ~granted_2;
+    wire [7:0] room;
+    wire [7:0] empty;
+
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_room
+            wire [1:0] held = held_count[2*k +: 2];
+
+            assign room[k]  = ((held == 2'd0) & ~binv_full[k]) | ((held == 2'd1) & ~binv_pending[k]);
+            assign empty[k] = (held == 2'd0) & ~binv_pending[k];
+        end
+    endgenerate
+
     wire       any_ask   = |ask;
     wire       pool_open = |credits_free;
-    wire [7:0] free_slot = ~credit_held & ~binv_pending;
-    wire [7:0] eligible  = ask & free_slot;
-    wire [7:0] reserve   = free_slot & (~free_slot + 8'd1);
+    wire [7:0] eligible  = live & room;
+    wire [7:0] reserve   = empty & (~empty + 8'd1);
 
     reg  [7:0] oldest;
 
@@ -98,32 +125,47 @@ module sf_credit_manager (
         end
     end
 
+    // The pool follows the eligible set, which keeps the age compare off its
+    // path
     wire [7:0] grant     = pool_open ? (any_ask ? oldest : reserve) : 8'd0;
-    wire       grant_any = |grant;
+    wire       grant_any = pool_open & (any_ask ? (|eligible) : (|empty));
 
     always @(posedge clk) begin
         if (reset) begin
             crd_grant  <= 8'd0;
             crd_recall <= 8'd0;
+            granted_1  <= 8'd0;
+            granted_2  <= 8'd0;
         end else begin
             crd_grant  <= grant;
             crd_recall <= {8{any_ask}};
+            granted_1  <= crd_grant;
+            granted_2  <= granted_1;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Held flags and free pool
+    // Held counts and free pool
     // ------------------------------------------------------------------------
 
-    // A held credit ends when its back-invalidation fills the slice's merge
-    // register or when the slice returns it.
-    always @(posedge clk) begin
-        if (reset) begin
-            credit_held <= 8'd0;
-        end else begin
-            credit_held <= grant | (credit_held & ~binv_pending & ~returned);
+    // A held credit ends when its back-invalidation reaches the merge or when
+    // the slice returns it.
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_count
+            reg [1:0] held;
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    held <= 2'd0;
+                end else begin
+                    held <= held + {1'b0, grant[k]} - {1'b0, arrived[k]} - {1'b0, returned[k]};
+                end
+            end
+
+            assign held_count[2*k +: 2] = held;
+            assign credit_held[k]       = (held != 2'd0);
         end
-    end
+    endgenerate
 
     reg [3:0] returned_count;
 

@@ -25,6 +25,7 @@ module sf_register_block (
     input  [15:0] evt_error_way,
     input  [7:0]  evt_injected,
     input  [7:0]  credit_held,
+    input  [15:0] held_count,
     input  [7:0]  credits_free,
     output [15:0] cfg_inject
 );
@@ -75,6 +76,7 @@ module sf_register_block (
         .evt_error_way     (evt_error_way),
         .evt_injected      (evt_injected),
         .credit_held       (credit_held),
+        .held_count        (held_count),
         .credits_free      (credits_free),
         .cfg_inject        (cfg_inject)
     );

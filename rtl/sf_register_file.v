@@ -23,6 +23,7 @@ module sf_register_file (
     input      [15:0] evt_error_way,
     input      [7:0]  evt_injected,
     input      [7:0]  credit_held,
+    input      [15:0] held_count,
     input      [7:0]  credits_free,
     output     [15:0] cfg_inject
 );
@@ -271,7 +272,7 @@ module sf_register_file (
             14'h6:   read_value = lookup_count;
             14'h7:   read_value = binv_count;
             14'h8:   read_value = retry_count;
-            14'h9:   read_value = {24'd0, credits_free};
+            14'h9:   read_value = {8'd0, held_count, credits_free};
             default: read_value = 32'd0;
         endcase
     end

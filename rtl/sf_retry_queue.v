@@ -40,6 +40,7 @@ module sf_retry_queue (
 
     // Tracker
     input             tracker_free,
+    input             tracker_two_free,
     input             bresp_valid_in,
     input      [4:0]  bresp_entry_in,
 
@@ -57,10 +58,12 @@ module sf_retry_queue (
     reg         read_pending;
     reg  [5:0]  read_slot_held;
     reg         read_credit_held;
-    reg         credit_held;
+    reg  [1:0]  held;
     reg         credit_replay_active;
     reg         credit_written;
+    reg         credit_spent;
     reg  [63:0] oldest_waiter;
+    reg  [63:0] second_waiter;
     reg         waiter_found;
 
     wire [63:0] slot_valid;
@@ -76,7 +79,9 @@ module sf_retry_queue (
     wire [63:0] ready_grant;
     wire        ready_found = |ready;
     wire [63:0] waiter_grant;
+    wire [63:0] second_grant;
     wire        waiter_any  = |(slot_valid & slot_credit);
+    wire        credit_held = (held != 2'd0);
     wire [63:0] successor_grant;
     wire [63:0] ram_lookup;
     wire [703:0] slot_stamps;
@@ -106,6 +111,15 @@ module sf_retry_queue (
         .request (slot_valid & slot_credit),
         .head    (head[5:0]),
         .grant   (waiter_grant)
+    );
+
+    // The next-oldest waiter, found without the registered oldest one. When
+    // the oldest changes, this pick gives the new oldest for one cycle, which
+    // is seen as both registers naming one slot.
+    sf_oldest_pick u_second_pick (
+        .request (slot_valid & slot_credit & ~oldest_waiter),
+        .head    (head[5:0]),
+        .grant   (second_grant)
     );
 
     // The slot that takes over as oldest of its set when a replay completes.
@@ -273,27 +287,35 @@ module sf_retry_queue (
     assign space_available = ({1'b0, used} + {6'd0, reserved}) < 8'd64;
     assign older_match     = |slot_set_match;
 
-    // Link credit. Once a slot waits for a credit, the held credit is kept
-    // for the oldest waiter and no other lookup may take it. The waiter flag
-    // is registered to keep the slot flags off the update path, and a
-    // credit wait written at the last edge is added to cover its lag.
-    wire waiters = waiter_found | credit_written;
+    // Link credits. Up to two are held, each set aside for one of the oldest
+    // waiters in age order, and only the replay of the oldest waiter may use
+    // one. The waiter registers lag the slot flags by a cycle, so a waiter
+    // written or a credit spent at the last edge holds the ask back for that
+    // cycle, and a return waits while the two registers name one slot.
+    wire second_found  = |(second_waiter & ~oldest_waiter);
+    wire waiter_unsure = |(second_waiter & oldest_waiter);
+    wire first_needs   = waiter_found & tracker_free;
+    wire second_needs  = second_found & tracker_two_free;
 
-    assign credit_ok = credit_held & tracker_free
-                     & (update_credit_replay | (!waiters & !credit_replay_active));
+    wire [1:0] held_seen = held + {1'b0, grant_in};
 
-    assign credit_return = credit_held & recall_in & !credit_replay_active
-                         & !(waiters & tracker_free) & !credit_use;
+    wire spare = ((held == 2'd1) & !first_needs) | ((held == 2'd2) & !second_needs);
+
+    assign credit_return = recall_in & spare & !credit_use & !credit_written & !waiter_unsure;
+
+    wire [1:0] held_next = held + {1'b0, grant_in} - {1'b0, credit_use} - {1'b0, credit_return};
 
     always @(posedge clk_mesh) begin
         if (rst_mesh) begin
-            credit_held          <= 1'b0;
+            held                 <= 2'd0;
             credit_replay_active <= 1'b0;
             credit_written       <= 1'b0;
+            credit_spent         <= 1'b0;
             waiter_found         <= 1'b0;
         end else begin
-            credit_held    <= grant_in | (credit_held & !credit_use & !credit_return);
+            held           <= held_next;
             credit_written <= retry & retry_credit_wait;
+            credit_spent   <= credit_use;
             waiter_found   <= waiter_any;
             if (select & |(ready_grant & slot_credit)) begin
                 credit_replay_active <= 1'b1;
@@ -305,21 +327,34 @@ module sf_retry_queue (
 
     always @(posedge clk_mesh) begin
         oldest_waiter <= waiter_grant;
+        second_waiter <= second_grant;
     end
 
-    // Ask with the stamp of the oldest waiter
-    reg [10:0] waiter_stamp;
+    // Only the replay of the oldest waiter may use a credit while any slot
+    // waits for one, and a credit wait written at the last edge is added to
+    // cover the lag of the waiter register.
+    wire waiters = waiter_found | credit_written;
+
+    assign credit_ok = credit_held & tracker_free
+                     & (update_credit_replay | (!waiters & !credit_replay_active));
+
+    // Ask with the stamp of the oldest waiter that no credit is set aside for
+    wire [63:0] ask_waiter = (held_seen == 2'd0) ? oldest_waiter : second_waiter;
+    reg  [10:0] waiter_stamp;
 
     always @(*) begin
         waiter_stamp = 11'd0;
         for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin
-            if (oldest_waiter[bit_index]) begin
+            if (ask_waiter[bit_index]) begin
                 waiter_stamp = waiter_stamp | slot_stamps[11 * bit_index +: 11];
             end
         end
     end
 
-    assign ask             = waiter_found & tracker_free & !credit_held & !credit_written;
-    assign ask_stamp       = waiter_stamp;
+    wire ask_first  = (held_seen == 2'd0) & first_needs;
+    wire ask_second = (held_seen == 2'd1) & second_needs;
+
+    assign ask       = (ask_first | ask_second) & !credit_written & !credit_spent;
+    assign ask_stamp = waiter_stamp;
 
 endmodule

@@ -102,6 +102,7 @@ module sf_slice #(
     wire         tracker_pending;
     wire [4:0]   tracker_entry;
     wire         tracker_free;
+    wire         tracker_two_free;
     wire [4:0]   tracker_free_entry;
     wire         retry_older;
     wire         retry_space;
@@ -234,6 +235,7 @@ module sf_slice #(
         .allocate      (binv_send),
         .allocate_set  (stage4_lookup[52:45]),
         .free_any      (tracker_free),
+        .free_two      (tracker_two_free),
         .free_entry    (tracker_free_entry),
         .release_valid (bresp_valid_in),
         .release_entry (bresp_entry_in)
@@ -374,6 +376,7 @@ module sf_slice #(
         .credit_use           (binv_send),
         .credit_ok            (credit_ok),
         .tracker_free         (tracker_free),
+        .tracker_two_free     (tracker_two_free),
         .bresp_valid_in       (bresp_valid_in),
         .bresp_entry_in       (bresp_entry_in),
         .grant_in             (grant_in),

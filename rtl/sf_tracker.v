@@ -14,6 +14,7 @@ module sf_tracker #(
     input        allocate,
     input  [7:0] allocate_set,
     output       free_any,
+    output       free_two,
     output [4:0] free_entry,
     input        release_valid,
     input  [4:0] release_entry
@@ -37,6 +38,7 @@ module sf_tracker #(
     wire [TRACKER_ENTRIES-1:0] idle_first = idle & ~(idle_seen << 1);
 
     assign free_any = |idle;
+    assign free_two = |(idle & ~idle_first);
 
     // Entries
     genvar index;

@@ -95,6 +95,7 @@ module snoop_filter (
     wire [31:0]  binv_agents;
     wire [39:0]  binv_entry;
     wire [7:0]   binv_pending;
+    wire [7:0]   binv_full;
     wire [3:0]   north_bresp_valid;
     wire [4:0]   north_bresp_entry;
     wire [3:0]   south_bresp_valid;
@@ -107,6 +108,7 @@ module snoop_filter (
     wire [7:0]   crd_grant;
     wire [7:0]   crd_recall;
     wire [7:0]   credit_held;
+    wire [15:0]  held_count;
     wire [7:0]   credits_free;
 
     // Control and events
@@ -197,7 +199,10 @@ module snoop_filter (
         .crd_return    (crd_return),
         .crd_grant     (crd_grant),
         .crd_recall    (crd_recall),
+        .binv_valid    (binv_valid),
         .binv_pending  (binv_pending),
+        .binv_full     (binv_full),
+        .held_count    (held_count),
         .credit_held   (credit_held),
         .credits_free  (credits_free)
     );
@@ -210,6 +215,7 @@ module snoop_filter (
         .binv_agents  (binv_agents),
         .binv_entry   (binv_entry),
         .binv_pending (binv_pending),
+        .binv_full    (binv_full),
         .bi_req_valid (bi_req_valid),
         .bi_req_data  (bi_req_data)
     );
@@ -251,6 +257,7 @@ module snoop_filter (
         .evt_error_way (evt_error_way),
         .evt_injected  (evt_injected),
         .credit_held   (credit_held),
+        .held_count    (held_count),
         .credits_free  (credits_free),
         .cfg_inject    (cfg_inject)
     );
