@@ -20,8 +20,10 @@ module sf_retry_queue (
     output reg [63:0] replay_lookup,
     input             replay_issue,
 
-    // Set of the stage-3 lookup
+    // Stage-3 lookup
     input      [7:0]  stage3_set,
+    input             stage3_credit_replay,
+    output            credit_ready,
 
     // Outcome of the stage-4 lookup
     input             update_valid,
@@ -36,7 +38,6 @@ module sf_retry_queue (
     input             retry_credit_wait,
     input             complete,
     input             credit_use,
-    output            credit_ok,
 
     // Tracker
     input             tracker_free,
@@ -330,13 +331,16 @@ module sf_retry_queue (
         second_waiter <= second_grant;
     end
 
-    // Only the replay of the oldest waiter may use a credit while any slot
-    // waits for one, and a credit wait written at the last edge is added to
-    // cover the lag of the waiter register.
-    wire waiters = waiter_found | credit_written;
+    // Credit for the lookup that enters stage 4 at the next edge. It is
+    // decided a cycle early and registered with the write intent, so a
+    // replacement miss without a credit does not hold the issue. A tracker
+    // entry freed at this edge is not counted.
+    wire entry_next   = tracker_two_free | (tracker_free & !credit_use);
+    wire waiters_next = waiter_any | (retry & retry_credit_wait);
+    wire replay_next  = credit_replay_active & !(update_valid & update_credit_replay);
 
-    assign credit_ok = credit_held & tracker_free
-                     & (update_credit_replay | (!waiters & !credit_replay_active));
+    assign credit_ready = (held_next != 2'd0) & entry_next
+                        & (stage3_credit_replay | (!waiters_next & !replay_next));
 
     // Ask with the stamp of the oldest waiter that no credit is set aside for
     wire [63:0] ask_waiter = (held_seen == 2'd0) ? oldest_waiter : second_waiter;

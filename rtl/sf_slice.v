@@ -110,7 +110,7 @@ module sf_slice #(
     wire [5:0]   replay_slot;
     wire         replay_credit;
     wire [63:0]  replay_lookup;
-    wire         credit_ok;
+    wire         credit_ready;
     wire         ask;
     wire [10:0]  ask_stamp;
     wire         credit_return;
@@ -137,6 +137,7 @@ module sf_slice #(
     wire         stage4_freed;
     wire         stage4_older;
     wire         stage4_write_intent;
+    wire         stage4_credit;
     wire         stage4_hit;
     wire [1:0]   stage4_hit_way;
     wire         stage4_hit_change;
@@ -278,6 +279,7 @@ module sf_slice #(
         .stage3_older           (stage3_older),
         .read_word              (read_word),
         .plru_bits              (plru_bits),
+        .credit_ready           (credit_ready),
         .bresp_valid_in         (bresp_valid_in),
         .bresp_entry_in         (bresp_entry_in),
         .stage4_valid           (stage4_valid),
@@ -290,6 +292,7 @@ module sf_slice #(
         .stage4_freed           (stage4_freed),
         .stage4_older           (stage4_older),
         .stage4_write_intent    (stage4_write_intent),
+        .stage4_credit          (stage4_credit),
         .stage4_hit             (stage4_hit),
         .stage4_hit_way         (stage4_hit_way),
         .stage4_hit_change      (stage4_hit_change),
@@ -329,7 +332,7 @@ module sf_slice #(
         .stage4_way_tag         (stage4_way_tag),
         .stage4_way_state       (stage4_way_state),
         .stage4_way_presence    (stage4_way_presence),
-        .credit_ok              (credit_ok),
+        .credit_ok              (stage4_credit),
         .bresp_valid_in         (bresp_valid_in),
         .bresp_entry_in         (bresp_entry_in),
         .tag_write_way          (update_way),
@@ -362,6 +365,8 @@ module sf_slice #(
         .replay_lookup        (replay_lookup),
         .replay_issue         (replay_issue),
         .stage3_set           (stage3_lookup[52:45]),
+        .stage3_credit_replay (stage3_credit_replay),
+        .credit_ready         (credit_ready),
         .update_valid         (stage4_valid),
         .update_replay        (stage4_replay),
         .update_slot          (stage4_slot),
@@ -374,7 +379,6 @@ module sf_slice #(
         .retry_credit_wait    (retry_credit_wait),
         .complete             (complete),
         .credit_use           (binv_send),
-        .credit_ok            (credit_ok),
         .tracker_free         (tracker_free),
         .tracker_two_free     (tracker_two_free),
         .bresp_valid_in       (bresp_valid_in),

@@ -18,6 +18,7 @@ module sf_way_compare (
     input              stage3_older,
     input      [127:0] read_word,
     input      [2:0]   plru_bits,
+    input              credit_ready,
     input              bresp_valid_in,
     input      [4:0]   bresp_entry_in,
 
@@ -32,6 +33,7 @@ module sf_way_compare (
     output reg         stage4_freed,
     output reg         stage4_older,
     output reg         stage4_write_intent,
+    output reg         stage4_credit,
     output reg         stage4_hit,
     output reg [1:0]   stage4_hit_way,
     output reg         stage4_hit_change,
@@ -148,9 +150,14 @@ module sf_way_compare (
                                : victim;
     wire       allocate_opcode = (opcode == 3'd0) | (opcode == 3'd1);
 
-    // A write is intended whenever the lookup would write with a credit
-    wire write_intent = stage3_valid & !stage3_pending & !stage3_older
-                      & (error | (|(hit_way & change_way)) | (!hit & allocate_opcode & allocatable));
+    // Write intent, with the link credit decided for this lookup. A state
+    // error and a replacement miss write only with a credit.
+    wire error_tag_way = tag_error_way[error_way] | poison_flip_way[error_way];
+    wire allocate      = allocate_opcode & allocatable;
+    wire write_intent  = stage3_valid & !stage3_pending & !stage3_older
+                       & (error ? (error_tag_way | credit_ready)
+                                : hit ? (|(hit_way & change_way))
+                                      : (allocate & (any_invalid | credit_ready)));
 
     // Stage-4 register
     always @(posedge clk_mesh) begin
@@ -179,8 +186,9 @@ module sf_way_compare (
             stage4_poisoned        <= |poisoned_way;
             stage4_error           <= error;
             stage4_error_way       <= error_way;
-            stage4_error_tag       <= tag_error_way[error_way] | poison_flip_way[error_way];
-            stage4_allocate        <= allocate_opcode & allocatable;
+            stage4_error_tag       <= error_tag_way;
+            stage4_credit          <= credit_ready;
+            stage4_allocate        <= allocate;
             stage4_allocate_way    <= allocate_way;
             stage4_replace         <= !any_invalid;
             stage4_way_tag         <= way_tag;
