@@ -4,13 +4,13 @@
 
 module sf_oldest_pick (
     input  [63:0] request,
-    input  [5:0]  head,
+    input  [63:0] at_head,
     output [63:0] grant
 );
 
     // The request vector is laid out twice, the lower copy masked to the
     // slots at or above the head, so a plain lowest-first search wraps.
-    wire [63:0]  from_head = request & ({64{1'b1}} << head);
+    wire [63:0]  from_head = request & at_head;
     wire [127:0] doubled   = {request, from_head};
 
     // Prefix OR in log depth

@@ -21,6 +21,7 @@ module sf_retry_queue (
     input             replay_issue,
 
     // Stage-3 lookup
+    input             stage3_valid,
     input      [7:0]  stage3_set,
     input             stage3_credit_replay,
     output            credit_ready,
@@ -54,6 +55,7 @@ module sf_retry_queue (
 );
 
     reg  [6:0]  head;
+    reg  [63:0] at_head;
     reg  [6:0]  tail;
     reg  [1:0]  reserved;
     reg         read_pending;
@@ -101,7 +103,7 @@ module sf_retry_queue (
 
     sf_oldest_pick u_ready_pick (
         .request (ready),
-        .head    (head[5:0]),
+        .at_head (at_head),
         .grant   (ready_grant)
     );
 
@@ -110,7 +112,7 @@ module sf_retry_queue (
     // younger waiter is held off for that cycle.
     sf_oldest_pick u_waiter_pick (
         .request (slot_valid & slot_credit),
-        .head    (head[5:0]),
+        .at_head (at_head),
         .grant   (waiter_grant)
     );
 
@@ -119,7 +121,7 @@ module sf_retry_queue (
     // is seen as both registers naming one slot.
     sf_oldest_pick u_second_pick (
         .request (slot_valid & slot_credit & ~oldest_waiter),
-        .head    (head[5:0]),
+        .at_head (at_head),
         .grant   (second_grant)
     );
 
@@ -133,7 +135,7 @@ module sf_retry_queue (
 
     sf_oldest_pick u_successor_pick (
         .request (slot_valid & slot_older & slot_update_match),
-        .head    (head[5:0]),
+        .at_head (at_head),
         .grant   (successor_grant)
     );
 
@@ -266,17 +268,22 @@ module sf_retry_queue (
         end
     end
 
-    // Pointers. The head moves past slots that are done, one per cycle.
-    wire [6:0] used = tail - head;
+    // Pointers. The head moves past slots that are done, one per cycle. The
+    // slots at or after the head are kept as a mask beside it, so the age
+    // picks start from a register and not from a decode of the head.
+    wire [6:0] used       = tail - head;
+    wire       head_moves = (head != tail) & !slot_valid[head[5:0]];
 
     always @(posedge clk_mesh) begin
         if (rst_mesh) begin
             head     <= 7'd0;
+            at_head  <= {64{1'b1}};
             tail     <= 7'd0;
             reserved <= 2'd0;
         end else begin
-            if ((head != tail) & !slot_valid[head[5:0]]) begin
-                head <= head + 7'd1;
+            if (head_moves) begin
+                head    <= head + 7'd1;
+                at_head <= (head[5:0] == 6'd63) ? {64{1'b1}} : (at_head << 1);
             end
             if (new_slot) begin
                 tail <= tail + 7'd1;
@@ -298,13 +305,29 @@ module sf_retry_queue (
     wire first_needs   = waiter_found & tracker_free;
     wire second_needs  = second_found & tracker_two_free;
 
-    wire [1:0] held_seen = held + {1'b0, grant_in};
+    wire [1:0] held_seen  = held + {1'b0, grant_in};
+    wire [1:0] held_after = held_seen - {1'b0, credit_use};
 
+    // Credit for the lookup that enters stage 4 at the next edge. It is
+    // decided a cycle early and registered with the write intent, so a
+    // replacement miss without a credit does not hold the issue. A tracker
+    // entry freed at this edge is not counted.
+    wire entry_next   = tracker_two_free | (tracker_free & !credit_use);
+    wire waiters_next = waiter_any | (retry & retry_credit_wait);
+    wire replay_next  = credit_replay_active & !(update_valid & update_credit_replay);
+    wire credit_claim = stage3_valid & entry_next
+                      & (stage3_credit_replay | (!waiters_next & !replay_next));
+
+    assign credit_ready = (held_after != 2'd0) & credit_claim;
+
+    // A return never takes the last credit from a stage-3 lookup that may
+    // use it, which keeps the return off the write intent's path.
     wire spare = ((held == 2'd1) & !first_needs) | ((held == 2'd2) & !second_needs);
 
-    assign credit_return = recall_in & spare & !credit_use & !credit_written & !waiter_unsure;
+    assign credit_return = recall_in & spare & !credit_use & !credit_written & !waiter_unsure
+                         & !((held_after == 2'd1) & credit_claim);
 
-    wire [1:0] held_next = held + {1'b0, grant_in} - {1'b0, credit_use} - {1'b0, credit_return};
+    wire [1:0] held_next = held_after - {1'b0, credit_return};
 
     always @(posedge clk_mesh) begin
         if (rst_mesh) begin
@@ -330,17 +353,6 @@ module sf_retry_queue (
         oldest_waiter <= waiter_grant;
         second_waiter <= second_grant;
     end
-
-    // Credit for the lookup that enters stage 4 at the next edge. It is
-    // decided a cycle early and registered with the write intent, so a
-    // replacement miss without a credit does not hold the issue. A tracker
-    // entry freed at this edge is not counted.
-    wire entry_next   = tracker_two_free | (tracker_free & !credit_use);
-    wire waiters_next = waiter_any | (retry & retry_credit_wait);
-    wire replay_next  = credit_replay_active & !(update_valid & update_credit_replay);
-
-    assign credit_ready = (held_next != 2'd0) & entry_next
-                        & (stage3_credit_replay | (!waiters_next & !replay_next));
 
     // Ask with the stamp of the oldest waiter that no credit is set aside for
     wire [63:0] ask_waiter = (held_seen == 2'd0) ? oldest_waiter : second_waiter;

@@ -364,6 +364,7 @@ module sf_slice #(
         .replay_credit        (replay_credit),
         .replay_lookup        (replay_lookup),
         .replay_issue         (replay_issue),
+        .stage3_valid         (stage3_valid),
         .stage3_set           (stage3_lookup[52:45]),
         .stage3_credit_replay (stage3_credit_replay),
         .credit_ready         (credit_ready),
