@@ -90,15 +90,18 @@ module sf_credit_manager (
     // Grant
     // ------------------------------------------------------------------------
 
-    // A slice's ask shows a grant to it only three cycles after the grant, so
-    // its ask is not live for those three cycles. A slice is eligible while
-    // its held credits and its entries in the merge are fewer than two, which
-    // keeps the merge within its two entries for each slice. A reserve goes
-    // only to a slice that holds none and whose merge entries are empty.
+    // An ask formed after the slice saw a grant arrives here at the fifth
+    // edge after the grant (grant register, the slice's pin register, its
+    // held count, its ask register and the input register), so a slice's ask
+    // is not live in the four cycles after a grant to it. A slice is eligible
+    // while its held credits and its entries in the merge are fewer than two,
+    // which keeps the merge within its two entries for each slice. A reserve
+    // goes to the lowest eligible slice that holds none.
     reg  [7:0] granted_1;
     reg  [7:0] granted_2;
+    reg  [7:0] granted_3;
 
-    wire [7:0] live  = ask & ~crd_grant & ~granted_1 & ~granted_2;
+    wire [7:0] live  = ask & ~crd_grant & ~granted_1 & ~granted_2 & ~granted_3;
     wire [7:0] room;
     wire [7:0] empty;
 
@@ -108,7 +111,7 @@ module sf_credit_manager (
             wire [1:0] held = held_count[2*k +: 2];
 
             assign room[k]  = ((held == 2'd0) & ~binv_full[k]) | ((held == 2'd1) & ~binv_pending[k]);
-            assign empty[k] = (held == 2'd0) & ~binv_pending[k];
+            assign empty[k] = (held == 2'd0) & ~binv_full[k];
         end
     endgenerate
 
@@ -136,11 +139,13 @@ module sf_credit_manager (
             crd_recall <= 8'd0;
             granted_1  <= 8'd0;
             granted_2  <= 8'd0;
+            granted_3  <= 8'd0;
         end else begin
             crd_grant  <= grant;
             crd_recall <= {8{any_ask}};
             granted_1  <= crd_grant;
             granted_2  <= granted_1;
+            granted_3  <= granted_2;
         end
     end
 
@@ -162,6 +167,18 @@ module sf_credit_manager (
                 end
             end
 
+`ifndef SYNTHESIS
+            // Held count out of range
+            always @(posedge clk) begin
+                if (!reset && ({1'b0, held} + {2'd0, grant[k]} < {2'd0, arrived[k]} + {2'd0, returned[k]})) begin
+                    $error("sf_credit_manager: held credits of slice %0d go below 0", k);
+                end
+                if (!reset && ({1'b0, held} + {2'd0, grant[k]} - {2'd0, arrived[k]} - {2'd0, returned[k]} > 3'd2)) begin
+                    $error("sf_credit_manager: held credits of slice %0d go above 2", k);
+                end
+            end
+`endif
+
             assign held_count[2*k +: 2] = held;
             assign credit_held[k]       = (held != 2'd0);
         end
@@ -177,6 +194,15 @@ module sf_credit_manager (
     end
 
     wire [7:0] pool_incoming = credits_free + {7'd0, link_credit} + {4'd0, returned_count};
+
+`ifndef SYNTHESIS
+    // Grant from an empty pool
+    always @(posedge clk) begin
+        if (!reset && (grant != 8'd0) && (credits_free == 8'd0)) begin
+            $error("sf_credit_manager: credit granted from an empty pool");
+        end
+    end
+`endif
 
     always @(posedge clk) begin
         if (reset) begin

@@ -31,6 +31,7 @@ module sf_retry_queue (
     input             update_replay,
     input      [5:0]  update_slot,
     input             update_credit_replay,
+    input             update_credit,
     input      [63:0] update_lookup,
     input             update_older,
     input             retry,
@@ -64,10 +65,11 @@ module sf_retry_queue (
     reg  [1:0]  held;
     reg         credit_replay_active;
     reg         credit_written;
-    reg         credit_spent;
+    reg         replay_ended;
     reg  [63:0] oldest_waiter;
     reg  [63:0] second_waiter;
     reg         waiter_found;
+    reg         second_found;
 
     wire [63:0] slot_valid;
     wire [63:0] slot_in_flight;
@@ -83,6 +85,7 @@ module sf_retry_queue (
     wire        ready_found = |ready;
     wire [63:0] waiter_grant;
     wire [63:0] second_grant;
+    wire        two_waiters;
     wire        waiter_any  = |(slot_valid & slot_credit);
     wire        credit_held = (held != 2'd0);
     wire [63:0] successor_grant;
@@ -107,23 +110,31 @@ module sf_retry_queue (
         .grant   (ready_grant)
     );
 
-    // The oldest slot that waits for a credit, registered. A slot that
+    // The two oldest slots that wait for a credit, registered. A slot that
     // takes a credit wait is not seen for one cycle, so a replay of a
-    // younger waiter is held off for that cycle.
-    sf_oldest_pick u_waiter_pick (
-        .request (slot_valid & slot_credit),
-        .at_head (at_head),
-        .grant   (waiter_grant)
-    );
+    // younger waiter is held off for that cycle. The slots at and after the
+    // head come first, and a prefix scan in log depth marks where one and
+    // where two waiters have been seen.
+    wire [127:0] waiter_order = {slot_valid & slot_credit & ~at_head, slot_valid & slot_credit & at_head};
+    reg  [127:0] waiter_one;
+    reg  [127:0] waiter_two;
+    integer      step;
 
-    // The next-oldest waiter, found without the registered oldest one. When
-    // the oldest changes, this pick gives the new oldest for one cycle, which
-    // is seen as both registers naming one slot.
-    sf_oldest_pick u_second_pick (
-        .request (slot_valid & slot_credit & ~oldest_waiter),
-        .at_head (at_head),
-        .grant   (second_grant)
-    );
+    always @(*) begin
+        waiter_one = waiter_order;
+        waiter_two = 128'd0;
+        for (step = 1; step < 128; step = step * 2) begin
+            waiter_two = waiter_two | (waiter_two << step) | (waiter_one & (waiter_one << step));
+            waiter_one = waiter_one | (waiter_one << step);
+        end
+    end
+
+    wire [127:0] waiter_first = waiter_order & ~(waiter_one << 1);
+    wire [127:0] waiter_next  = waiter_order & (waiter_one << 1) & ~(waiter_two << 1);
+
+    assign waiter_grant = waiter_first[63:0] | waiter_first[127:64];
+    assign second_grant = waiter_next[63:0] | waiter_next[127:64];
+    assign two_waiters  = waiter_two[127];
 
     // The slot that takes over as oldest of its set when a replay completes.
     // Its set is compared one stage early. That is exact because no other
@@ -295,52 +306,38 @@ module sf_retry_queue (
     assign space_available = ({1'b0, used} + {6'd0, reserved}) < 8'd64;
     assign older_match     = |slot_set_match;
 
-    // Link credits. Up to two are held, each set aside for one of the oldest
-    // waiters in age order, and only the replay of the oldest waiter may use
-    // one. The waiter registers lag the slot flags by a cycle, so a waiter
-    // written or a credit spent at the last edge holds the ask back for that
-    // cycle, and a return waits while the two registers name one slot.
-    wire second_found  = |(second_waiter & ~oldest_waiter);
-    wire waiter_unsure = |(second_waiter & oldest_waiter);
-    wire first_needs   = waiter_found & tracker_free;
-    wire second_needs  = second_found & tracker_two_free;
+    // Link credits. Up to two are held, set aside for the waiting slots in
+    // age order as far as free tracker entries reach. The waiter registers
+    // show the slots as they stood at the last edge.
+    wire spend_one = waiter_found & tracker_free;
+    wire spend_two = second_found & tracker_two_free;
 
-    wire [1:0] held_seen  = held + {1'b0, grant_in};
-    wire [1:0] held_after = held_seen - {1'b0, credit_use};
+    // Returns, at most one a cycle, counted after the stage-4 spend. A
+    // credit replay that found a credit and did not spend it returns that
+    // credit at once. Any other credit that no waiter can spend goes back on
+    // a recall, and without one while two are held.
+    wire [1:0] held_kept      = held - {1'b0, credit_use};
+    wire       replay_unspent = update_valid & update_credit_replay & update_credit & !credit_use;
+    wire       spare          = ((held_kept == 2'd1) & !spend_one) | ((held_kept == 2'd2) & !spend_two);
 
-    // Credit for the lookup that enters stage 4 at the next edge. It is
-    // decided a cycle early and registered with the write intent, so a
-    // replacement miss without a credit does not hold the issue. A tracker
-    // entry freed at this edge is not counted.
-    wire entry_next   = tracker_two_free | (tracker_free & !credit_use);
-    wire waiters_next = waiter_any | (retry & retry_credit_wait);
-    wire replay_next  = credit_replay_active & !(update_valid & update_credit_replay);
-    wire credit_claim = stage3_valid & entry_next
-                      & (stage3_credit_replay | (!waiters_next & !replay_next));
+    assign credit_return = replay_unspent | (spare & (recall_in | (held_kept == 2'd2)));
 
-    assign credit_ready = (held_after != 2'd0) & credit_claim;
-
-    // A return never takes the last credit from a stage-3 lookup that may
-    // use it, which keeps the return off the write intent's path.
-    wire spare = ((held == 2'd1) & !first_needs) | ((held == 2'd2) & !second_needs);
-
-    assign credit_return = recall_in & spare & !credit_use & !credit_written & !waiter_unsure
-                         & !((held_after == 2'd1) & credit_claim);
-
-    wire [1:0] held_next = held_after - {1'b0, credit_return};
+    wire [1:0] held_left = held_kept - {1'b0, credit_return};
 
     always @(posedge clk_mesh) begin
         if (rst_mesh) begin
             held                 <= 2'd0;
             credit_replay_active <= 1'b0;
             credit_written       <= 1'b0;
-            credit_spent         <= 1'b0;
+            replay_ended         <= 1'b0;
             waiter_found         <= 1'b0;
+            second_found         <= 1'b0;
         end else begin
-            held           <= held_next;
+            held           <= held_left + {1'b0, grant_in};
             credit_written <= retry & retry_credit_wait;
-            credit_spent   <= credit_use;
+            replay_ended   <= update_valid & update_credit_replay;
             waiter_found   <= waiter_any;
+            second_found   <= two_waiters;
             if (select & |(ready_grant & slot_credit)) begin
                 credit_replay_active <= 1'b1;
             end else if (update_valid & update_credit_replay) begin
@@ -353,6 +350,35 @@ module sf_retry_queue (
         oldest_waiter <= waiter_grant;
         second_waiter <= second_grant;
     end
+
+`ifndef SYNTHESIS
+    // Held count out of range
+    always @(posedge clk_mesh) begin
+        if (!rst_mesh && ({1'b0, held} + {2'd0, grant_in} < {2'd0, credit_use} + {2'd0, credit_return})) begin
+            $error("sf_retry_queue: held link credits go below 0");
+        end
+        if (!rst_mesh && (held_left == 2'd2) && grant_in) begin
+            $error("sf_retry_queue: held link credits go above 2");
+        end
+    end
+`endif
+
+    // Credit check for the lookup that enters stage 4 at the next edge,
+    // registered with its write intent so that a replacement miss without a
+    // credit does not hold the issue. It counts the slice after this edge's
+    // spend, allocation and return. A credit granted at this edge is left
+    // for a later lookup, and while any slot waits, including the stage-4
+    // lookup, only a credit replay may use one.
+    wire entry_left   = tracker_two_free | (tracker_free & !credit_use);
+    wire waiters_next = waiter_any | (retry & retry_credit_wait);
+
+    assign credit_ready = stage3_valid & (held_left != 2'd0) & entry_left
+                        & (stage3_credit_replay | !waiters_next);
+
+    // Ask while fewer credits are held than the waiters can spend. A credit
+    // replay that ended at the last edge still shows in the waiter registers,
+    // so its credit counts as held for this cycle.
+    wire [1:0] held_seen = (replay_ended & (held != 2'd2)) ? (held + 2'd1) : held;
 
     // Ask with the stamp of the oldest waiter that no credit is set aside for
     wire [63:0] ask_waiter = (held_seen == 2'd0) ? oldest_waiter : second_waiter;
@@ -367,10 +393,7 @@ module sf_retry_queue (
         end
     end
 
-    wire ask_first  = (held_seen == 2'd0) & first_needs;
-    wire ask_second = (held_seen == 2'd1) & second_needs;
-
-    assign ask       = (ask_first | ask_second) & !credit_written & !credit_spent;
+    assign ask       = ((held_seen == 2'd0) & spend_one) | ((held_seen == 2'd1) & spend_two);
     assign ask_stamp = waiter_stamp;
 
 endmodule

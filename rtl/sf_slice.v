@@ -372,6 +372,7 @@ module sf_slice #(
         .update_replay        (stage4_replay),
         .update_slot          (stage4_slot),
         .update_credit_replay (stage4_credit_replay),
+        .update_credit        (stage4_credit),
         .update_lookup        (stage4_lookup),
         .update_older         (stage4_older),
         .retry                (retry),

@@ -93,6 +93,15 @@ module sf_tracker #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Allocation with no entry free
+    always @(posedge clk_mesh) begin
+        if (!rst_mesh && allocate && !free_any) begin
+            $error("sf_tracker: entry allocated while none is free");
+        end
+    end
+`endif
+
     assign match_pending = |set_match;
     assign match_entry   = match_number;
     assign free_entry    = free_number;
