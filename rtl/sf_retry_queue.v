@@ -20,14 +20,18 @@ module sf_retry_queue (
     output reg [63:0] replay_lookup,
     input             replay_issue,
 
-    // Set of the stage-3 lookup
+    // Stage-3 lookup
+    input             stage3_valid,
     input      [7:0]  stage3_set,
+    input             stage3_credit_replay,
+    output            credit_ready,
 
     // Outcome of the stage-4 lookup
     input             update_valid,
     input             update_replay,
     input      [5:0]  update_slot,
     input             update_credit_replay,
+    input             update_credit,
     input      [63:0] update_lookup,
     input             update_older,
     input             retry,
@@ -36,10 +40,10 @@ module sf_retry_queue (
     input             retry_credit_wait,
     input             complete,
     input             credit_use,
-    output            credit_ok,
 
     // Tracker
     input             tracker_free,
+    input             tracker_two_free,
     input             bresp_valid_in,
     input      [4:0]  bresp_entry_in,
 
@@ -52,16 +56,20 @@ module sf_retry_queue (
 );
 
     reg  [6:0]  head;
+    reg  [63:0] at_head;
     reg  [6:0]  tail;
     reg  [1:0]  reserved;
     reg         read_pending;
     reg  [5:0]  read_slot_held;
     reg         read_credit_held;
-    reg         credit_held;
+    reg  [1:0]  held;
     reg         credit_replay_active;
     reg         credit_written;
+    reg         replay_ended;
     reg  [63:0] oldest_waiter;
+    reg  [63:0] second_waiter;
     reg         waiter_found;
+    reg         second_found;
 
     wire [63:0] slot_valid;
     wire [63:0] slot_in_flight;
@@ -76,7 +84,10 @@ module sf_retry_queue (
     wire [63:0] ready_grant;
     wire        ready_found = |ready;
     wire [63:0] waiter_grant;
+    wire [63:0] second_grant;
+    wire        two_waiters;
     wire        waiter_any  = |(slot_valid & slot_credit);
+    wire        credit_held = (held != 2'd0);
     wire [63:0] successor_grant;
     wire [63:0] ram_lookup;
     wire [703:0] slot_stamps;
@@ -95,18 +106,35 @@ module sf_retry_queue (
 
     sf_oldest_pick u_ready_pick (
         .request (ready),
-        .head    (head[5:0]),
+        .at_head (at_head),
         .grant   (ready_grant)
     );
 
-    // The oldest slot that waits for a credit, registered. A slot that
+    // The two oldest slots that wait for a credit, registered. A slot that
     // takes a credit wait is not seen for one cycle, so a replay of a
-    // younger waiter is held off for that cycle.
-    sf_oldest_pick u_waiter_pick (
-        .request (slot_valid & slot_credit),
-        .head    (head[5:0]),
-        .grant   (waiter_grant)
-    );
+    // younger waiter is held off for that cycle. The slots at and after the
+    // head come first, and a prefix scan in log depth marks where one and
+    // where two waiters have been seen.
+    wire [127:0] waiter_order = {slot_valid & slot_credit & ~at_head, slot_valid & slot_credit & at_head};
+    reg  [127:0] waiter_one;
+    reg  [127:0] waiter_two;
+    integer      step;
+
+    always @(*) begin
+        waiter_one = waiter_order;
+        waiter_two = 128'd0;
+        for (step = 1; step < 128; step = step * 2) begin
+            waiter_two = waiter_two | (waiter_two << step) | (waiter_one & (waiter_one << step));
+            waiter_one = waiter_one | (waiter_one << step);
+        end
+    end
+
+    wire [127:0] waiter_first = waiter_order & ~(waiter_one << 1);
+    wire [127:0] waiter_next  = waiter_order & (waiter_one << 1) & ~(waiter_two << 1);
+
+    assign waiter_grant = waiter_first[63:0] | waiter_first[127:64];
+    assign second_grant = waiter_next[63:0] | waiter_next[127:64];
+    assign two_waiters  = waiter_two[127];
 
     // The slot that takes over as oldest of its set when a replay completes.
     // Its set is compared one stage early. That is exact because no other
@@ -118,7 +146,7 @@ module sf_retry_queue (
 
     sf_oldest_pick u_successor_pick (
         .request (slot_valid & slot_older & slot_update_match),
-        .head    (head[5:0]),
+        .at_head (at_head),
         .grant   (successor_grant)
     );
 
@@ -251,17 +279,22 @@ module sf_retry_queue (
         end
     end
 
-    // Pointers. The head moves past slots that are done, one per cycle.
-    wire [6:0] used = tail - head;
+    // Pointers. The head moves past slots that are done, one per cycle. The
+    // slots at or after the head are kept as a mask beside it, so the age
+    // picks start from a register and not from a decode of the head.
+    wire [6:0] used       = tail - head;
+    wire       head_moves = (head != tail) & !slot_valid[head[5:0]];
 
     always @(posedge clk_mesh) begin
         if (rst_mesh) begin
             head     <= 7'd0;
+            at_head  <= {64{1'b1}};
             tail     <= 7'd0;
             reserved <= 2'd0;
         end else begin
-            if ((head != tail) & !slot_valid[head[5:0]]) begin
-                head <= head + 7'd1;
+            if (head_moves) begin
+                head    <= head + 7'd1;
+                at_head <= (head[5:0] == 6'd63) ? {64{1'b1}} : (at_head << 1);
             end
             if (new_slot) begin
                 tail <= tail + 7'd1;
@@ -273,28 +306,38 @@ module sf_retry_queue (
     assign space_available = ({1'b0, used} + {6'd0, reserved}) < 8'd64;
     assign older_match     = |slot_set_match;
 
-    // Link credit. Once a slot waits for a credit, the held credit is kept
-    // for the oldest waiter and no other lookup may take it. The waiter flag
-    // is registered to keep the slot flags off the update path, and a
-    // credit wait written at the last edge is added to cover its lag.
-    wire waiters = waiter_found | credit_written;
+    // Link credits. Up to two are held, set aside for the waiting slots in
+    // age order as far as free tracker entries reach. The waiter registers
+    // show the slots as they stood at the last edge.
+    wire spend_one = waiter_found & tracker_free;
+    wire spend_two = second_found & tracker_two_free;
 
-    assign credit_ok = credit_held & tracker_free
-                     & (update_credit_replay | (!waiters & !credit_replay_active));
+    // Returns, at most one a cycle, counted after the stage-4 spend. A
+    // credit replay that found a credit and did not spend it returns that
+    // credit at once. Any other credit that no waiter can spend goes back on
+    // a recall, and without one while two are held.
+    wire [1:0] held_kept      = held - {1'b0, credit_use};
+    wire       replay_unspent = update_valid & update_credit_replay & update_credit & !credit_use;
+    wire       spare          = ((held_kept == 2'd1) & !spend_one) | ((held_kept == 2'd2) & !spend_two);
 
-    assign credit_return = credit_held & recall_in & !credit_replay_active
-                         & !(waiters & tracker_free) & !credit_use;
+    assign credit_return = replay_unspent | (spare & (recall_in | (held_kept == 2'd2)));
+
+    wire [1:0] held_left = held_kept - {1'b0, credit_return};
 
     always @(posedge clk_mesh) begin
         if (rst_mesh) begin
-            credit_held          <= 1'b0;
+            held                 <= 2'd0;
             credit_replay_active <= 1'b0;
             credit_written       <= 1'b0;
+            replay_ended         <= 1'b0;
             waiter_found         <= 1'b0;
+            second_found         <= 1'b0;
         end else begin
-            credit_held    <= grant_in | (credit_held & !credit_use & !credit_return);
+            held           <= held_left + {1'b0, grant_in};
             credit_written <= retry & retry_credit_wait;
+            replay_ended   <= update_valid & update_credit_replay;
             waiter_found   <= waiter_any;
+            second_found   <= two_waiters;
             if (select & |(ready_grant & slot_credit)) begin
                 credit_replay_active <= 1'b1;
             end else if (update_valid & update_credit_replay) begin
@@ -305,21 +348,52 @@ module sf_retry_queue (
 
     always @(posedge clk_mesh) begin
         oldest_waiter <= waiter_grant;
+        second_waiter <= second_grant;
     end
 
-    // Ask with the stamp of the oldest waiter
-    reg [10:0] waiter_stamp;
+`ifndef SYNTHESIS
+    // Held count out of range
+    always @(posedge clk_mesh) begin
+        if (!rst_mesh && ({1'b0, held} + {2'd0, grant_in} < {2'd0, credit_use} + {2'd0, credit_return})) begin
+            $error("sf_retry_queue: held link credits go below 0");
+        end
+        if (!rst_mesh && (held_left == 2'd2) && grant_in) begin
+            $error("sf_retry_queue: held link credits go above 2");
+        end
+    end
+`endif
+
+    // Credit check for the lookup that enters stage 4 at the next edge,
+    // registered with its write intent so that a replacement miss without a
+    // credit does not hold the issue. It counts the slice after this edge's
+    // spend, allocation and return. A credit granted at this edge is left
+    // for a later lookup, and while any slot waits, including the stage-4
+    // lookup, only a credit replay may use one.
+    wire entry_left   = tracker_two_free | (tracker_free & !credit_use);
+    wire waiters_next = waiter_any | (retry & retry_credit_wait);
+
+    assign credit_ready = stage3_valid & (held_left != 2'd0) & entry_left
+                        & (stage3_credit_replay | !waiters_next);
+
+    // Ask while fewer credits are held than the waiters can spend. A credit
+    // replay that ended at the last edge still shows in the waiter registers,
+    // so its credit counts as held for this cycle.
+    wire [1:0] held_seen = (replay_ended & (held != 2'd2)) ? (held + 2'd1) : held;
+
+    // Ask with the stamp of the oldest waiter that no credit is set aside for
+    wire [63:0] ask_waiter = (held_seen == 2'd0) ? oldest_waiter : second_waiter;
+    reg  [10:0] waiter_stamp;
 
     always @(*) begin
         waiter_stamp = 11'd0;
         for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin
-            if (oldest_waiter[bit_index]) begin
+            if (ask_waiter[bit_index]) begin
                 waiter_stamp = waiter_stamp | slot_stamps[11 * bit_index +: 11];
             end
         end
     end
 
-    assign ask             = waiter_found & tracker_free & !credit_held & !credit_written;
-    assign ask_stamp       = waiter_stamp;
+    assign ask       = ((held_seen == 2'd0) & spend_one) | ((held_seen == 2'd1) & spend_two);
+    assign ask_stamp = waiter_stamp;
 
 endmodule

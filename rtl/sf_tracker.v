@@ -14,6 +14,7 @@ module sf_tracker #(
     input        allocate,
     input  [7:0] allocate_set,
     output       free_any,
+    output       free_two,
     output [4:0] free_entry,
     input        release_valid,
     input  [4:0] release_entry
@@ -37,6 +38,7 @@ module sf_tracker #(
     wire [TRACKER_ENTRIES-1:0] idle_first = idle & ~(idle_seen << 1);
 
     assign free_any = |idle;
+    assign free_two = |(idle & ~idle_first);
 
     // Entries
     genvar index;
@@ -90,6 +92,15 @@ module sf_tracker #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // Allocation with no entry free
+    always @(posedge clk_mesh) begin
+        if (!rst_mesh && allocate && !free_any) begin
+            $error("sf_tracker: entry allocated while none is free");
+        end
+    end
+`endif
 
     assign match_pending = |set_match;
     assign match_entry   = match_number;
