@@ -66,7 +66,7 @@
       "+test=backpressure,quiet_hits",
       "+test=mesh_reset,near_sets",
       "+test=registers,register_reset +link_credits=12",
-      "+test=stress,binv_rate",
+      "+test=stress,binv_rate,binv_peak",
       "+test=protocol",
       "+test=coherence",
       "+test=reset_skew,credit_slots,wake_slots"

@@ -59,6 +59,7 @@ module snoop_filter_tb;
       "credit_slots":        return 8000;
       "wake_slots":          return 8000;
       "binv_rate":           return 40000;
+      "binv_peak":           return 40000;
       default:               return 35000;
     endcase
   endfunction
@@ -319,6 +320,7 @@ module snoop_filter_tb;
   int      rsp_delay = 2;
   longint  req_first_credit = -1;
   longint  rsp_idle_total = 0;
+  longint  req_refused_total = 0;
 
   // Link state
   typedef struct packed {
@@ -848,6 +850,7 @@ module snoop_filter_tb;
         req_credits--;
         requests_total++;
       end else begin
+        if (req_queue.size() > 0 && !req_pause) req_refused_total++;
         mesh_req_valid <= 1'b0;
         mesh_req_data  <= {$urandom, $urandom};
       end
@@ -3068,8 +3071,26 @@ module snoop_filter_tb;
     end
   endtask
 
-  task automatic test_binv_rate();
-    int     depth;
+  // Link depth by the datasheet's rule: at least R x (t + 1 + loop) credits
+  // for R back-invalidations per cycle, where t is the link's own delay and
+  // loop the cycles that a credit spends in the block
+  real credit_loop_cycles = 12.5;
+
+  function automatic int rule_depth(real rate);
+    real need;
+    need = rate * (real'(link_credit_delay) + 1.0 + credit_loop_cycles) - 1.0e-6;
+    return $rtoi(need) + 1;
+  endfunction
+
+  // Judged to three decimals, as lookups accepted over lookups offered
+  function automatic bit below_exact(real ratio, real bar);
+    return $rtoi(ratio * 1000.0 + 0.5) < $rtoi(bar * 1000.0 + 0.5);
+  endfunction
+
+  // One measuring run from a mesh reset. A depth of 0 takes the rule's.
+  // With exact set, acceptance is judged at three decimals and answered
+  // lookups at two, otherwise acceptance at two.
+  task automatic binv_measure(string name, real demand, int depth, bit exact);
     int     warm;
     int     window;
     longint start_cycle;
@@ -3077,8 +3098,11 @@ module snoop_filter_tb;
     longint start_rsp;
     longint start_binv;
     longint start_open;
+    longint start_refused;
     longint cycles;
     longint accepted;
+    longint refused;
+    longint offered;
     longint answered;
     longint sent;
     longint end_open;
@@ -3091,16 +3115,16 @@ module snoop_filter_tb;
     real    held_credits;
     real    flight_credits;
 
-    if (!$value$plusargs("binv_demand=%f", binv_demand)) binv_demand = 0.64;
-    if (!$value$plusargs("binv_credits=%d", depth)) depth = 12;
     if (!$value$plusargs("binv_warm=%d", warm)) warm = 2000;
     if (!$value$plusargs("binv_window=%d", window)) window = 5000;
 
-    // The directory starts empty and the link at the test's depth
+    // The directory starts empty and the link at the run's depth
+    binv_demand = demand;
     link_depth = depth;
     link_latency = 200;
     link_jitter = 0;
     link_credit_delay = 4;
+    if (depth <= 0) link_depth = rule_depth(demand);
     rsp_delay = 2;
     mesh_reset(16);
     wait_ready();
@@ -3114,9 +3138,22 @@ module snoop_filter_tb;
     drain();
     for (int s = 0; s < slice_count; s++) begin
       for (int set = 0; set < (1 << set_bits); set++) begin
-        if (!model.set_full(s, set)) fail($sformatf("binv_rate: slice %0d set %0d not full after the fill", s, set));
+        if (!model.set_full(s, set)) fail($sformatf("%s: slice %0d set %0d not full after the fill", name, s, set));
       end
     end
+
+    // Window sums of this run alone
+    binv_offered        = 0;
+    binv_window_cycles  = 0;
+    link_returning_sum  = 0;
+    block_credit_sum    = 0;
+    pool_sample_sum     = 0;
+    held_sample_sum     = 0;
+    block_sample_sum    = 0.0;
+    credit_samples      = 0;
+    pulse_to_binv_sum   = 0;
+    pulse_to_binv_count = 0;
+    pulse_to_binv_min   = -1;
 
     // Load, warm-up, then the measuring window
     traffic_stop = 1'b0;
@@ -3124,11 +3161,12 @@ module snoop_filter_tb;
       binv_load();
     join_none
     wait_cycles(warm);
-    start_cycle = cycle;
-    start_req   = requests_total;
-    start_rsp   = responses_total;
-    start_binv  = binvs_total;
-    start_open  = outstanding.size();
+    start_cycle   = cycle;
+    start_req     = requests_total;
+    start_refused = req_refused_total;
+    start_rsp     = responses_total;
+    start_binv    = binvs_total;
+    start_open    = outstanding.size();
     binv_window = 1'b1;
     fork
       sample_credits();
@@ -3137,13 +3175,15 @@ module snoop_filter_tb;
     binv_window = 1'b0;
     cycles   = cycle - start_cycle;
     accepted = requests_total - start_req;
+    refused  = req_refused_total - start_refused;
     answered = responses_total - start_rsp;
     sent     = binvs_total - start_binv;
     end_open = outstanding.size();
     traffic_stop = 1'b1;
     wait (!sampling);
 
-    accepted_per_ns = real'(accepted) / (real'(cycles) * period_ns);
+    offered         = accepted + refused;
+    accepted_per_ns = real'(accepted) / (real'(offered) * period_ns);
     answered_per_ns = real'(answered) / (real'(cycles) * period_ns);
     binv_rate       = real'(sent) / real'(cycles);
     link_credits    = real'(link_returning_sum) / real'(binv_window_cycles);
@@ -3152,29 +3192,58 @@ module snoop_filter_tb;
     held_credits    = credit_samples > 0 ? real'(held_sample_sum) / credit_samples : 0.0;
     flight_credits  = credit_samples > 0 ? block_sample_sum / credit_samples - pool_credits - held_credits : 0.0;
 
-    note($sformatf("binv_rate: link depth %0d, round trip %0d cycles, %.2f of the lookups and %.3f per cycle replace a valid way",
-                   link_depth, link_latency, binv_demand, real'(binv_offered) / real'(cycles)));
-    note($sformatf("binv_rate: window of %0d cycles: %0d lookups accepted, %0d answered, %0d back-invalidations, %0d open at start and %0d at end",
-                   cycles, accepted, answered, sent, start_open, end_open));
-    note($sformatf("binv_rate: credits on average: link %.2f returning, block %.2f (pool %.2f, slices %.2f, in flight %.2f from %0d register samples)",
-                   link_credits, block_credits, pool_credits, held_credits, flight_credits, credit_samples));
+    note($sformatf("%s: link depth %0d, round trip %0d cycles, %.2f of the lookups and %.3f per cycle replace a valid way",
+                   name, link_depth, link_latency, demand, real'(binv_offered) / real'(cycles)));
+    note($sformatf("%s: window of %0d cycles: %0d lookups offered, %0d accepted, %0d refused, %0d answered, %0d back-invalidations, %0d open at start and %0d at end",
+                   name, cycles, offered, accepted, refused, answered, sent, start_open, end_open));
+    note($sformatf("%s: credits on average: link %.2f returning, block %.2f (pool %.2f, slices %.2f, in flight %.2f from %0d register samples)",
+                   name, link_credits, block_credits, pool_credits, held_credits, flight_credits, credit_samples));
     if (pulse_to_binv_count > 0) begin
-      note($sformatf("binv_rate: credit pulse sampled to back-invalidation sampled, in order: mean %.1f, least %0d cycles; whole loop %.1f cycles",
-                     real'(pulse_to_binv_sum) / pulse_to_binv_count, pulse_to_binv_min,
+      note($sformatf("%s: credit pulse sampled to back-invalidation sampled, in order: mean %.1f, least %0d cycles; whole loop %.1f cycles",
+                     name, real'(pulse_to_binv_sum) / pulse_to_binv_count, pulse_to_binv_min,
                      binv_rate > 0.0 ? real'(link_depth) / binv_rate : 0.0));
     end
-    $display("FIGURE binv_rate_per_cycle %.3f", binv_rate);
-    $display("FIGURE binv_rate_lookups_per_ns %.3f", accepted_per_ns);
-    $display("FIGURE binv_rate_answered_per_ns %.3f", answered_per_ns);
+    $display("FIGURE %s_per_cycle %.3f", name, binv_rate);
+    $display("FIGURE %s_lookups_per_ns %.3f", name, accepted_per_ns);
+    $display("FIGURE %s_answered_per_ns %.3f", name, answered_per_ns);
+    $display("FIGURE %s_refused_cycles %0d", name, refused);
 
-    if (below(accepted_per_ns, 1.0)) fail($sformatf("binv_rate: %.3f lookups accepted per ns, below 1.0", accepted_per_ns));
-    if (below(answered_per_ns, 1.0)) fail($sformatf("binv_rate: %.3f lookups answered per ns, below 1.0", answered_per_ns));
-    if (below(binv_rate, binv_demand)) begin
-      fail($sformatf("binv_rate: %.3f back-invalidations per cycle left the block, %.2f were demanded", binv_rate, binv_demand));
+    // The load keeps a lookup waiting at the port in every cycle
+    if (offered < cycles - 1 || offered > cycles + 1) begin
+      fail($sformatf("%s: %0d lookups offered in %0d cycles, the load must offer one in every cycle", name, offered, cycles));
+    end
+    if (exact) begin
+      if (below_exact(accepted_per_ns, 1.0)) begin
+        fail($sformatf("%s: %0d of %0d lookups accepted (%.3f per ns), %0d request cycles refused", name, accepted, offered, accepted_per_ns, refused));
+      end
+      if (below(answered_per_ns, 1.0)) fail($sformatf("%s: %.3f lookups answered per ns, below 1.00", name, answered_per_ns));
+    end else if (below(accepted_per_ns, 1.0)) begin
+      fail($sformatf("%s: %.3f lookups accepted per ns, below 1.00", name, accepted_per_ns));
+    end
+    if (below(binv_rate, demand)) begin
+      fail($sformatf("%s: %.3f back-invalidations per cycle left the block, %.2f were demanded", name, binv_rate, demand));
     end
     drain();
-    check_drained("binv_rate");
-    check_link_credits("binv_rate");
+    check_drained(name);
+    check_link_credits(name);
+  endtask
+
+  // 0.64 of the lookups replace a way
+  task automatic test_binv_rate();
+    real demand;
+    int  depth;
+    if (!$value$plusargs("binv_demand=%f", demand)) demand = 0.64;
+    if (!$value$plusargs("binv_credits=%d", depth)) depth = 0;
+    binv_measure("binv_rate", demand, depth, 1'b1);
+  endtask
+
+  // 0.80 of the lookups replace a way, nine tenths of the tracker bound
+  task automatic test_binv_peak();
+    real demand;
+    int  depth;
+    if (!$value$plusargs("peak_demand=%f", demand)) demand = 0.80;
+    if (!$value$plusargs("peak_credits=%d", depth)) depth = 0;
+    binv_measure("binv_peak", demand, depth, 1'b0);
   endtask
 
 
@@ -4147,6 +4216,7 @@ module snoop_filter_tb;
         "credit_slots":        test_credit_slots();
         "wake_slots":          test_wake_slots();
         "binv_rate":           test_binv_rate();
+        "binv_peak":           test_binv_peak();
         default:               fail($sformatf("unknown test %s", test_list[i]));
       endcase
     end
