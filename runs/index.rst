@@ -334,3 +334,14 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 2,935.9 / 2,404.3
      - ``r15_release_1_1.rst``
+   * - R29
+     - 713964b
+     - both
+     - bench ``binv_rate`` (exact acceptance) and ``binv_peak`` on release 1.1's RTL, FAIL at 0.999 and 0.742
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r16_release_2_0.rst``
