@@ -428,7 +428,10 @@ no link credit writes no tag on that pass and goes to the retry queue
 without holding the issue for a second cycle. The slice's four response
 credits make a loop of about seven cycles, so a slice completes at most four
 lookups in seven cycles. With addresses spread over the slices the block
-completes one lookup per cycle.
+completes one lookup per cycle. Because requests are accepted in arrival
+order, a slice that has run out of response credits stops the request port
+for every slice, so the response merge serves slices whose queues hold three
+or more responses in every other cycle.
 
 Every back-invalidation spends one link credit and holds one tracker entry
 until its response. The link's round trip T is counted from the edge at

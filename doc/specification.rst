@@ -116,6 +116,13 @@ arbiter moves one head per cycle into the merge register (edge 7) while the
 empty queue is bypassed at each step, so an uncontended response takes
 exactly these three edges.
 
+In every other cycle the arbiter picks only among queues that hold three or
+four entries, if there are any, still in round-robin order. At one lookup
+per cycle the plain round-robin could leave a slice with a full queue and
+no response credit while the steering, which keeps the arrival order,
+refused requests behind it. An uncontended response is never delayed by
+this rule, and a queue with fewer entries waits at most one extra turn.
+
 2.4 Back-invalidation path
 --------------------------
 
