@@ -23,6 +23,7 @@ module sf_response_merge (
 
     // Bits 31:27 of the response word are reserved and are not stored.
     wire [7:0]   queue_ready;
+    wire [7:0]   queue_urgent;
     wire [215:0] queue_head;
     wire [7:0]   grant;
 
@@ -73,6 +74,7 @@ module sf_response_merge (
             end
 
             assign queue_ready[k]          = (count != 3'd0);
+            assign queue_urgent[k]         = (count >= 3'd3);
             assign queue_head[k*27 +: 27]  = entry[read_pointer];
             assign rsp_credit[k]           = credit;
         end
@@ -87,9 +89,18 @@ module sf_response_merge (
     reg  [26:0] merge_data;
     reg  [2:0]  output_count;
 
-    wire [7:0] masked_request = queue_ready & priority_mask;
+    reg        urgent_turn;
+
+    // At one lookup per cycle the plain round-robin can leave a slice with
+    // three or four responses queued and no response credit, and the
+    // in-order steering then refuses requests behind it. Every other cycle
+    // the pick is made among such queues only, which never delays an
+    // uncontended response.
+    wire       any_urgent     = (queue_urgent != 8'd0);
+    wire [7:0] candidates     = (urgent_turn & any_urgent) ? queue_urgent : queue_ready;
+    wire [7:0] masked_request = candidates & priority_mask;
     wire [7:0] masked_first   = masked_request & (~masked_request + 8'd1);
-    wire [7:0] plain_first    = queue_ready & (~queue_ready + 8'd1);
+    wire [7:0] plain_first    = candidates & (~candidates + 8'd1);
     wire [7:0] pick           = (masked_request != 8'd0) ? masked_first : plain_first;
 
     // Room is judged before this cycle's launch, so the merge register can
@@ -111,7 +122,9 @@ module sf_response_merge (
         if (reset) begin
             priority_mask <= 8'd0;
             merge_valid   <= 1'b0;
+            urgent_turn   <= 1'b0;
         end else begin
+            urgent_turn <= ~urgent_turn;
             if (grant != 8'd0) begin
                 priority_mask <= ~(grant | (grant - 8'd1));
             end
