@@ -5,6 +5,7 @@
 source flow/common/stage.tcl
 source flow/sf_slice/settings.tcl
 source flow/common/kit.tcl
+source flow/common/pin_table.tcl
 
 # Placed after the grid, so that no pin lands on a strap
 load_stage 3_pdn
@@ -29,16 +30,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Every pin above the compare region, the clock at its middle
-set pin_from [expr {double($column_from) / $dbu + $macro_halo}]
-set pin_to [expr {double($column_to) / $dbu - $macro_halo}]
-set middle [expr {($pin_from + $pin_to) / 2}]
-set_io_pin_constraint -pin_names [get_ports $clock_port] -region [format "%s:%.3f-%.3f" \
-    $pin_edge [expr {$middle - $clock_pin_window / 2}] [expr {$middle + $clock_pin_window / 2}]]
-set_io_pin_constraint -pin_names [all_inputs -no_clocks] \
-    -region [format "%s:%.3f-%.3f" $pin_edge $pin_from $pin_to]
-set_io_pin_constraint -pin_names [all_outputs] \
-    -region [format "%s:%.3f-%.3f" $pin_edge $pin_from $pin_to]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+# Release 1.1's pins stay where chip integration has them. Only ports that
+# its table lacks are placed anew, and these may only be of the credit
+# group, above the compare region.
+set new_ports [place_table_pins $pin_table]
+foreach name $new_ports {
+    if {![string match $free_pins $name]} {
+        error "pins: $name is not in $pin_table and not of the group $free_pins"
+    }
+}
+if {[llength $new_ports] > 0} {
+    set pin_from [expr {double($column_from) / $dbu + $macro_halo}]
+    set pin_to [expr {double($column_to) / $dbu - $macro_halo}]
+    set_io_pin_constraint -pin_names [get_ports $new_ports] \
+        -region [format "%s:%.3f-%.3f" $pin_edge $pin_from $pin_to]
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+}
 
 save_stage 4_pins

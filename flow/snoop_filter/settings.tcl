@@ -116,28 +116,12 @@ set slice_strap_band  8.0
 # Pins
 # ============================================================================
 
-set pin_hor_layer  M6          ;# west and east edges, over the slices
-set pin_ver_layer  M7          ;# north and south edges
-
-# Port groups, edge and window in um about the middle of the edge. The
-# middle of the west and east edges is the spine's. scan_en reaches every
-# register along the spine, so it enters at the middle like the clocks, and
-# so do the top's own chains, which start and end there.
-set slice_scan_ports {}
-for {set chain 0} {$chain < 8} {incr chain} {
-    lappend slice_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set pin_groups [list \
-    clock    top     {clk_mesh clk_reg rst_mesh_n rst_reg_n}         8   \
-    enable   top     {scan_en}                                       16  \
-    chains   top     {scan_in[8] scan_in[9] scan_out[8] scan_out[9]}  24  \
-    mesh     top     {mesh_*}                                        80  \
-    register top     {reg_*}                                         80  \
-    scan     top     $slice_scan_ports                               240 \
-    link     bottom  {bi_*}                                          80  \
-    pass_in  left    {pt_in_data*}                                   80  \
-    pass_out right   {pt_out_data*}                                  80  \
-]
+# Release 1.1 placed the port groups by edge: mesh, register, scan, clocks
+# and resets north, the clocks, resets, scan_en and the top's own chains
+# near the middle, back-invalidate south, and the pass-through bus west and
+# east, centred on the spine, on M7 north and south and M6 west and east.
+# Its table holds every pin as placed.
+set pin_table      signoff/snoop_filter.pins.csv
 
 # ============================================================================
 # Placement
