@@ -113,6 +113,7 @@ HANDOFF := $(BUILD)/handoff
 
 handoff_views = gds/$(1).gds=$(2)/$(1).gds lef/$(1).lef=$(2)/$(1).lef netlist/$(1).v=$(2)/$(1).v \
     sdc/$(1)_func.sdc=$(2)/$(1).sdc sdc/$(1)_shift.sdc=$(2)/$(1)_shift.sdc \
+    spares/$(1)_spares.csv=$(2)/$(1)_spares.csv \
     $(foreach corner,ss tt ff,liberty/$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib \
         spef/$(1)_$(corner).spef=$(2)/$(1)_$(corner).spef)
 
@@ -135,6 +136,16 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_FILES) $(call stamps,scripts/handoff_manifest
 
 .PHONY: handoff
 handoff: slice-handoff top-handoff $(HANDOFF)/manifest.csv
+
+# Spare cells of each final layout, with type and place, for the next
+# metal-only ECO
+$(BUILD)/sf_slice/views/sf_slice_spares.csv: $(BUILD)/sf_slice/layout/final.def $(call stamps,scripts/spare_list.py)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_list.py $< --out $@
+
+$(TOP_VIEWS_DIR)/snoop_filter_spares.csv: $(TOP_LAYOUT)/final.def $(call stamps,scripts/spare_list.py)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_list.py $< --out $@
 
 # ============================================================================
 # Pins and outline of release 1.1

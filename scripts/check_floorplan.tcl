@@ -16,6 +16,7 @@ set target_utilization  0.54
 set utilization_margin  0.02
 set target_aspect       2.0
 set aspect_margin       0.1
+array set spare_share_range {low 1.2 high 2.0}
 
 proc stop {message} {
     puts stderr "check_floorplan: $message"
@@ -184,13 +185,14 @@ proc core_box {rows} {
     return $box
 }
 
-# Standard cell and macro area of a DEF, taps apart
+# Standard cell, tap, macro and spare cell area of a DEF
 proc cell_areas {components} {
     set cells 0.0
     set taps 0.0
     set macros 0.0
+    set spares 0.0
     foreach component $components {
-        set master [lindex $component 1]
+        lassign $component name master
         if {![info exists ::master_size($master)]} {
             stop "no LEF size for master $master"
         }
@@ -200,11 +202,13 @@ proc cell_areas {components} {
             set macros [expr {$macros + $area}]
         } elseif {$master eq $::tap_master} {
             set taps [expr {$taps + $area}]
+        } elseif {[string match spare_* $name]} {
+            set spares [expr {$spares + $area}]
         } else {
             set cells [expr {$cells + $area}]
         }
     }
-    return [list $cells $taps $macros]
+    return [list $cells $taps $macros $spares]
 }
 
 # ============================================================================
@@ -230,9 +234,35 @@ judge [expr {abs($start_share - $target_utilization) <= $utilization_margin
     [format "%.1f%% (synthesized cells %.1f um2, macros %.1f um2, core %.1f um2)" \
     [expr {100 * $start_share}] $cells $macros $core_area]
 
-lassign [cell_areas $placed(components)] cells taps macros
-puts [format "info  %-34s %.1f%% with scan flops, repair and taps" "placed utilization" \
-    [expr {100 * ($cells + $taps + $macros) / $core_area}]]
+lassign [cell_areas $placed(components)] cells taps macros spares
+puts [format "info  %-34s %.1f%% with scan flops, repair, taps and spare cells" "placed utilization" \
+    [expr {100 * ($cells + $taps + $macros + $spares) / $core_area}]]
+puts [format "info  %-34s %.1f%% without the spare cells (%.1f um2)" "placed utilization" \
+    [expr {100 * ($cells + $taps + $macros) / $core_area}] $spares]
+
+# Spare cells fixed, and about 1.5% of the logic cells
+set spare_cells 0
+set logic_cells 0
+set loose {}
+foreach component $placed(components) {
+    lassign $component name master status
+    if {[string match spare_* $name]} {
+        if {![string match TIE* $master]} {
+            incr spare_cells
+        }
+        if {$status ne "FIXED"} {
+            lappend loose $name
+        }
+    } elseif {![string match fake* $master] && $master ne $tap_master
+              && ![regexp {^(FILLER|DECAP)} $master]} {
+        incr logic_cells
+    }
+}
+set spare_share [expr {100.0 * $spare_cells / max(1, $logic_cells)}]
+judge [expr {[llength $loose] == 0 && $spare_share >= $spare_share_range(low)
+    && $spare_share <= $spare_share_range(high)}] "spare cells fixed, about 1.5%" \
+    [format "%d spare cells, %.2f%% of %d logic cells, %d not fixed %s" \
+    $spare_cells $spare_share $logic_cells [llength $loose] [lrange $loose 0 4]]
 
 # ============================================================================
 # Macros
@@ -401,18 +431,26 @@ if {$routed eq "routed"} {
 # Scan
 # ============================================================================
 
+# Spare flops stay plain and off the chain
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach component $placed(components) {
-    set master [lindex $component 1]
-    if {[string match SDF* $master]} {
+    lassign $component name master
+    if {[string match spare_* $name]} {
+        if {[string match SDF* $master]} {
+            lappend plain_flops "$name ($master)"
+        } elseif {[string match DFF* $master]} {
+            incr spare_flops
+        }
+    } elseif {[string match SDF* $master]} {
         incr scan_flops
     } elseif {[string match DFF* $master]} {
-        lappend plain_flops "[lindex $component 0] ($master)"
+        lappend plain_flops "$name ($master)"
     }
 }
 judge [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] "every flop a scan flop" \
-    "$scan_flops scan flops, [llength $plain_flops] plain [lrange $plain_flops 0 4]"
+    "$scan_flops scan flops, $spare_flops plain spare flops, [llength $plain_flops] others [lrange $plain_flops 0 4]"
 if {$routed ne "routed"} {
     puts "note  chains are not stitched yet and are not checked here"
 }

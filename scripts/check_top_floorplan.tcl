@@ -119,12 +119,15 @@ foreach {all axis start count step layer} [regexp -all -inline {\nTRACKS ([XY]) 
 
 # Components: name, master, x, y, orientation
 array set component {}
+array set placement {}
 foreach statement [section $def_text COMPONENTS] {
-    if {[regexp -- {-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
-            $statement -> name master x y orient]} {
+    if {[regexp -- {-\s+(\S+)\s+(\S+).*\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+            $statement -> name master status x y orient]} {
         set component($name) [list $master $x $y $orient]
+        set placement($name) $status
     } elseif {[regexp -- {-\s+(\S+)\s+(\S+)} $statement -> name master]} {
         set component($name) [list $master "" "" ""]
+        set placement($name) UNPLACED
     }
 }
 
@@ -139,7 +142,7 @@ foreach statement [section $def_text PINS] {
     set shape {}
     if {[regexp {LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} \
             $statement -> x1 y1 x2 y2]
-            && [regexp {PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> x y]} {
+            && [regexp {(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> x y]} {
         set shape [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
     }
     set pin($name) [list $layers $shape]
@@ -292,6 +295,70 @@ foreach row $rows {
 }
 judge [expr {[llength $rows] > 0 && $stray_rows == 0}] "rows in the spine only" \
     "[llength $rows] rows, $stray_rows outside"
+
+# ============================================================================
+# Spare cells and spine utilization
+# ============================================================================
+
+# Cell sizes from the kit's LEF
+if {![file readable [file join $kit_dir kit.tcl]]} {
+    stop "missing input [file join $kit_dir kit.tcl] (kit lists)"
+}
+source [file join $kit_dir kit.tcl]
+array set master_area {}
+foreach lef $kit_cell_lef {
+    set channel [open $lef]
+    set master ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^MACRO\s+(\S+)} $line -> master]} {
+        } elseif {$master ne "" && [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+            set master_area($master) [expr {$width * $height}]
+            set master ""
+        }
+    }
+    close $channel
+}
+
+# Spares fixed, and about 1.5% of the top's logic cells
+set spine_area 0.0
+foreach row $rows {
+    lassign $row rx1 ry1 rx2 ry2
+    set spine_area [expr {$spine_area + double($rx2 - $rx1) * ($ry2 - $ry1) / $dbu / $dbu}]
+}
+set logic_area 0.0
+set spare_area 0.0
+set logic_cells 0
+set spare_cells 0
+set loose {}
+foreach name [array names component] {
+    set master [lindex $component($name) 0]
+    if {$master eq $slice_master || [regexp {^(FILLER|DECAP)} $master]} {
+        continue
+    }
+    if {![info exists master_area($master)]} {
+        stop "no LEF size for master $master"
+    }
+    if {[string match spare_* $name]} {
+        set spare_area [expr {$spare_area + $master_area($master)}]
+        if {![string match TIE* $master]} {
+            incr spare_cells
+        }
+        if {$placement($name) ne "FIXED"} {
+            lappend loose $name
+        }
+    } else {
+        set logic_area [expr {$logic_area + $master_area($master)}]
+        if {$master ne $tap_master} {
+            incr logic_cells
+        }
+    }
+}
+set spare_share [expr {100.0 * $spare_cells / max(1, $logic_cells)}]
+judge [expr {[llength $loose] == 0 && $spare_share >= 1.2 && $spare_share <= 2.0}] "spare cells fixed, about 1.5%" \
+    [format "%d spare cells, %.2f%% of %d logic cells, %d not fixed %s" \
+    $spare_cells $spare_share $logic_cells [llength $loose] [lrange $loose 0 4]]
+puts [format "info  %-30s %.1f%% with spare cells, %.1f%% without (%.1f um2 of spares)" "spine utilization" \
+    [expr {100 * ($logic_area + $spare_area) / $spine_area}] [expr {100 * $logic_area / $spine_area}] $spare_area]
 
 # ============================================================================
 # Pin sides and layers

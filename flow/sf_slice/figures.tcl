@@ -10,8 +10,8 @@ proc stage_figures {name {overflow -} {markers -}} {
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
-    array set area {cell 0.0 tap 0.0 fill 0.0 macro 0.0}
-    array set count {cell 0 tap 0 fill 0 macro 0 buffer 0 L 0 R 0 SL 0}
+    array set area {cell 0.0 tap 0.0 fill 0.0 macro 0.0 spare 0.0}
+    array set count {cell 0 tap 0 fill 0 macro 0 spare 0 buffer 0 L 0 R 0 SL 0}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -21,6 +21,8 @@ proc stage_figures {name {overflow -} {markers -}} {
             set kind tap
         } elseif {[$master isFiller]} {
             set kind fill
+        } elseif {[string match spare_* [$inst getName]]} {
+            set kind spare
         } else {
             set kind cell
             if {[string match {*BUF*} [$master getName]]} {
@@ -49,7 +51,10 @@ proc stage_figures {name {overflow -} {markers -}} {
     puts $out [format "%-36s %12d" "fillers" $count(fill)]
     puts $out [format "%-36s %12d" "macros" $count(macro)]
     puts $out [format "%-36s %12.1f um2" "standard cell area" $area(cell)]
+    puts $out [format "%-36s %12d" "spare and tie cells" $count(spare)]
     puts $out [format "%-36s %12.1f %%" "utilization, cells taps macros" \
+        [expr {100.0 * ($area(cell) + $area(tap) + $area(macro) + $area(spare)) / $core_area}]]
+    puts $out [format "%-36s %12.1f %%" "utilization without spares" \
         [expr {100.0 * ($area(cell) + $area(tap) + $area(macro)) / $core_area}]]
     foreach flavour {L R SL} {
         puts $out [format "%-36s %12.1f %%" "${flavour}VT share of cells" \

@@ -5,10 +5,14 @@
 source flow/common/stage.tcl
 source flow/sf_slice/settings.tcl
 source flow/common/kit.tcl
+source flow/common/spares.tcl
 
 load_stage 4_pins
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Spare cells, fixed ahead of the logic
+place_spares
 
 # Global placement
 global_placement -timing_driven -routability_driven \

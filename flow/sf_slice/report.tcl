@@ -35,8 +35,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
-array set area {macro 0.0 tap 0.0 cell 0.0}
-array set count {macro 0 tap 0 cell 0 flop 0 scan 0 L 0 R 0 SL 0}
+array set area {macro 0.0 tap 0.0 cell 0.0 spare 0.0}
+array set count {macro 0 tap 0 cell 0 spare 0 flop 0 scan 0 L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -45,6 +45,8 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         set kind tap
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare
     } else {
         set kind cell
         if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
@@ -68,7 +70,10 @@ puts $summary [format "%-34s %12.1f um2" "core area" $core_area]
 puts $summary [format "%-34s %12.1f um2" "standard cells" $area(cell)]
 puts $summary [format "%-34s %12.1f um2" "taps" $area(tap)]
 puts $summary [format "%-34s %12.1f um2" "macros" $area(macro)]
+puts $summary [format "%-34s %12.1f um2" "spare and tie cells" $area(spare)]
 puts $summary [format "%-34s %12.1f %%" "utilization" \
+    [expr {100.0 * ($area(cell) + $area(tap) + $area(macro) + $area(spare)) / $core_area}]]
+puts $summary [format "%-34s %12.1f %%" "utilization without spares" \
     [expr {100.0 * ($area(cell) + $area(tap) + $area(macro)) / $core_area}]]
 puts $summary [format "%-34s %12d" "standard cells" $count(cell)]
 puts $summary [format "%-34s %12d" "taps" $count(tap)]

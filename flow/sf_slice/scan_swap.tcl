@@ -37,7 +37,7 @@ array set swapped {}
 set missing {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![string match DFF* $master_name]} {
+    if {![string match DFF* $master_name] || [string match spare_* [$inst getName]]} {
         continue
     }
     set twin_name [scan_twin $master_name]

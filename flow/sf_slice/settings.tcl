@@ -100,6 +100,23 @@ set ring_offset        0.084
 set macro_grid_halo    $macro_halo
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# One group in each field of a 6 by 8 grid over the rows: 288 spare cells,
+# 1.5% of the 19,000 cells of the routed slice. The kit has no 2:1
+# multiplexer cell, so AO22x1 stands in for it, with its two selects from
+# the group's inverter.
+set spare_masters {
+    NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+    AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+}
+set spare_tie          TIELOx1_ASAP7_75t_R
+set spare_columns      6
+set spare_rows         8
+set spare_halo         $macro_halo
+
+# ============================================================================
 # Placement
 # ============================================================================
 

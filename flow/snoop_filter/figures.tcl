@@ -15,8 +15,8 @@ proc stage_figures {name {overflow -} {markers -}} {
         set spine_area [expr {$spine_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
     }
 
-    array set area {cell 0.0 tap 0.0 fill 0.0 slice 0.0}
-    array set count {cell 0 tap 0 fill 0 slice 0 buffer 0 clock 0 L 0 R 0 SL 0}
+    array set area {cell 0.0 tap 0.0 fill 0.0 slice 0.0 spare 0.0}
+    array set count {cell 0 tap 0 fill 0 slice 0 spare 0 buffer 0 clock 0 L 0 R 0 SL 0}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -26,6 +26,8 @@ proc stage_figures {name {overflow -} {markers -}} {
             set kind tap
         } elseif {[$master isFiller]} {
             set kind fill
+        } elseif {[string match spare_* [$inst getName]]} {
+            set kind spare
         } else {
             set kind cell
             if {[string match {*BUF*} [$master getName]]} {
@@ -60,10 +62,13 @@ proc stage_figures {name {overflow -} {markers -}} {
     puts $out [format "%-36s %12d" "fillers" $count(fill)]
     puts $out [format "%-36s %12d" "slices" $count(slice)]
     puts $out [format "%-36s %12.1f um2" "standard cell area" $area(cell)]
+    puts $out [format "%-36s %12d" "spare and tie cells" $count(spare)]
     puts $out [format "%-36s %12.1f %%" "spine utilization, cells and taps" \
+        [expr {100.0 * ($area(cell) + $area(tap) + $area(spare)) / $spine_area}]]
+    puts $out [format "%-36s %12.1f %%" "spine utilization without spares" \
         [expr {100.0 * ($area(cell) + $area(tap)) / $spine_area}]]
     puts $out [format "%-36s %12.1f %%" "die utilization, with slices" \
-        [expr {100.0 * ($area(cell) + $area(tap) + $area(slice)) / $die_area}]]
+        [expr {100.0 * ($area(cell) + $area(tap) + $area(slice) + $area(spare)) / $die_area}]]
     foreach flavour {L R SL} {
         puts $out [format "%-36s %12.1f %%" "${flavour}VT share of cells" \
             [expr {100.0 * $count($flavour) / max(1, $count(cell))}]]

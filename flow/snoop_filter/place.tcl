@@ -5,11 +5,15 @@
 source flow/common/stage.tcl
 source flow/snoop_filter/settings.tcl
 source flow/common/kit.tcl
+source flow/common/spares.tcl
 source flow/snoop_filter/views.tcl
 
 load_stage 4_pins
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Spare cells, fixed ahead of the logic
+place_spares
 
 # Global placement, the pass-through stages and the register block held in
 # their regions

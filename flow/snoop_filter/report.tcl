@@ -42,8 +42,8 @@ foreach row [$block getRows] {
     set spine_area [expr {$spine_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
 
-array set area {slice 0.0 tap 0.0 cell 0.0}
-array set count {slice 0 tap 0 cell 0 flop 0 scan 0 L 0 R 0 SL 0}
+array set area {slice 0.0 tap 0.0 cell 0.0 spare 0.0}
+array set count {slice 0 tap 0 cell 0 spare 0 flop 0 scan 0 L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -52,6 +52,8 @@ foreach inst [$block getInsts] {
         set kind slice
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
         set kind tap
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare
     } else {
         set kind cell
         if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
@@ -109,10 +111,13 @@ puts $summary [format "%-34s %12.1f um2" "spine rows" $spine_area]
 puts $summary [format "%-34s %12.1f um2" "slices" $area(slice)]
 puts $summary [format "%-34s %12.1f um2" "standard cells" $area(cell)]
 puts $summary [format "%-34s %12.1f um2" "taps and end caps" $area(tap)]
+puts $summary [format "%-34s %12.1f um2" "spare and tie cells" $area(spare)]
 puts $summary [format "%-34s %12.1f %%" "spine utilization" \
+    [expr {100.0 * ($area(cell) + $area(tap) + $area(spare)) / $spine_area}]]
+puts $summary [format "%-34s %12.1f %%" "spine utilization without spares" \
     [expr {100.0 * ($area(cell) + $area(tap)) / $spine_area}]]
 puts $summary [format "%-34s %12.1f %%" "die utilization" \
-    [expr {100.0 * ($area(cell) + $area(tap) + $area(slice)) / $die_area}]]
+    [expr {100.0 * ($area(cell) + $area(tap) + $area(slice) + $area(spare)) / $die_area}]]
 puts $summary [format "%-34s %12d" "standard cells" $count(cell)]
 puts $summary [format "%-34s %12d" "taps and end caps" $count(tap)]
 puts $summary [format "%-34s %12d" "slices" $count(slice)]
