@@ -53,12 +53,14 @@ set retry_orient             R180   ;# below the left column, pins inward
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25
 
-# Pins, all on the top edge between the tag columns
+# Pins, all on the top edge between the tag columns, where release 1.1's
+# table puts them. The clock stays at the middle of the edge.
 set pin_edge           top
 set pin_hor_layer      M4
 set pin_ver_layer      M5
 set clock_port         clk_mesh
-set clock_pin_window   4.0          ;# um about the middle of the edge
+set pin_table          signoff/sf_slice.pins.csv
+set free_pins          crd_*
 
 # ============================================================================
 # Scan
@@ -96,6 +98,23 @@ set ring_width         0.12
 set ring_spacing       0.072
 set ring_offset        0.084
 set macro_grid_halo    $macro_halo
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# One group in each field of a 6 by 8 grid over the rows: 288 spare cells,
+# 1.5% of the 19,000 cells of the routed slice. The kit has no 2:1
+# multiplexer cell, so AO22x1 stands in for it, with its two selects from
+# the group's inverter.
+set spare_masters {
+    NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+    AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+}
+set spare_tie          TIELOx1_ASAP7_75t_R
+set spare_columns      6
+set spare_rows         8
+set spare_halo         $macro_halo
 
 # ============================================================================
 # Placement
