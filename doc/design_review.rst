@@ -338,3 +338,28 @@ fifteen are accepted. RV-1 and RV-2 would have let the link be overrun.
      - The round trip counts from the edge at which the link samples ``bi_req_valid`` to the edge at which it launches the response. The block adds 3 cycles out and 4 back, 207 in all, and the link may give at most 255 credits (datasheet, sections 6.2 and 6.3).
      - the link model of ``binv_rate`` and ``binv_peak``
 
+
+5.3 Response merge turn
+-----------------------
+
+The release 2.0 RTL met 0.64 back-invalidations per cycle but refused 3
+request cycles in 5,000, all while a slice waited for response credits. The
+response merge therefore gives every other grant to queues holding three or
+four responses (specification, section 2.3). The change was read once by a
+reviewer with no part in it, given the requirements, the changed text and
+the RTL. Its finding is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RM-1
+     - The first form alternated the turn on every cycle. With the output queue full and mesh credits arriving only on odd cycles, every grant fell on a full-queue turn, so a slice with one or two queued responses was passed by 9,612 grants in 20,000 cycles and its lookup was never answered. Full-queue picks also moved the plain round-robin's pointer back below the waiting queue.
+     - high
+     - The turn alternates on grants, and full-queue picks keep a pointer of their own, so a waiting queue is passed by at most 15 grants (specification, section 2.3).
+     - bench ``response_turn`` (mesh credits at a period of 2 and of 4 in each phase, one slice with one and then two responses while the others are loaded, its response latency against the bound)

@@ -430,8 +430,9 @@ credits make a loop of about seven cycles, so a slice completes at most four
 lookups in seven cycles. With addresses spread over the slices the block
 completes one lookup per cycle. Because requests are accepted in arrival
 order, a slice that has run out of response credits stops the request port
-for every slice, so the response merge serves slices whose queues hold three
-or more responses in every other cycle.
+for every slice, so the response merge gives every other grant to slices
+whose queues hold three or more responses. A slice's response is passed by
+at most 15 grants to other slices.
 
 Every back-invalidation spends one link credit and holds one tracker entry
 until its response. The link's round trip T is counted from the edge at

@@ -116,12 +116,16 @@ arbiter moves one head per cycle into the merge register (edge 7) while the
 empty queue is bypassed at each step, so an uncontended response takes
 exactly these three edges.
 
-In every other cycle the arbiter picks only among queues that hold three or
-four entries, if there are any, still in round-robin order. At one lookup
-per cycle the plain round-robin could leave a slice with a full queue and
-no response credit while the steering, which keeps the arrival order,
-refused requests behind it. An uncontended response is never delayed by
-this rule, and a queue with fewer entries waits at most one extra turn.
+Every other grant is made only among queues that hold three or four
+entries, if there are any, in a round-robin order with a pointer of its
+own. At one lookup per cycle the plain round-robin could leave a slice with
+a full queue and no response credit while the steering, which keeps the
+arrival order, refused requests behind it. The other grants are a plain
+round-robin over every queue that holds an entry, so a waiting queue is
+passed by at most 7 plain and 8 full-queue grants, 15 in all. The turn
+alternates on grants rather than cycles, because with mesh credits at an
+even period a turn kept by cycles gave every grant to the full queues. An
+uncontended response is never delayed by this rule.
 
 2.4 Back-invalidation path
 --------------------------

@@ -85,20 +85,24 @@ module sf_response_merge (
     // ------------------------------------------------------------------------
 
     reg  [7:0]  priority_mask;
+    reg  [7:0]  urgent_mask;
+    reg         urgent_turn;
     reg         merge_valid;
     reg  [26:0] merge_data;
     reg  [2:0]  output_count;
 
-    reg        urgent_turn;
-
     // At one lookup per cycle the plain round-robin can leave a slice with
     // three or four responses queued and no response credit, and the
-    // in-order steering then refuses requests behind it. Every other cycle
-    // the pick is made among such queues only, which never delays an
-    // uncontended response.
+    // in-order steering then refuses requests behind it. Every other grant
+    // is made among such queues only, with a pointer of its own, so the
+    // plain round-robin still serves every ready queue on the other grants
+    // and an uncontended response is never delayed. The turn follows grants,
+    // not cycles, because mesh credits at an even period would otherwise
+    // give every grant to the full queues.
     wire       any_urgent     = (queue_urgent != 8'd0);
-    wire [7:0] candidates     = (urgent_turn & any_urgent) ? queue_urgent : queue_ready;
-    wire [7:0] masked_request = candidates & priority_mask;
+    wire       urgent_pick    = urgent_turn & any_urgent;
+    wire [7:0] candidates     = urgent_pick ? queue_urgent : queue_ready;
+    wire [7:0] masked_request = candidates & (urgent_pick ? urgent_mask : priority_mask);
     wire [7:0] masked_first   = masked_request & (~masked_request + 8'd1);
     wire [7:0] plain_first    = candidates & (~candidates + 8'd1);
     wire [7:0] pick           = (masked_request != 8'd0) ? masked_first : plain_first;
@@ -121,11 +125,17 @@ module sf_response_merge (
     always @(posedge clk) begin
         if (reset) begin
             priority_mask <= 8'd0;
-            merge_valid   <= 1'b0;
+            urgent_mask   <= 8'd0;
             urgent_turn   <= 1'b0;
+            merge_valid   <= 1'b0;
         end else begin
-            urgent_turn <= ~urgent_turn;
             if (grant != 8'd0) begin
+                urgent_turn <= ~urgent_turn;
+            end
+            if ((grant != 8'd0) & urgent_pick) begin
+                urgent_mask <= ~(grant | (grant - 8'd1));
+            end
+            if ((grant != 8'd0) & ~urgent_pick) begin
                 priority_mask <= ~(grant | (grant - 8'd1));
             end
             merge_valid <= (grant != 8'd0);
