@@ -630,35 +630,121 @@ slice and 1.5% at the top, because the drops add.
 9. Protocol models
 ==================
 
-Two Murphi models checked the slice protocol before its RTL was written. Both
-run with ``make model`` (rumur, four threads) and take about four minutes
-each. Neither is run in CI.
+Two Murphi models check the slice protocol and the credit rule. Both run
+with ``make model`` (rumur, four threads) outside CI, and each must finish
+within five minutes. The figures below are from ``make model`` on the release
+2.0 models (message model at commit 9bf4961).
 
-The message model has two slices, each with one set of two ways and three
-lines, two agents, one tracker entry and a retry queue of two per slice, one
-link credit with the manager's reserve, recall and age rules, the link round
-trip, and one tag or state parity error per run. Grants travel to the agents
-unordered against back-invalidations, and the agents follow the discard rule
-of interface section 3.3. A message that a state does not expect is an error.
-It checks ownership (every agent copy is covered by a presence bit, a pending
-back-invalidation or a poisoned way), that no grant is given while a
-back-invalidation of its line is unanswered, per-set order, credit age order,
-credit conservation and stuck states. To stay within five minutes it allows 5
-requests a run with one outstanding per requester (a request sent again after
-a discarded grant counts against them while any are left), sends host snoops
-to slice 0 only and as ``SNOOP_INV`` only, models no reset, joins the merge
-and the link into one stage, has one credit (so the stale-ask race of several
-credits is not explored) and checks no livelock. A separate run that asks
-whether completion stays reachable passes too, but takes 24 minutes.
+=============  ==========  ===========  =====
+Model          States      Rules fired  Time
+=============  ==========  ===========  =====
+sf_message      4,606,286   20,132,199  177 s
+sf_pipeline    11,242,216   95,058,000  271 s
+=============  ==========  ===========  =====
+
+9.1 Message model
+-----------------
+
+The message model has two slices, each with two tracker entries and a retry
+queue of three, and three link credits shared by the credit manager of
+section 2.5 with held counts of 0 to 2, live asks, the reserve and the
+recall. Slice 0 has two sets and slice 1 one, each of one way with two
+lines, so that slice 0 can hold two credits for waiters in different sets.
+Two agents make requests, agent 0 from two request ports. The ask, its stamp
+and the grant are registered samples that may lag by any number of steps,
+which covers the three-cycle loop. The link gives its three credits one at a
+time after reset, answers back-invalidations in any order and returns each
+credit with the answer. Grants travel to the agents unordered against
+back-invalidations, and the agents follow the discard rule of interface
+section 3.3. The filter starts warm, each set holding a line that both
+agents share. A message that a state does not expect is an error.
+
+The model checks the following:
+
+* ownership: every agent copy, and every grant on its way that the agent
+  will keep, is covered by a presence bit, a back-invalidation not yet
+  applied or a snoop still to be applied
+* no grant while a back-invalidation of its line is unanswered
+* per-set order
+* credit conservation: the credits given equal those the link still owes,
+  those free in the manager, those held by slices and those on the link with
+  a back-invalidation, and the manager's count for each slice equals its
+  grant on the loop plus the credits it holds
+* credit age order, below
+* stuck states: every state can take a step until all requests have
+  completed
+
+Credit age order is an invariant over the stamps of waiting requests. In a
+slice, no waiter without a credit is older than one with a credit set aside.
+Across slices, each grant records the oldest live ask of another eligible
+slice that it passed over, and the credit must serve a request older than
+that ask for as long as that ask waits. A credit can still serve a younger
+request when the older ask was not yet live at the manager, which is the
+window of the ask loop that interface section 5 states.
+
+To stay within five minutes the model leaves out the following:
+
+* more than 4 requests a run and more than one outstanding per request
+  port (a request sent again after a discarded grant counts against the 4
+  while any are left)
+* other traffic than exclusive reads, reads and evicts from both agents to
+  set 0 of slice 0, reads from agent 1 to set 1, and reads from agent 0's
+  second port to slice 1
+* host snoops, parity errors, poisoned ways and the victim choice among
+  ways, which the release 1.1 model covered with one credit (commit 8e06ccd)
+* reset
+* the merge stage: the manager stops counting a credit when the slice sends
+  its back-invalidation, a cycle before the merge register takes it, and the
+  merge's entry for each slice is not modelled, so only the RTL's assertion
+  checks that it is never overwritten
+* the delay of a returned credit and of the recall
+* livelock
+
+Each set has one way and a credit waiter is always the oldest request to its
+set, so with two sets and two tracker entries a waiter never lacks a tracker
+entry. The model therefore never reaches the tracker condition of the ask
+and the recall, nor a slice that asks while it holds two credits, and the
+bench covers both. A separate run with the property that completion stays
+reachable from every state passed in 533 s on the same model and is not
+part of ``make model``. It was seen to fail on a manager that never grants to
+slice 1.
+
+The case of three credits on the loop is reached. Slice 0 waits with stamps
+10 and 12 (ranks 0 and 2 in the model) and slice 1 with stamp 11, the manager
+has seen both asks and granted the first credit to stamp 10, and the other two
+credits arrive while that grant is on the loop. A temporary invariant that
+failed in this state, 12 steps from reset, showed it reachable. The age order
+then holds on every path from it, so stamp 10 gets exactly one credit and
+stamp 11 is served before stamp 12.
+
+Each new check was seen to fail once with the rule broken on purpose, as the
+table shows, and the rule was then restored. In the first row the manager
+takes an ask as live again as soon as its grant reaches the slice, so a
+stale ask draws a second credit.
+
+===================================  ====================================================================  =======
+Rule broken                          Model printed                                                         States
+===================================  ====================================================================  =======
+Stale ask live when its grant lands  ``credit age order: a grant that passed a live ask found no waiter``   27,346
+Grant to the youngest live ask       ``invariant "credit age order" failed``                                 7,314
+Credit kept by its first waiter      ``invariant "credit age order" failed``                               747,865
+No stale mark at the agent           ``invariant "grant in flight tracked" failed``                         21,984
+No grant ever to slice 1             ``deadlock``                                                           91,232
+Answer keeps its link credit         ``invariant "credit conservation" failed``                                827
+Reserve to a slice holding one       ``second grant on the loop``                                            1,510
+===================================  ====================================================================  =======
 
 The discard rule does not bound the number of discards. When more lines
 contend for a set than it has usable ways, for example after tag errors have
 poisoned three of its ways, two agents can evict each other's line while each
 other's grant travels, and their requests can be sent again for as long as
-that lasts. With every way usable the model saw at most two discards in a
-run. Holding a back-invalidation in the slice until its earlier responses
-have left the block would shorten the window but not close it, since the
-mesh delays grants too. The design leaves this open.
+that lasts. With every way usable the release 1.1 model saw at most two
+discards in a run. Holding a back-invalidation in the slice until its
+earlier responses have left the block would shorten the window but not
+close it, since the mesh delays grants too. The design leaves this open.
+
+9.2 Pipeline model
+------------------
 
 The pipeline model runs one slice cycle by cycle with two sets of two ways,
 pLRU bits, one tracker entry, the retry queue of two with its ready flags,
@@ -670,8 +756,12 @@ It reduces the opcodes to a read and an evict, leaves out parity, gives the
 credit freely, and assumes that the oldest ready slot's data is read out
 ahead, which the RTL's replay register does.
 
-The models found four faults in the rules as first drafted. Each is now a
-rule of the design or of its partners, and a test case in ``tests/cases``.
+9.3 Findings
+------------
+
+The models found four faults in the rules of release 1.0 as first drafted,
+and one in the credit rule of release 2.0. Each is now a rule of the design
+or of its partners, and a test case in ``tests/cases``.
 
 =============================  =================================================
 Fault found                    Rule now
@@ -689,9 +779,29 @@ slot, which then never woke
 A younger lookup took a new    A lookup takes the held credit only if no older
 credit ahead of an older       slot waits for one (section 3.4)
 waiting slot
+A replay that came back        The credits that a slice holds serve its oldest
+needing a credit was older     waiters at every moment, so a credit set aside
+than a waiter that already     moves to an older request that starts waiting
+had one set aside              (``protocol_older_replay_needs_credit``)
 =============================  =================================================
 
 Decisions that the models' writer had to make are part of sections 3 and 4:
 the order of the retry reasons, the repair of parity errors before the lookup
 runs again, the victim choice with poisoned ways, and the resource hold's
-release at edge 5.
+release at edge 5. The release 2.0 credit rule needed these as well:
+
+* An ask is live again only from the first sample that the manager takes
+  after its grant has reached the slice. The RTL can meet this by ignoring a
+  slice's ask for the length of the loop after each grant to it.
+* An ask that is not live still counts as an ask for the reserve and the
+  recall, so no reserve goes out while it stands. The model passes with
+  either choice. This one keeps a reserve away from a slice whose younger
+  lookup could spend it while the waiter behind the stale ask is not yet
+  seen.
+* A slice asks only while it has more free tracker entries than credits set
+  aside. A held credit that is not set aside is spare, and it is returned
+  while any slice asks.
+* A new lookup can spend only a spare credit. A waiter spends the credit set
+  aside for it, and the oldest waiter with a credit replays first.
+* A reserve goes only to a slice whose count is 0, and a grant on the loop
+  counts.
