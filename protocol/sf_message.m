@@ -707,7 +707,7 @@ end;
 -- Requests from the mesh
 -- ----------------------------------------------------------------------------
 
-procedure Issue(r: requester_t; s: slice_t; e: set_t; t: tag_t; op: opcode_t);
+procedure SendRequest(r: requester_t; s: slice_t; e: set_t; t: tag_t; op: opcode_t);
 begin
   if op = EVICT then
     holds[AgentOf(r)][s][e][t] := false;
@@ -743,7 +743,7 @@ ruleset r: 0..1; t: tag_t; op: opcode_t do
     Allowed(r, 0, 0, t, op)
   ==>
   begin
-    Issue(r, 0, 0, t, op);
+    SendRequest(r, 0, 0, t, op);
   end;
 endruleset;
 
@@ -752,14 +752,14 @@ ruleset t: tag_t do
     Allowed(1, 0, 1, t, RD_SHARED)
   ==>
   begin
-    Issue(1, 0, 1, t, RD_SHARED);
+    SendRequest(1, 0, 1, t, RD_SHARED);
   end;
 
   rule "request to slice 1"
     Allowed(2, 1, 0, t, RD_SHARED)
   ==>
   begin
-    Issue(2, 1, 0, t, RD_SHARED);
+    SendRequest(2, 1, 0, t, RD_SHARED);
   end;
 endruleset;
 
