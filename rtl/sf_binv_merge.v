@@ -68,9 +68,15 @@ module sf_binv_merge (
 
 `ifndef SYNTHESIS
             // Entry overwritten before it left
-            always @(posedge clk) begin
-                if (!reset && binv_valid[k] && second_valid && !grant[k]) begin
-                    $error("sf_binv_merge: back-invalidation of slice %0d overwrites an entry that has not left", k);
+            // Checked from the first reset on, because gate-level runs start
+            // from random register contents
+            initial begin
+                wait (reset);
+                forever begin
+                    @(posedge clk);
+                    if (!reset && binv_valid[k] && second_valid && !grant[k]) begin
+                        $error("sf_binv_merge: back-invalidation of slice %0d overwrites an entry that has not left", k);
+                    end
                 end
             end
 `endif

@@ -169,12 +169,18 @@ module sf_credit_manager (
 
 `ifndef SYNTHESIS
             // Held count out of range
-            always @(posedge clk) begin
-                if (!reset && ({1'b0, held} + {2'd0, grant[k]} < {2'd0, arrived[k]} + {2'd0, returned[k]})) begin
-                    $error("sf_credit_manager: held credits of slice %0d go below 0", k);
-                end
-                if (!reset && ({1'b0, held} + {2'd0, grant[k]} - {2'd0, arrived[k]} - {2'd0, returned[k]} > 3'd2)) begin
-                    $error("sf_credit_manager: held credits of slice %0d go above 2", k);
+            // Checked from the first reset on, because gate-level runs start
+            // from random register contents
+            initial begin
+                wait (reset);
+                forever begin
+                    @(posedge clk);
+                    if (!reset && ({1'b0, held} + {2'd0, grant[k]} < {2'd0, arrived[k]} + {2'd0, returned[k]})) begin
+                        $error("sf_credit_manager: held credits of slice %0d go below 0", k);
+                    end
+                    if (!reset && ({1'b0, held} + {2'd0, grant[k]} - {2'd0, arrived[k]} - {2'd0, returned[k]} > 3'd2)) begin
+                        $error("sf_credit_manager: held credits of slice %0d go above 2", k);
+                    end
                 end
             end
 `endif
@@ -197,9 +203,15 @@ module sf_credit_manager (
 
 `ifndef SYNTHESIS
     // Grant from an empty pool
-    always @(posedge clk) begin
-        if (!reset && (grant != 8'd0) && (credits_free == 8'd0)) begin
-            $error("sf_credit_manager: credit granted from an empty pool");
+    // Checked from the first reset on, because gate-level runs start
+    // from random register contents
+    initial begin
+        wait (reset);
+        forever begin
+            @(posedge clk);
+            if (!reset && (grant != 8'd0) && (credits_free == 8'd0)) begin
+                $error("sf_credit_manager: credit granted from an empty pool");
+            end
         end
     end
 `endif

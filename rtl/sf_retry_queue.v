@@ -353,12 +353,18 @@ module sf_retry_queue (
 
 `ifndef SYNTHESIS
     // Held count out of range
-    always @(posedge clk_mesh) begin
-        if (!rst_mesh && ({1'b0, held} + {2'd0, grant_in} < {2'd0, credit_use} + {2'd0, credit_return})) begin
-            $error("sf_retry_queue: held link credits go below 0");
-        end
-        if (!rst_mesh && (held_left == 2'd2) && grant_in) begin
-            $error("sf_retry_queue: held link credits go above 2");
+    // Checked from the first reset on, because gate-level runs start
+    // from random register contents
+    initial begin
+        wait (rst_mesh);
+        forever begin
+            @(posedge clk_mesh);
+            if (!rst_mesh && ({1'b0, held} + {2'd0, grant_in} < {2'd0, credit_use} + {2'd0, credit_return})) begin
+                $error("sf_retry_queue: held link credits go below 0");
+            end
+            if (!rst_mesh && (held_left == 2'd2) && grant_in) begin
+                $error("sf_retry_queue: held link credits go above 2");
+            end
         end
     end
 `endif

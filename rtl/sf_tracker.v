@@ -95,9 +95,15 @@ module sf_tracker #(
 
 `ifndef SYNTHESIS
     // Allocation with no entry free
-    always @(posedge clk_mesh) begin
-        if (!rst_mesh && allocate && !free_any) begin
-            $error("sf_tracker: entry allocated while none is free");
+    // Checked from the first reset on, because gate-level runs start
+    // from random register contents
+    initial begin
+        wait (rst_mesh);
+        forever begin
+            @(posedge clk_mesh);
+            if (!rst_mesh && allocate && !free_any) begin
+                $error("sf_tracker: entry allocated while none is free");
+            end
         end
     end
 `endif
