@@ -117,9 +117,55 @@ proc out_and_back {members middle direction} {
     return [concat [snake $north $direction] [snake $south $back]]
 }
 
+# A synchronizer's first stage may feed only its own second stage, so the
+# second stage follows it in the chain, taken from the other chain if the
+# split put it there.
+proc pair_synchronizers {first_list second_list} {
+    upvar 1 $first_list order
+    upvar 1 $second_list other
+    set seconds {}
+    foreach inst $order {
+        set name [$inst getName]
+        if {[string match $::sync_first_stage $name]} {
+            lappend seconds $::instance_of([string map {stage_1 stage_2} $name])
+        }
+    }
+
+    set result {}
+    foreach inst $order {
+        if {[lsearch -exact $seconds $inst] >= 0} {
+            continue
+        }
+        lappend result $inst
+        set name [$inst getName]
+        if {[string match $::sync_first_stage $name]} {
+            lappend result $::instance_of([string map {stage_1 stage_2} $name])
+        }
+    }
+    set order $result
+
+    set kept {}
+    foreach inst $other {
+        if {[lsearch -exact $seconds $inst] < 0} {
+            lappend kept $inst
+        }
+    }
+    set other $kept
+}
+
+foreach inst [$block getInsts] {
+    set ::instance_of([$inst getName]) $inst
+}
+
 set register_order [snake $register_members -increasing]
-set west_order [off_synchronizer [out_and_back $west_members $spine_middle -decreasing]]
-set east_order [off_synchronizer [out_and_back $east_members $spine_middle -increasing]]
+set west_order [out_and_back $west_members $spine_middle -decreasing]
+set east_order [out_and_back $east_members $spine_middle -increasing]
+set no_other {}
+pair_synchronizers register_order no_other
+pair_synchronizers west_order east_order
+pair_synchronizers east_order west_order
+set west_order [off_synchronizer $west_order]
+set east_order [off_synchronizer $east_order]
 
 # ============================================================================
 # Lockup latch
