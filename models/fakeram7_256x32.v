@@ -32,6 +32,14 @@ module fakeram7_256x32 (
 `endif
             end
         end
+`ifdef SF_SRAM_UPSET
+        // A stored word flipped while the set is idle
+        if (sf_tb_pkg::sram_flip_mask != 32'd0 && memory[sf_tb_pkg::sram_flip_set] == sf_tb_pkg::sram_flip_word
+            && !(ce_in && we_in && addr_in == sf_tb_pkg::sram_flip_set)) begin
+            memory[sf_tb_pkg::sram_flip_set] <= sf_tb_pkg::sram_flip_word ^ sf_tb_pkg::sram_flip_mask;
+            sf_tb_pkg::sram_flip_mask = 32'd0;
+        end
+`endif
     end
 
 endmodule

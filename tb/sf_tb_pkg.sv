@@ -31,6 +31,13 @@ package sf_tb_pkg;
   // any way. The model clears it once it has made the flip.
   bit [31:0] sram_upset = 32'd0;
 
+  // Bits to flip in a stored word at once: the tag macro that holds
+  // sram_flip_word at address sram_flip_set flips them at its next edge and
+  // clears sram_flip_mask. The word must be unique among the 32 macros.
+  bit [31:0] sram_flip_mask = 32'd0;
+  bit [7:0]  sram_flip_set = 8'd0;
+  bit [31:0] sram_flip_word = 32'd0;
+
   // ==========================================================================
   // Registers
   // ==========================================================================
