@@ -282,6 +282,7 @@ module snoop_filter_tb;
   longint  responses_total = 0;
   longint  requests_total = 0;
   bit [3:0] holdings [longint];
+  bit       grant_discarded [int];
 
   // Back-invalidation records, made by observation or by the model
   typedef struct packed {
@@ -391,6 +392,7 @@ module snoop_filter_tb;
     outstanding.delete();
     set_order.delete();
     holdings.delete();
+    grant_discarded.delete();
     binv_table.delete();
     set_binvs.delete();
     for (int s = 0; s < slice_count; s++) begin
@@ -401,6 +403,7 @@ module snoop_filter_tb;
     end
     model.reset();
     sf_tb_pkg::sram_upset = 32'd0;
+    sf_tb_pkg::sram_flip_mask = 32'd0;
     agents_reset();
   endfunction
 
@@ -516,6 +519,18 @@ module snoop_filter_tb;
     return covered;
   endfunction
 
+  // An agent whose read of a line is open when a back-invalidation of that
+  // line reaches it discards the grant (interface datasheet, section 3.3).
+  // The agent model does this itself, so this is for runs without it.
+  function automatic void discard_grants(bit [34:0] la, bit [3:0] agents);
+    foreach (outstanding[txn]) begin
+      if (outstanding[txn].la == la && agents[outstanding[txn].agent]
+          && (outstanding[txn].op == OP_RD_SHARED || outstanding[txn].op == OP_RD_OWN)) begin
+        grant_discarded[txn] = 1'b1;
+      end
+    end
+  endfunction
+
   // Every agent copy is in the presence vector, a pending back-invalidation
   // or a poisoned set
   function automatic void check_holding(bit [34:0] la);
@@ -613,9 +628,12 @@ module snoop_filter_tb;
     // Agents' copies
     if (!holdings.exists(longint'(lookup.la))) holdings[longint'(lookup.la)] = 4'b0000;
     case (lookup.op)
-      OP_RD_SHARED: holdings[longint'(lookup.la)] = holdings[longint'(lookup.la)] | (4'b0001 << lookup.agent);
+      OP_RD_SHARED: begin
+        if (!grant_discarded.exists(txn)) holdings[longint'(lookup.la)] = holdings[longint'(lookup.la)] | (4'b0001 << lookup.agent);
+      end
       OP_RD_OWN: begin
-        holdings[longint'(lookup.la)] = (holdings[longint'(lookup.la)] & ~data[19:16]) | (4'b0001 << lookup.agent);
+        holdings[longint'(lookup.la)] = holdings[longint'(lookup.la)] & ~data[19:16];
+        if (!grant_discarded.exists(txn)) holdings[longint'(lookup.la)] |= 4'b0001 << lookup.agent;
       end
       OP_EVICT: begin
         if (holdings.exists(longint'(lookup.la))) holdings[longint'(lookup.la)] &= ~(4'b0001 << lookup.agent);
@@ -629,6 +647,7 @@ module snoop_filter_tb;
     else check_holding(lookup.la);
 
     outstanding.delete(txn);
+    grant_discarded.delete(txn);
     done_at[txn]   = launch;
     done_data[txn] = data;
   endfunction
@@ -966,6 +985,7 @@ module snoop_filter_tb;
             if (holdings.exists(longint'(binv_table[id].la))) begin
               holdings[longint'(binv_table[id].la)] &= ~binv_table[id].agents;
             end
+            if (!agents_on) discard_grants(binv_table[id].la, binv_table[id].agents);
             agents_invalidate(binv_table[id].la, binv_table[id].agents);
           end
           bresp_total++;
@@ -994,6 +1014,10 @@ module snoop_filter_tb;
 
   int reg_reset_age = 0;
 
+  // Mesh cycle at the register edge that takes an access. The block samples
+  // the registers at the third mesh edge after it.
+  longint reg_taken_at = 0;
+
   always @(posedge clk_reg) begin
     if (!rst_reg_n) begin
       reg_reset_age <= reg_reset_age + 1;
@@ -1008,16 +1032,20 @@ module snoop_filter_tb;
     int waited;
     completed = 1'b0;
     rdata     = '0;
+    // The request is driven away from the clock edge, so that the block
+    // samples it at the next edge in every simulator
     @(posedge clk_reg);
     if (!rst_reg_n) return;
-    reg_req   <= 1'b1;
-    reg_write <= write;
-    reg_addr  <= address;
-    reg_wdata <= wdata;
+    #1.0;
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = wdata;
     waited = 0;
     do begin
       @(posedge clk_reg);
       waited++;
+      if (waited == 2) reg_taken_at = cycle;
     end while (reg_ack !== 1'b1 && rst_reg_n && waited < 400);
     if (!rst_reg_n) begin
       reg_req <= 1'b0;
@@ -1165,31 +1193,102 @@ module snoop_filter_tb;
     end
   endtask
 
-  // Link credits held in the block equal those the link has given
-  task automatic check_link_credits(string where);
+  // ==========================================================================
+  // Credit registers
+  // ==========================================================================
+
+  // CREDITS [7:0] is the manager's pool and [9+2s:8+2s] the credits held
+  // by slice s. STATUS [8+s] is set while slice s holds any.
+  int credit_pool = 0;
+  int credit_held [8];
+  int credit_held_total = 0;
+
+  function automatic void decode_credits(bit [31:0] credits);
+    credit_pool = int'(credits[7:0]);
+    credit_held_total = 0;
+    for (int s = 0; s < slice_count; s++) begin
+      credit_held[s] = int'(credits[8 + 2 * s +: 2]);
+      credit_held_total += credit_held[s];
+    end
+  endfunction
+
+  function automatic string held_text();
+    string text;
+    text = "";
+    for (int s = 0; s < slice_count; s++) text = {text, $sformatf("%0d", credit_held[s])};
+    return text;
+  endfunction
+
+  // Both registers at a point where nothing moves the credits
+  task automatic read_credits(string where);
     bit [31:0] status;
     bit [31:0] credits;
     reg_read32(REG_STATUS, status);
     reg_read32(REG_CREDITS, credits);
-    if (int'(credits[7:0]) + popcount8(status[15:8]) != link_credits_out) begin
-      fail($sformatf("%s: CREDITS %0d plus %0d held by slices, but the link has given %0d",
-                     where, credits[7:0], popcount8(status[15:8]), link_credits_out));
+    decode_credits(credits);
+    if (credits[31:24] != 8'h00) fail($sformatf("%s: CREDITS %h has reserved bits set", where, credits));
+    for (int s = 0; s < slice_count; s++) begin
+      if (credit_held[s] > 2) fail($sformatf("%s: slice %0d holds %0d credits, two at most", where, s, credit_held[s]));
+      if (status[8 + s] != (credit_held[s] != 0)) begin
+        fail($sformatf("%s: STATUS %h and CREDITS %h disagree on slice %0d", where, status, credits, s));
+      end
     end
   endtask
 
-  // Wait for the walk and the reserve credits
+  // Pool and held counts as expected, held given one digit a slice
+  task automatic expect_credits(string where, int pool, string held);
+    read_credits(where);
+    if (credit_pool != pool || held_text() != held) begin
+      fail($sformatf("%s: pool %0d, slices 0 to 7 hold %s; expected pool %0d, held %s", where, credit_pool, held_text(), pool, held));
+    end
+  endtask
+
+  // With nothing waiting the block holds what the link has given, and
+  // every credit that a slice holds is its one reserve
+  task automatic check_link_credits(string where);
+    int reserves;
+    read_credits(where);
+    if (credit_pool + credit_held_total != link_credits_out) begin
+      fail($sformatf("%s: CREDITS pool %0d plus %0d held by slices, but the link has given %0d",
+                     where, credit_pool, credit_held_total, link_credits_out));
+    end
+    reserves = (link_credits_out < slice_count) ? link_credits_out : slice_count;
+    for (int s = 0; s < slice_count; s++) begin
+      if (credit_held[s] > 1) fail($sformatf("%s: slice %0d holds %0d credits with nothing waiting", where, s, credit_held[s]));
+    end
+    if (credit_held_total != reserves) begin
+      fail($sformatf("%s: slices hold %s, %0d reserves where %0d credits allow %0d", where, held_text(),
+                     credit_held_total, link_credits_out, reserves));
+    end
+  endtask
+
+  // Wait for the walk and the reserve credits, one to each of the
+  // lowest-numbered slices as far as the link's credits go
+  function automatic string reserve_text(int depth);
+    string text;
+    text = "";
+    for (int s = 0; s < slice_count; s++) text = {text, (s < depth) ? "1" : "0"};
+    return text;
+  endfunction
+
   task automatic wait_ready();
     bit [31:0] status;
+    bit [31:0] credits;
     int        tries;
     int        reserves;
-    reserves = (link_depth < 8) ? link_depth : 8;
+    reserves = (link_depth < slice_count) ? link_depth : slice_count;
     tries = 0;
     do begin
       reg_read32(REG_STATUS, status);
+      reg_read32(REG_CREDITS, credits);
+      decode_credits(credits);
       tries++;
-    end while ((status[7:0] != 8'hFF || popcount8(status[15:8]) != reserves) && tries < 20);
+    end while ((status[7:0] != 8'hFF || held_text() != reserve_text(reserves) || credit_pool != link_depth - reserves) && tries < 20);
     if (status[7:0] != 8'hFF) fail($sformatf("STATUS %h: slices not initialized", status));
-    if (popcount8(status[15:8]) != reserves) fail($sformatf("STATUS %h: expected %0d reserve credits", status, reserves));
+    if (held_text() != reserve_text(reserves) || credit_pool != link_depth - reserves) begin
+      fail($sformatf("CREDITS %h: pool %0d, slices hold %s; expected pool %0d and reserves %s", credits, credit_pool,
+                     held_text(), link_depth - reserves, reserve_text(reserves)));
+    end
   endtask
 
   task automatic mesh_reset(int length);
@@ -1812,7 +1911,7 @@ module snoop_filter_tb;
     check_drained("credit burst");
     wait_cycles(40);
     check_link_credits("credit burst");
-    reg_expect(REG_STATUS, 32'h0000FFFF, 32'h0000FFFF, "reserves after the burst");
+    expect_credits("reserves after the burst", link_credits_out - 8, "11111111");
   endtask
 
   // ==========================================================================
@@ -2212,11 +2311,13 @@ module snoop_filter_tb;
     txn = send(OP_RD_OWN, line_address(6, 77, 24'h005001), 0);
     wait_txn(txn);
     wait_cycles(10);
+    reg_write32(REG_RETRIES, 32'h0);
     txn = send(OP_RD_SHARED, line_address(6, 77, 24'h005002), 3);
     wait_txn(txn, 1000);
     if (latency_of(txn) < 200) fail("a lookup completed before the state repair's back-invalidation was answered");
     expect_log(1'b1, 1'b1, 6, 77, 1, "state error");
     reg_expect(REG_ERR_COUNT, 2, 32'hFFFFFFFF, "two errors");
+    reg_expect(REG_RETRIES, 2, 32'hFFFFFFFF, "retry passes of one state repair");
 
     // A second error made by the repair write itself is found on the next
     // pass, so the lookup completes only after both repairs
@@ -2842,6 +2943,16 @@ module snoop_filter_tb;
   // Test: register port
   // ==========================================================================
 
+  // CREDITS with one reserve in each of the first slices
+  function automatic bit [31:0] reserve_word(int reserves, int pool);
+    bit [31:0] word;
+    word = 32'(pool) & 32'hFF;
+    for (int s = 0; s < slice_count; s++) begin
+      if (s < reserves) word[8 + 2 * s] = 1'b1;
+    end
+    return word;
+  endfunction
+
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] pattern;
@@ -2856,7 +2967,7 @@ module snoop_filter_tb;
     wait_ready();
     reg_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
     reserves = (link_depth < 8) ? link_depth : 8;
-    reg_expect(REG_CREDITS, 32'(link_depth - reserves), 32'h000000FF, "CREDITS after reset");
+    reg_expect(REG_CREDITS, reserve_word(reserves, link_depth - reserves), 32'hFFFFFFFF, "CREDITS after reset");
     reg_expect(REG_SCRATCH, 0, 32'hFFFFFFFF, "SCRATCH after reset");
     reg_expect(REG_INJECT, 0, 32'h1FF, "INJECT after reset");
     reg_expect(REG_LOOKUPS, 0, 32'hFFFFFFFF, "LOOKUPS after reset");
@@ -2886,7 +2997,7 @@ module snoop_filter_tb;
     reg_write32(REG_STATUS, 32'h0);
     reg_expect(REG_STATUS, 32'h0000FFFF, 32'h0000FFFF, "STATUS after a write");
     reg_write32(REG_CREDITS, 32'hFF);
-    reg_expect(REG_CREDITS, 32'(link_depth - reserves), 32'h000000FF, "CREDITS after a write");
+    reg_expect(REG_CREDITS, reserve_word(reserves, link_depth - reserves), 32'hFFFFFFFF, "CREDITS after a write");
     foreach (unmapped[i]) begin
       reg_write32(unmapped[i], 32'hFFFFFFFF);
       reg_expect(unmapped[i], 0, 32'hFFFFFFFF, "unmapped address");
@@ -3015,18 +3126,69 @@ module snoop_filter_tb;
 
   bit sampling = 1'b0;
 
+  // Link credit pulses sampled by the block and back-invalidations it
+  // launched, counted since the last reset, by mesh cycle
+  longint pulses_through [longint];
+  longint launched_through [longint];
+  longint pulses_sampled = 0;
+  longint binvs_launched = 0;
+  int     balance_checks = 0;
+  int     balance_most = 0;
+
+  always @(posedge clk_mesh) begin
+    if (!partner_rst_n) begin
+      pulses_sampled = 0;
+      binvs_launched = 0;
+    end else begin
+      if (bi_req_credit === 1'b1) pulses_sampled++;
+      if (bi_req_valid === 1'b1) binvs_launched++;
+    end
+    if (sampling) begin
+      pulses_through[cycle] = pulses_sampled;
+      launched_through[cycle - 1] = binvs_launched;
+    end
+  end
+
+  // The datasheet's balance of one CREDITS read taken at mesh cycle taken:
+  // pulses up to two edges before the sampling edge, less back-invalidations
+  // launched up to the edge before it, less the credits that the read
+  // counts, lies in 0 to 16, and is 0 when nothing is launched in the 16
+  // cycles from the sampling edge on
+  function automatic void check_balance(longint taken, bit [31:0] credits);
+    longint sample;
+    longint rest;
+    sample = taken + 2;
+    if (!pulses_through.exists(sample - 2) || !launched_through.exists(sample - 1) || !launched_through.exists(sample + 15)) begin
+      fail($sformatf("CREDITS read sampled at cycle %0d: the counts around it were not recorded", sample));
+      return;
+    end
+    decode_credits(credits);
+    rest = pulses_through[sample - 2] - launched_through[sample - 1] - credit_pool - credit_held_total;
+    balance_checks++;
+    if (rest > balance_most) balance_most = int'(rest);
+    if (rest < 0 || rest > 16) begin
+      fail($sformatf("CREDITS %h sampled at cycle %0d: %0d pulses less %0d back-invalidations leaves %0d for the merge",
+                     credits, sample, pulses_through[sample - 2], launched_through[sample - 1], rest));
+    end else if (rest != 0 && launched_through[sample + 15] == launched_through[sample - 1]) begin
+      fail($sformatf("CREDITS %h sampled at cycle %0d: %0d credits unaccounted with no back-invalidation launched after it",
+                     credits, sample, rest));
+    end
+  endfunction
+
   task automatic sample_credits();
     bit [31:0] pool;
-    bit [31:0] status;
     int        in_block;
     sampling = 1'b1;
+    pulses_through.delete();
+    launched_through.delete();
     while (binv_window) begin
       in_block = link_credits_out;
       reg_read32(REG_CREDITS, pool);
-      reg_read32(REG_STATUS, status);
       if (!binv_window) break;
-      pool_sample_sum  += pool[7:0];
-      held_sample_sum  += popcount8(status[15:8]);
+      check_balance(reg_taken_at, pool);
+      decode_credits(pool);
+      pool_sample_sum  += credit_pool;
+      held_sample_sum  += credit_held_total;
       block_sample_sum += real'(in_block + link_credits_out) / 2.0;
       credit_samples++;
     end
@@ -3071,25 +3233,13 @@ module snoop_filter_tb;
     end
   endtask
 
-  // Link depth by the datasheet's rule: at least R x (t + 1 + loop) credits
-  // for R back-invalidations per cycle, where t is the link's own delay and
-  // loop the cycles that a credit spends in the block
-  real credit_loop_cycles = 12.5;
-
-  function automatic int rule_depth(real rate);
-    real need;
-    need = rate * (real'(link_credit_delay) + 1.0 + credit_loop_cycles) - 1.0e-6;
-    return $rtoi(need) + 1;
-  endfunction
-
   // Judged to three decimals, as lookups accepted over lookups offered
   function automatic bit below_exact(real ratio, real bar);
     return $rtoi(ratio * 1000.0 + 0.5) < $rtoi(bar * 1000.0 + 0.5);
   endfunction
 
-  // One measuring run from a mesh reset. A depth of 0 takes the rule's.
-  // With exact set, acceptance is judged at three decimals and answered
-  // lookups at two, otherwise acceptance at two.
+  // One measuring run from a mesh reset. With exact set, acceptance is
+  // judged at three decimals, otherwise at two.
   task automatic binv_measure(string name, real demand, int depth, bit exact);
     int     warm;
     int     window;
@@ -3124,7 +3274,6 @@ module snoop_filter_tb;
     link_latency = 200;
     link_jitter = 0;
     link_credit_delay = 4;
-    if (depth <= 0) link_depth = rule_depth(demand);
     rsp_delay = 2;
     mesh_reset(16);
     wait_ready();
@@ -3151,6 +3300,8 @@ module snoop_filter_tb;
     held_sample_sum     = 0;
     block_sample_sum    = 0.0;
     credit_samples      = 0;
+    balance_checks      = 0;
+    balance_most        = 0;
     pulse_to_binv_sum   = 0;
     pulse_to_binv_count = 0;
     pulse_to_binv_min   = -1;
@@ -3198,6 +3349,7 @@ module snoop_filter_tb;
                    name, cycles, offered, accepted, refused, answered, sent, start_open, end_open));
     note($sformatf("%s: credits on average: link %.2f returning, block %.2f (pool %.2f, slices %.2f, in flight %.2f from %0d register samples)",
                    name, link_credits, block_credits, pool_credits, held_credits, flight_credits, credit_samples));
+    note($sformatf("%s: %0d CREDITS reads balanced, at most %0d back-invalidations in the merge", name, balance_checks, balance_most));
     if (pulse_to_binv_count > 0) begin
       note($sformatf("%s: credit pulse sampled to back-invalidation sampled, in order: mean %.1f, least %0d cycles; whole loop %.1f cycles",
                      name, real'(pulse_to_binv_sum) / pulse_to_binv_count, pulse_to_binv_min,
@@ -3212,15 +3364,11 @@ module snoop_filter_tb;
     if (offered < cycles - 1 || offered > cycles + 1) begin
       fail($sformatf("%s: %0d lookups offered in %0d cycles, the load must offer one in every cycle", name, offered, cycles));
     end
-    if (exact) begin
-      if (below_exact(accepted_per_ns, 1.0)) begin
-        fail($sformatf("%s: %0d of %0d lookups accepted (%.3f per ns), %0d request cycles refused", name, accepted, offered, accepted_per_ns, refused));
-      end
-      if (below(answered_per_ns, 1.0)) fail($sformatf("%s: %.3f lookups answered per ns, below 1.00", name, answered_per_ns));
-    end else if (below(accepted_per_ns, 1.0)) begin
-      fail($sformatf("%s: %.3f lookups accepted per ns, below 1.00", name, accepted_per_ns));
+    if (exact ? below_exact(accepted_per_ns, 1.0) : below(accepted_per_ns, 1.0)) begin
+      fail($sformatf("%s: %0d of %0d lookups accepted (%.3f per ns), %0d request cycles refused", name, accepted, offered, accepted_per_ns, refused));
     end
-    if (below(binv_rate, demand)) begin
+    if (below(answered_per_ns, 1.0)) fail($sformatf("%s: %.3f lookups answered per ns, below 1.00", name, answered_per_ns));
+    if (below(binv_rate, demand) || below(demand, binv_rate)) begin
       fail($sformatf("%s: %.3f back-invalidations per cycle left the block, %.2f were demanded", name, binv_rate, demand));
     end
     drain();
@@ -3228,21 +3376,21 @@ module snoop_filter_tb;
     check_link_credits(name);
   endtask
 
-  // 0.64 of the lookups replace a way
+  // Defaults of the datasheet's table of plusargs
   task automatic test_binv_rate();
     real demand;
     int  depth;
     if (!$value$plusargs("binv_demand=%f", demand)) demand = 0.64;
-    if (!$value$plusargs("binv_credits=%d", depth)) depth = 0;
+    if (!$value$plusargs("binv_credits=%d", depth)) depth = 12;
     binv_measure("binv_rate", demand, depth, 1'b1);
   endtask
 
-  // 0.80 of the lookups replace a way, nine tenths of the tracker bound
+  // Nine tenths of the tracker bound
   task automatic test_binv_peak();
     real demand;
     int  depth;
-    if (!$value$plusargs("peak_demand=%f", demand)) demand = 0.80;
-    if (!$value$plusargs("peak_credits=%d", depth)) depth = 0;
+    if (!$value$plusargs("binv_demand=%f", demand)) demand = 0.80;
+    if (!$value$plusargs("binv_credits=%d", depth)) depth = 16;
     binv_measure("binv_peak", demand, depth, 1'b0);
   endtask
 
@@ -4105,6 +4253,7 @@ module snoop_filter_tb;
     foreach (txns[i]) wait_txn(txns[i], 300);
     foreach (order[i]) expected.push_back(order[i]);
     expect_binv_slices(first, expected, "credit waiters in retry slot 23");
+
     link_withhold = 1'b0;
     link_latency = 200;
     drain();
@@ -4169,6 +4318,7 @@ module snoop_filter_tb;
     drain();
     check_drained("wake slots");
     reg_expect(REG_RETRIES, 32'(wake_rounds * slice_count), 32'hFFFFFFFF, "RETRIES after one pass of each waiter");
+    check_link_credits("wake slots");
   endtask
 
   // ==========================================================================
