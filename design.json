@@ -69,18 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=latency",
+      "+test=latency,poison_neighbours",
       "+test=workload",
-      "+test=retry_order,credit_burst",
+      "+test=retry_order,credit_burst,credit_bursts",
       "+test=full_trackers,plru",
       "+test=parity,tracker_sets,poison_second_fault",
-      "+test=backpressure,quiet_hits",
-      "+test=mesh_reset,near_sets",
-      "+test=registers,register_reset +link_credits=12",
+      "+test=backpressure,quiet_hits,credit_order,credit_two_held",
+      "+test=mesh_reset,near_sets,credit_reset",
+      "+test=registers,register_reset,credit_recall +link_credits=12",
       "+test=stress,binv_rate,binv_peak",
       "+test=protocol",
       "+test=coherence",
-      "+test=reset_skew,credit_slots,wake_slots"
+      "+test=reset_skew,credit_slots,wake_slots,credit_depths"
     ]
   },
   "spec": "doc/specification.rst",
