@@ -8,8 +8,10 @@
 # them, and each has its own tie cell, so that an ECO frees one group's
 # inputs without touching another's.
 
-# Occupied spans of one row, in database units: placed cells, macros with
-# their halo, and hard placement blockages
+# Occupied spans of one row, in database units: placed cells, hard
+# placement blockages, and macros and regions with the halo. A region keeps
+# the placer's other cells out and is packed to its own edge, so a group
+# next to it crowds the routes at that edge.
 proc spare_row_spans {row} {
     set block [ord::get_db_block]
     set row_box [$row getBBox]
@@ -29,6 +31,13 @@ proc spare_row_spans {row} {
         set box [$blockage getBBox]
         if {![$blockage isSoft] && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
             lappend spans [list [$box xMin] [$box xMax]]
+        }
+    }
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {[$box yMin] - $halo < [$row_box yMax] && [$box yMax] + $halo > [$row_box yMin]} {
+                lappend spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+            }
         }
     }
     return $spans

@@ -129,7 +129,10 @@ set pin_table      signoff/snoop_filter.pins.csv
 
 # One group in each field of a 20 by 2 grid over the spine rows: 240 spare
 # cells, 1.5% of the 16,000 cells of the routed top. AO22x1 stands in for
-# the 2:1 multiplexer that the kit lacks.
+# the 2:1 multiplexer that the kit lacks. Groups keep 4.32 um (16 rows) from
+# the slices' pin edges and from the regions: at the register region's east
+# edge, where release 1.1 was already most crowded, two groups inside it left
+# 9 shorts after the routed-database repair.
 set spare_masters {
     NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
     AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
@@ -137,7 +140,7 @@ set spare_masters {
 set spare_tie      TIELOx1_ASAP7_75t_R
 set spare_columns  20
 set spare_rows     2
-set spare_halo     0.0
+set spare_halo     4.32
 
 # ============================================================================
 # Placement
