@@ -44,14 +44,58 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch(M8,M9)
 
 # The slices' supply pins are M5 straps under the top's M6 straps. Only
 # vias are added on M5, so the slice keeps M5 to itself. Extra M7 straps
-# carry each slice's current from M6 up to M8.
+# carry each slice's current from M6 up to M8. Each VDD strap is centred
+# over a VDD pin, every slice_strap_step pins, so that the current climbs
+# from M5 to M7 in one stack of vias and does not run along M6 first.
+set slice_master_db [[ord::get_db] findMaster $slice_master]
+set pin_centres {}
+foreach mpin [[$slice_master_db findMTerm $power_net] getMPins] {
+    foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $slice_pin_layer} {
+            lappend pin_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+set pin_centres [lsort -integer $pin_centres]
+
+# The pitch is the commonest gap between neighbouring pins, and the first
+# pin is the first of a run at that pitch, which leaves out the ring.
+array set gaps {}
+foreach left [lrange $pin_centres 0 end-1] right [lrange $pin_centres 1 end] {
+    incr gaps([expr {$right - $left}])
+}
+set pin_pitch 0
+foreach gap [array names gaps] {
+    if {$pin_pitch == 0 || $gaps($gap) > $gaps($pin_pitch)} {
+        set pin_pitch $gap
+    }
+}
+set first_pin ""
+foreach centre $pin_centres {
+    if {[lsearch -exact -integer $pin_centres [expr {$centre + $pin_pitch}]] >= 0} {
+        set first_pin $centre
+        break
+    }
+}
+if {$pin_pitch == 0 || $first_pin eq ""} {
+    error "pdn: no regular $power_net pins on $slice_pin_layer in $slice_master"
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set strap_pitch [expr {double($pin_pitch) * $slice_strap_step / $dbu}]
+
+# The grid starts with the ground strap, so the first VDD strap lies one
+# width and spacing beyond the offset.
+lassign $slice_straps layer width spacing
+set strap_offset [expr {double($first_pin) / $dbu - $width - $spacing}]
+puts [format "pdn: slice %s pins every %.3f um from %.3f um, %s straps every %.3f um from %.3f um" \
+    $power_net [expr {double($pin_pitch) / $dbu}] [expr {double($first_pin) / $dbu}] \
+    $layer $strap_pitch $strap_offset]
+
 define_pdn_grid -name slices -macro -cells [list $slice_master] \
     -voltage_domains CORE -halo [list $slice_grid_halo $slice_grid_halo]
 add_pdn_connect -grid slices -layers {M5 M6}
-foreach {layer width spacing pitch offset} $slice_straps {
-    add_pdn_stripe -grid slices -layer $layer -width $width -spacing $spacing \
-        -pitch $pitch -offset $offset
-}
+add_pdn_stripe -grid slices -layer $layer -width $width -spacing $spacing \
+    -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch(M6,M7)
 add_pdn_connect -grid slices -layers {M7 M8}
 

@@ -99,17 +99,21 @@ set cut_pitch(M6,M7)  0.078
 set cut_pitch(M8,M9)  0.114
 set slice_grid_halo   0.0
 
-# Around each slice's middle row M7 is three times denser than elsewhere.
-# Together with M8 and M9 this took the drop at 29 mW a slice from 3.3% to
-# 1.2% on the placed database. Sign-off draws a slice's current at the middle
-# row of its supply pins, so the dense straps are cut to a band of 8 um either
-# side of it, which spans three M6 straps and two M8 straps of each net. Over
-# the whole slice they cost a quarter of M7, the top's only vertical layer
-# there, and setup at the first global route fell from -108 to -420 ps.
-# layer  width  spacing  pitch  offset
-set slice_straps {
-    M7   0.544  0.192    3.6    0.9
-}
+# Around each slice's middle row M7 is denser than elsewhere. Together with
+# M8 and M9 this took the drop at 29 mW a slice from 3.3% to 1.2% on the
+# placed database. Sign-off draws a slice's current at the middle row of
+# its supply pins, so the dense straps are cut to a band of 8 um either side
+# of it, which spans three M6 straps and two M8 straps of each net. Over the
+# whole slice they cost a quarter of M7, the top's only vertical layer there,
+# and setup at the first global route fell from -108 to -420 ps. Each VDD
+# strap stands over every second VDD pin of the slice, whose pitch the grid
+# reads from the slice's abstract on slice_pin_layer. A strap over every pin
+# took 40% of M7 in the band, and the detailed route still had 281 markers,
+# most of them shorts on M6, after eight rounds.
+# layer  width  spacing
+set slice_straps      {M7 0.544 0.192}
+set slice_pin_layer   M5
+set slice_strap_step  2
 set slice_strap_band  8.0
 
 # ============================================================================
