@@ -99,17 +99,21 @@ set cut_pitch(M6,M7)  0.078
 set cut_pitch(M8,M9)  0.114
 set slice_grid_halo   0.0
 
-# Around each slice's middle row M7 is three times denser than elsewhere.
-# Together with M8 and M9 this took the drop at 29 mW a slice from 3.3% to
-# 1.2% on the placed database. Sign-off draws a slice's current at the middle
-# row of its supply pins, so the dense straps are cut to a band of 8 um either
-# side of it, which spans three M6 straps and two M8 straps of each net. Over
-# the whole slice they cost a quarter of M7, the top's only vertical layer
-# there, and setup at the first global route fell from -108 to -420 ps.
-# layer  width  spacing  pitch  offset
-set slice_straps {
-    M7   0.544  0.192    3.6    0.9
-}
+# Around each slice's middle row M7 is denser than elsewhere. Together with
+# M8 and M9 this took the drop at 29 mW a slice from 3.3% to 1.2% on the
+# placed database. Sign-off draws a slice's current at the middle row of
+# its supply pins, so the dense straps are cut to a band of 8 um either side
+# of it, which spans three M6 straps and two M8 straps of each net. Over the
+# whole slice they cost a quarter of M7, the top's only vertical layer there,
+# and setup at the first global route fell from -108 to -420 ps. Each VDD
+# strap stands over every second VDD pin of the slice, whose pitch the grid
+# reads from the slice's abstract on slice_pin_layer. A strap over every pin
+# took 40% of M7 in the band, and the detailed route still had 281 markers,
+# most of them shorts on M6, after eight rounds.
+# layer  width  spacing
+set slice_straps      {M7 0.544 0.192}
+set slice_pin_layer   M5
+set slice_strap_step  2
 set slice_strap_band  8.0
 
 # ============================================================================
@@ -129,7 +133,10 @@ set pin_table      signoff/snoop_filter.pins.csv
 
 # One group in each field of a 20 by 2 grid over the spine rows: 240 spare
 # cells, 1.5% of the 16,000 cells of the routed top. AO22x1 stands in for
-# the 2:1 multiplexer that the kit lacks.
+# the 2:1 multiplexer that the kit lacks. Groups keep 4.32 um (16 rows) from
+# the slices' pin edges and from the regions: at the register region's east
+# edge, where release 1.1 was already most crowded, two groups inside it left
+# 9 shorts after the routed-database repair.
 set spare_masters {
     NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
     AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
@@ -137,7 +144,7 @@ set spare_masters {
 set spare_tie      TIELOx1_ASAP7_75t_R
 set spare_columns  20
 set spare_rows     2
-set spare_halo     0.0
+set spare_halo     4.32
 
 # ============================================================================
 # Placement
