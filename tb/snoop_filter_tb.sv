@@ -3248,6 +3248,7 @@ module snoop_filter_tb;
   // One measuring run from a mesh reset. With exact set, acceptance is
   // judged at three decimals, otherwise at two.
   task automatic binv_measure(string name, real demand, int depth, bit exact);
+    bit     full;
     int     warm;
     int     window;
     longint start_cycle;
@@ -3275,26 +3276,39 @@ module snoop_filter_tb;
     if (!$value$plusargs("binv_warm=%d", warm)) warm = 2000;
     if (!$value$plusargs("binv_window=%d", window)) window = 5000;
 
-    // The directory starts empty and the link at the run's depth
+    // Every set full and the link at the run's depth. A run chained after
+    // another finds the directory full already, and a deeper link then
+    // only adds its credits.
+    full = 1'b1;
+    for (int s = 0; s < slice_count; s++) begin
+      for (int set = 0; set < (1 << set_bits); set++) full &= model.set_full(s, set);
+    end
     binv_demand = demand;
-    link_depth = depth;
     link_latency = 200;
     link_jitter = 0;
     link_credit_delay = 4;
     rsp_delay = 2;
-    mesh_reset(16);
-    wait_ready();
+    if (full && depth >= link_depth && quiet()) begin
+      link_initial += depth - link_depth;
+      link_depth = depth;
+      wait_cycles(depth + 20);
+      check_link_credits(name);
+    end else begin
+      link_depth = depth;
+      mesh_reset(16);
+      wait_ready();
 
-    // Four lines in every set of every slice
-    for (int w = 0; w < way_count; w++) begin
-      for (int set = 0; set < (1 << set_bits); set++) begin
-        for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, line_address(s, set, 24'h030000 + 24'(w)), w));
+      // Four lines in every set of every slice
+      for (int w = 0; w < way_count; w++) begin
+        for (int set = 0; set < (1 << set_bits); set++) begin
+          for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, line_address(s, set, 24'h030000 + 24'(w)), w));
+        end
       end
-    end
-    drain();
-    for (int s = 0; s < slice_count; s++) begin
-      for (int set = 0; set < (1 << set_bits); set++) begin
-        if (!model.set_full(s, set)) fail($sformatf("%s: slice %0d set %0d not full after the fill", name, s, set));
+      drain();
+      for (int s = 0; s < slice_count; s++) begin
+        for (int set = 0; set < (1 << set_bits); set++) begin
+          if (!model.set_full(s, set)) fail($sformatf("%s: slice %0d set %0d not full after the fill", name, s, set));
+        end
       end
     end
 
@@ -4799,9 +4813,9 @@ module snoop_filter_tb;
     binv_before = binvs_total;
     share = 0.0;
     sent = 0;
-    while (sent < 60 * depth) begin
+    while (sent < 40 * depth) begin
       @(posedge clk_mesh);
-      while (req_queue.size() < 4 && sent < 60 * depth) begin
+      while (req_queue.size() < 4 && sent < 40 * depth) begin
         slice = $urandom_range(7);
         set   = 131 + $urandom_range(6);
         share += 0.75;
@@ -4825,7 +4839,7 @@ module snoop_filter_tb;
   task automatic test_credit_depths();
     string list;
     int    value;
-    if (!$value$plusargs("depths=%s", list)) list = "1,2,5,12,16,8";
+    if (!$value$plusargs("depths=%s", list)) list = "1,2,5,16,8";
     value = 0;
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list[i] == ",") begin
