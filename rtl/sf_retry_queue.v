@@ -64,6 +64,8 @@ module sf_retry_queue (
     reg         read_credit_held;
     reg  [1:0]  held;
     reg         credit_replay_active;
+    reg  [5:0]  credit_replay_slot;
+    reg         older_waiter_seen;
     reg         credit_written;
     reg         replay_ended;
     reg  [63:0] oldest_waiter;
@@ -351,6 +353,33 @@ module sf_retry_queue (
         second_waiter <= second_grant;
     end
 
+    // A slot older than the active credit replay can start to wait for a
+    // credit after that replay was selected (its tracker wait ended and it
+    // missed). The held credit is then that slot's, so the replay finds
+    // none and waits again behind it. Age is the slot's distance from the
+    // head.
+    wire [5:0] back_distance    = update_slot - head[5:0];
+    wire       waiter_back      = slot_back & retry_credit_wait;
+    wire       select_credit    = select & |(ready_grant & slot_credit);
+    wire [5:0] replay_distance  = (select_credit ? select_slot : credit_replay_slot) - head[5:0];
+    wire       older_waiter_now = waiter_back & (back_distance < replay_distance);
+
+    always @(posedge clk_mesh) begin
+        if (select_credit) begin
+            credit_replay_slot <= select_slot;
+        end
+    end
+
+    always @(posedge clk_mesh) begin
+        if (rst_mesh) begin
+            older_waiter_seen <= 1'b0;
+        end else if (select_credit) begin
+            older_waiter_seen <= older_waiter_now;
+        end else if (credit_replay_active & older_waiter_now) begin
+            older_waiter_seen <= 1'b1;
+        end
+    end
+
 `ifndef SYNTHESIS
     // Held count out of range
     // Checked from the first reset on, because gate-level runs start
@@ -378,8 +407,10 @@ module sf_retry_queue (
     wire entry_left   = tracker_two_free | (tracker_free & !credit_use);
     wire waiters_next = waiter_any | (retry & retry_credit_wait);
 
+    wire replay_passed = older_waiter_seen | (credit_replay_active & older_waiter_now);
+
     assign credit_ready = stage3_valid & (held_left != 2'd0) & entry_left
-                        & (stage3_credit_replay | !waiters_next);
+                        & ((stage3_credit_replay & !replay_passed) | (!stage3_credit_replay & !waiters_next));
 
     // Ask while fewer credits are held than the waiters can spend. A credit
     // replay that ended at the last edge still shows in the waiter registers,
