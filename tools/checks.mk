@@ -22,7 +22,7 @@ TOP_SYNTH   := $(BUILD)/snoop_filter/synth/snoop_filter.v
 need_input = test -f $(1) || { echo "$@: missing $(1), made by $(2)" >&2; exit 1; }
 
 .PHONY: checks check-xstate check-xstate-rtl check-xstate-netlist check-vt check-withdrawn check-scan-slice \
-        check-scan-top check-flat-timing check-floorplan probe-binv-rate
+        check-scan-top check-flat-timing check-floorplan probe-binv-rate binv-table
 
 # Every check in turn, each with its log and one line of result
 CHECK_STEPS := check-xstate check-vt check-withdrawn check-floorplan check-scan-slice check-scan-top \
@@ -279,3 +279,28 @@ probe-binv-rate: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(PROBE_FILES)
 	    > $(PROBE_DIR)/run.log 2>&1; \
 	    grep -h "binv_rate:\|^FIGURE\|^ERROR\|^BENCH\|^probe:" $(PROBE_DIR)/run.log | sed 's/^\[[0-9]*\] //'; \
 	    grep -q "^probe: link credits" $(PROBE_DIR)/run.log || { echo "$@: no counts, see $(PROBE_DIR)/run.log" >&2; exit 1; }
+
+# ============================================================================
+# Rate table of the datasheet
+# ============================================================================
+
+# The bench's binv_rate run over shares of replacing lookups and link depths,
+# one line a run, for the table of the datasheet's section 6.2. A run that
+# misses its bars still prints its figures, and the table shows them.
+BINV_TABLE_DIR    := $(CHECKS)/binv_table
+BINV_TABLE_SHARES ?= 0.64 0.72 0.80 0.86 0.93
+BINV_TABLE_DEPTHS ?= 8 12 16 24
+binv_figure = $$(awk '/^FIGURE binv_rate_$(1) / {print $$3}' $$log)
+
+binv-table: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	@mkdir -p $(BINV_TABLE_DIR)
+	@printf '%-7s %-8s %-10s %-9s %-9s %s\n' share credits per_cycle accepted answered refused
+	@for share in $(BINV_TABLE_SHARES); do for depth in $(BINV_TABLE_DEPTHS); do \
+	    log=$(BINV_TABLE_DIR)/run_$${share}_$${depth}.log; \
+	    $(POPPY) sim --top snoop_filter_tb --seed 1 --timescale 1ns/1ps $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) \
+	        $(addprefix -v ,$(KIT_CELL_VERILOG)) +test=binv_rate +period_ns=1 \
+	        +binv_demand=$$share +binv_credits=$$depth > $$log 2>&1; \
+	    grep -q "^FIGURE binv_rate_refused_cycles" $$log || { echo "binv-table: no figures in $$log" >&2; exit 1; }; \
+	    printf '%-7s %-8s %-10s %-9s %-9s %s\n' $$share $$depth $(call binv_figure,per_cycle) \
+	        $(call binv_figure,lookups_per_ns) $(call binv_figure,answered_per_ns) $(call binv_figure,refused_cycles); \
+	done; done
