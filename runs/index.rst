@@ -345,3 +345,14 @@ fill. A record of each run that decided something stands beside this table.
      - n/a
      - n/a
      - ``r16_release_2_0.rst``
+   * - R30
+     - dafe8ab, a6146f7
+     - both
+     - release 2.0 bench on release 1.1's RTL (FAIL where a slice holds two) and on release 2.0's RTL of dce19a0 (all pass but ``credit_recall``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r16_release_2_0.rst``

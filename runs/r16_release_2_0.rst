@@ -87,3 +87,105 @@ The refused count of ``binv_rate`` depends on the traffic. Run alone
 cycles, so two of the eight passed. ``binv_peak`` alone gave 0.733 per
 cycle and 0.923 lookups per ns. The sign-off run, with ``stress`` before
 it and seed 1, is the one that counts.
+
+R30 The release 2.0 bench on both RTLs
+======================================
+
+The bench then followed the credit rule of the specification and the
+datasheet (sections 5, 6.2, 6.3 and 7 of the datasheet), at dafe8ab. The
+held counts come from ``CREDITS`` [9+2s:8+2s], ``binv_peak`` takes the
+datasheet's 16 credits, both measuring runs judge the rate equal to the
+demand and the answered lookups at two decimals, and every ``CREDITS`` read
+in their windows is held to the datasheet's balance. Seven directed runs
+were added: ``credit_order``, ``credit_two_held``, ``credit_recall``,
+``credit_reset``, ``credit_depths``, ``credit_bursts`` and
+``poison_neighbours`` (DR-17). They are chained into the twelve sign-off
+runs.
+
+The bench ran on release 1.1's RTL twice: as committed, where every read of
+``CREDITS`` fails because release 1.1 has no held counts there, and with the
+held flags taken from ``STATUS`` [15:8] in a copy of the bench, to see which
+checks fail where the rule itself differs. In the second form the runs of
+release 1.x's behaviour passed, ``poison_neighbours`` and ``credit_depths``
+among them, and each new run failed only where a slice would hold a second
+credit:
+
+::
+
+   three credits held: pool 0, slices 0 to 7 hold 11100000; expected pool 0, held 21000000
+   two credits for the younger slice: pool 0, slices 0 to 7 hold 11000000; expected pool 0, held 20000000
+   sixteen credits held: pool 8, slices 0 to 7 hold 11111111; expected pool 0, held 22222222
+   two credit waiters in retry slots 24 and 25: pool 0, slices 0 to 7 hold 11111111; expected pool 0, held 02020202
+   two credits after a returned one: back-invalidation 0 from slice 3 set 113, expected slice 3 set 112
+
+At 16 credits release 1.1 reached 0.735 back-invalidations per cycle and
+0.915 lookups per ns in ``binv_peak`` (426 refused cycles).
+``poison_neighbours`` was seen to fail with release 1.0's rule in the
+reference model, which repairs the six words one bit from the poisoned word
+as state errors.
+
+On the RTL of release 2.0 as it stands on its own branch (dce19a0), merged
+into a copy of the bench, every run passed but one check of
+``credit_recall``. Sign-off's bench, coverage and mutants were run on that
+copy with the failing order check reversed, so that the other checks could be
+counted. The table gives the top level's figures, with ``binv_peak`` at 16
+credits on both RTLs. Coverage and mutants are sign-off's, at dafe8ab, and the
+rates are those of the sign-off run ``stress,binv_rate,binv_peak`` at
+a6146f7 with seed 1. The slice's own sign-off configuration covered 353 of 353
+lines and 153 of 153 branches and caught 30 of 30 and 20 of 20 mutants.
+
+===============================  ========  ========================  ========================
+Figure                           Bar       Release 1.1 RTL           Release 2.0 RTL, dce19a0
+===============================  ========  ========================  ========================
+``binv_rate_per_cycle``          0.64      0.641 (R29)               0.639
+``binv_rate_lookups_per_ns``     1.000     0.999, 6 refused (R29)    1.000, 1 refused
+``binv_rate_answered_per_ns``    1.00      0.996 (R29)               0.999
+``binv_peak_per_cycle``          0.80      0.735                     0.796
+``binv_peak_lookups_per_ns``     1.00      0.915, 426 refused        0.997, 15 refused
+``binv_peak_answered_per_ns``    1.00      0.916                     0.996
+``lookup_latency_cycles``        8         8                         8
+``lookups_per_ns`` (workload)    1.000     1.000                     1.000
+lines, branches covered          90%, 90%  100%, 100% (R28)          99.5%, 99.4%
+mutants caught, all and control  85%, 70%  29 of 30, 20 of 20 (R28)  28 of 30, 20 of 20
+===============================  ========  ========================  ========================
+
+``binv_peak`` on release 2.0's RTL passes only narrowly. The same chained run
+with ``+seed=2`` to ``+seed=4`` gave 0.793, 0.786 and 0.795 back-invalidations per cycle,
+and run alone seeds 1 to 4 gave 0.788, 0.790, 0.795 and 0.795, with 13 to 97
+refused request cycles. More credits change nothing (0.787 at 20 and 24
+credits, seed 1, with 2.7 to 10.2 credits free in the pool on average), so
+the shortfall is the refused cycles, not the link.
+
+``binv_rate`` with ``+binv_credits=8`` keeps credits short and measured the
+hold H of the datasheet's rule as 12.4 cycles (release 1.x: 12.2), at 0.460
+back-invalidations per cycle. R x (t + 1 + H) then gives 12 credits for
+``binv_rate`` and 14 for ``binv_peak``, within the defaults. All 55
+``CREDITS`` reads of each window balanced, with at most 2
+back-invalidations in the merge.
+
+The failing check is the second part of ``credit_recall``. Slice 3 holds two
+credits for waiters A (set 112, older) and B (set 113), and a tag bit of set
+112 is flipped. Run alone with seed 1 and the slice's retry-queue signals
+traced, A's credit replay issued at cycle 3065,
+repaired the way and returned its credit (``crd_return`` at 3067). A replayed
+again at 3070 and was written as a credit waiter at 3072, and in that cycle
+B's credit replay issued and spent the one held credit (back-invalidation of
+set 113 at 3077). A asked at 3074, was granted at 3083 and sent its
+back-invalidation at 3091. A counts as a waiter from its stage 4 at 3071 and
+is the older, so the held credit was set aside for it (specification, section
+3.4), and only its replay may take it (datasheet, section 5). The cause is in
+the RTL.
+
+Coverage left the second entry of the back-invalidate merge unwritten
+(``sf_binv_merge.v`` lines 56 and 64), and the mutant that holds
+``second_valid`` at 0 survived. No run makes a slice's second
+back-invalidation reach the merge while its first still waits there, so the
+merge's overwrite assertion is never challenged. The other survivor is the
+one that R24 lists in ``sf_response_merge``.
+
+The twelve runs took 33.3 s of simulation in sign-off's bench at dafe8ab,
+against 27.8 s at R29, and 41.7 s in the slice's run on a loaded machine.
+After a6146f7 they take 26.4 s. Not run: the runs that the review table
+cites for RV-1 to RV-4 and RV-13 (``credit_back_to_back``,
+``credit_return_race``, ``credit_starve`` and ``credit_replay_hit``), and
+the bench on the netlists.
