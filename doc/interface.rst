@@ -481,6 +481,45 @@ Each run passes when all of these hold in its window:
   rounds to 1.00 in ``binv_peak``.
 * The lookups answered per ns round to 1.00.
 
+The table gives the rates that ``make binv-table`` measured with the
+``binv_rate`` run over a 5,000-cycle window, for shares of replacing
+lookups from 0.64 to 0.93 and links of 8 to 24 credits (run R31, seed 1).
+Each row is one run with ``+binv_demand`` and ``+binv_credits`` set.
+
+================  ============  ==================  ================  ================  ===============
+Share replacing   Link credits  Back-invalidations  Lookups accepted  Lookups answered  Refused request
+                                per cycle           per ns            per ns            cycles
+================  ============  ==================  ================  ================  ===============
+0.64              8             0.455               0.703             0.700             1,483
+0.64              12            0.640               1.000             0.999             0
+0.64              16            0.641               1.000             0.999             0
+0.64              24            0.641               1.000             0.999             0
+0.72              8             0.456               0.648             0.633             1,762
+0.72              12            0.658               0.972             0.925             142
+0.72              16            0.720               1.000             1.000             0
+0.72              24            0.720               1.000             1.000             0
+0.80              8             0.457               0.559             0.566             2,204
+0.80              12            0.659               0.820             0.820             902
+0.80              16            0.800               1.000             0.999             0
+0.80              24            0.799               0.998             0.997             9
+0.86              8             0.457               0.527             0.529             2,367
+0.86              12            0.658               0.787             0.765             1,067
+0.86              16            0.843               0.994             0.980             30
+0.86              24            0.849               0.999             0.988             7
+0.93              8             0.459               0.480             0.492             2,600
+0.93              12            0.657               0.710             0.704             1,448
+0.93              16            0.843               0.911             0.906             445
+0.93              24            0.863               0.928             0.928             362
+================  ============  ==================  ================  ================  ===============
+
+Up to 0.80 replacing, a link of the depth that section 6.3 gives sustains
+the share at one lookup per ns. At 0.86 and 0.93 the rate stays below the
+tracker bound of 0.885 and requests are refused, because the retry queues
+fill with lookups that wait for a tracker entry, as the bound's derivation
+expects near it. A 0.80 share on 24 credits refused 9 cycles where 16 credits
+refused none, so the acceptance at the peak depends on the seed by a few
+cycles in 5,000.
+
 In release 1.x a slice held at most one credit and was given one in advance
 only while no slice asked, so under load nearly every replacement miss
 waited in the retry queue for a credit, held the issue for a second cycle
@@ -527,9 +566,9 @@ of section 6.2 allow H up to 13.75 cycles in ``binv_rate`` (12 / 0.64 - 5)
 and 15 cycles in ``binv_peak`` (16 / 0.80 - 5). Release 1.x's 12.5 would
 give 0.80 x 17.5 = 14 credits for ``binv_peak``, with no margin, and release
 2.0 can hold a credit longer, because a slice's second credit waits for the
-first one's replay. Both defaults are to be confirmed by that run, and a
-default that it shows short is raised to R x (t + 1 + H) at t = 4, rounded
-up.
+first one's replay. Release 2.0 measured H = 12.4 cycles in that run (R30),
+so the rule is R x (t + 13.4): at t = 4, 0.64 per cycle needs 11.1 credits
+(12) and 0.80 needs 13.9 (14). The defaults of 12 and 16 cover both.
 
 The block never sends more back-invalidations than it has sampled
 ``bi_req_credit`` pulses since its last reset, and the testbench's link
