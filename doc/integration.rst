@@ -24,17 +24,21 @@ equal R28's to the digit given unless a row says otherwise, so the rows keep
 the run that first gave them. The figures stand in tables, so that a later
 release can replace them row by row.
 
+Release 2.0 changes the sharing of link credits and lays both levels out
+anew (section 1.2). Its credit and rate figures in sections 5 and 9 come
+from its own runs. The layout figures of sections 2 to 4 are still release
+1.1's until release 2.0's release run (R32) replaces them.
+
 1. Hand-off views
 =================
 
 1.1 Views and targets
 ---------------------
 
-``make handoff`` builds release 1.1 through ``make eco-slice-handoff`` and
-``make eco-top-handoff`` (on top of release 1.0's ``slice-handoff`` and
-``top-handoff``, which the ECO starts from), and gathers the views into
-``build/handoff/LEVEL/VIEW/``. It also writes ``build/handoff/manifest.csv``,
-which gives each file's level, view, corner or mode, size and SHA-256
+``make handoff`` builds both levels through ``make slice-handoff`` and
+``make top-handoff`` and gathers the views into ``build/handoff/LEVEL/VIEW/``.
+It also writes ``build/handoff/manifest.csv``, which gives each file's
+level, view, corner or mode, size and SHA-256
 checksum. The views of each level and
 the targets that build them are listed below.
 
@@ -49,37 +53,37 @@ the targets that build them are listed below.
      - Content
    * - GDS
      - ``gds/LEVEL.gds``
-     - ``eco-gds``
-     - ``eco-top-handoff``
+     - ``slice-gds``
+     - ``top-gds``
      - Full layout. The top's GDS contains the slice's. The SRAM macros are
        empty cells named ``fakeram7_256x32`` and ``fakeregfile_64x64``,
        because the kit has no layout for them.
    * - LEF
      - ``lef/LEVEL.lef``
-     - ``eco-views``
+     - ``slice-views``
      - ``top-views``
      - Abstract with pins and obstructions (section 2.3)
    * - Liberty
      - ``liberty/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``eco-views``
-     - ``eco-top-handoff``
+     - ``slice-views``
+     - ``top-views``
      - Timing model of the functional mode at each corner, on extracted
        parasitics and the built clock trees
    * - Netlist
      - ``netlist/LEVEL.v``
-     - ``eco-views``
+     - ``slice-views``
      - ``top-views``
      - Routed netlist without fillers and taps. The top instantiates
        ``sf_slice`` eight times.
    * - SPEF
      - ``spef/LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - ``eco-views``
-     - ``eco-top-handoff``
+     - ``slice-views``
+     - ``top-views``
      - Parasitics of the routed level, extracted in each corner's session
        from ASAP7's one set of rules, so the three are nearly equal
    * - SDC
      - ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
-     - ``eco-views``
+     - ``slice-views``
      - ``top-views``
      - Constraints of each mode as resolved on the routed clock trees. Each
        port delay is referred to a register clock pin at the mean clock
@@ -89,38 +93,52 @@ the targets that build them are listed below.
      - none
      - ``top-bumps``
      - Supply feed points on the M9 straps (section 2.4)
+   * - Spare cells
+     - ``spares/LEVEL_spares.csv``
+     - ``slice-views``
+     - ``top-views``
+     - Every spare cell with its type and place, for a metal-only ECO
+       (section 1.2)
 
 The Liberty views model the functional mode only. Shift mode is timed from
 the netlist, the SPEF and the shift SDC. The project's sources for both
 modes are ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``.
 
-1.2 Changes in release 1.1
+1.2 Changes in release 2.0
 --------------------------
 
-Release 1.1 changes one rule inside the slice: a second fault in a poisoned
-way now leaves it poisoned (datasheet, section 4.5). It was made as an ECO on
-release 1.0's routed slice, so only the slice's inside changed. The slice's
-pins, pin order, outline, abstract and constraints are release 1.0's, every
-released cell kept its place, and the top's own netlist, placement and
-routing did not change. The table compares each hand-off file of release 1.1
-(R28) with release 1.0's (R24) by the SHA-256 checksum of the manifest.
+Release 2.0 lets each slice hold up to two of the link's back-invalidation
+credits, so that the block sends back-invalidations up to the bound that
+its tracker entries set (datasheet, sections 5 and 6.2). Both levels are
+laid out anew, so every hand-off file is re-issued. What changes for the
+chip is listed below.
 
-==========================================  =================  ==========================================
-File                                        Checksum           Reason
-==========================================  =================  ==========================================
-``sf_slice`` GDS, netlist                   changed            134 cells added, 29 removed, 384 nets
-                                                               routed again (R28)
-``sf_slice`` Liberty, SPEF (SS, TT, FF)     changed            arcs and parasitics of the patched nets
-``sf_slice`` LEF, SDC (func, shift)         same
-``snoop_filter`` GDS                        changed            holds the patched slice's GDS
-``snoop_filter`` Liberty (SS, TT, FF)       changed            made on the patched slice's views
-``snoop_filter`` LEF, netlist, SPEF         same               the top's own layout did not change
-``snoop_filter`` SDC (func, shift), bumps   same
-==========================================  =================  ==========================================
+==========================================  ===================================================
+Item                                        Release 2.0 against release 1.1
+==========================================  ===================================================
+Top ports, pins, pin order, outline         unchanged; ``make check-pins`` holds the new
+                                            abstract against release 1.1's pin table
+                                            (``signoff/snoop_filter.pins.csv``)
+Register ``CREDITS`` (0x24)                 [23:8] added: each slice's held count, two bits
+                                            a slice (datasheet, section 7)
+Register ``STATUS`` (0x08)                  [15:8] now means that the slice holds at least
+                                            one credit
+Link depth for a rate R                     R x (t + 13.4) credits, where it was
+                                            R x (t + 13.5) (datasheet, section 6.3)
+GDS, netlist, Liberty, SPEF, SDC, LEF       re-issued from the new layout of both levels
+Spare cells                                 new view: the list of spare cells of each level
+==========================================  ===================================================
 
-A chip that holds release 1.0 takes the new GDS and Liberty views of the
-top. Its placement, pins, routing over the block and supply connections
-stay as they are.
+Each level carries spare cells for later metal-only changes: groups of a
+NAND2, a NOR2, an inverter, a buffer, an AO22 as a 2:1 multiplexer and a
+flip-flop without scan, with their inputs tied low and their outputs open,
+placed on a regular grid before the logic and locked. They are named
+``spare_*``, are not in any scan chain, and are listed in
+``spares/LEVEL_spares.csv``. No port of either level changed, and the
+slice's pins are also release 1.1's, so a chip that holds
+release 1.1 takes the new views of the top and keeps its placement, pins,
+routing over the block and supply connections. Release 1.1's changes to
+release 1.0 are described in the integration notes at commit 8100e24.
 
 1.3 Estimates
 -------------
@@ -446,20 +464,21 @@ the credits it receives in 8-bit counters, so a partner must return at most
      - The bench returns 8, and 12 in its register runs and in ``binv_rate``.
    * - ``bi_req_credit``, depth for the back-invalidation rate
      - accelerator link
-     - at least R x (t + 13.5)
+     - at least R x (t + 13.4)
      - For R back-invalidations per cycle from a link that launches each
-       credit pulse t cycles after it samples a back-invalidation. For the
-       0.64 per cycle of the requirements and t = 4 this is 12, which the
-       bench run ``binv_rate`` measured (interface datasheet, section 6.3).
+       credit pulse t cycles after it samples a back-invalidation. At t = 4
+       this is 12 for the 0.64 per cycle of the requirements and 14 for
+       0.80. The bench runs ``binv_rate`` with 12 and ``binv_peak`` with 16
+       (interface datasheet, section 6.3).
 
 The tracker entries bound the back-invalidation rate at
-8 x 24 / (200 + 6) = 0.93 per cycle for a 200-cycle link round trip, where
-24 is the entries of each slice and 6 the block's own cycles out and back.
-A slice holds one link credit at a time, so the block sustains less: the
-bench run ``binv_rate`` measured 0.74 per cycle with 0.93 of its lookups
-replacing a way, at 0.79 lookups accepted per ns, with 32 link credits and
-with 64. A link with fewer credits than the rule above, or slower returns,
-lowers the rate further (interface datasheet, section 6.2).
+8 x 24 / 217 = 0.885 per cycle for a 200-cycle link round trip, where 24 is
+the entries of each slice and 217 the cycles that an entry is held under
+load. A slice holds up to two link credits, so its own credit loop no longer
+limits the block below that bound. The bench measured 0.80 per cycle at one
+lookup per ns with 16 link credits, and 0.64 with 12 (R31). A link with
+fewer credits than the rule above, or slower returns, lowers the rate
+(interface datasheet, section 6.2).
 
 6. Scan
 =======
@@ -574,19 +593,19 @@ The limits below are known and are not closed in this release.
        run. With three ways of a set poisoned, two agents can evict each
        other's line for as long as their grants are slow.
      - message model (``make model``)
-   * - Credit age order has two short windows (interface datasheet, section 5).
-     - A slice's ask is seen 3 cycles late, and a slice stops asking for 1
-       cycle whenever it writes a new credit waiter, so a credit that arrives
-       then can go to a younger request in another slice. Age is exact only
-       for waits under 1,024 cycles (11-bit stamp).
+   * - Credit age order has short windows (interface datasheet, section 5).
+     - A slice's ask is seen 3 cycles late and is ignored for 4 cycles after
+       each grant to it, so a credit that arrives then can go to a younger
+       request in another slice. Age is exact only for waits under 2,048
+       cycles (11-bit stamp).
      - interface datasheet, section 5
    * - A flip of an entry of tag ``0xFF_FFFF`` can poison its way.
      - A valid entry of that tag held by one agent, or an invalid one that
        kept it, reaches a word one bit from the poisoned word by one flip of
        a state or presence bit. The way is then poisoned and its set answers
        with ERROR until the next reset, where release 1.0 back-invalidated
-       the line. No line is lost. The testbench does not make this case
-       (DR-17).
+       the line. No line is lost. The bench run ``poison_neighbours``
+       makes both cases (DR-17).
      - specification, section 3.6
    * - A stuck bit in a poisoned way repairs forever.
      - A tag macro bit stuck against the poisoned word makes every lookup to
@@ -597,11 +616,10 @@ The limits below are known and are not closed in this release.
      - +9.0 ps inside the slice at FF (R28, +8.9 ps in R24) and +9.8 ps at
        the top (R24 and R28), over the 10 ps hold uncertainty.
      - R24
-   * - The back-invalidation rate stops short of the tracker bound.
-     - A slice holds one link credit at a time, so the block sends at most
-       about 0.74 back-invalidations per cycle against the bound of 0.93. At
-       the 0.64 of the requirements, with 12 link credits, the bench run
-       ``binv_rate`` measured 0.641 per cycle and 0.999 lookups accepted per
-       ns over its window (R24), and a run of 20,000 cycles measured 0.639
-       and 0.998 (R21).
-     - interface datasheet, sections 6.2 and 6.3
+   * - The back-invalidation rate near the tracker bound.
+     - Above 0.80 of the lookups replacing a way, the rate stays under the
+       bound of 0.885 and requests are refused: with 0.93 replacing, 0.843
+       per cycle and 0.911 lookups accepted per ns on 16 credits, and 0.863
+       and 0.928 on 24 (R31). At 0.80 the acceptance depends on the seed by a few request
+       cycles in 5,000.
+     - interface datasheet, section 6.2
