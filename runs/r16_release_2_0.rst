@@ -189,3 +189,54 @@ After a6146f7 they take 26.4 s. Not run: the runs that the review table
 cites for RV-1 to RV-4 and RV-13 (``credit_back_to_back``,
 ``credit_return_race``, ``credit_starve`` and ``credit_replay_hit``), and
 the bench on the netlists.
+
+R31 The RTL freeze of release 2.0 and its first layouts
+=======================================================
+
+Three faults were fixed on the way to the RTL freeze at f48380b, and the
+bench then passed all twelve runs.
+
+* ``binv_rate`` refused 3 request cycles in 5,000 on the RTL of dce19a0, all
+  while a slice waited for response credits and the in-order steering
+  stood behind it. The response merge now gives every other grant to
+  queues holding three or four responses. Its first form kept the turn by
+  cycles, and a reading of the change (review finding RM-1) showed that
+  mesh credits at an even period then starve a queue holding one response
+  for 9,612 grants. The turn now alternates on grants, with a pointer of
+  its own. ``binv_rate`` refused none.
+* ``credit_recall`` (R30): a credit replay now finds no credit when a slot
+  older than it has started to wait for one since it was selected, and
+  waits again behind it. The set 112 back-invalidation then left first.
+* The slice's first full sign-off on the new RTL failed every seeded
+  gate-level run in its first cycle: the merge's overwrite assertion fired
+  on the random start state before the reset reached the top. The new
+  assertions now wait for the first reset.
+
+With the response merge's turn, slice 1 sent its back-invalidation before
+slice 0's in the last phase of ``credit_order``, where both already held
+their credits. The datasheet leaves that order free, so the check was
+changed to judge each slice's own order and the held counts (1340ea5).
+Sign-off's bench then passed all twelve runs:
+
+::
+
+   PASS  bench        16 of 16 items passed, 176 s
+   figures: bench_binv_rate_per_cycle=0.641 bench_binv_rate_lookups_per_ns=1
+   bench_binv_rate_answered_per_ns=0.999 bench_binv_peak_per_cycle=0.798
+   bench_binv_peak_lookups_per_ns=1 bench_binv_peak_answered_per_ns=0.997
+
+``make binv-table`` then ran ``binv_rate`` over shares of 0.64 to 0.93 and
+links of 8 to 24 credits at f48380b, seed 1, for the datasheet's table
+(section 6.2). At 0.80 replacing, 16 credits gave 0.800 per cycle with no
+refused cycle, and 24 credits 0.799 with 9 refused.
+
+The layouts of both levels were built on the RTL of 5fb2811 in a working
+build, with the spare cells, release 1.1's pin tables and the new straps.
+The slice reached +77.6 ps of setup after routing, and its sign-off passed
+every layout and timing check (setup +88.0 ps, hold +9.9 ps at FF, IR drop
+0.28%). The top's first sign-off failed crossings: the clk_reg reset
+synchronizer's first stage came last in the register part of scan chain 8
+and fed the lockup latch. The stitch now puts each second stage right
+behind its first, and crossings passed on the rebuilt top (setup +99.6 ps
+and hold +10.3 ps after routing). Those builds predate the freeze and are
+not the release's figures.
