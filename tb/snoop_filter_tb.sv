@@ -60,6 +60,11 @@ module snoop_filter_tb;
       "wake_slots":          return 8000;
       "binv_rate":           return 40000;
       "binv_peak":           return 40000;
+      "credit_back_to_back": return 15000;
+      "credit_return_race":  return 12000;
+      "credit_starve":       return 8000;
+      "credit_replay_hit":   return 6000;
+      "response_turn":       return 12000;
       default:               return 35000;
     endcase
   endfunction
@@ -4171,6 +4176,8 @@ module snoop_filter_tb;
     reg_expect(REG_RETRIES, 32'(wake_rounds * slice_count), 32'hFFFFFFFF, "RETRIES after one pass of each waiter");
   endtask
 
+  `include "sf_tb_credit_races.svh"
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -4217,6 +4224,11 @@ module snoop_filter_tb;
         "wake_slots":          test_wake_slots();
         "binv_rate":           test_binv_rate();
         "binv_peak":           test_binv_peak();
+        "credit_back_to_back": test_credit_back_to_back();
+        "credit_return_race":  test_credit_return_race();
+        "credit_starve":       test_credit_starve();
+        "credit_replay_hit":   test_credit_replay_hit();
+        "response_turn":       test_response_turn();
         default:               fail($sformatf("unknown test %s", test_list[i]));
       endcase
     end
