@@ -60,7 +60,7 @@
       "tb/sf_ref_model.sv",
       "tb/snoop_filter_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "defines": [
       "SF_SRAM_UPSET"
     ],
@@ -78,9 +78,9 @@
       "+test=mesh_reset,near_sets",
       "+test=registers,register_reset +link_credits=12",
       "+test=stress,binv_rate,binv_peak",
-      "+test=protocol",
+      "+test=protocol,credit_back_to_back,credit_return_race,credit_replay_hit",
       "+test=coherence",
-      "+test=reset_skew,credit_slots,wake_slots"
+      "+test=reset_skew,credit_slots,wake_slots,credit_starve,response_turn"
     ]
   },
   "spec": "doc/specification.rst",
