@@ -67,6 +67,11 @@ module snoop_filter_tb;
       "credit_depths":       return 30000;
       "credit_bursts":       return 10000;
       "poison_neighbours":   return 12000;
+      "credit_back_to_back": return 15000;
+      "credit_return_race":  return 12000;
+      "credit_starve":       return 8000;
+      "credit_replay_hit":   return 6000;
+      "response_turn":       return 12000;
       default:               return 35000;
     endcase
   endfunction
@@ -5058,6 +5063,8 @@ module snoop_filter_tb;
     check_link_credits("poison neighbours");
   endtask
 
+  `include "sf_tb_credit_races.svh"
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -5111,6 +5118,11 @@ module snoop_filter_tb;
         "credit_depths":       test_credit_depths();
         "credit_bursts":       test_credit_bursts();
         "poison_neighbours":   test_poison_neighbours();
+        "credit_back_to_back": test_credit_back_to_back();
+        "credit_return_race":  test_credit_return_race();
+        "credit_starve":       test_credit_starve();
+        "credit_replay_hit":   test_credit_replay_hit();
+        "response_turn":       test_response_turn();
         default:               fail($sformatf("unknown test %s", test_list[i]));
       endcase
     end
