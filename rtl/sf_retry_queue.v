@@ -112,11 +112,14 @@ module sf_retry_queue (
         .grant   (ready_grant)
     );
 
-    // The two oldest slots that wait for a credit, registered. A slot that
-    // takes a credit wait is not seen for one cycle, so a replay of a
-    // younger waiter is held off for that cycle. The slots at and after the
-    // head come first, and a prefix scan in log depth marks where one and
-    // where two waiters have been seen.
+    // The two oldest slots that wait for a credit, registered. A replay that
+    // comes back to a credit wait is not seen for one cycle and may be older
+    // than every waiter, so a credit replay is held off for that cycle. A
+    // new lookup is written at the tail, younger than every waiter, and
+    // holds nothing off, or a stream of them would keep the oldest waiter's
+    // credit unused. The slots at and after the head come first, and a
+    // prefix scan in log depth marks where one and where two waiters have
+    // been seen.
     wire [127:0] waiter_order = {slot_valid & slot_credit & ~at_head, slot_valid & slot_credit & at_head};
     reg  [127:0] waiter_one;
     reg  [127:0] waiter_two;
@@ -336,7 +339,7 @@ module sf_retry_queue (
             second_found         <= 1'b0;
         end else begin
             held           <= held_left + {1'b0, grant_in};
-            credit_written <= retry & retry_credit_wait;
+            credit_written <= slot_back & retry_credit_wait;
             replay_ended   <= update_valid & update_credit_replay;
             waiter_found   <= waiter_any;
             second_found   <= two_waiters;
