@@ -27,7 +27,7 @@ failing case DR-16. That patch is folded into ``rtl/`` at commit 8e06ccd,
 and releases 1.0 and 1.1 build from commits 56c4de6 and 8100e24. Release 2.0
 changes the sharing of link credits, so that a slice holds up to two (sections
 2.4, 2.5, 3.3 and 3.4), and gives full response queues every other grant of
-the response merge (section 2.3). Its RTL is frozen at commit f48380b. Every later change to the RTL must name, in its commit
+the response merge (section 2.3). Its RTL is frozen at commit 1b9ac79. Every later change to the RTL must name, in its commit
 message, the report, review finding or failing test that calls for it.
 
 1. Levels, clocks and resets

@@ -357,9 +357,9 @@ fill. A record of each run that decided something stands beside this table.
      - n/a
      - ``r16_release_2_0.rst``
    * - R31
-     - f48380b, 1340ea5
+     - f48380b, 1b9ac79
      - both
-     - RTL freeze of release 2.0 (response merge turn, RM-1, credit replay order), bench all pass, rate table; first layouts of both levels in a working build
+     - RTL freeze of release 2.0 (response merge turn, RM-1, credit replay order, RV-3), bench all pass, rate table; first layouts of both levels in a working build
      - +88.0 slice
      - 0
      - +9.9 slice

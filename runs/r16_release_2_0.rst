@@ -193,7 +193,7 @@ the bench on the netlists.
 R31 The RTL freeze of release 2.0 and its first layouts
 =======================================================
 
-Three faults were fixed on the way to the RTL freeze at f48380b, and the
+Four faults were fixed on the way to the RTL freeze at 1b9ac79, and the
 bench then passed all twelve runs.
 
 * ``binv_rate`` refused 3 request cycles in 5,000 on the RTL of dce19a0, all
@@ -224,6 +224,32 @@ Sign-off's bench then passed all twelve runs:
    figures: bench_binv_rate_per_cycle=0.641 bench_binv_rate_lookups_per_ns=1
    bench_binv_rate_answered_per_ns=0.999 bench_binv_peak_per_cycle=0.798
    bench_binv_peak_lookups_per_ns=1 bench_binv_peak_answered_per_ns=0.997
+
+The runs that the review table cites for RV-1 to RV-4, RV-13 and RM-1
+(``credit_back_to_back``, ``credit_return_race``, ``credit_starve``,
+``credit_replay_hit`` and ``response_turn``) were then added to the bench,
+and each was seen to fail on a copy of the RTL with its fault put back (the
+turn kept by cycles, the credit check without the stage-4 spend or without
+the same edge's return, the manager's age compare inverted).
+``credit_starve`` also failed on the RTL itself: while new replacement
+misses were written as credit waiters in every cycle, slice 0 held the
+credit granted to its oldest waiter for 59 cycles, because every new credit
+waiter held off credit replays for a cycle, and a younger request in slice 1
+sent first (RV-3). Only a replay that comes back to a credit wait holds them
+off now, since a new lookup is always the youngest. At 1b9ac79 sign-off's
+bench passed all twelve runs in 46 s of simulation:
+
+::
+
+   PASS  bench        16 of 16 items passed, 313 s
+   figures: bench_binv_rate_per_cycle=0.64 bench_binv_rate_lookups_per_ns=1
+   bench_binv_rate_refused_cycles=0 bench_binv_peak_per_cycle=0.801
+   bench_binv_peak_lookups_per_ns=1 bench_binv_peak_answered_per_ns=1
+
+The replay hit of RV-4 cannot be made from the ports: while a credit waiter
+waits, every other lookup to its set queues behind it, so its ways cannot
+change. ``credit_replay_hit`` checks the rest of the finding (the second
+credit goes to the second waiter and the third to the other slice).
 
 ``make binv-table`` then ran ``binv_rate`` over shares of 0.64 to 0.93 and
 links of 8 to 24 credits at f48380b, seed 1, for the datasheet's table
