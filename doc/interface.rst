@@ -446,7 +446,13 @@ more pass before a freed entry is seen, asked for and spent again. With 24
 entries in each slice the eight slices therefore send at most
 8 x 24 / 217 = 0.885 back-invalidations per cycle. A slice keeps a second
 credit for its next waiting request while its first is being spent, so its
-own credit loop does not limit the block below that bound. Below the bound the rate is set by the link's credits (section 6.3).
+own credit loop does not limit the block below that bound. With 0.93 of
+the lookups replacing a way and 32 link credits, the counters of ``make
+probe-binv-rate`` measured 2.2 cycles from a slice's ask to its grant, 3.6
+from the grant to the back-invalidation that spends it, and 6.3 from that
+back-invalidation to the slice's next grant while it had waiters left. Of
+the 32 credits, 17 sat free in the manager's pool on average, so the
+tracker entries, not the credits, set the rate of 0.825 per cycle (R31). Below the bound the rate is set by the link's credits (section 6.3).
 
 The testbench's ``binv_rate`` run offers a lookup in every cycle, spread at
 random over all 256 sets of every slice, with a link round trip of T = 200

@@ -256,6 +256,15 @@ links of 8 to 24 credits at f48380b, seed 1, for the datasheet's table
 (section 6.2). At 0.80 replacing, 16 credits gave 0.800 per cycle with no
 refused cycle, and 24 credits 0.799 with 9 refused.
 
+``make probe-binv-rate`` with 0.93 replacing and 32 credits at 1b9ac79
+measured the loop of the datasheet's section 6.2:
+
+::
+
+   probe: ask to grant 2.2 cycles (2842 asks), grant to use 3.6 cycles (3436 uses), use to the next grant with waiters left 6.3 cycles (3325)
+   probe: link credits in the block 28.70: pool 17.26, held by slices 6.42, in flight 5.02
+   FIGURE binv_rate_per_cycle 0.825
+
 The layouts of both levels were built on the RTL of 5fb2811 in a working
 build, with the spare cells, release 1.1's pin tables and the new straps.
 The slice reached +77.6 ps of setup after routing, and its sign-off passed
