@@ -367,3 +367,14 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 7,699.4 / 71,317.9
      - ``r16_release_2_0.rst``
+   * - R32
+     - 5bc5d01
+     - both
+     - release run of 2.0 from an empty build: slice SIGNOFF OPEN (record listed); top, release bars and hand-off not ended at the stop
+     - +46.3 slice
+     - 0
+     - +6.5 slice
+     - 0
+     - 0
+     - 7,699.4 / 71,317.9
+     - ``r16_release_2_0.rst``

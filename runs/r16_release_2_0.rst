@@ -275,3 +275,55 @@ and fed the lockup latch. The stitch now puts each second stage right
 behind its first, and crossings passed on the rebuilt top (setup +99.6 ps
 and hold +10.3 ps after routing). Those builds predate the freeze and are
 not the release's figures.
+
+R32 The release run of version 2.0
+==================================
+
+At commit 5bc5d01, in a fresh clone with an empty build folder, ``make
+signoff`` rebuilt both levels from the RTL frozen at 1b9ac79 and ran
+sign-off, the slice first. The record check of both levels was listed as
+pending, because ``runs/signoff.csv`` still held release 1.1's figures. The
+slice was then run with ``--release`` on the same build while the top's
+sign-off ran.
+
+The slice gave SIGNOFF OPEN, with every check passed but the listed record
+check:
+
+::
+
+   PASS  bench        15 of 15 items passed, 1128 s
+   PASS  coverage     3 of 3 items passed, 1182 s
+   SIGNOFF OPEN sf_slice (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures against release 1.1's are given below.
+
+==============================  ==================  ==================
+Figure                          Slice, R28          Slice, R32
+==============================  ==================  ==================
+setup slack, SS                 +54.7 ps            +46.3 ps
+hold slack, FF                  +9.0 ps             +6.5 ps
+IR drop                         0.28%               0.28%
+power, workload                 29.0 mW             29.0 mW
+cells synthesized               16,950              18,690
+logic cells routed              18,835              18,682
+mutants caught                  30 of 30            all, all control
+``binv_rate`` per cycle         0.641 (R29)         0.640, 0 refused
+``binv_peak`` per cycle         0.742 (R29)         0.801 at 1.000 per ns
+==============================  ==================  ==================
+
+The router read +39.6 ps of setup and +9.7 ps of hold in the slice after
+fill, and +119.6 ps and +10.2 ps at the top. The top's sign-off passed
+every check up to its constraints (lock, placement, size, structure,
+design, grid, macros, crossings, parasitics, electrical, slack, corners,
+rtl, equiv, routing, bench, coverage, lvs, exceptions, clocks, constrained
+and sdc) at the time of this record, with its mutants, gate-level runs,
+power, IR drop, DRC, levels and goals still running. The slice's
+``--release`` run, the top's verdict and ``--release`` run, ``make
+handoff`` and the base sums for the next ECO had not ended when the
+session stopped, so they are not recorded here, and release 2.0 is not
+signed off.
+
+The slice's hold margin fell from +9.0 to +6.5 ps at FF over the 10 ps
+hold uncertainty, inside the range that sign-off accepts. The starting
+utilization of the slice is 57.2% on the locked outline, against 54%
+within 2 points, and stands in ``signoff/pending``.
