@@ -370,7 +370,7 @@ fill. A record of each run that decided something stands beside this table.
    * - R32
      - 5bc5d01
      - both
-     - release run of 2.0 from an empty build: slice SIGNOFF OPEN (record listed); top, release bars and hand-off not ended at the stop
+     - release run of 2.0 from an empty build: slice SIGNOFF OPEN (record listed); top gatesim FAIL on the routed netlist (binv_peak answered 0.994); release bars and hand-off not reached
      - +46.3 slice
      - 0
      - +6.5 slice

@@ -315,9 +315,20 @@ The router read +39.6 ps of setup and +9.7 ps of hold in the slice after
 fill, and +119.6 ps and +10.2 ps at the top. The top's sign-off passed
 every check up to its constraints (lock, placement, size, structure,
 design, grid, macros, crossings, parasitics, electrical, slack, corners,
-rtl, equiv, routing, bench, coverage, lvs, exceptions, clocks, constrained
-and sdc) at the time of this record, with its mutants, gate-level runs,
-power, IR drop, DRC, levels and goals still running. The slice's
+rtl, equiv, routing, bench, coverage, lvs, exceptions, clocks, constrained,
+sdc and power), but its gate-level runs failed one run on the routed
+netlist, from every start state:
+
+::
+
+   FAIL  gatesim      23 of 24 items passed, 1463 s
+           fail final/test=stress,binv_rate,binv_peak: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 1 at cycle 37465 (stress,binv_rate,binv_peak): binv_peak: 0.994 lookups answered per ns, below 1.00
+
+The synthesized netlist passed the same run, and the RTL answered 1.000
+(R31) and 0.996 (R30), so the answered rate of ``binv_peak`` has almost no
+margin over its bar of 1.00 at two decimals, and the routed netlist's start
+after reset tips it. Its cause is not yet diagnosed. The top's mutants, IR
+drop, DRC, levels and goals were still running at the stop. The slice's
 ``--release`` run, the top's verdict and ``--release`` run, ``make
 handoff`` and the base sums for the next ECO had not ended when the
 session stopped, so they are not recorded here, and release 2.0 is not
