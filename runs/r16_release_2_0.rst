@@ -329,10 +329,18 @@ The synthesized netlist passed the same run, and the RTL answered 1.000
 margin over its bar of 1.00 at two decimals, and the routed netlist's start
 after reset tips it. Its cause is not yet diagnosed. The top's mutants, IR
 drop, DRC, levels and goals were still running at the stop. The slice's
-``--release`` run, the top's verdict and ``--release`` run, ``make
-handoff`` and the base sums for the next ECO had not ended when the
-session stopped, so they are not recorded here, and release 2.0 is not
-signed off.
+``--release`` run on the same build failed on the record check alone,
+since the release bars allow nothing open:
+
+::
+
+   SIGNOFF FAIL sf_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's verdict and ``--release`` run, ``make handoff`` and the base sums
+for the next ECO had not ended when the session stopped, so they are not
+recorded here, and release 2.0 is not signed off. The record of both levels
+must be renewed with ``--record`` from a whole run before the bars can
+pass.
 
 The slice's hold margin fell from +9.0 to +6.5 ps at FF over the 10 ps
 hold uncertainty, inside the range that sign-off accepts. The starting
