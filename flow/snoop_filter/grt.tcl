@@ -49,6 +49,12 @@ stage_figures 8_grt_initial [overflow_count $congestion]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# The setup repair's new buffers come after the slew repair. On the first
+# top with spare cells 21 of their nets missed the 320 ps slew limit once
+# routed, by up to 60 ps, and the routed-database repair of them left shorts
+# at the register region's east edge, so the slew repair runs once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

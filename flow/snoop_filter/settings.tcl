@@ -43,14 +43,18 @@ set spine_rows     72
 
 # Regions of the spine. The placer keeps other cells out of a region, so
 # each is sized from its own cells: 272 scan flops of 0.36 um2 for each
-# pass-through stage at 40%, and the register block's 165 um2 at 50%.
+# pass-through stage at 40%, and the register block's 165 um2 at 40%. At 50%
+# (17.28 um) the register region's east edge, where the repairs' hold
+# buffers gather, was the spine's most crowded column: 82% of its rows' area
+# at global route in release 1.1, and 86% once the spine held spare cells,
+# where detailed routing left 65 markers.
 # Stage 1 takes the west end, stage 2 the east end, and the register block
 # the middle, under the north pins.
 set pass_width        12.96
 set pass_stage(west)  {*pt_stage1*}
 set pass_stage(east)  {*pt_stage2*}
 set register_pattern  {u_register_block.*}
-set register_width    17.28
+set register_width    21.6
 
 # Taps
 set tap_master     TAPCELL_ASAP7_75t_R
