@@ -208,6 +208,9 @@ proc cell_areas {components} {
     set spares 0.0
     foreach component $components {
         lassign $component name master
+        if {[regexp {^(FILLER|DECAP)} $master]} {
+            continue
+        }
         if {![info exists ::master_size($master)]} {
             stop "no LEF size for master $master"
         }
