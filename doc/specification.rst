@@ -648,6 +648,13 @@ die, 0.54 um margin                         61.992 x 124.200 um
 
 All 193 signal pins lie on M5 along the top edge, between the two tag
 columns, with ``clk_mesh`` near the middle. The top edge faces the spine.
+Chip integration holds release 1.1's abstract, so the pin stage places every
+pin that release 1.1's pin table (``signoff/sf_slice.pins.csv``) lists at
+its listed place and size. Only ``crd_`` ports that the table lacks are
+placed anew, above the compare region, and any other new port stops the
+stage. ``make check-pins`` holds the outline and every other pin to the
+table exactly.
+
 The four tag macros stand in two columns against the sides and the top of
 the core. Their pins are on their long edge, and each column is turned so
 that its pins face the compare region between the columns. The lower macro
@@ -675,8 +682,9 @@ scan swap (2,018 um2) at 40% over its 260.9 um length, and the die is
 263.088 x 271.08 um.
 
 Three regions of the spine keep their cells together: pass-through stage 1 in
-the west 13 um, stage 2 in the east 13 um, and the register block in 17.3 um
-at the centre, under the north pins. The other units are left to
+the west 13 um, stage 2 in the east 13 um, and the register block in 21.6 um
+at the centre, under the north pins. The register region is filled to only
+40%, because the repairs' hold buffers gather at its east edge. The other units are left to
 timing-driven placement, which puts each slice's response queue beside its
 slice. Fencing them at the centre, as first planned, doubled the wire length
 and raised the horizontal routing demand from 1.45 to 4.1 times the
@@ -688,7 +696,55 @@ Signals route on M2 to M7. The top's grid has M1 and M2 rails in the spine,
 M5 straps, M6 straps of 0.288 um at a 5.36 um pitch that join each slice's M5
 pins, M7 straps, and M8 and M9 straps of 1.6 um for power only. Supplies
 enter from bumps on M9, modelled as a 40 um grid of 16 um pads with VDD and
-VSS on alternate sites.
+VSS on alternate sites. Sign-off draws each slice's current at the middle row
+of its supply pins, so over a band of 8 um either side of that row M7 has
+extra straps of 0.544 um, each VDD strap centred over every second VDD pin
+of the slice (5.4 um), so that the current climbs from the slice's M5 pins
+to M7 in one stack of vias. They take 20% of M7 in the band. Release 1.1's
+denser straps (30%, 1.40% VDD drop) and a strap over every pin (40%, 1.18%)
+gave a lower drop, but with the spare cells neither routed clean (run R33).
+The pins, pin order and outline are release 1.1's, placed from its pin table
+(``signoff/snoop_filter.pins.csv``) and held to it by ``make check-pins``.
+
+6.2 Spare cells
+---------------
+
+Both levels hold spare cells for metal-only ECOs. A group is the six cells
+below with a tie cell of its own, abutted on one row. Every input is on the
+tie cell's output and every output is open. The groups are placed, FIRM and
+dont_touch, before global placement, so the placer works around them and
+repair leaves them alone. The spare flop stays plain and is never on a scan
+chain. Each group takes the free place nearest to the centre of its field in
+a regular grid over the rows, at least the level's spare halo away from
+macros, slice pin edges and regions.
+
+============  ============================  ===========================
+Cell          Kit cell                      Use
+============  ============================  ===========================
+tie           ``TIELOx1``                   holds the group's inputs low
+NAND2         ``NAND2x1``
+NOR2          ``NOR2x1``
+inverter      ``INVx1``                     also the select of the AO22
+buffer        ``BUFx2``
+multiplexer   ``AO22x1``                    2:1 with complementary selects
+flip-flop     ``DFFHQNx1``                  no scan
+============  ============================  ===========================
+
+The grids and their cost are given in the table below, from run R33.
+
+================  =======  ======  ===========  ===================  ===================
+Level             Grid     Groups  Spare cells  Share, routed cells  Utilization, routed
+================  =======  ======  ===========  ===================  ===================
+``sf_slice``      6 x 8    48      288          1.51%                62.2% (61.7%)
+``snoop_filter``  20 x 2   40      240          1.41%                50.1% (49.5%)
+================  =======  ======  ===========  ===================  ===================
+
+Utilization in brackets leaves the spare cells out. The slice's is over its
+core, with the macros, and the top's over its spine rows. The spare halo is
+1.08 um in the slice and 4.32 um at the top.
+
+``make handoff`` lists every spare cell with its group, type and place in
+``spares/LEVEL_spares.csv``.
 
 7. Clocking
 ===========

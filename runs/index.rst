@@ -378,3 +378,14 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 7,699.4 / 71,317.9
      - ``r16_release_2_0.rst``
+   * - R33
+     - b34f09d
+     - both
+     - spare cells, release 1.1 pins and aligned slice straps on the folded RTL; GDS both, ``--only`` sign-off runs pass
+     - +41.4 / +131.9 sign-off
+     - 0
+     - +9.7 / +11.0 sign-off
+     - 0
+     - 0
+     - 2,955.4 / 2,494.1
+     - ``r16_spares_pins_straps.rst``

@@ -111,9 +111,12 @@ set slice_grid_halo   0.0
 # whole slice they cost a quarter of M7, the top's only vertical layer there,
 # and setup at the first global route fell from -108 to -420 ps. Each VDD
 # strap stands over every second VDD pin of the slice, whose pitch the grid
-# reads from the slice's abstract on slice_pin_layer. A strap over every pin
-# took 40% of M7 in the band, and the detailed route still had 281 markers,
-# most of them shorts on M6, after eight rounds.
+# reads from the slice's abstract on slice_pin_layer. On R33's routed top
+# these 12 pairs gave a VDD drop of 1.47%, release 1.1's 17 unaligned pairs
+# at 3.6 um 1.40%, and 23 pairs over every pin 1.18%. With the spare cells
+# in the spine neither denser grid routed clean: release 1.1's (30% of M7 in
+# the band) left 75 markers after eleven rounds, and the one over every pin
+# (40%) left 45 slew misses in the register block, whose repair left shorts.
 # layer  width  spacing
 set slice_straps      {M7 0.544 0.192}
 set slice_pin_layer   M5
