@@ -22,7 +22,7 @@ TOP_SYNTH   := $(BUILD)/snoop_filter/synth/snoop_filter.v
 need_input = test -f $(1) || { echo "$@: missing $(1), made by $(2)" >&2; exit 1; }
 
 .PHONY: checks check-xstate check-xstate-rtl check-xstate-netlist check-vt check-withdrawn check-scan-slice \
-        check-scan-top check-flat-timing check-floorplan probe-binv-rate binv-table
+        check-scan-top check-flat-timing check-floorplan probe-binv-rate binv-table binv-peak-seeds
 
 # Every check in turn, each with its log and one line of result
 CHECK_STEPS := check-xstate check-vt check-withdrawn check-floorplan check-scan-slice check-scan-top \
@@ -303,4 +303,36 @@ binv-table: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	    grep -q "^FIGURE binv_rate_refused_cycles" $$log || { echo "binv-table: no figures in $$log" >&2; exit 1; }; \
 	    printf '%-7s %-8s %-10s %-9s %-9s %s\n' $$share $$depth $(call binv_figure,per_cycle) \
 	        $(call binv_figure,lookups_per_ns) $(call binv_figure,answered_per_ns) $(call binv_figure,refused_cycles); \
+	done; done
+
+# ============================================================================
+# Spread of the peak run over stimulus seeds
+# ============================================================================
+
+# The bench's binv_peak run with other stimulus seeds (+seed) and windows,
+# one line a run, to show how far its figures depend on the one seed that
+# sign-off runs. Runs go side by side, CHECK_THREADS at a time. A run that
+# misses its bars still prints its figures, and the table shows them with
+# the bench's verdict.
+PEAK_SEEDS_DIR     := $(CHECKS)/binv_peak_seeds
+PEAK_SEEDS         ?= 1 2 3 4 5 6 7 8 9 10 11 12
+PEAK_SEEDS_WINDOWS ?= 5000 20000
+PEAK_SEEDS_ARGS    ?=
+peak_figure = $$(awk '/^FIGURE binv_peak_$(1) / {print $$3}' $$log)
+
+binv-peak-seeds: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	@mkdir -p $(PEAK_SEEDS_DIR)
+	@for window in $(PEAK_SEEDS_WINDOWS); do for seed in $(PEAK_SEEDS); do echo "$$window $$seed"; done; done | \
+	    xargs -P $(CHECK_THREADS) -n 2 sh -c '$(POPPY) sim --top snoop_filter_tb --seed $$1 --timescale 1ns/1ps -I tb \
+	        $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(KIT_CELL_VERILOG)) +test=binv_peak \
+	        +period_ns=1 +seed=$$1 +binv_window=$$0 $(PEAK_SEEDS_ARGS) > $(PEAK_SEEDS_DIR)/run_$$0_$$1.log 2>&1; exit 0'
+	@printf '%-7s %-5s %-10s %-9s %-9s %-8s %s\n' window seed per_cycle accepted answered refused bench
+	@for window in $(PEAK_SEEDS_WINDOWS); do for seed in $(PEAK_SEEDS); do \
+	    log=$(PEAK_SEEDS_DIR)/run_$${window}_$${seed}.log; \
+	    line="$(call peak_figure,per_cycle) $(call peak_figure,lookups_per_ns) $(call peak_figure,answered_per_ns) $(call peak_figure,refused_cycles)"; \
+	    echo "$$line" | grep -qE '^[0-9]+\.[0-9]{3} [0-9]+\.[0-9]{3} [0-9]+\.[0-9]{3} [0-9]+$$' \
+	        || { echo "binv-peak-seeds: no figures or figures not numbers in $$log: $$line" >&2; exit 1; }; \
+	    verdict=$$(sed -n 's/^BENCH \(PASS\|FAIL\).*/\1/p' $$log | head -1); \
+	    test -n "$$verdict" || { echo "binv-peak-seeds: no verdict in $$log" >&2; exit 1; }; \
+	    printf '%-7s %-5s %-10s %-9s %-9s %-8s %s\n' $$window $$seed $$line $$verdict; \
 	done; done
