@@ -698,11 +698,14 @@ pins, M7 straps, and M8 and M9 straps of 1.6 um for power only. Supplies
 enter from bumps on M9, modelled as a 40 um grid of 16 um pads with VDD and
 VSS on alternate sites. Sign-off draws each slice's current at the middle row
 of its supply pins, so over a band of 8 um either side of that row M7 has
-extra straps of 0.544 um, each VDD strap centred over every second VDD pin
-of the slice (5.4 um), so that the current climbs from the slice's M5 pins
-to M7 in one stack of vias. They take 20% of M7 in the band. Release 1.1's
-denser straps (30%, 1.40% VDD drop) and a strap over every pin (40%, 1.18%)
-gave a lower drop, but with the spare cells neither routed clean (run R33).
+extra straps of 0.544 um, each VDD strap centred over a VDD pin of the
+slice (2.7 um apart), so that each pin's current climbs from the slice's M5
+pins to M8 in its own stack of vias. They take 40% of M7 in the band. Over
+every second pin (20% of M7) they gave 1.47% VDD drop, and release 1.1's
+straps (30%) 1.40%, against 1.18% over every pin (run R33). Before the
+register region was widened to 21.6 um, the grid over every pin left slew
+misses in the register block whose repair shorted; with the wider region
+it routed with no marker (run R34).
 The pins, pin order and outline are release 1.1's, placed from its pin table
 (``signoff/snoop_filter.pins.csv``) and held to it by ``make check-pins``.
 

@@ -110,17 +110,21 @@ set slice_grid_halo   0.0
 # of it, which spans three M6 straps and two M8 straps of each net. Over the
 # whole slice they cost a quarter of M7, the top's only vertical layer there,
 # and setup at the first global route fell from -108 to -420 ps. Each VDD
-# strap stands over every second VDD pin of the slice, whose pitch the grid
-# reads from the slice's abstract on slice_pin_layer. On R33's routed top
-# these 12 pairs gave a VDD drop of 1.47%, release 1.1's 17 unaligned pairs
-# at 3.6 um 1.40%, and 23 pairs over every pin 1.18%. With the spare cells
-# in the spine neither denser grid routed clean: release 1.1's (30% of M7 in
+# strap stands over a VDD pin of the slice, whose pitch the grid reads from
+# the slice's abstract on slice_pin_layer, so that each pin's current climbs
+# to M8 in its own stack of vias and none runs along M6 first. On R33's
+# routed top, 12 pairs over every second pin gave a VDD drop of 1.47%,
+# release 1.1's 17 unaligned pairs at 3.6 um 1.40%, and 23 pairs over every
+# pin 1.18%. Before the register region was widened, neither denser grid
+# routed clean with the spare cells in the spine: release 1.1's (30% of M7 in
 # the band) left 75 markers after eleven rounds, and the one over every pin
 # (40%) left 45 slew misses in the register block, whose repair left shorts.
+# With the wider region, 23 pairs over every pin routed with no marker and
+# no slew miss after the repair stage (R34), so the grid has one pair a pin.
 # layer  width  spacing
 set slice_straps      {M7 0.544 0.192}
 set slice_pin_layer   M5
-set slice_strap_step  2
+set slice_strap_step  1
 set slice_strap_band  8.0
 
 # ============================================================================
