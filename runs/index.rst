@@ -389,3 +389,14 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 2,955.4 / 2,494.1
      - ``r16_spares_pins_straps.rst``
+   * - R34
+     - b6e2565, d2df4fd
+     - both
+     - ``binv_peak`` over 12 seeds (10 of 12 pass at 5,000 cycles, 9 of 12 at 20,000); top routed with a strap over every slice VDD pin, no marker
+     - +118.7 top
+     - 0
+     - +10.3 top
+     - 0
+     - 0
+     - 2,779.0 top
+     - ``r17_release_2_0_close.rst``

@@ -1,0 +1,137 @@
+.. ============================================================================
+.. r17_release_2_0_close.rst  Closing release 2.0: peak spread, straps, record
+.. ============================================================================
+
+=================================================
+R34 to R36 Closing Release 2.0
+=================================================
+
+R32, the first release run of 2.0, left three things open: the top's
+gate-level ``binv_peak`` run on the routed netlist answered 0.994 lookups
+per ns, the top's straps over the slices' supply pins had lost IR margin
+against release 1.1, and ``runs/signoff.csv`` still held release 1.1's
+figures. R34 looks into the first two, R35 records the figures from a
+whole run, and R36 is the release run.
+
+R34 The peak run's spread, and the straps over every slice pin
+==============================================================
+
+The routed top's gate-level miss
+--------------------------------
+
+In R32 every run of the top's gate-level set gave other figures on the
+routed netlist than on the synthesized one, from its first lookup on, and
+the four start states of each netlist gave the same figures. Each run on
+the routed netlist sent its first lookup 60 cycles later (``latency``:
+first lookup answered at cycle 635 against 575, after 248 cycles both
+times). Sixty mesh cycles are six register clock cycles. After reset the
+bench polls ``STATUS`` and ``CREDITS`` until the slices are ready, and
+every register read draws one number from the stimulus stream for its
+unused write data, so one more round of that poll would both delay the
+traffic and change what it draws; that is the likeliest cause, but the
+shift was not traced further. All
+runs passed on both netlists but ``binv_peak`` on the routed one, where 26
+more lookups were open at the window's end than at its start:
+
+::
+
+   binv_peak: window of 5000 cycles: 5000 lookups offered, 4996 accepted, 4 refused, 4970 answered, 3990 back-invalidations, 50 open at start and 76 at end
+   FIGURE binv_peak_answered_per_ns 0.994
+
+The routed netlist is therefore not wrong; its run lands on a stimulus
+history for which the peak's bars do not hold. How many such histories
+there are was measured on the RTL with ``make binv-peak-seeds`` (commit
+b6e2565), which runs ``binv_peak`` alone with stimulus seeds 1 to 12, over
+its 5,000-cycle window and over 20,000 cycles:
+
+::
+
+   window  seed  per_cycle  accepted  answered  refused  bench
+   5000    1     0.799      1.000     0.997     0        PASS
+   5000    2     0.798      1.000     0.997     0        PASS
+   5000    3     0.798      1.000     0.996     1        PASS
+   5000    4     0.800      1.000     1.000     0        PASS
+   5000    5     0.799      0.999     0.996     3        PASS
+   5000    6     0.802      1.000     1.000     0        PASS
+   5000    7     0.788      0.983     0.982     84       FAIL
+   5000    8     0.797      1.000     0.998     0        PASS
+   5000    9     0.799      1.000     0.997     0        PASS
+   5000    10    0.800      1.000     0.998     0        PASS
+   5000    11    0.803      1.000     1.000     0        PASS
+   5000    12    0.796      0.993     0.996     35       FAIL
+   20000   1     0.800      0.999     0.999     19       PASS
+   20000   2     0.800      0.999     0.999     11       PASS
+   20000   3     0.799      0.999     0.999     16       PASS
+   20000   4     0.799      0.999     0.998     28       PASS
+   20000   5     0.795      0.994     0.992     122      FAIL
+   20000   6     0.798      0.996     0.996     80       PASS
+   20000   7     0.794      0.990     0.990     198      FAIL
+   20000   8     0.800      1.000     0.999     10       PASS
+   20000   9     0.798      0.997     0.997     52       PASS
+   20000   10    0.799      1.000     0.999     7        PASS
+   20000   11    0.801      0.999     0.999     24       PASS
+   20000   12    0.796      0.995     0.994     105      FAIL
+
+Ten of twelve seeds pass over the run's own window, and nine of twelve
+over 20,000 cycles. The seed that sign-off runs (1) passes both. So the
+goals of the plan's section 13.2 for the peak (0.80 per cycle, 1.00 lookups
+accepted per ns at two decimals) hold for most stimulus histories and not
+for all: at 0.80 replacing the block runs at the edge of what it sustains.
+
+A deeper link does not move that edge. With 20 credits in place of 16 the
+same twelve seeds over 20,000 cycles (``make binv-peak-seeds
+PEAK_SEEDS_WINDOWS=20000 PEAK_SEEDS_ARGS=+binv_credits=20``) gave 0.792 to
+0.800 per cycle and 0.988 to 0.999 accepted, and failed four seeds (5, 6,
+7 and 12) where 16 credits failed three (5, 7 and 12).
+The wait counts of ``make probe-binv-rate`` with ``+binv_demand=0.80
++binv_credits=16`` show where the edge lies. Seed 1 and seed 7 hold about
+the same credits in the block (12.80 and 12.85: pool 1.7 and 2.1, held by
+slices 6.3 and 6.1, in flight 4.8 and 4.7), and in both nearly every
+replacement miss waits in the retry queue for a link credit (3,958 and
+3,893 of about 4,000). Seed 7 sends more of its replacing lookups to a few
+slices (slices 0 and 6 wait 21,545 and 22,862 lookup-cycles for a held
+credit against 5,241 in slice 2). A slice holds at most two credits, so a
+slice that gets more than its share cannot take more of the link's credits;
+its retry slots fill (issue held for a retry slot in 168 cycles, none in
+seed 1), its steering is blocked (89 cycles), and the shared request port
+refuses for all eight slices (84 cycles). The bound is that of the credit
+rule (two held credits a slice) and the retry slots together, not the
+link's depth; raising it is an RTL change after the freeze and is left to
+a later release. The README lists this.
+
+While reading the bench for this, it was seen that ``binv_peak`` accepts a
+non-positive window: with ``+binv_window=-5`` it printed ``nan`` for its
+figures and passed. ``make binv-peak-seeds`` stops on such a log, and the
+README lists the bench's own gap.
+
+Straps over every slice VDD pin
+-------------------------------
+
+R33 measured 1.18% VDD drop with an M7 strap over every VDD pin of the
+slices and 1.47% with the grid over every second pin that the layout kept,
+against release 1.1's 1.41%, but the denser grid then left slew misses in
+the register block whose repair shorted. The register region has since
+been widened from 17.28 to 21.6 um (7195496). Two tops were routed on
+commit d2df4fd with a strap over every pin, one with the band of 8 um
+either side of the slices' middle rows (8 threads, as sign-off's builds
+run) and one with a band of 4 um (6 threads):
+
+================================  ================  ================
+Figure (router's report)          band 8 um         band 4 um
+================================  ================  ================
+setup WNS, SS, after route        +118.7 ps         +119.9 ps
+hold WNS, FF, after route         +10.3 ps          +9.6 ps
+router markers                    0                 0
+slew misses after route           2                 0
+slew misses after repair stage    0                 0
+detailed route                    249 s             345 s
+spine utilization                 55.7%             n/a
+================================  ================  ================
+
+Both routed clean. Sign-off's ``--only grid,slack,routing`` passed on
+both. Their ``--only power,ir`` runs could not judge the drop, because a
+copied slice run did not give the slices' power (sign-off counted the
+slices by their Liberty alone, 8.3 mW in all), so the drop of the new grid
+is measured by the whole run R35. The band of 8 um was kept, since R33
+measured its drop, and the grid now has a strap over every slice VDD pin
+(f14a2cf).
