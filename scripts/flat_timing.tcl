@@ -186,6 +186,16 @@ set channel [open [file join $out unconstrained.txt]]
 set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*$}]
 close $channel
 elapsed "endpoints checked"
+
+# Spare flops have their clock tied low until an ECO connects them
+set spare_pattern {^\s*(\S+/)?spare_[0-9]+_DFFHQNx1/CLK$}
+set spare_clocks [llength [lsearch -all -regexp $lines $spare_pattern]]
+set lines [lsearch -all -inline -not -regexp $lines $spare_pattern]
+if {[llength $lines] == 1 && [regexp {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} [lindex $lines 0] -> count]
+        && $count == $spare_clocks} {
+    set lines {}
+}
+note "note  $spare_clocks spare flops left unclocked, as placed"
 if {[llength $lines]} {
     miss "constraints: check_setup reports [lindex $lines 0] ([llength $lines] lines in unconstrained.txt)"
 } else {
