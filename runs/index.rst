@@ -400,3 +400,14 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 2,779.0 top
      - ``r17_release_2_0_close.rst``
+   * - R35
+     - f14a2cf
+     - both
+     - whole runs with ``--record``: slice SIGNOFF PASS; top 28 passed, gatesim ``binv_peak`` on the routed netlist FAIL (answered 0.994); flat timing failed on the spare flops' clocks (fixed in c1cf1be)
+     - +46.3 / +125.3 sign-off
+     - 0
+     - +6.5 / +10.2 sign-off
+     - 0
+     - 0
+     - 3,201.8 / 2,809.3
+     - ``r17_release_2_0_close.rst``

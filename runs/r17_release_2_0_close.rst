@@ -135,3 +135,89 @@ slices by their Liberty alone, 8.3 mW in all), so the drop of the new grid
 is measured by the whole run R35. The band of 8 um was kept, since R33
 measured its drop, and the grid now has a strap over every slice VDD pin
 (f14a2cf).
+
+R35 Whole runs with the figures recorded
+========================================
+
+At commit f14a2cf, in a worktree with an empty build folder, both levels
+were rebuilt (608 s for both layouts), and each level's whole sign-off ran
+with ``--record``, the slice first, then ``make checks``. The record rows
+were taken off the pending list for the run, since ``--record`` writes the
+figures and compares none.
+
+::
+
+   SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  gatesim      23 of 24 items passed, 562 s
+           fail final/test=stress,binv_rate,binv_peak: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 1 at cycle 37465 (stress,binv_rate,binv_peak): binv_peak: 0.994 lookups answered per ns, below 1.00
+   SIGNOFF FAIL snoop_filter (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice passed every check. The top passed every other check, levels and
+goals among them, and failed only the routed netlist's ``binv_peak`` run of
+R32, with the same figures to the cycle, so the new straps and the wider
+register region did not change it. That item is now listed in
+``signoff/pending`` with the cause that R34 found, and a ``--only gatesim``
+run with the row listed gave OPEN for it. The recorded figures are in
+``runs/signoff.csv`` (de0bd38).
+
+``make checks`` passed every own check but flat timing, which failed in all
+four modes and corners on its unclocked-register test alone:
+
+::
+
+   FAIL  constraints: check_setup reports Warning: There are 424 unclocked register/latch pins. (425 lines in unconstrained.txt)
+
+The 424 pins are exactly the clock pins of the spare flops (48 in each
+slice and 40 at the top), which stay tied low until an ECO connects them.
+The check now leaves out clock pins of ``spare_N_DFFHQNx1`` cells and still
+fails on any other unclocked pin; with one spare flop renamed in a copy of
+the top's netlist it failed with two lines left (c1cf1be). On R35's build it
+passed:
+
+::
+
+   func  SS  setup    46.3 TNS      0.0 boundary   187.9   hold    27.1 TNS      0.0 boundary    91.5   pass
+   func  FF  setup   272.4 TNS      0.0 boundary   359.0   hold     9.4 TNS      0.0 boundary    46.4   pass
+   flat timing: PASS in 4 modes and corners
+
+Hold inside a slice is 9.4 ps flat at FF against 6.5 ps in the slice's own
+run, so flat analysis does not take the slice's margin away here.
+
+The strap grid over every slice VDD pin gave 1.19% VDD and 0.97% VSS drop
+at the top, against release 1.1's 1.41% and 1.07%, so the margin to the
+1.5% limit grew from 0.09 to 0.31 points on VDD. The worst VDD node is
+still at a slice of the north row (``u_slice_2``, 8.3 mV), and the worst
+VSS node at ``u_slice_3`` (6.81 mV).
+
+The top's mutant draw caught 28 of 30 (one more set aside and one proved
+equivalent) and 19 of 20 control mutants, over the bars of 85% and 70%.
+Two survivors are listed since R24 and R30 (the response merge's count of
+initial credits for slice 5, and the back-invalidate merge's second entry,
+which no run writes). The third is new: control mutant 109 holds slice
+7's retry slot 2 always written for its credit-wait flag
+(``rtl/sf_retry_queue.v`` line 219). The slice's draw caught all 30 and 20.
+Line coverage was 98.9% in the slice and 98.2% at the top, where the lines
+not covered are those of the merge's second entry.
+
+The main figures against release 1.1 are given below. Slack and drop are
+sign-off's, cell counts the router's final report.
+
+==============================  ==============  ==============  ==============  ==============
+Figure                          Slice, R28      Slice, R35      Top, R28        Top, R35
+==============================  ==============  ==============  ==============  ==============
+setup slack, SS                 +54.7 ps        +46.3 ps        +112.4 ps       +125.3 ps
+hold slack, FF                  +9.0 ps         +6.5 ps         +9.8 ps         +10.2 ps
+IR drop, VDD / VSS              0.28% / 0.27%   0.28% / 0.27%   1.41% / 1.07%   1.19% / 0.97%
+power, workload                 29.0 mW         29.0 mW         239.6 mW        240.6 mW
+cells synthesized               16,950          18,690          11,853          13,177
+standard cells routed           18,835          20,733          16,077          18,426
+standard cell area              2,925.2 um2     3,201.8 um2     n/a             2,809.3 um2
+wire length                     116,293 um      131,661 um      n/a             343,995 um
+clock arrival, SS, mean         169.6 ps        173.0 ps        318.2 ps        347.3 ps
+mutants caught, all / control   30/30, 20/20    30/30, 20/20    29/30, 20/20    28/30, 19/20
+==============================  ==============  ==============  ==============  ==============
+
+The top's ``clk_mesh`` port registers are clocked 29 ps later at SS than in
+release 1.1 (mean arrival), which the integration notes give to the chip's
+clock balancing; the cause in the new tree was not analysed. Their skew
+stays at 13.5 ps against the 50 ps allowed.
