@@ -523,8 +523,14 @@ the share at one lookup per ns. At 0.86 and 0.93 the rate stays below the
 tracker bound of 0.885 and requests are refused, because the retry queues
 fill with lookups that wait for a tracker entry, as the bound's derivation
 expects near it. A 0.80 share on 24 credits refused 9 cycles where 16 credits
-refused none, so the acceptance at the peak depends on the seed by a few
-cycles in 5,000.
+refused none. At the peak the figures depend on the stimulus: over twelve
+stimulus seeds of the ``binv_peak`` run, 10 hold 0.80 per cycle and 1.00
+lookups accepted per ns in its 5,000-cycle window and 9 over 20,000 cycles,
+and the worst gives 0.788 per cycle and 0.983 (84 refused cycles), with 16
+or 20 credits alike (``make binv-peak-seeds``, R34). A slice that receives
+more than its share of replacing lookups holds at most two credits, so its
+retry slots fill and the request port refuses for every slice until they
+drain.
 
 In release 1.x a slice held at most one credit and was given one in advance
 only while no slice asked, so under load nearly every replacement miss
