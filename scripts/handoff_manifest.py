@@ -18,6 +18,7 @@ VIEWS = {
     "spef": "corner",
     "sdc": "mode",
     "bumps": None,
+    "spares": None,
 }
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 MODES = ("func", "shift")
