@@ -411,3 +411,14 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 3,201.8 / 2,809.3
      - ``r17_release_2_0_close.rst``
+   * - R36
+     - c1cf1be
+     - both
+     - release run of 2.0 from an empty build: slice SIGNOFF PASS and release bars PASS; top SIGNOFF OPEN (29 passed, gatesim ``binv_peak`` listed), release bars FAIL on that row; own checks pass; hand-off after 28daa85
+     - +46.3 / +125.3 sign-off
+     - 0
+     - +6.5 / +10.2 sign-off
+     - 0
+     - 0
+     - 3,201.8 / 2,809.3
+     - ``r17_release_2_0_close.rst``

@@ -221,3 +221,106 @@ The top's ``clk_mesh`` port registers are clocked 29 ps later at SS than in
 release 1.1 (mean arrival), which the integration notes give to the chip's
 clock balancing; the cause in the new tree was not analysed. Their skew
 stays at 13.5 ps against the 50 ps allowed.
+
+R36 The release run of version 2.0
+==================================
+
+At commit c1cf1be, in a fresh clone with an empty build folder, ``make
+signoff`` rebuilt both levels and ran each level's whole sign-off, the
+slice first, then the own checks; it ended without error after 4,517 s.
+Each level was then run with ``--release`` on the same build, each with its
+own output folder, and ``make handoff`` and ``make eco-base-sums
+BASE_RUN=R36`` followed.
+
+::
+
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN snoop_filter (not signed off): 29 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, faults
+   OPEN  gatesim      23 of 24 items passed, 1077 s
+           fail final/test=stress,binv_rate,binv_peak: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 1 at cycle 37465 (stress,binv_rate,binv_peak): binv_peak: 0.994 lookups answered per ns, below 1.00
+
+The record check passed at both levels (28 figures each within 2% of R35's),
+and every figure of both reports equals R35's, since the layouts are the
+same to the bit. The slice's release bars passed:
+
+::
+
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release bars failed on the listed row alone, since they allow
+nothing open:
+
+::
+
+   SIGNOFF FAIL snoop_filter (not signed off): 29 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, faults
+
+So release 2.0 is signed off for the slice, and the top is signed off but
+for the routed netlist's ``binv_peak`` run, which stays in
+``signoff/pending`` with its cause (R34) and is listed in the README.
+
+The own checks all passed on the release build:
+
+::
+
+   check-xstate       pass     5 s  xstate: PASS, no unknown control output after reset, RTL and synthesized netlists
+   check-vt           pass     0 s  check_vt_share: PASS, SLVT at most 35% at every level
+   check-withdrawn    pass    18 s  check_no_withdrawn: PASS, no 256x128 macro in any list, netlist, DEF, LEF or GDS read
+   check-floorplan    pass    43 s  floorplan: PASS on the placed and routed slice and top
+   check-scan-slice   pass   103 s  slice scan: PASS, scan: chain of 4227 registers, 12730 bits compared, 0 wrong
+   check-scan-top     pass   253 s  top scan: PASS, 10 chains shifted without a wrong bit
+   check-flat-timing  pass   695 s  flat timing: PASS in 4 modes and corners
+   check-pins         pass     1 s  pins: PASS, top and slice as in release 1.1
+
+The floorplan check reports the slice's starting utilization (57.2% against
+54% within 2 points) as open, as listed. Every rate, timing, IR-drop, power
+and cell figure of R36 is given against R28 below.
+
+==================================  ==================  ==================
+Figure                              Release 1.1, R28    Release 2.0, R36
+==================================  ==================  ==================
+lookup latency                      8 cycles            8 cycles
+``workload`` accepted / answered    1.000 / 0.997       1.000 / 0.998
+``binv_rate`` per cycle             0.641 (R29)         0.640
+``binv_rate`` refused cycles        6 (R29)             0
+``binv_rate`` answered per ns       0.996 (R24)         0.999
+``binv_peak`` per cycle             0.742 (R29)         0.801
+``binv_peak`` accepted per ns       0.935 (R29)         1.000
+``binv_peak`` answered, routed top  n/a                 0.994 (listed)
+slice setup, SS                     +54.7 ps            +46.3 ps
+slice hold, FF                      +9.0 ps             +6.5 ps
+top setup, SS                       +112.4 ps           +125.3 ps
+top hold, FF                        +9.8 ps             +10.2 ps
+flat setup / hold inside a slice    +54.7 / +9.0 ps     +46.3 / +9.4 ps
+flat setup / hold across an edge    +212.0 / +41.8 ps   +187.9 / +46.4 ps
+slice IR drop, VDD / VSS            0.28% / 0.27%       0.28% / 0.27%
+top IR drop, VDD / VSS              1.41% / 1.07%       1.19% / 0.97%
+slice power                         29.0 mW             29.0 mW
+top power, slices included          239.6 mW            240.6 mW
+slice cells, synthesized / routed   16,950 / 18,835     18,690 / 20,733
+top own cells, synthesized / routed 11,853 / 16,077     13,177 / 18,426
+slice cell area                     2,925.2 um2         3,201.8 um2
+slice wire length                   116,293 um          131,661 um
+spare cells, slice / top            0 / 0               288 / 240
+SLVT share routed, slice / top      0.8% / 4.0%         2.8% / 4.4%
+mutants, slice                      30/30, 20/20        30/30, 20/20
+mutants, top                        29/30, 20/20        28/30, 19/20
+coverage lines, slice / top         100% / 100%         98.9% / 98.2%
+==================================  ==================  ==================
+
+``make handoff`` first stopped at its manifest, which did not know the new
+view folder ``spares``:
+
+::
+
+   handoff_manifest: build/handoff/sf_slice/spares/sf_slice_spares.csv is in an unknown view folder 'spares'
+
+With the folder added (28daa85), ``make handoff`` on the same build wrote
+only the manifest again, 25 files of both levels (329.1 MB). The spare
+lists hold 336 cells of the slice and 280 of the top, tie cells included.
+``make eco-base-sums BASE_BUILD=build BASE_RUN=R36`` wrote the 28 sums of
+``eco/release_2.0.sums``, and ``make check-eco-base`` passed on the release
+build with them.
+
+The control mutant that the top's draw let survive (109, R35) and the
+bench's acceptance of a non-positive window are listed in the README, as
+are the thin hold margins (+6.5 ps in the slice at FF).
