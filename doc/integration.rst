@@ -26,8 +26,10 @@ release can replace them row by row.
 
 Release 2.0 changes the sharing of link credits and lays both levels out
 anew (section 1.2). Its credit and rate figures in sections 5 and 9 come
-from its own runs. The layout figures of sections 2 to 4 are still release
-1.1's until release 2.0's release run (R32) replaces them.
+from its own runs, and the power, IR-drop, clock and scan figures of
+sections 2.4, 3.2 and 6 from its release run R36 (commit c1cf1be). The
+outline, pins, routing layers, bumps, port budgets and resets are release
+1.1's, and their rows keep the run that first gave them.
 
 1. Hand-off views
 =================
@@ -249,20 +251,24 @@ package, bumps and own grid are outside these 2%.
 ======================  ======  =============  =============  ======
 Level                   Share   Drop, VDD      Drop, VSS      Run
 ======================  ======  =============  =============  ======
-``sf_slice``            0.5%    0.28%          0.27%          R24
-``snoop_filter`` own    1.5%    1.41%          1.07%          R24
-both, added             2.0%    1.69%          1.34%          R24
+``sf_slice``            0.5%    0.28%          0.27%          R36
+``snoop_filter`` own    1.5%    1.19%          0.97%          R36
+both, added             2.0%    1.47%          1.24%          R36
 ======================  ======  =============  =============  ======
 
-The margin at the top is 0.09 points on VDD (R24). The power behind these figures
-is given below, at the activity of the testbench's sustained workload. Both
-are estimates (section 1.3).
+The margin at the top is 0.31 points on VDD (R36), where release 1.1 left
+0.09 (R24). Release 2.0 places an M7 strap over every VDD pin of the slices,
+in a band of 8 um either side of each slice's middle row, where release 1.1
+had fewer straps not aligned to the pins. The worst nodes lie at the slices
+of the north row. The power behind these figures is given below, at the
+activity of the testbench's sustained workload. Both are estimates
+(section 1.3).
 
 ======================  ===========================  ======
 Level                   Power                        Run
 ======================  ===========================  ======
-``sf_slice``            29.0 mW                      R24
-``snoop_filter``        239.6 mW, slices included    R24
+``sf_slice``            29.0 mW                      R36
+``snoop_filter``        240.6 mW, slices included    R36
 ======================  ===========================  ======
 
 3. Clocks and port budgets
@@ -293,62 +299,34 @@ modes.
 ----------------------------
 
 The port budgets of section 3.3 count from the mean clock arrival at the
-top's own registers, so the chip must balance its clock tree against the
+top's port registers, so the chip must balance its clock tree against the
 insertion delays below. They run from each clock pin, driven by
 ``BUFx2_ASAP7_75t_R`` as the constraints assume, to the register clock pins,
-on the routed trees of R24. They are the arrivals
-from which the top's sign-off counts the port budgets.
+on the routed trees of R36, and are the arrivals from which the top's
+sign-off counts the port budgets. The latest port register is given with
+each mean.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 11 27 8 18 9 8 19
+=============  ==========================  ======  ==========  ===========  ======
+Clock          Port registers              Corner  Mean, ps    Latest, ps   Run
+=============  ==========================  ======  ==========  ===========  ======
+``clk_mesh``   693 of the top's            SS      347.3       360.8        R36
+``clk_mesh``   693 of the top's            FF      193.1       205.9        R36
+``clk_reg``    81 of the top's             SS      159.5       162.4        R36
+``clk_reg``    81 of the top's             FF      83.8        86.5         R36
+=============  ==========================  ======  ==========  ===========  ======
 
-   * - Clock
-     - Sinks
-     - Corner
-     - Insertion delay, ps
-     - Mean, ps
-     - Skew, ps
-     - Source
-   * - ``clk_mesh``
-     - the top's 3,370 registers
-     - SS
-     - 311.3 to 324.7
-     - 318.2
-     - 13.4
-     - top sign-off
-   * - ``clk_mesh``
-     - the top's 3,370 registers
-     - FF
-     - 172.5 to 182.5
-     - 176.6
-     - 10.0
-     - top sign-off
-   * - ``clk_reg``
-     - the top's 87 registers and the lockup latch
-     - SS
-     - 142.9 to 147.5
-     - 146.9
-     - 4.6
-     - top sign-off
-   * - ``clk_reg``
-     - the top's 87 registers and the lockup latch
-     - FF
-     - 75.4 to 81.4
-     - 77.4
-     - 6.1
-     - top sign-off
+The ``clk_mesh`` arrival at SS is 29 ps later than release 1.1's 318.2 ps
+(R24), and ``clk_reg``'s 12.6 ps later than its 146.9 ps, so a chip tree
+balanced for release 1.1 must be balanced again. At sign-off the top's port
+registers lie within 13.5 ps of the mean arrival (50 ps allowed), and the
+skew over all of the top's registers is 25.6 ps at SS. The clock-pin slew at
+TT is at most 47.6 ps at the top and 43.1 ps in the slice (both levels'
+sign-off of R36).
 
-At sign-off the top's registers on port paths lie within 6.9 ps of the mean
-arrival, and the slice's within 10.1 ps of its own. The clock-pin slew at TT
-is at most 49.2 ps at the top and 36.7 ps in the slice (both levels'
-sign-off of R24).
-
-The slice alone, from its own ``clk_mesh`` pin to its 4,088 registers, has
-an insertion delay of 163.3 to 179.7 ps at SS (mean 169.3 ps, skew 16.4 ps) and 96.2 to 111.5 ps
-at FF (mean 103.3 ps, skew 15.3 ps), from the slice's sign-off of R24. The
-ECO of release 1.1 left the tree as it was, and the slice's sign-off of R28
-gives a mean of 169.6 ps and a skew of 16.2 ps at SS.
+The slice alone, from its own ``clk_mesh`` pin to its 4,227 registers, has
+a mean insertion delay of 173.0 ps at SS and 104.5 ps at FF, with a skew of
+25.2 ps, and its port registers lie within 13.7 ps of the mean (slice
+sign-off of R36).
 
 3.3 Port budgets
 ----------------
@@ -384,7 +362,7 @@ every budget with the margins below at sign-off, in the functional mode
 =======================  ===========  ==========  ======
 Figure                   SS setup     FF hold     Run
 =======================  ===========  ==========  ======
-top level, worst path    +112.4 ps    +9.8 ps     R24
+top level, worst path    +125.3 ps    +10.2 ps    R36
 =======================  ===========  ==========  ======
 
 4. Resets
@@ -484,9 +462,11 @@ fewer credits than the rule above, or slower returns, lowers the rate
 =======
 
 The block has ten scan chains, all stitched by location in layout. The
-chains are listed below, with the lengths and polarities that R24
-traced. The scan flops have only an inverted output, so every hop inverts,
-and a chain of odd length gives the inverse of its input.
+chains are listed below, with the lengths and polarities that R36
+traced. Release 2.0 changed both, since the slices and the top hold more
+registers and the chains were stitched anew. The scan flops have only an
+inverted output, so every hop inverts, and a chain of odd length gives the
+inverse of its input. Every chain is now of odd length.
 
 .. list-table::
    :header-rows: 1
@@ -499,26 +479,26 @@ and a chain of odd length gives the inverse of its input.
      - Clock and content
    * - 0 to 7
      - ``scan_in[k]``, ``scan_out[k]``
-     - 4,088 each
-     - not inverted
+     - 4,227 each
+     - inverted
      - ``clk_mesh``, every register of ``u_slice_k``
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
-     - 1,729
+     - 1,933
      - inverted
-     - 87 ``clk_reg`` registers, the lockup latch ``scan_lockup_8``, then
+     - the ``clk_reg`` registers, the lockup latch ``scan_lockup_8``, then
        ``clk_mesh`` registers of the spine's west part
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
-     - 1,728
-     - not inverted
+     - 1,933
+     - inverted
      - ``clk_mesh``, registers of the spine's east part
 
 ``scan_en`` is 1 in shift mode and 0 in functional mode, and must be settled
 before the first shift edge. It enters at the middle of the north edge and
 is buffered at the top by a tree of 70 cells in 5 levels to 3,465 pins
-(R24), and inside each slice by about 215 cells to its 4,101 scan
-and clock-gate enable pins. Every clock gate takes ``scan_en`` as its test
+and inside each slice by about 215 cells to its 4,101 scan and clock-gate
+enable pins (R24; release 2.0's trees were not counted). Every clock gate takes ``scan_en`` as its test
 enable, so all gated registers shift. The lockup latch is transparent while
 ``clk_reg`` is low. No chain ends on the first stage of a synchronizer.
 
@@ -528,12 +508,12 @@ levels is given below, inside a slice and across a slice edge.
 =====  ======  ==========  ===================  =========  ===================  ======
 Mode   Corner  Setup, ps   Setup across edge    Hold, ps   Hold across edge     Run
 =====  ======  ==========  ===================  =========  ===================  ======
-shift  SS      +764.2      +5,612.0             +30.5      +95.1                R28
-shift  FF      +891.2      +5,761.5             +9.0       +41.8                R28
+shift  SS      +656.3      +5,588.1             +27.1      +91.5                R36
+shift  FF      +842.3      +5,759.0             +9.4       +46.4                R36
 =====  ======  ==========  ===================  =========  ===================  ======
 
 Every chain was shifted through the routed netlists in simulation without a
-wrong bit (``make check-scan-slice check-scan-top`` on R24).
+wrong bit (``make check-scan-slice check-scan-top`` on R36).
 
 7. Pass-through bus
 ===================
@@ -613,13 +593,19 @@ The limits below are known and are not closed in this release.
        (DR-19).
      - specification, section 3.6
    * - Hold margins are thin.
-     - +9.0 ps inside the slice at FF (R28, +8.9 ps in R24) and +9.8 ps at
-       the top (R24 and R28), over the 10 ps hold uncertainty.
-     - R24
+     - +6.5 ps inside the slice at FF, +9.4 ps inside a slice in flat
+       timing and +10.2 ps at the top (R36), over the 10 ps hold
+       uncertainty. Release 1.1 had +9.0 ps and +9.8 ps (R28).
+     - R36
    * - The back-invalidation rate near the tracker bound.
      - Above 0.80 of the lookups replacing a way, the rate stays under the
        bound of 0.885 and requests are refused: with 0.93 replacing, 0.843
        per cycle and 0.911 lookups accepted per ns on 16 credits, and 0.863
-       and 0.928 on 24 (R31). At 0.80 the acceptance depends on the seed by a few request
-       cycles in 5,000.
+       and 0.928 on 24 (R31). At 0.80 the figures depend on the stimulus:
+       10 of 12 seeds hold 0.80 per cycle and 1.00 lookups per ns over a
+       5,000-cycle window and 9 of 12 over 20,000 cycles, the worst giving
+       0.788 per cycle and 0.983 accepted, and a deeper link does not help
+       (R34). A slice that gets more than its share of replacing lookups
+       holds at most two credits, and its full retry slots then stop the
+       request port for all slices.
      - interface datasheet, section 6.2
