@@ -80,7 +80,7 @@
       "+test=stress,binv_rate,binv_peak",
       "+test=protocol,credit_back_to_back,credit_return_race,credit_replay_hit",
       "+test=coherence",
-      "+test=reset_skew,credit_slots,wake_slots,credit_depths,credit_starve,response_turn"
+      "+test=reset_skew,credit_slots,wake_slots,credit_flags,credit_depths,credit_starve,response_turn"
     ]
   },
   "spec": "doc/specification.rst",

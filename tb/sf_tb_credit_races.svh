@@ -18,6 +18,9 @@
   int race_count        = 0;
   int b2b_pending_end   = 133;
   int replay_fillers    = 30;
+  int flag_rounds       = 8;
+  int flag_waiters      = 7;
+  int flag_set          = 80;
 
   // A link latency short enough that a set used in one round is free again
   // in the next
@@ -478,6 +481,111 @@
     if (race_binvs(first) != 3) fail($sformatf("replay hit: %0d back-invalidations for three credits", race_binvs(first)));
     race_expect_empty("replay hit");
     race_restore("replay hit");
+  endtask
+
+  // ==========================================================================
+  // Test: wait flags of neighbouring retry slots
+  // ==========================================================================
+
+  // After a mesh reset every retry queue fills from slot 0. In each round
+  // every slice spends its reserve on a replacement in flag_set, whose
+  // response the link holds, so no credit is left in the block. Each slice
+  // then writes eight slots: a credit waiter, a lookup to flag_set that
+  // waits only on that response, and six more credit waiters, so that each
+  // slot is written beside slots with the other wait. Every slot must keep
+  // its own flags (specification, section 3.4): the set waiter is answered
+  // within the wake-up bound of its response, no credit waiter replays
+  // while its slice holds no credit, and RETRIES counts one pass for each
+  // lookup. Eight rounds take every slot of every slice.
+  task automatic test_credit_flags();
+    int        set_waiters [8];
+    int        credit_waiters [$];
+    int        first;
+    int        id;
+    int        index;
+    int        base;
+    int        expected;
+    longint    wake;
+    bit [31:0] retries;
+    bit [23:0] tag;
+
+    tag = 24'h026000;
+    drain();
+    partner_skewed = 1'b0;
+    mesh_reset(16);
+    wait_ready();
+    link_latency = race_link_latency;
+    fill_sets(flag_set, flag_waiters + 1, tag);
+    reg_write32(REG_RETRIES, 32'h0);
+
+    for (int round = 0; round < flag_rounds; round++) begin
+      index = 4 + round;
+      base  = round * (flag_waiters + 1);
+
+      // A response held open in every slice, and no credit anywhere
+      link_withhold = 1'b1;
+      bresp_hold    = 1'b1;
+      first = binv_order.size();
+      for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, own_line(s, flag_set, tag, index), s % 4));
+      wait_sent(20);
+      if (race_binvs(first) != slice_count || link_credits_out != 0) begin
+        fail($sformatf("credit flags: round %0d, %0d back-invalidations on the reserves and %0d credits left, expected %0d and none",
+                       round, race_binvs(first), link_credits_out, slice_count));
+      end
+
+      // Slots base to base + 7
+      credit_waiters.delete();
+      for (int i = 1; i <= flag_waiters; i++) begin
+        for (int s = 0; s < slice_count; s++) begin
+          credit_waiters.push_back(send(OP_RD_SHARED, own_line(s, flag_set + i, tag, index), (s + i) % 4));
+        end
+        if (i == 1) begin
+          for (int s = 0; s < slice_count; s++) set_waiters[s] = send(OP_SNOOP_SHARED, own_line(s, flag_set, tag, index), (s + 1) % 4);
+        end
+      end
+      wait_sent(30);
+      foreach (set_waiters[s]) begin
+        if (done_at.exists(set_waiters[s])) fail($sformatf("credit flags: round %0d, slice %0d answered its set waiter before the response", round, s));
+      end
+
+      // The held responses
+      bresp_hold = 1'b0;
+      foreach (set_waiters[s]) wait_txn(set_waiters[s], 200);
+      for (int s = 0; s < slice_count; s++) begin
+        id = -1;
+        for (int i = first; i < binv_order.size(); i++) begin
+          if (id < 0 && binv_table[binv_order[i]].slice == s) id = binv_order[i];
+        end
+        if (!done_at.exists(set_waiters[s])) begin
+          fail($sformatf("credit flags: round %0d, slice %0d did not answer the lookup in retry slot %0d, which waits only on its set's response",
+                         round, s, base + 1));
+          continue;
+        end
+        if (id < 0) continue;
+        wake = done_at[set_waiters[s]] - binv_table[id].answered;
+        if (wake > wake_cycles) begin
+          fail($sformatf("credit flags: round %0d, slice %0d answered the lookup in retry slot %0d %0d cycles after its response, bound %0d",
+                         round, s, base + 1, wake, wake_cycles));
+        end
+      end
+      foreach (credit_waiters[i]) begin
+        if (done_at.exists(credit_waiters[i])) fail($sformatf("credit flags: round %0d, a credit waiter completed without a link credit", round));
+      end
+
+      // Credits for the waiters
+      link_withhold = 1'b0;
+      foreach (credit_waiters[i]) wait_txn(credit_waiters[i], 600);
+      drain();
+    end
+
+    // One pass for each lookup written
+    expected = flag_rounds * slice_count * (flag_waiters + 1);
+    reg_read32(REG_RETRIES, retries);
+    if (retries != 32'(expected)) begin
+      fail($sformatf("credit flags: RETRIES reads %0d, expected %0d, one pass for each lookup written to retry slots 0 to %0d",
+                     retries, expected, flag_rounds * (flag_waiters + 1) - 1));
+    end
+    race_restore("credit flags");
   endtask
 
   // ==========================================================================

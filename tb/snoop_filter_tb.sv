@@ -71,6 +71,7 @@ module snoop_filter_tb;
       "credit_return_race":  return 12000;
       "credit_starve":       return 8000;
       "credit_replay_hit":   return 6000;
+      "credit_flags":        return 8000;
       "response_turn":       return 12000;
       default:               return 35000;
     endcase
@@ -5122,6 +5123,7 @@ module snoop_filter_tb;
         "credit_return_race":  test_credit_return_race();
         "credit_starve":       test_credit_starve();
         "credit_replay_hit":   test_credit_replay_hit();
+        "credit_flags":        test_credit_flags();
         "response_turn":       test_response_turn();
         default:               fail($sformatf("unknown test %s", test_list[i]));
       endcase
