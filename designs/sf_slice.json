@@ -65,7 +65,7 @@
       "+test=parity,tracker_sets,poison_second_fault",
       "+test=backpressure,quiet_hits,credit_order,credit_two_held",
       "+test=mesh_reset,near_sets,credit_reset",
-      "+test=registers,register_reset,credit_recall +link_credits=12",
+      "+test=registers,register_reset,credit_recall,binv_merge_pair +link_credits=12",
       "+test=stress,binv_rate,binv_peak",
       "+test=protocol,credit_back_to_back,credit_return_race,credit_replay_hit",
       "+test=coherence",

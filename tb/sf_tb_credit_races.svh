@@ -21,6 +21,11 @@
   int flag_rounds       = 8;
   int flag_waiters      = 7;
   int flag_set          = 80;
+  int pair_delay        = 4;
+  int pair_set          = 19;
+  int pair_waiters      = 3;
+  int pair_count        = 7;
+  int pair_stream [7]   = '{6, 7, 0, 1, 2, 3, 4};
 
   // A link latency short enough that a set used in one round is free again
   // in the next
@@ -586,6 +591,74 @@
                      retries, expected, flag_rounds * (flag_waiters + 1) - 1));
     end
     race_restore("credit flags");
+  endtask
+
+  // ==========================================================================
+  // Test: a slice's second back-invalidation while its first waits
+  // ==========================================================================
+
+  // Slice 5 holds two credits for its waiters W1 and W2 while its full
+  // response queue keeps it from issuing, and every other slice holds a
+  // reserve. W0's back-invalidation goes first, so the merge's round-robin
+  // pointer stands after slice 5. The response queues are released and,
+  // pair_delay cycles later, replacement misses reach slices 6, 7 and 0 to
+  // 4, one per cycle. W1's back-invalidation then reaches the merge with
+  // slice 6's and waits behind all seven, and W2's arrives about 6 cycles
+  // later (specification, section 2.4). The nine must leave in that order in
+  // consecutive cycles, or the case was not reached, and each must reach the
+  // link on a credit of its own.
+  task automatic test_binv_merge_pair();
+    int        waiters [$];
+    int        stream [$];
+    int        expected [$];
+    int        first;
+    int        at;
+    bit [23:0] tag;
+
+    wait_ready();
+    tag = 24'h027000;
+    link_latency = race_link_latency;
+    for (int i = 0; i < pair_waiters; i++) fill_own(5, pair_set + i, tag);
+    for (int i = 0; i < pair_count; i++) fill_own(pair_stream[i], pair_set + pair_waiters, tag);
+    wait_cycles(30);
+    link_withhold = 1'b1;
+    use_every_credit();
+
+    // W0 spends the first credit, W1 and W2 hold two while slice 5 is stalled
+    for (int i = 0; i < pair_waiters; i++) waiters.push_back(replace(5, pair_set + i, tag));
+    wait_sent(30);
+    give_credits(1, 40);
+    stall_slices(8'h20, 5);
+    give_credits(2, 40);
+    give_credits(pair_count, 40);
+    expect_credits("merge pair", 0, "11111211");
+
+    // Release, then the seven replacements
+    first = binv_order.size();
+    rsp_withhold = 1'b0;
+    wait_cycles(pair_delay);
+    for (int i = 0; i < pair_count; i++) stream.push_back(replace(pair_stream[i], pair_set + pair_waiters, tag));
+    foreach (waiters[i]) wait_txn(waiters[i], 400);
+    foreach (stream[i]) wait_txn(stream[i], 400);
+    wait_cycles(20);
+
+    // Order and cycles at the link
+    foreach (pair_stream[i]) expected.push_back(pair_stream[i]);
+    expected.push_back(5);
+    expected.push_back(5);
+    if (race_binvs(first) != expected.size()) begin
+      fail($sformatf("merge pair: %0d back-invalidations for %0d credits", race_binvs(first), expected.size()));
+    end else begin
+      at = binv_table[binv_order[first]].sent;
+      for (int i = 0; i < expected.size(); i++) begin
+        if (race_binv_slice(first + i) != expected[i] || binv_table[binv_order[first + i]].sent != at + i) begin
+          fail($sformatf("merge pair: back-invalidation %0d is slice %0d at cycle %0d, expected slice %0d at %0d, so W1 did not wait behind the other seven",
+                         i, race_binv_slice(first + i), binv_table[binv_order[first + i]].sent, expected[i], at + i));
+          break;
+        end
+      end
+    end
+    race_restore("merge pair");
   endtask
 
   // ==========================================================================

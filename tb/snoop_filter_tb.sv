@@ -72,6 +72,7 @@ module snoop_filter_tb;
       "credit_starve":       return 8000;
       "credit_replay_hit":   return 6000;
       "credit_flags":        return 8000;
+      "binv_merge_pair":     return 6000;
       "response_turn":       return 12000;
       default:               return 35000;
     endcase
@@ -5124,6 +5125,7 @@ module snoop_filter_tb;
         "credit_starve":       test_credit_starve();
         "credit_replay_hit":   test_credit_replay_hit();
         "credit_flags":        test_credit_flags();
+        "binv_merge_pair":     test_binv_merge_pair();
         "response_turn":       test_response_turn();
         default:               fail($sformatf("unknown test %s", test_list[i]));
       endcase
