@@ -18,6 +18,14 @@
   int race_count        = 0;
   int b2b_pending_end   = 133;
   int replay_fillers    = 30;
+  int flag_rounds       = 8;
+  int flag_waiters      = 7;
+  int flag_set          = 80;
+  int pair_delay        = 4;
+  int pair_set          = 19;
+  int pair_waiters      = 3;
+  int pair_count        = 7;
+  int pair_stream [7]   = '{6, 7, 0, 1, 2, 3, 4};
 
   // A link latency short enough that a set used in one round is free again
   // in the next
@@ -478,6 +486,179 @@
     if (race_binvs(first) != 3) fail($sformatf("replay hit: %0d back-invalidations for three credits", race_binvs(first)));
     race_expect_empty("replay hit");
     race_restore("replay hit");
+  endtask
+
+  // ==========================================================================
+  // Test: wait flags of neighbouring retry slots
+  // ==========================================================================
+
+  // After a mesh reset every retry queue fills from slot 0. In each round
+  // every slice spends its reserve on a replacement in flag_set, whose
+  // response the link holds, so no credit is left in the block. Each slice
+  // then writes eight slots: a credit waiter, a lookup to flag_set that
+  // waits only on that response, and six more credit waiters, so that each
+  // slot is written beside slots with the other wait. Every slot must keep
+  // its own flags (specification, section 3.4): the set waiter is answered
+  // within the wake-up bound of its response, no credit waiter replays
+  // while its slice holds no credit, and RETRIES counts one pass for each
+  // lookup. Eight rounds take every slot of every slice.
+  task automatic test_credit_flags();
+    int        set_waiters [8];
+    int        credit_waiters [$];
+    int        first;
+    int        id;
+    int        index;
+    int        base;
+    int        expected;
+    longint    wake;
+    bit [31:0] retries;
+    bit [23:0] tag;
+
+    tag = 24'h026000;
+    drain();
+    partner_skewed = 1'b0;
+    mesh_reset(16);
+    wait_ready();
+    link_latency = race_link_latency;
+    fill_sets(flag_set, flag_waiters + 1, tag);
+    reg_write32(REG_RETRIES, 32'h0);
+
+    for (int round = 0; round < flag_rounds; round++) begin
+      index = 4 + round;
+      base  = round * (flag_waiters + 1);
+
+      // A response held open in every slice, and no credit anywhere
+      link_withhold = 1'b1;
+      bresp_hold    = 1'b1;
+      first = binv_order.size();
+      for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, own_line(s, flag_set, tag, index), s % 4));
+      wait_sent(20);
+      if (race_binvs(first) != slice_count || link_credits_out != 0) begin
+        fail($sformatf("credit flags: round %0d, %0d back-invalidations on the reserves and %0d credits left, expected %0d and none",
+                       round, race_binvs(first), link_credits_out, slice_count));
+      end
+
+      // Slots base to base + 7
+      credit_waiters.delete();
+      for (int i = 1; i <= flag_waiters; i++) begin
+        for (int s = 0; s < slice_count; s++) begin
+          credit_waiters.push_back(send(OP_RD_SHARED, own_line(s, flag_set + i, tag, index), (s + i) % 4));
+        end
+        if (i == 1) begin
+          for (int s = 0; s < slice_count; s++) set_waiters[s] = send(OP_SNOOP_SHARED, own_line(s, flag_set, tag, index), (s + 1) % 4);
+        end
+      end
+      wait_sent(30);
+      foreach (set_waiters[s]) begin
+        if (done_at.exists(set_waiters[s])) fail($sformatf("credit flags: round %0d, slice %0d answered its set waiter before the response", round, s));
+      end
+
+      // The held responses
+      bresp_hold = 1'b0;
+      foreach (set_waiters[s]) wait_txn(set_waiters[s], 200);
+      for (int s = 0; s < slice_count; s++) begin
+        id = -1;
+        for (int i = first; i < binv_order.size(); i++) begin
+          if (id < 0 && binv_table[binv_order[i]].slice == s) id = binv_order[i];
+        end
+        if (!done_at.exists(set_waiters[s])) begin
+          fail($sformatf("credit flags: round %0d, slice %0d did not answer the lookup in retry slot %0d, which waits only on its set's response",
+                         round, s, base + 1));
+          continue;
+        end
+        if (id < 0) continue;
+        wake = done_at[set_waiters[s]] - binv_table[id].answered;
+        if (wake > wake_cycles) begin
+          fail($sformatf("credit flags: round %0d, slice %0d answered the lookup in retry slot %0d %0d cycles after its response, bound %0d",
+                         round, s, base + 1, wake, wake_cycles));
+        end
+      end
+      foreach (credit_waiters[i]) begin
+        if (done_at.exists(credit_waiters[i])) fail($sformatf("credit flags: round %0d, a credit waiter completed without a link credit", round));
+      end
+
+      // Credits for the waiters
+      link_withhold = 1'b0;
+      foreach (credit_waiters[i]) wait_txn(credit_waiters[i], 600);
+      drain();
+    end
+
+    // One pass for each lookup written
+    expected = flag_rounds * slice_count * (flag_waiters + 1);
+    reg_read32(REG_RETRIES, retries);
+    if (retries != 32'(expected)) begin
+      fail($sformatf("credit flags: RETRIES reads %0d, expected %0d, one pass for each lookup written to retry slots 0 to %0d",
+                     retries, expected, flag_rounds * (flag_waiters + 1) - 1));
+    end
+    race_restore("credit flags");
+  endtask
+
+  // ==========================================================================
+  // Test: a slice's second back-invalidation while its first waits
+  // ==========================================================================
+
+  // Slice 5 holds two credits for its waiters W1 and W2 while its full
+  // response queue keeps it from issuing, and every other slice holds a
+  // reserve. W0's back-invalidation goes first, so the merge's round-robin
+  // pointer stands after slice 5. The response queues are released and,
+  // pair_delay cycles later, replacement misses reach slices 6, 7 and 0 to
+  // 4, one per cycle. W1's back-invalidation then reaches the merge with
+  // slice 6's and waits behind all seven, and W2's arrives about 6 cycles
+  // later (specification, section 2.4). The nine must leave in that order in
+  // consecutive cycles, or the case was not reached, and each must reach the
+  // link on a credit of its own.
+  task automatic test_binv_merge_pair();
+    int        waiters [$];
+    int        stream [$];
+    int        expected [$];
+    int        first;
+    int        at;
+    bit [23:0] tag;
+
+    wait_ready();
+    tag = 24'h027000;
+    link_latency = race_link_latency;
+    for (int i = 0; i < pair_waiters; i++) fill_own(5, pair_set + i, tag);
+    for (int i = 0; i < pair_count; i++) fill_own(pair_stream[i], pair_set + pair_waiters, tag);
+    wait_cycles(30);
+    link_withhold = 1'b1;
+    use_every_credit();
+
+    // W0 spends the first credit, W1 and W2 hold two while slice 5 is stalled
+    for (int i = 0; i < pair_waiters; i++) waiters.push_back(replace(5, pair_set + i, tag));
+    wait_sent(30);
+    give_credits(1, 40);
+    stall_slices(8'h20, 5);
+    give_credits(2, 40);
+    give_credits(pair_count, 40);
+    expect_credits("merge pair", 0, "11111211");
+
+    // Release, then the seven replacements
+    first = binv_order.size();
+    rsp_withhold = 1'b0;
+    wait_cycles(pair_delay);
+    for (int i = 0; i < pair_count; i++) stream.push_back(replace(pair_stream[i], pair_set + pair_waiters, tag));
+    foreach (waiters[i]) wait_txn(waiters[i], 400);
+    foreach (stream[i]) wait_txn(stream[i], 400);
+    wait_cycles(20);
+
+    // Order and cycles at the link
+    foreach (pair_stream[i]) expected.push_back(pair_stream[i]);
+    expected.push_back(5);
+    expected.push_back(5);
+    if (race_binvs(first) != expected.size()) begin
+      fail($sformatf("merge pair: %0d back-invalidations for %0d credits", race_binvs(first), expected.size()));
+    end else begin
+      at = binv_table[binv_order[first]].sent;
+      for (int i = 0; i < expected.size(); i++) begin
+        if (race_binv_slice(first + i) != expected[i] || binv_table[binv_order[first + i]].sent != at + i) begin
+          fail($sformatf("merge pair: back-invalidation %0d is slice %0d at cycle %0d, expected slice %0d at %0d, so W1 did not wait behind the other seven",
+                         i, race_binv_slice(first + i), binv_table[binv_order[first + i]].sent, expected[i], at + i));
+          break;
+        end
+      end
+    end
+    race_restore("merge pair");
   endtask
 
   // ==========================================================================
