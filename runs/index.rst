@@ -422,3 +422,14 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 3,201.8 / 2,809.3
      - ``r17_release_2_0_close.rst``
+   * - R37
+     - 456d092
+     - both
+     - bench runs ``credit_flags`` and ``binv_merge_pair`` on R36's build: top mutants 29 of 30 and 20 of 20, gate-level runs as in R36
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r17_release_2_0_close.rst``

@@ -324,3 +324,53 @@ build with them.
 The control mutant that the top's draw let survive (109, R35) and the
 bench's acceptance of a non-positive window are listed in the README, as
 are the thin hold margins (+6.5 ps in the slice at FF).
+
+R37 Two bench runs for the top's surviving mutants
+==================================================
+
+After R36 the bench gained two runs, chained into existing sign-off runs,
+for two mutants that the top's draw let survive (1e74d41, dc7a687; merged
+at 456d092). The RTL and the draw are unchanged.
+
+* ``credit_flags`` (in the ``reset_skew`` run) makes each slice write eight
+  retry slots a round while the block holds no link credit: a credit
+  waiter, a lookup that waits only on its set's held response, and six more
+  credit waiters. The set waiter must be answered within 11 cycles of its
+  response, no credit waiter may replay before its slice holds a credit,
+  and ``RETRIES`` must count one pass a lookup. Eight rounds put both kinds
+  of waiter beside every slot of every slice. It catches control mutant
+  109, which loads slot 2's credit-wait flag of slice 7 in every cycle, and
+  the same fault emulated in each of the 512 slots failed it every time.
+* ``binv_merge_pair`` (in the ``registers`` run) leaves the merge's turn
+  just after slice 5, holds slice 5's two credits behind a full response
+  queue, and then lets replacement misses reach the other seven slices one
+  a cycle, so that slice 5's second back-invalidation reaches the merge
+  while its first still waits there. The nine back-invalidations must
+  leave in that order on their own credits, and ``CREDITS`` must balance.
+  It catches mutant 11, which holds the second entry empty; earlier runs
+  never queued more than four entries in the merge. Its stimulus depends on
+  a two-cycle window: a shift of two cycles would still pass its order
+  check without writing the second entry.
+
+Both levels' bench, coverage, gate-level and mutant checks were rerun on
+R36's build at 456d092, each level with its own output folder:
+
+==============================  ==================  ==================
+Figure                          R36                 R37
+==============================  ==================  ==================
+top mutants, all / control      28/30, 19/20        29/30, 20/20
+slice mutants, all / control    30/30, 20/20        30/30, 20/20
+top coverage, lines / branches  98.2% / 99.4%       98.7% / 100%
+slice coverage                  98.9% / 100%        98.9% / 100%
+top gate-level runs             23 of 24 (listed)   23 of 24 (listed)
+slice gate-level runs           24 of 24            24 of 24
+bench simulation, top / slice   31 s / 46 s         46 s / 47 s
+==============================  ==================  ==================
+
+The one survivor left at the top is mutant 8 (slice 5's count of initial
+response credits), which pairs each of its states with one of the
+design's, as the README says. The bench figures are unchanged. The
+simulation times are those sign-off measured on a shared machine and move
+with its load by several seconds; the two runs add 2.6% to the simulated
+cycles (249,229 to 255,656). R36's release verdicts were made with the
+bench before these runs.
