@@ -117,29 +117,64 @@ module sf_retry_queue (
     // than every waiter, so a credit replay is held off for that cycle. A
     // new lookup is written at the tail, younger than every waiter, and
     // holds nothing off, or a stream of them would keep the oldest waiter's
-    // credit unused. The slots at and after the head come first, and a
-    // prefix scan in log depth marks where one and where two waiters have
-    // been seen.
+    // credit unused. The slots at and after the head come first. The scan
+    // runs in groups of four: each group counts its waiters up to two, a
+    // prefix in log depth over the 32 groups counts those before each group,
+    // and the two counts together mark the first and the second waiter.
     wire [127:0] waiter_order = {slot_valid & slot_credit & ~at_head, slot_valid & slot_credit & at_head};
-    reg  [127:0] waiter_one;
-    reg  [127:0] waiter_two;
-    integer      step;
+
+    // Inside each group
+    wire [31:0]  group_one;
+    wire [31:0]  group_two;
+    wire [127:0] one_in_group;
+    wire [127:0] two_in_group;
+    genvar       group;
+
+    generate
+        for (group = 0; group < 32; group = group + 1) begin : waiter_quad
+            wire [3:0] bits      = waiter_order[4 * group +: 4];
+            wire       lower_two = (bits[2] & bits[1]) | (bits[2] & bits[0]) | (bits[1] & bits[0]);
+
+            assign group_one[group]             = |bits;
+            assign group_two[group]             = lower_two | (bits[3] & |bits[2:0]);
+            assign one_in_group[4 * group +: 4] = {|bits[2:0], |bits[1:0], bits[0], 1'b0};
+            assign two_in_group[4 * group +: 4] = {lower_two, bits[1] & bits[0], 2'b00};
+        end
+    endgenerate
+
+    // Across the groups, in log depth
+    reg  [31:0] waiter_one;
+    reg  [31:0] waiter_two;
+    integer     step;
 
     always @(*) begin
-        waiter_one = waiter_order;
-        waiter_two = 128'd0;
-        for (step = 1; step < 128; step = step * 2) begin
+        waiter_one = group_one;
+        waiter_two = group_two;
+        for (step = 1; step < 32; step = step * 2) begin
             waiter_two = waiter_two | (waiter_two << step) | (waiter_one & (waiter_one << step));
             waiter_one = waiter_one | (waiter_one << step);
         end
     end
 
-    wire [127:0] waiter_first = waiter_order & ~(waiter_one << 1);
-    wire [127:0] waiter_next  = waiter_order & (waiter_one << 1) & ~(waiter_two << 1);
+    wire [31:0]  one_before = waiter_one << 1;
+    wire [31:0]  two_before = waiter_two << 1;
+    wire [127:0] waiter_first;
+    wire [127:0] waiter_next;
+
+    generate
+        for (group = 0; group < 32; group = group + 1) begin : waiter_mark
+            wire [3:0] one_seen = one_in_group[4 * group +: 4] | {4{one_before[group]}};
+            wire [3:0] two_seen = two_in_group[4 * group +: 4] | {4{two_before[group]}}
+                                | (one_in_group[4 * group +: 4] & {4{one_before[group]}});
+
+            assign waiter_first[4 * group +: 4] = waiter_order[4 * group +: 4] & ~one_seen;
+            assign waiter_next[4 * group +: 4]  = waiter_order[4 * group +: 4] & one_seen & ~two_seen;
+        end
+    endgenerate
 
     assign waiter_grant = waiter_first[63:0] | waiter_first[127:64];
     assign second_grant = waiter_next[63:0] | waiter_next[127:64];
-    assign two_waiters  = waiter_two[127];
+    assign two_waiters  = waiter_two[31];
 
     // The slot that takes over as oldest of its set when a replay completes.
     // Its set is compared one stage early. That is exact because no other
