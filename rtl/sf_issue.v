@@ -5,6 +5,7 @@
 module sf_issue (
     input             clk_mesh,
     input             rst_mesh,
+    input             scan_en,
 
     // Candidates
     input             replay_valid,
@@ -88,17 +89,24 @@ module sf_issue (
         end
     end
 
-    always @(posedge clk_mesh) begin
-        if (issue) begin
-            stage3_replay        <= replay_valid;
-            stage3_slot          <= replay_slot;
-            stage3_credit_replay <= replay_valid & replay_credit;
-            stage3_lookup        <= candidate;
-            stage3_pending       <= tracker_pending;
-            stage3_entry         <= tracker_entry;
-            stage3_freed         <= bresp_valid_in & (bresp_entry_in == tracker_entry);
-            stage3_older         <= !replay_valid & retry_older;
-        end
+    wire stage3_clk;
+
+    sf_clock_gate u_stage3_gate (
+        .clk         (clk_mesh),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (stage3_clk)
+    );
+
+    always @(posedge stage3_clk) begin
+        stage3_replay        <= replay_valid;
+        stage3_slot          <= replay_slot;
+        stage3_credit_replay <= replay_valid & replay_credit;
+        stage3_lookup        <= candidate;
+        stage3_pending       <= tracker_pending;
+        stage3_entry         <= tracker_entry;
+        stage3_freed         <= bresp_valid_in & (bresp_entry_in == tracker_entry);
+        stage3_older         <= !replay_valid & retry_older;
     end
 
 endmodule

@@ -207,6 +207,7 @@ module sf_retry_queue (
     generate
         for (slot = 0; slot < 64; slot = slot + 1) begin : entry
             wire       entry_clk;
+            wire       wait_clk;
             reg        valid;
             reg        in_flight;
             reg        tracker_wait;
@@ -232,6 +233,17 @@ module sf_retry_queue (
                 stamp <= update_lookup[63:53];
             end
 
+            sf_clock_gate u_wait_gate (
+                .clk         (clk_mesh),
+                .enable      (written),
+                .test_enable (scan_en),
+                .gated_clk   (wait_clk)
+            );
+
+            always @(posedge wait_clk) begin
+                wait_entry <= retry_entry;
+            end
+
             always @(posedge clk_mesh) begin
                 if (rst_mesh) begin
                     valid <= 1'b0;
@@ -253,7 +265,6 @@ module sf_retry_queue (
             always @(posedge clk_mesh) begin
                 if (written) begin
                     tracker_wait <= retry_tracker_wait;
-                    wait_entry   <= retry_entry;
                     older        <= update_older;
                     credit       <= retry_credit_wait;
                 end else begin
@@ -311,12 +322,19 @@ module sf_retry_queue (
         end
     end
 
-    always @(posedge clk_mesh) begin
-        if (read_pending) begin
-            replay_slot   <= read_slot_held;
-            replay_credit <= read_credit_held;
-            replay_lookup <= ram_lookup;
-        end
+    wire replay_clk;
+
+    sf_clock_gate u_replay_gate (
+        .clk         (clk_mesh),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (replay_clk)
+    );
+
+    always @(posedge replay_clk) begin
+        replay_slot   <= read_slot_held;
+        replay_credit <= read_credit_held;
+        replay_lookup <= ram_lookup;
     end
 
     // Pointers. The head moves past slots that are done, one per cycle. The

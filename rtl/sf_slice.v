@@ -191,6 +191,7 @@ module sf_slice #(
     sf_issue u_issue (
         .clk_mesh             (clk_mesh),
         .rst_mesh             (rst_mesh),
+        .scan_en              (scan_en),
         .replay_valid         (replay_valid),
         .replay_lookup        (replay_lookup),
         .replay_slot          (replay_slot),
@@ -268,6 +269,7 @@ module sf_slice #(
     sf_way_compare u_way_compare (
         .clk_mesh               (clk_mesh),
         .rst_mesh               (rst_mesh),
+        .scan_en                (scan_en),
         .stage3_valid           (stage3_valid),
         .stage3_replay          (stage3_replay),
         .stage3_slot            (stage3_slot),
@@ -432,18 +434,47 @@ module sf_slice #(
 
     always @(posedge clk_mesh) begin
         crd_stamp <= ask_stamp;
-        if (complete) begin
-            response_out <= response_word;
-        end
-        if (binv_send) begin
-            binv_addr   <= binv_line;
-            binv_agents <= binv_targets;
-            binv_entry  <= tracker_free_entry;
-        end
-        if (repair) begin
-            evt_error_set <= stage4_lookup[52:45];
-            evt_error_way <= stage4_error_way;
-        end
+    end
+
+    // Word registers, each loaded through a clock gate
+    wire response_clk;
+    wire binv_clk;
+    wire error_clk;
+
+    sf_clock_gate u_response_gate (
+        .clk         (clk_mesh),
+        .enable      (complete),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    sf_clock_gate u_binv_gate (
+        .clk         (clk_mesh),
+        .enable      (binv_send),
+        .test_enable (scan_en),
+        .gated_clk   (binv_clk)
+    );
+
+    sf_clock_gate u_error_gate (
+        .clk         (clk_mesh),
+        .enable      (repair),
+        .test_enable (scan_en),
+        .gated_clk   (error_clk)
+    );
+
+    always @(posedge response_clk) begin
+        response_out <= response_word;
+    end
+
+    always @(posedge binv_clk) begin
+        binv_addr   <= binv_line;
+        binv_agents <= binv_targets;
+        binv_entry  <= tracker_free_entry;
+    end
+
+    always @(posedge error_clk) begin
+        evt_error_set <= stage4_lookup[52:45];
+        evt_error_way <= stage4_error_way;
     end
 
     assign rsp_data = {5'd0, response_out};

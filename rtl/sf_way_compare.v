@@ -5,6 +5,7 @@
 module sf_way_compare (
     input              clk_mesh,
     input              rst_mesh,
+    input              scan_en,
 
     // Stage 3
     input              stage3_valid,
@@ -170,31 +171,40 @@ module sf_way_compare (
         end
     end
 
-    always @(posedge clk_mesh) begin
-        if (stage3_valid) begin
-            stage4_replay          <= stage3_replay;
-            stage4_slot            <= stage3_slot;
-            stage4_credit_replay   <= stage3_credit_replay;
-            stage4_lookup          <= stage3_lookup;
-            stage4_pending         <= stage3_pending;
-            stage4_entry           <= stage3_entry;
-            stage4_freed           <= stage3_freed | (bresp_valid_in & (bresp_entry_in == stage3_entry));
-            stage4_older           <= stage3_older;
-            stage4_hit             <= hit;
-            stage4_hit_way         <= hit_way_number;
-            stage4_hit_change      <= |(hit_way & change_way);
-            stage4_poisoned        <= |poisoned_way;
-            stage4_error           <= error;
-            stage4_error_way       <= error_way;
-            stage4_error_tag       <= error_tag_way;
-            stage4_credit          <= credit_ready;
-            stage4_allocate        <= allocate;
-            stage4_allocate_way    <= allocate_way;
-            stage4_replace         <= !any_invalid;
-            stage4_way_tag         <= way_tag;
-            stage4_way_state       <= way_state;
-            stage4_way_presence    <= way_presence;
-        end
+    // The bank loads with every stage-3 lookup, so its load enable is taken
+    // by a clock gate in place of a multiplexer on each bit
+    wire stage4_clk;
+
+    sf_clock_gate u_stage4_gate (
+        .clk         (clk_mesh),
+        .enable      (stage3_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage4_clk)
+    );
+
+    always @(posedge stage4_clk) begin
+        stage4_replay          <= stage3_replay;
+        stage4_slot            <= stage3_slot;
+        stage4_credit_replay   <= stage3_credit_replay;
+        stage4_lookup          <= stage3_lookup;
+        stage4_pending         <= stage3_pending;
+        stage4_entry           <= stage3_entry;
+        stage4_freed           <= stage3_freed | (bresp_valid_in & (bresp_entry_in == stage3_entry));
+        stage4_older           <= stage3_older;
+        stage4_hit             <= hit;
+        stage4_hit_way         <= hit_way_number;
+        stage4_hit_change      <= |(hit_way & change_way);
+        stage4_poisoned        <= |poisoned_way;
+        stage4_error           <= error;
+        stage4_error_way       <= error_way;
+        stage4_error_tag       <= error_tag_way;
+        stage4_credit          <= credit_ready;
+        stage4_allocate        <= allocate;
+        stage4_allocate_way    <= allocate_way;
+        stage4_replace         <= !any_invalid;
+        stage4_way_tag         <= way_tag;
+        stage4_way_state       <= way_state;
+        stage4_way_presence    <= way_presence;
     end
 
 endmodule
