@@ -17,6 +17,7 @@ TCLSH     ?= tclsh
 #   LEVEL_RESETS    reset inputs of the level, separated by commas
 #   LEVEL_BLACKBOX  modules kept as boxes, separated by commas
 #   LEVEL_BOX_LIBS  Liberty views of those boxes, separated by commas
+#   LEVEL_EFFORT    effort, in place of SYNTH_EFFORT
 # where LEVEL is the module name. Results go to build/LEVEL/synth/.
 
 SYNTH_SLVT       ?= allow
@@ -29,13 +30,15 @@ SDC_READ_DIR ?= /opt/signoff
 # Source lists name files relative to the checkout, which every tool runs
 # from, so a build folder carried into another checkout reads its files.
 define synth_rules
+$(1)_EFFORT ?= $(SYNTH_EFFORT)
+
 $(BUILD)/$(1)/synth/$(1).v: $$(call stamps,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(KIT_DIR)/kit.tcl)
 	@mkdir -p $$(@D)
 	@printf '%s\n' $$($(1)_RTL) > $$(@D)/rtl.list
 	$(GATESYN) tools/synth.tcl top=$(1) rtl=$$(@D)/rtl.list out=$$(@D) kit=$(KIT_DIR) \
 	    sdc=$$($(1)_SDC) sdc_dir=$(SDC_READ_DIR) resets=$$($(1)_RESETS) \
 	    blackbox=$$($(1)_BLACKBOX) box_libs=$$($(1)_BOX_LIBS) \
-	    slvt=$(SYNTH_SLVT) leak_price=$(SYNTH_LEAK_PRICE) effort=$(SYNTH_EFFORT) threads=$(THREADS) \
+	    slvt=$(SYNTH_SLVT) leak_price=$(SYNTH_LEAK_PRICE) effort=$$($(1)_EFFORT) threads=$(THREADS) \
 	    > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $$(@D)/synth.log
 	@cat $$(@D)/vt.txt
