@@ -64,6 +64,9 @@ snoop_filter_RTL      := $(RTL_FILES)
 
 sf_slice_SDC          ?= constraints/sf_slice.func.sdc
 sf_slice_RESETS       := rst_mesh
+# The slice's high effort gives 21 um2 less area and 36 ps more setup slack
+# after placement than medium
+sf_slice_EFFORT       := high
 sf_slice_CLOCKS       := clk_mesh
 
 snoop_filter_SDC      ?= constraints/snoop_filter.func.sdc
