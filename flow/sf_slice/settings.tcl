@@ -53,14 +53,12 @@ set retry_orient             R180   ;# below the left column, pins inward
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25
 
-# Pins, all on the top edge between the tag columns, where release 1.1's
+# Pins, all on the top edge between the tag columns, where release 2.0's
 # table puts them. The clock stays at the middle of the edge.
 set pin_edge           top
-set pin_hor_layer      M4
 set pin_ver_layer      M5
 set clock_port         clk_mesh
 set pin_table          signoff/sf_slice.pins.csv
-set free_pins          crd_*
 
 # ============================================================================
 # Scan
