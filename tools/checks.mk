@@ -22,7 +22,8 @@ TOP_SYNTH   := $(BUILD)/snoop_filter/synth/snoop_filter.v
 need_input = test -f $(1) || { echo "$@: missing $(1), made by $(2)" >&2; exit 1; }
 
 .PHONY: checks check-xstate check-xstate-rtl check-xstate-netlist check-vt check-withdrawn check-scan-slice \
-        check-scan-top check-flat-timing check-floorplan probe-binv-rate binv-table binv-peak-seeds
+        check-scan-top check-flat-timing check-floorplan probe-binv-rate binv-table binv-peak-seeds \
+        area-by-module
 
 # Every check in turn, each with its log and one line of result
 CHECK_STEPS := check-xstate check-vt check-withdrawn check-floorplan check-scan-slice check-scan-top \
@@ -336,3 +337,27 @@ binv-peak-seeds: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	    test -n "$$verdict" || { echo "binv-peak-seeds: no verdict in $$log" >&2; exit 1; }; \
 	    printf '%-7s %-5s %-10s %-9s %-9s %-8s %s\n' $$window $$seed $$line $$verdict; \
 	done; done
+
+# ============================================================================
+# Cells, area and flops of the slice by module, for several commits
+# ============================================================================
+
+# Each commit's slice RTL and constraints, taken from git, are synthesized
+# by tools/synth.tcl with the modules kept apart and one effort, so that
+# releases are compared by one script and one set of settings.
+AREA_COMMITS ?= 8e06ccd c1cf1be HEAD
+AREA_EFFORT  ?= medium
+AREA_DIR     := $(CHECKS)/area
+
+area-by-module: tools/area_table.py tools/synth.tcl
+	@for commit in $(AREA_COMMITS); do \
+	    dir=$(AREA_DIR)/$$commit; rm -rf $$dir; mkdir -p $$dir/src; \
+	    git archive $$commit rtl constraints | tar -x -C $$dir/src || exit 1; \
+	    for file in $(sf_slice_RTL); do echo $$dir/src/$$file; done > $$dir/rtl.list; \
+	    echo "area-by-module: $$commit"; \
+	    $(GATESYN) tools/synth.tcl top=sf_slice rtl=$$dir/rtl.list out=$$dir/out kit=$(KIT_DIR) \
+	        sdc=$$dir/src/$(sf_slice_SDC) sdc_dir=$(SDC_READ_DIR) resets=$(sf_slice_RESETS) \
+	        effort=$(AREA_EFFORT) hierarchy=apart threads=$(THREADS) > $$dir/synth.log 2>&1 \
+	        || { tail -5 $$dir/synth.log; exit 1; }; \
+	done
+	$(PYTHON) tools/area_table.py $(foreach commit,$(AREA_COMMITS),$(commit)=$(AREA_DIR)/$(commit)/out)

@@ -16,6 +16,7 @@ array set setting {
     slvt        allow
     leak_price  ""
     effort      medium
+    hierarchy   flat
     threads     8
 }
 foreach word $argv {
@@ -88,6 +89,12 @@ foreach line [split [read $list_file] "\n"] {
     }
 }
 close $list_file
+
+# Modules are kept apart only for the area report by module. A level's
+# netlist is built flat.
+if {$setting(hierarchy) eq "apart"} {
+    set_keep_hierarchy -all
+}
 
 set read_options [list -top $top]
 foreach box [split_commas $setting(blackbox)] {
