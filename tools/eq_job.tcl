@@ -5,7 +5,7 @@
 
 # Settings, as name=value words after the script name. top, rtl (a file
 # listing the sources), netlist, dir and clocks are required. Lists are
-# separated by commas, and constants are given as name:value.
+# separated by commas, and constants and resets are given as name:value.
 array set setting {
     stages      ""
     kit         build/kit
@@ -13,6 +13,12 @@ array set setting {
     constants   ""
     remove      ""
     blackbox    ""
+    mode        replace
+    reset       ""
+    reset_ticks ""
+    registers   ""
+    clock_gates ""
+    search      ""
     budget      1800
     threads     8
 }
@@ -148,31 +154,74 @@ proc quoted {items} {
     return "\[[join [lmap item $items {format '%s' $item}] {, }]\]"
 }
 
+proc pairs {text} {
+    set items {}
+    foreach pair [split_commas $text] {
+        lassign [split $pair ":"] name value
+        lappend items "$name: $value"
+    }
+    return "{[join $items {, }]}"
+}
+
 set clocks [split_commas $setting(clocks)]
+set keys {}
+lappend keys mode $setting(mode)
+if {$setting(reset) ne ""} {
+    lappend keys reset [pairs $setting(reset)]
+    lappend keys reset_cycles $setting(reset_ticks)
+}
+if {$setting(registers) ne ""} {
+    lappend keys registers $setting(registers)
+}
+if {$setting(clock_gates) ne ""} {
+    lappend keys clock_gates $setting(clock_gates)
+}
+if {$setting(search) ne ""} {
+    lappend keys search $setting(search)
+}
+lappend keys golden_x $golden_x
+lappend keys coarse_cells true
+lappend keys clock [quoted $clocks]
+if {[llength $clocks] > 1} {
+    lappend keys control_rule off
+}
+if {$setting(constants) ne ""} {
+    lappend keys constants [pairs $setting(constants)]
+}
+if {[llength $hints] > 0} {
+    lappend keys hints [quoted $hints]
+}
+
+# Keys that the checker marks as letting something off, with the values that
+# do. The job names them in its first line, and the pass line repeats them.
+array set weakening {
+    mode         *
+    reset_cycles *
+    registers    free
+    clock_gates  as_enables
+    golden_x     dont_care
+    coarse_cells {true words print gates gates_two_state}
+    control_rule off
+    constants    *
+}
+set relied {}
+foreach {key value} $keys {
+    if {[info exists weakening($key)] &&
+        ($weakening($key) eq "*" || $value in $weakening($key))} {
+        lappend relied $key
+    }
+}
+
 set job {}
+lappend job "# relied on: [join $relied {, }]"
 lappend job "input_paths:"
 lappend job {  - ['in/ref.v', 'in/ref.v.boxes']}
 lappend job {  - ['in/net.v', 'in/ref.v.boxes']}
 lappend job "verilog_design1_top: '$top'"
 lappend job "verilog_design2_top: '$top'"
 lappend job "liberty_files: [quoted $libraries]"
-lappend job "mode: replace"
-lappend job "golden_x: $golden_x"
-lappend job "coarse_cells: true"
-lappend job "clock: [quoted $clocks]"
-if {[llength $clocks] > 1} {
-    lappend job "control_rule: off"
-}
-set constants {}
-foreach pair [split_commas $setting(constants)] {
-    lassign [split $pair ":"] name value
-    lappend constants "$name: $value"
-}
-if {[llength $constants] > 0} {
-    lappend job "constants: {[join $constants {, }]}"
-}
-if {[llength $hints] > 0} {
-    lappend job "hints: [quoted $hints]"
+foreach {key value} $keys {
+    lappend job "$key: $value"
 }
 lappend job "report_json: 'report.json'"
 lappend job "log_file: 'eqcheck.log'"

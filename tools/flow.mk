@@ -68,6 +68,42 @@ $(BUILD)/$(1)/eq/eq.pass: $$($(1)_EQ_NETLIST) $$(call stamps,tools/eq_job.tcl) |
 endef
 
 # ============================================================================
+# Equivalence of the slice against a release
+# ============================================================================
+
+# The golden is the reference of the release's own slice sources, taken from
+# git by the file list of the release's Makefile. Both designs start from
+# RELEASE_RESET_TICKS ticks of rst_mesh. Registers are free, so the search
+# pairs them by name or behaviour and leaves a register that the candidate
+# removes or re-encodes as free state. Keep search at all: under moved the
+# checker looks only for registers moved over gates, and found no proof for a
+# register stored inverted under a new name. Clock gates stand for the
+# enables of their banks.
+RELEASE_BASE        ?= c1cf1be
+RELEASE_RESET_TICKS ?= 3
+sf_slice_RELEASE_NETLIST ?= $(BUILD)/sf_slice/synth/sf_slice.v
+EQ_RELEASE := $(BUILD)/sf_slice/eq_release
+
+.PHONY: eq-release-slice
+eq-release-slice: $(sf_slice_RELEASE_NETLIST) $(call stamps,tools/eq_job.tcl)
+	rm -rf $(EQ_RELEASE)
+	mkdir -p $(EQ_RELEASE)/release
+	git archive $(RELEASE_BASE) rtl | tar -x -C $(EQ_RELEASE)/release
+	git show $(RELEASE_BASE):Makefile | awk '/^sf_slice_RTL/ {keep = 1} keep {print} keep && !/\\$$/ {exit}' \
+	    > $(EQ_RELEASE)/release/slice_rtl.mk
+	$(MAKE) -s --no-print-directory -C $(EQ_RELEASE)/release -f slice_rtl.mk \
+	    --eval 'rtl-list: ; @printf "$$(CURDIR)/%s\n" $$(sf_slice_RTL)' rtl-list > $(EQ_RELEASE)/release/rtl.list
+	$(TCLSH) tools/eq_job.tcl top=sf_slice rtl=$(EQ_RELEASE)/release/rtl.list \
+	    netlist=$(sf_slice_RELEASE_NETLIST) dir=$(EQ_RELEASE) stages=$(BUILD)/sf_slice/synth/stages \
+	    kit=$(KIT_DIR) clocks=$(sf_slice_CLOCKS) constants=scan_en:0 remove=scan_out \
+	    mode=reset reset=rst_mesh:1 reset_ticks=$(RELEASE_RESET_TICKS) registers=free \
+	    clock_gates=as_enables search=all budget=$(EQ_BUDGET) threads=$(THREADS) \
+	    > $(EQ_RELEASE)/job.log 2>&1 || { tail -20 $(EQ_RELEASE)/job.log; exit 1; }
+	@head -1 $(EQ_RELEASE)/job.yaml
+	cd $$(readlink -f $(EQ_RELEASE)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -1 run.log; test $$status -eq 0
+
+# ============================================================================
 # Simulation
 # ============================================================================
 
