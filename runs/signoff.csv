@@ -12,19 +12,19 @@ sf_slice,bench_binv_rate_refused_cycles,0
 sf_slice,bench_lookup_latency_cycles,8
 sf_slice,bench_lookups_per_ns,1
 sf_slice,bench_tracker_entries,24
-sf_slice,cell_area_um2,3201.83
+sf_slice,cell_area_um2,2976.59
 sf_slice,core_area_um2,7499.49
 sf_slice,die_area_um2,7699.41
 sf_slice,excepted_endpoints,24
 sf_slice,exceptions,6
-sf_slice,hold_slack_ns,0.006481
+sf_slice,hold_slack_ns,0.007183
 sf_slice,max_delays_ns,11
 sf_slice,period_ns,1
-sf_slice,power_mw,29.0338
-sf_slice,setup_slack_ns,0.046333
-sf_slice,synth_cells,18690
-sf_slice,timed_endpoints,17802
-sf_slice,wire_length_um,131661
+sf_slice,power_mw,27.9644
+sf_slice,setup_slack_ns,0.0385
+sf_slice,synth_cells,16037
+sf_slice,timed_endpoints,17942
+sf_slice,wire_length_um,116847
 sf_slice_eco,bench_answered_per_ns,0.997
 sf_slice_eco,bench_binv_per_cycle,0.208
 sf_slice_eco,bench_binv_rate_answered_per_ns,0.996
@@ -59,19 +59,19 @@ snoop_filter,bench_binv_rate_refused_cycles,0
 snoop_filter,bench_lookup_latency_cycles,8
 snoop_filter,bench_lookups_per_ns,1
 snoop_filter,bench_tracker_entries,24
-snoop_filter,cell_area_um2,2809.26
+snoop_filter,cell_area_um2,2785.29
 snoop_filter,core_area_um2,5072.44
 snoop_filter,die_area_um2,71317.9
 snoop_filter,excepted_endpoints,506
 snoop_filter,exceptions,10
-snoop_filter,hold_slack_ns,0.01018
+snoop_filter,hold_slack_ns,0.011001
 snoop_filter,max_delays_ns,2.5
 snoop_filter,period_ns,1
-snoop_filter,power_mw,240.592
-snoop_filter,setup_slack_ns,0.125338
+snoop_filter,power_mw,232.162
+snoop_filter,setup_slack_ns,0.138642
 snoop_filter,synth_cells,13177
 snoop_filter,timed_endpoints,17500
-snoop_filter,wire_length_um,343995
+snoop_filter,wire_length_um,344181
 snoop_filter_eco,bench_answered_per_ns,0.997
 snoop_filter_eco,bench_binv_per_cycle,0.208
 snoop_filter_eco,bench_binv_rate_answered_per_ns,0.996
