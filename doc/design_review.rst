@@ -363,3 +363,49 @@ the RTL. Its finding is listed below.
      - high
      - The turn alternates on grants, and full-queue picks keep a pointer of their own, so a waiting queue is passed by at most 15 grants (specification, section 2.3).
      - bench ``response_turn`` (mesh credits at a period of 2 and of 4 in each phase, one slice with one and then two responses while the others are loaded, its response latency against the bound)
+
+
+6. Release 2.1
+==============
+
+Release 2.1 brings the slice's area back to its starting utilization of
+54% on the locked outline, with the function and the bench unchanged
+(specification, section 8). The plan of the release was read once by a
+reviewer with no part in it, against the requirements, the plan and the
+released project. Its findings are listed below with the run that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - Every stage of the top's layout reads the slice's abstract and its timing views, and the top's clock tree is balanced on the slice's clock latency, so a new slice re-runs every top stage. Put through the ECO stage instead, the slice would keep every released cell in place and could not be placed anew.
+     - high
+     - The top is laid out anew on the new slice's views and signed off as a new layout, with release 1.1's pins and outline held by the pin check.
+     - the top's sign-off on the release build of R39; ``make check-pins``
+   * - AR-2
+     - A computed or re-encoded register that is wrong in one retry slot would pass the locked bench, which passed a fault in one slot's credit-wait flag until a run was added for it (mutant 109).
+     - high
+     - The slice netlist of the changed RTL is proven equal to release 2.0's slice RTL from the mesh reset by the equivalence checker, with the options of the proof named. No register is removed or re-encoded in release 2.1.
+     - ``make eq-release-slice`` (R38), with ``make eq-slice`` for the netlist against its own RTL
+   * - AR-3
+     - The placed and routed bars of R33 were measured on release 1.1's RTL. A slice that starts at 54.0% and places as release 2.0 does would miss a bar taken from them with nothing moved into placement.
+     - medium
+     - Release 2.0's placed and routed utilization are measured by the floorplan check on R36's slice, with and without spare cells, and release 2.1's must fall by at least as much as its starting figure.
+     - the area table of R38 and R39 (``scripts/placed_area.py``)
+   * - AR-4
+     - The slice's chains are stitched by location after placement, so a new placement reorders every chain, and a chain's length decides the polarity at its scan output. The chip's scan patterns change, and the scan check passes any length.
+     - medium
+     - The cycle-exact rule applies in functional mode. The integration notes re-issue the scan table with lengths, order and polarity as a change for the chip.
+     - ``make check-scan-slice`` and ``make check-scan-top`` on the release build, and the scan table of the integration notes
+   * - AR-5
+     - The mutant draw follows each expression's text, so rewritten logic is drawn anew, and with the bench locked a new survivor can only be listed.
+     - medium
+     - The lock stays. The proof of AR-2 guards the function, a new survivor is listed in the README's open items, and release 2.2 gives it a test.
+     - sign-off's mutant check at both levels (R39); the README's open items
