@@ -21,9 +21,9 @@ described in ``tools/README.rst``, section 7.
 1. Base
 =======
 
-The base is the release that ``ECO_BASE`` in the Makefile names, now 2.0.
+The base is the release that ``ECO_BASE`` in the Makefile names, now 2.1.
 ``make check-eco-base`` rebuilds it and holds 28 files against
-``eco/release_2.0.sums``, which are listed below. A GDS is summed without
+``eco/release_2.1.sums``, which are listed below. A GDS is summed without
 the dates that it carries.
 
 ================  ===========================================================
@@ -38,7 +38,8 @@ Level             Files held
 The sums are generated once for each release from the build folder of its
 release run, by ``make eco-base-sums BASE_BUILD=FOLDER BASE_RUN=RUN``, and
 committed. Release 1.0's sums are ``eco/second_fault/release_1.0.sums`` at
-commit 8100e24.
+commit 8100e24, and release 2.0's are ``eco/release_2.0.sums`` at commit
+7dd9bc0.
 
 2. Adding an ECO
 ================
