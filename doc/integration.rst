@@ -24,12 +24,14 @@ equal R28's to the digit given unless a row says otherwise, so the rows keep
 the run that first gave them. The figures stand in tables, so that a later
 release can replace them row by row.
 
-Release 2.0 changes the sharing of link credits and lays both levels out
-anew (section 1.2). Its credit and rate figures in sections 5 and 9 come
-from its own runs, and the power, IR-drop, clock and scan figures of
-sections 2.4, 3.2 and 6 from its release run R36 (commit c1cf1be). The
-outline, pins, routing layers, bumps, port budgets and resets are release
-1.1's, and their rows keep the run that first gave them.
+Release 2.0 changed the sharing of link credits and laid both levels out
+anew (section 1.2). Release 2.1 makes the slice smaller at equal function
+and lays both levels out anew again (section 1.3). Its power, IR-drop,
+clock and scan figures in sections 2.4, 3.2 and 6 come from its release
+run R39 (commit 7dd9bc0), and its credit and rate figures in sections 5
+and 9 equal release 2.0's. The outline, pins, routing layers, bumps, port
+budgets and resets are release 1.1's, and their rows keep the run that
+first gave them.
 
 1. Hand-off views
 =================
@@ -142,7 +144,37 @@ release 1.1 takes the new views of the top and keeps its placement, pins,
 routing over the block and supply connections. Release 1.1's changes to
 release 1.0 are described in the integration notes at commit 8100e24.
 
-1.3 Estimates
+1.3 Changes in release 2.1
+--------------------------
+
+Release 2.1 makes the slice smaller at equal function, so that it starts
+at 54.2% of its locked outline (specification, section 5). The slice's
+ports, register map, latency and credit rule are those of release 2.0, and
+every bench run prints release 2.0's figures. Both levels are laid out
+anew, so every hand-off file is re-issued. What changes for the chip is
+listed below.
+
+==========================================  ===================================================
+Item                                        Release 2.1 against release 2.0
+==========================================  ===================================================
+Top ports, pins, pin order, outline         unchanged; ``make check-pins`` holds the new
+                                            abstract against release 1.1's pin table
+Registers, latency, credit rule             unchanged
+Scan chains                                 stitched anew: same lengths and output polarity,
+                                            new order inside each chain (section 6)
+Clock arrival, power, IR drop               new figures (sections 2.4 and 3.2)
+GDS, netlist, Liberty, SPEF, SDC, LEF       re-issued from the new layout of both levels
+Spare cells                                 same groups and number, placed anew; the lists
+                                            are re-issued
+==========================================  ===================================================
+
+The slice's own pins are also release 2.0's, held by ``make check-pins``
+against a table written from release 2.0's slice abstract. A chip that
+holds release 2.0 takes the new views of the top, keeps its placement,
+pins, routing over the block and supply connections, and takes the new
+clock arrivals of section 3.2 and the new scan order.
+
+1.4 Estimates
 -------------
 
 Both SRAM macros have a typical Liberty view only. Every corner reads that
@@ -251,25 +283,26 @@ package, bumps and own grid are outside these 2%.
 ======================  ======  =============  =============  ======
 Level                   Share   Drop, VDD      Drop, VSS      Run
 ======================  ======  =============  =============  ======
-``sf_slice``            0.5%    0.28%          0.27%          R36
-``snoop_filter`` own    1.5%    1.19%          0.97%          R36
-both, added             2.0%    1.47%          1.24%          R36
+``sf_slice``            0.5%    0.28%          0.27%          R39
+``snoop_filter`` own    1.5%    1.14%          0.94%          R39
+both, added             2.0%    1.42%          1.21%          R39
 ======================  ======  =============  =============  ======
 
-The margin at the top is 0.31 points on VDD (R36), where release 1.1 left
-0.09 (R24). Release 2.0 places an M7 strap over every VDD pin of the slices,
-in a band of 8 um either side of each slice's middle row, where release 1.1
-had fewer straps not aligned to the pins. The worst nodes lie at the slices
-of the north row. The power behind these figures is given below, at the
-activity of the testbench's sustained workload. Both are estimates
-(section 1.3).
+The margin at the top is 0.36 points on VDD (R39), against 0.31 in
+release 2.0 (R36) and 0.09 in release 1.1 (R24). Since release 2.0 an M7
+strap stands over every VDD pin of the slices, in a band of 8 um either
+side of each slice's middle row. The worst nodes lie at the slices of the
+north row. The power behind these figures is given below, at the activity
+of the testbench's sustained workload. Both are estimates (section 1.4).
 
 ======================  ===========================  ======
 Level                   Power                        Run
 ======================  ===========================  ======
-``sf_slice``            29.0 mW                      R36
-``snoop_filter``        240.6 mW, slices included    R36
+``sf_slice``            28.0 mW                      R39
+``snoop_filter``        232.2 mW, slices included    R39
 ======================  ===========================  ======
+
+Release 2.0 gave 29.0 and 240.6 mW (R36).
 
 3. Clocks and port budgets
 ==========================
@@ -302,31 +335,31 @@ The port budgets of section 3.3 count from the mean clock arrival at the
 top's port registers, so the chip must balance its clock tree against the
 insertion delays below. They run from each clock pin, driven by
 ``BUFx2_ASAP7_75t_R`` as the constraints assume, to the register clock pins,
-on the routed trees of R36, and are the arrivals from which the top's
-sign-off counts the port budgets. The latest port register is given with
-each mean.
+on the routed trees of R39, and are the arrivals from which the top's
+sign-off counts the port budgets. The port register farthest from the mean
+is given with each mean.
 
-=============  ==========================  ======  ==========  ===========  ======
-Clock          Port registers              Corner  Mean, ps    Latest, ps   Run
-=============  ==========================  ======  ==========  ===========  ======
-``clk_mesh``   693 of the top's            SS      347.3       360.8        R36
-``clk_mesh``   693 of the top's            FF      193.1       205.9        R36
-``clk_reg``    81 of the top's             SS      159.5       162.4        R36
-``clk_reg``    81 of the top's             FF      83.8        86.5         R36
-=============  ==========================  ======  ==========  ===========  ======
+=============  ==========================  ======  ==========  ============  ======
+Clock          Port registers              Corner  Mean, ps    Farthest, ps  Run
+=============  ==========================  ======  ==========  ============  ======
+``clk_mesh``   693 of the top's            SS      356.3       370.1         R39
+``clk_mesh``   693 of the top's            FF      198.6       209.0         R39
+``clk_reg``    81 of the top's             SS      198.0       196.1         R39
+``clk_reg``    81 of the top's             FF      106.7       107.7         R39
+=============  ==========================  ======  ==========  ============  ======
 
-The ``clk_mesh`` arrival at SS is 29 ps later than release 1.1's 318.2 ps
-(R24), and ``clk_reg``'s 12.6 ps later than its 146.9 ps, so a chip tree
-balanced for release 1.1 must be balanced again. At sign-off the top's port
-registers lie within 13.5 ps of the mean arrival (50 ps allowed), and the
-skew over all of the top's registers is 25.6 ps at SS. The clock-pin slew at
-TT is at most 47.6 ps at the top and 43.1 ps in the slice (both levels'
-sign-off of R36).
+The ``clk_mesh`` arrival at SS is 9.0 ps later than release 2.0's 347.3 ps
+(R36), and ``clk_reg``'s 38.5 ps later than its 159.5 ps, so a chip tree
+balanced for release 2.0 must be balanced again. At sign-off the top's port
+registers lie within 13.9 ps of the mean arrival (50 ps allowed), and the
+skew over all of the top's registers is 20.7 ps at SS. The clock-pin slew at
+TT is at most 43.8 ps at the top and 39.2 ps in the slice (both levels'
+sign-off of R39).
 
-The slice alone, from its own ``clk_mesh`` pin to its 4,227 registers, has
-a mean insertion delay of 173.0 ps at SS and 104.5 ps at FF, with a skew of
-25.2 ps, and its port registers lie within 13.7 ps of the mean (slice
-sign-off of R36).
+The slice alone, from its own ``clk_mesh`` pin, clocks its 1,159 port
+registers at a mean of 178.7 ps at SS and 107.4 ps at FF, all within 6.9
+ps of the mean, with a skew of 14.9 ps over its 4,227 registers (slice
+sign-off of R39).
 
 3.3 Port budgets
 ----------------
@@ -362,7 +395,7 @@ every budget with the margins below at sign-off, in the functional mode
 =======================  ===========  ==========  ======
 Figure                   SS setup     FF hold     Run
 =======================  ===========  ==========  ======
-top level, worst path    +125.3 ps    +10.2 ps    R36
+top level, worst path    +138.6 ps    +11.0 ps    R39
 =======================  ===========  ==========  ======
 
 4. Resets
@@ -462,11 +495,14 @@ fewer credits than the rule above, or slower returns, lowers the rate
 =======
 
 The block has ten scan chains, all stitched by location in layout. The
-chains are listed below, with the lengths and polarities that R36
-traced. Release 2.0 changed both, since the slices and the top hold more
-registers and the chains were stitched anew. The scan flops have only an
-inverted output, so every hop inverts, and a chain of odd length gives the
-inverse of its input. Every chain is now of odd length.
+chains are listed below, with the lengths, ends and polarities of the
+release build R39. Release 2.1 stitched every chain anew on the new
+placement of both levels, so the order of the registers inside every
+chain follows the new placement, and the chip's scan patterns must be
+generated again.
+The lengths and polarities are those of release 2.0. The scan flops have
+only an inverted output, so every hop inverts, and a chain of odd length
+gives the inverse of its input. Every chain is of odd length.
 
 .. list-table::
    :header-rows: 1
@@ -476,31 +512,39 @@ inverse of its input. Every chain is now of odd length.
      - Ports
      - Registers
      - Output
-     - Clock and content
+     - Clock, content and ends
    * - 0 to 7
      - ``scan_in[k]``, ``scan_out[k]``
      - 4,227 each
      - inverted
-     - ``clk_mesh``, every register of ``u_slice_k``
+     - ``clk_mesh``, every register of ``u_slice_k``, from
+       ``lookup_in[34]`` at the slice's pin edge
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - 1,933
      - inverted
-     - the ``clk_reg`` registers, the lockup latch ``scan_lockup_8``, then
-       ``clk_mesh`` registers of the spine's west part
+     - the ``clk_reg`` registers from the register reset synchronizer's
+       first stage, the lockup latch ``scan_lockup_8``, then ``clk_mesh``
+       registers of the spine's west part, to the register file's
+       ``binv_event[2]``
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
      - 1,933
      - inverted
-     - ``clk_mesh``, registers of the spine's east part
+     - ``clk_mesh``, registers of the spine's east part, from the
+       register file's ``error_set[7]``
+
+The full order of each chain is written by the layout into
+``build/LEVEL/layout/reports/6_stitch_chain*.txt``.
 
 ``scan_en`` is 1 in shift mode and 0 in functional mode, and must be settled
 before the first shift edge. It enters at the middle of the north edge and
-is buffered at the top by a tree of 70 cells in 5 levels to 3,465 pins
-and inside each slice by about 215 cells to its 4,101 scan and clock-gate
-enable pins (R24; release 2.0's trees were not counted). Every clock gate takes ``scan_en`` as its test
-enable, so all gated registers shift. The lockup latch is transparent while
-``clk_reg`` is low. No chain ends on the first stage of a synchronizer.
+is buffered at the top by a tree of 210 buffers and inverters in 8 levels
+to 3,874 pins, and inside each slice by a tree of 197 in 7 levels to its
+4,393 scan and clock-gate enable pins (R39). Every clock gate takes
+``scan_en`` as its test enable, so all gated registers shift. The lockup
+latch is transparent while ``clk_reg`` is low. No chain ends on the first
+stage of a synchronizer.
 
 Shift mode runs both clocks at 10 ns. Its timing from flat analysis of both
 levels is given below, inside a slice and across a slice edge.
@@ -508,12 +552,12 @@ levels is given below, inside a slice and across a slice edge.
 =====  ======  ==========  ===================  =========  ===================  ======
 Mode   Corner  Setup, ps   Setup across edge    Hold, ps   Hold across edge     Run
 =====  ======  ==========  ===================  =========  ===================  ======
-shift  SS      +656.3      +5,588.1             +27.1      +91.5                R36
-shift  FF      +842.3      +5,759.0             +9.4       +46.4                R36
+shift  SS      +727.8      +5,603.7             +27.7      +85.1                R39
+shift  FF      +873.7      +5,790.7             +9.1       +31.1                R39
 =====  ======  ==========  ===================  =========  ===================  ======
 
 Every chain was shifted through the routed netlists in simulation without a
-wrong bit (``make check-scan-slice check-scan-top`` on R36).
+wrong bit (``make check-scan-slice check-scan-top`` on R39).
 
 7. Pass-through bus
 ===================
@@ -593,10 +637,10 @@ The limits below are known and are not closed in this release.
        (DR-19).
      - specification, section 3.6
    * - Hold margins are thin.
-     - +6.5 ps inside the slice at FF, +9.4 ps inside a slice in flat
-       timing and +10.2 ps at the top (R36), over the 10 ps hold
-       uncertainty. Release 1.1 had +9.0 ps and +9.8 ps (R28).
-     - R36
+     - +7.2 ps inside the slice at FF, +9.1 ps inside a slice in flat
+       timing and +11.0 ps at the top (R39), over the 10 ps hold
+       uncertainty. Release 2.0 had +6.5 ps and +10.2 ps (R36).
+     - R39
    * - The back-invalidation rate near the tracker bound.
      - Above 0.80 of the lookups replacing a way, the rate stays under the
        bound of 0.885 and requests are refused: with 0.93 replacing, 0.843

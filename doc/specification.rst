@@ -27,7 +27,13 @@ failing case DR-16. That patch is folded into ``rtl/`` at commit 8e06ccd,
 and releases 1.0 and 1.1 build from commits 56c4de6 and 8100e24. Release 2.0
 changes the sharing of link credits, so that a slice holds up to two (sections
 2.4, 2.5, 3.3 and 3.4), and gives full response queues every other grant of
-the response merge (section 2.3). Its RTL is frozen at commit 1b9ac79. Every later change to the RTL must name, in its commit
+the response merge (section 2.3). Its RTL is frozen at commit 1b9ac79.
+Release 2.1 brings the slice back to its starting utilization at equal
+function. Its age searches run in groups of four (section 3.4), and its
+word registers that share one load enable are loaded through clock gates
+(section 7). No register is removed or re-encoded, and the slice is proven
+equal to release 2.0's from the mesh reset (R38). Its RTL is frozen at
+commit f0de130. Every later change to the RTL must name, in its commit
 message, the report, review finding or failing test that calls for it.
 
 1. Levels, clocks and resets
@@ -488,6 +494,17 @@ A new lookup that finds both a pending tracker entry and an older slot for its
 set is written with both waits, so it cannot overtake the older slot once the
 tracker entry frees.
 
+Three searches run in age order: the oldest ready slot, the two oldest
+credit waiters, and the oldest slot of a completed replay's set. Each lays
+the 64 slots out twice, the first copy holding only the slots at or after
+the head, so that a search from the lowest position wraps at the head. The
+128 positions are searched in 32 groups of four. A prefix over the group
+flags in log depth finds the groups before each position that hold a
+candidate, and a short prefix inside each group does the rest. The waiter
+search counts up to two in each group and over the groups before it, which
+marks the first and the second waiter in one pass. The head is kept as a
+mask of the slots at or after it, a register beside the head pointer.
+
 3.5 Tracker
 -----------
 
@@ -623,7 +640,10 @@ link credit at a time. Its ``binv_rate`` run measured 0.74 per cycle with
 
 Layout adds about 2,000 cells to each slice (scan enable tree, port buffers,
 clock tree and hold buffers), which brings a routed slice to about 18,800
-(18,835 in release 1.1, R27).
+(18,835 in release 1.1, R27). Release 2.0's credit logic took the slice to
+18,690 synthesized cells and 20,733 routed (R36). Release 2.1 synthesizes
+it to 16,037 cells and routes it to 18,199, the 336 spare and tie cells
+included (R39).
 
 6. Slice floorplan
 ==================
@@ -757,23 +777,44 @@ is built after scan stitching with the clock wires estimated on M5. The
 SRAMs' clock pins are taken off before the tree is built and given their own
 leaf buffers afterwards, fed from the parent of the nearest register leaf, so
 they are clocked with the registers and not on a separate early tree. The
-routed slice has 122 tree buffers in five or six levels, an insertion delay
-of 180 to 196 ps at SS and a skew of 16 ps, with the macros' clock pins at
-185 to 190 ps. The 88 clock gates are balanced into the tree.
+routed slice of release 2.1 has 123 tree buffers, clocks its port
+registers at a mean of 178.7 ps at SS and 107.4 ps at FF, and has a skew
+of 14.9 ps over its registers (R39). Its 166
+clock gates are balanced into the tree. The 70 gates that release 2.1 adds
+load the banks below, each enabled by the bank's load condition, where
+release 2.0 had a multiplexer on each bit.
 
-The slice is stitched into one scan chain of 4,088 registers by location
+===========================  ==========================  =======
+Bank                         Load enable                 Gates
+===========================  ==========================  =======
+stage-3 bank (``sf_issue``)  issue                       1
+stage-4 bank                 stage 3 valid               1
+(``sf_way_compare``)
+replay register              retry read pending          1
+tracker entry of each slot   slot written                64
+response output word         lookup complete             1
+back-invalidation output     back-invalidation sent      1
+error-event output           repair                      1
+===========================  ==========================  =======
+
+None of these registers has a reset, so no gate needs its enable held
+during the mesh reset. Every gate's test enable is ``scan_en``, so the
+gated registers shift.
+
+The slice is stitched into one scan chain of 4,227 registers by location
 after the first global placement. ``SDFH`` has only an inverted output, so
-every hop inverts, and with an even count ``scan_out`` gives ``scan_in``
-itself after 4,088 shift cycles. ``scan_en`` is buffered by a tree of about 215 cells to
-the 4,101 scan and clock-gate enable pins.
+every hop inverts, and with an odd count ``scan_out`` gives the inverse of
+``scan_in`` after 4,227 shift cycles. ``scan_en`` is buffered by a tree of
+197 buffers and inverters in 7 levels to 4,393 scan and clock-gate enable
+pins (R39).
 
 The top's two clock trees are built after its scan chains, with the clock
-latency that the slice's timing view carries, so the slices' registers switch
-within about 20 ps of the top's mean arrival (about 320 ps at SS). Top chains 0 to 7
-pass through ``u_slice_0`` to ``u_slice_7``. Chains 8 and 9 hold the top's own
-3,457 registers (1,729 and 1,728; ten more than the first synthesis counted,
-for the two initial-credit delays), stitched by location along the spine. Chain 8 starts on the
-87 ``clk_reg`` registers and passes a lockup latch (``scan_lockup_8``,
+latency that the slice's timing view carries, so that the slices' registers
+switch near the mean arrival at the top's port registers (356.3 ps at SS,
+R39). Top chains 0 to 7 pass through ``u_slice_0`` to ``u_slice_7``. Chains
+8 and 9 hold the top's own 3,866 registers, 1,933 each, stitched by location
+along the spine. Chain 8 starts on the ``clk_reg`` registers and passes a
+lockup latch (``scan_lockup_8``,
 transparent while ``clk_reg`` is low) before its ``clk_mesh`` registers. No
 chain ends on a synchronizer's first stage.
 

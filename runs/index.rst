@@ -433,3 +433,25 @@ fill. A record of each run that decided something stands beside this table.
      - n/a
      - n/a
      - ``r17_release_2_0_close.rst``
+   * - R38
+     - d26cb24 to cacdfd9
+     - slice, both
+     - release 2.1's trials at placement (grouped age searches, gated word registers, high synthesis effort), the equivalence proof with release 2.0, and whole runs with ``--record`` at cacdfd9: slice SIGNOFF PASS; top SIGNOFF OPEN on the listed gatesim ``binv_peak`` row; own checks pass
+     - +38.5 / +138.6 sign-off
+     - 0
+     - +7.2 / +11.0 sign-off
+     - 0
+     - 0
+     - 2,976.6 / 2,785.3
+     - ``r18_release_2_1.rst``
+   * - R39
+     - 7dd9bc0
+     - both
+     - release run of 2.1 from an empty build: slice SIGNOFF PASS and release bars PASS; top SIGNOFF OPEN (28 passed, gatesim ``binv_peak`` listed), release bars FAIL on that row; own checks pass; hand-off and ECO base sums
+     - +38.5 / +138.6 sign-off
+     - 0
+     - +7.2 / +11.0 sign-off
+     - 0
+     - 0
+     - 2,976.6 / 2,785.3
+     - ``r18_release_2_1.rst``

@@ -72,10 +72,11 @@ other logic                  1,393.2              1,153.7              1,360.8  
 flops                        4,227                4,227 / 1,544.9      4,227                4,227 / 1,547.3
 ===========================  ===================  ===================  ===================  ===================
 
-Release 2.0's repair added 1,025 buffers at placement for 18,695
-synthesized cells, and release 2.1's 938 for 16,042 (5.5% and 5.8%), so the placed area follows the synthesized
-area and no area moved into placement. The flops are the same 4,227 in
-both, module by module.
+Where a single figure stands for R36, only that one was kept from its
+build. Release 2.0's repair added 1,025 buffers at placement for 18,695
+synthesized cells, and release 2.1's 938 for 16,042 (5.5% and 5.8%), so
+the placed area follows the synthesized area and no area moved into
+placement. The flops are the same 4,227 in both, module by module.
 
 The floorplan check (``make check-floorplan``) measured release 2.0's
 utilization on R36's slice layout and release 2.1's on this run's, with
@@ -272,3 +273,141 @@ routed netlist is therefore not wrong, and no design change follows. The
 bench is locked in this release, so its fix, after which every bench
 figure moves to the other history, is left to release 2.2, and the listed
 row of ``signoff/pending`` now gives this cause.
+
+R39 The release run of version 2.1
+==================================
+
+At commit 7dd9bc0, in a fresh clone with an empty build folder, ``make
+signoff`` rebuilt both levels and ran each level's whole sign-off, the
+slice first, then the own checks; it ended without error after 3,834 s.
+The clone had no copy of the locked limits beside it, so the lock check of
+these two whole runs found nothing to compare and was not applicable. The
+copy was put in place before the release runs, whose lock check passed at
+both levels. Each level was then run with ``--release`` on the same
+build, each with its own output folder, and ``make handoff``, ``make
+eco-base-sums BASE_RUN=R39`` and ``make check-eco-base`` followed. The layouts equal R38's to the bit (the
+final DEF of both levels has the same SHA-256 sum), so every figure below
+is also R38's.
+
+::
+
+   SIGNOFF PASS sf_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN snoop_filter (not signed off): 28 passed; open: gatesim; not applicable: lock, frozen, antenna, rebuilt, faults
+   OPEN  gatesim      23 of 24 items passed, 650 s
+           fail final/test=stress,binv_rate,binv_peak: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 1 at cycle 37465 (stress,binv_rate,binv_peak): binv_peak: 0.994 lookups answered per ns, below 1.00
+
+The record check passed at both levels (28 figures each within 2% of
+R38's). The release bars of the slice passed:
+
+::
+
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release bars failed on the listed row alone, since they allow
+nothing open:
+
+::
+
+   SIGNOFF FAIL snoop_filter (not signed off): 29 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, faults
+
+So release 2.1 is signed off for the slice, and the top is signed off but
+for the routed netlist's ``binv_peak`` run, which stays in
+``signoff/pending`` with its cause, traced in R38 to the bench.
+
+The own checks all passed on the release build:
+
+::
+
+   check-xstate       pass     5 s  xstate: PASS, no unknown control output after reset, RTL and synthesized netlists
+   check-vt           pass     0 s  check_vt_share: PASS, SLVT at most 35% at every level
+   check-withdrawn    pass    19 s  check_no_withdrawn: PASS, no 256x128 macro in any list, netlist, DEF, LEF or GDS read
+   check-floorplan    pass    27 s  floorplan: PASS on the placed and routed slice and top
+   check-scan-slice   pass    65 s  slice scan: PASS, scan: chain of 4227 registers, 12730 bits compared, 0 wrong
+   check-scan-top     pass   151 s  top scan: PASS, 10 chains shifted without a wrong bit
+   check-flat-timing  pass   313 s  flat timing: PASS in 4 modes and corners
+   check-pins         pass     0 s  pins: PASS, top as in release 1.1 and slice as in release 2.0
+
+The floorplan check now passes the slice's starting utilization (54.2%
+against 54% within 2 points). ``make handoff`` wrote 25 files of both
+levels (310.4 MB) with their manifest, the spare lists among them.
+``make eco-base-sums BASE_BUILD=build BASE_RUN=R39`` wrote the 28 sums of
+``eco/release_2.1.sums``, and ``make check-eco-base`` passed on the
+release build with them:
+
+::
+
+   build_sums: PASS, 28 files equal to eco/release_2.1.sums
+
+The scan chains of the release build are those of the integration notes,
+section 6: one chain of 4,227 registers in each slice and two of 1,933 at
+the top, all of odd length and so inverted at their outputs, as in release
+2.0, in a new order. The ``scan_en`` trees have 197 buffers and inverters
+in 7 levels to 4,393 pins in each slice and 210 in 8 levels to 3,874 pins
+at the top.
+
+Every figure of R39 is given below against release 2.0's release run R36.
+Utilization is the floorplan check's, with the spare cells and, in
+brackets, without them.
+
+===================================  ==================  ==================
+Figure                               Release 2.0, R36    Release 2.1, R39
+===================================  ==================  ==================
+slice start utilization              57.2%               54.2%
+slice placed utilization             63.4% (62.9%)       60.4% (59.9%)
+slice routed utilization             65.0% (64.5%)       62.0% (61.5%)
+slice cells, synthesized / routed    18,690 / 20,733     16,037 / 18,199
+slice cell area, routed              3,201.8 um2         2,976.6 um2
+slice wire length                    131,661 um          116,847 um
+top own cells, synthesized / routed  13,177 / 18,426     13,177 / 18,748
+top own cell area, routed            2,809.3 um2         2,785.3 um2
+slice setup, SS                      +46.3 ps            +38.5 ps
+slice hold, FF                       +6.5 ps             +7.2 ps
+top setup, SS                        +125.3 ps           +138.6 ps
+top hold, FF                         +10.2 ps            +11.0 ps
+flat setup / hold inside a slice     +46.3 / +9.4 ps     +38.5 / +9.1 ps
+flat setup / hold across an edge     +187.9 / +46.4 ps   +196.6 / +31.1 ps
+slice IR drop, VDD / VSS             0.28% / 0.27%       0.28% / 0.27%
+top IR drop, VDD / VSS               1.19% / 0.97%       1.14% / 0.94%
+slice power                          29.0 mW             28.0 mW
+top power, slices included           240.6 mW            232.2 mW
+clock gates in a slice               96                  166
+spare cells, slice / top             288 / 240           288 / 240
+SLVT share routed, slice / top       2.8% / 4.4%         1.3% / 3.8%
+mutants, slice, all / control        30/30, 20/20        28/30, 20/20
+mutants, top, all / control          29/30, 20/20 (R37)  28/30, 20/20
+coverage lines, slice / top          98.9% / 98.7% (R37) 98.9% / 98.7%
+coverage branches, slice / top       100% / 100% (R37)   100% / 100%
+===================================  ==================  ==================
+
+The slice's setup margin fell by 7.8 ps and stays positive. Its worst
+path at sign-off runs from the tracker's ``entry_busy`` flags to the
+stage-4 register ``stage4_write_intent``, the credit-check path that
+limited every trial at placement. Hold across a slice edge fell from
++46.4 to +31.1 ps in flat timing, and stays well above the slice's own
++7.2 ps. The mutant draw follows the RTL's text, so its figures are of a
+new draw and its survivors are those of R38.
+
+Every bench figure of both levels is given below against R37. R37's bench
+was run again at 456d092 (its own commit) with ``--only design,bench``,
+and each of its 24 run logs, twelve for each level, equals R39's line for
+line but for the simulator's wall-time, processor-time and ``$finish``
+lines.
+
+==================================  =========  =========  =========  =========
+Figure                              Top, R37   Top, R39   Slice,     Slice,
+                                                          R37        R39
+==================================  =========  =========  =========  =========
+``lookup_latency_cycles``           8          8          8          8
+``lookups_per_ns``                  1.000      1.000      1.000      1.000
+``answered_per_ns``                 0.998      0.998      0.998      0.998
+``binv_per_cycle``                  0.202      0.202      0.202      0.202
+``tracker_entries``                 24         24         24         24
+``binv_rate_per_cycle``             0.640      0.640      0.640      0.640
+``binv_rate_lookups_per_ns``        1.000      1.000      1.000      1.000
+``binv_rate_answered_per_ns``       0.999      0.999      0.999      0.999
+``binv_rate_refused_cycles``        0          0          0          0
+``binv_peak_per_cycle``             0.801      0.801      0.801      0.801
+``binv_peak_lookups_per_ns``        1.000      1.000      1.000      1.000
+``binv_peak_answered_per_ns``       1.000      1.000      1.000      1.000
+``binv_peak_refused_cycles``        0          0          0          0
+==================================  =========  =========  =========  =========
