@@ -107,16 +107,16 @@ after placement. Every trial was limited by the same path, from the
 tracker's ``entry_busy`` flags to the stage-3 credit check
 (``older_waiter_seen`` and ``write_intent``).
 
-==================================  =======  =========  =====  ================  ========  ========
-Trial                               Cells    Area um2   Start  Placed (no spare) Placed    Setup
-                                                                                 cell um2  placed
-==================================  =======  =========  =====  ================  ========  ========
-release 2.0 (R36)                   18,695   4,255.4    57.2%  63.4% (62.9%)     3,042.0   +55.7 ps
-T1 grouped age searches             17,425   4,131.5    55.5%  61.7% (61.2%)     2,915.3   +30.7 ps
-T2 T1 and gated word registers      16,501   4,053.9    54.5%  60.6% (60.1%)     2,832.0   +57.8 ps
-T3 T2 at high synthesis effort      16,042   4,032.6    54.2%  60.4% (59.9%)     2,816.9   +94.2 ps
-T3 with an area goal (not kept)     16,049   4,037.4    n/a    n/a               2,821.2   +93.1 ps
-==================================  =======  =========  =====  ================  ========  ========
+===============================  ======  ========  =====  =================  ========  ========
+Trial                            Cells   Area um2  Start  Placed, no spares  Placed    Setup
+                                                          in brackets        cell um2  placed
+===============================  ======  ========  =====  =================  ========  ========
+release 2.0 (R36)                18,695  4,255.4   57.2%  63.4% (62.9%)      3,042.0   +55.7 ps
+T1 grouped age searches          17,425  4,131.5   55.5%  61.7% (61.2%)      2,915.3   +30.7 ps
+T2 T1 and gated word registers   16,501  4,053.9   54.5%  60.6% (60.1%)      2,832.0   +57.8 ps
+T3 T2 at high synthesis effort   16,042  4,032.6   54.2%  60.4% (59.9%)      2,816.9   +94.2 ps
+T3 with an area goal (not kept)  16,049  4,037.4   n/a    n/a                2,821.2   +93.1 ps
+===============================  ======  ========  =====  =================  ========  ========
 
 * T1 (d26cb24) searches the retry slots' age picks in groups of four.
   The ready pick, the successor pick and the scan for the two oldest
@@ -349,35 +349,35 @@ Every figure of R39 is given below against release 2.0's release run R36.
 Utilization is the floorplan check's, with the spare cells and, in
 brackets, without them.
 
-===================================  ==================  ==================
-Figure                               Release 2.0, R36    Release 2.1, R39
-===================================  ==================  ==================
-slice start utilization              57.2%               54.2%
-slice placed utilization             63.4% (62.9%)       60.4% (59.9%)
-slice routed utilization             65.0% (64.5%)       62.0% (61.5%)
-slice cells, synthesized / routed    18,690 / 20,733     16,037 / 18,199
-slice cell area, routed              3,201.8 um2         2,976.6 um2
-slice wire length                    131,661 um          116,847 um
-top own cells, synthesized / routed  13,177 / 18,426     13,177 / 18,748
-top own cell area, routed            2,809.3 um2         2,785.3 um2
-slice setup, SS                      +46.3 ps            +38.5 ps
-slice hold, FF                       +6.5 ps             +7.2 ps
-top setup, SS                        +125.3 ps           +138.6 ps
-top hold, FF                         +10.2 ps            +11.0 ps
-flat setup / hold inside a slice     +46.3 / +9.4 ps     +38.5 / +9.1 ps
-flat setup / hold across an edge     +187.9 / +46.4 ps   +196.6 / +31.1 ps
-slice IR drop, VDD / VSS             0.28% / 0.27%       0.28% / 0.27%
-top IR drop, VDD / VSS               1.19% / 0.97%       1.14% / 0.94%
-slice power                          29.0 mW             28.0 mW
-top power, slices included           240.6 mW            232.2 mW
-clock gates in a slice               96                  166
-spare cells, slice / top             288 / 240           288 / 240
-SLVT share routed, slice / top       2.8% / 4.4%         1.3% / 3.8%
-mutants, slice, all / control        30/30, 20/20        28/30, 20/20
-mutants, top, all / control          29/30, 20/20 (R37)  28/30, 20/20
-coverage lines, slice / top          98.9% / 98.7% (R37) 98.9% / 98.7%
-coverage branches, slice / top       100% / 100% (R37)   100% / 100%
-===================================  ==================  ==================
+===================================  ===================  =================
+Figure                               Release 2.0, R36     Release 2.1, R39
+===================================  ===================  =================
+slice start utilization              57.2%                54.2%
+slice placed utilization             63.4% (62.9%)        60.4% (59.9%)
+slice routed utilization             65.0% (64.5%)        62.0% (61.5%)
+slice cells, synthesized / routed    18,690 / 20,733      16,037 / 18,199
+slice cell area, routed              3,201.8 um2          2,976.6 um2
+slice wire length                    131,661 um           116,847 um
+top own cells, synthesized / routed  13,177 / 18,426      13,177 / 18,748
+top own cell area, routed            2,809.3 um2          2,785.3 um2
+slice setup, SS                      +46.3 ps             +38.5 ps
+slice hold, FF                       +6.5 ps              +7.2 ps
+top setup, SS                        +125.3 ps            +138.6 ps
+top hold, FF                         +10.2 ps             +11.0 ps
+flat setup / hold inside a slice     +46.3 / +9.4 ps      +38.5 / +9.1 ps
+flat setup / hold across an edge     +187.9 / +46.4 ps    +196.6 / +31.1 ps
+slice IR drop, VDD / VSS             0.28% / 0.27%        0.28% / 0.27%
+top IR drop, VDD / VSS               1.19% / 0.97%        1.14% / 0.94%
+slice power                          29.0 mW              28.0 mW
+top power, slices included           240.6 mW             232.2 mW
+clock gates in a slice               96                   166
+spare cells, slice / top             288 / 240            288 / 240
+SLVT share routed, slice / top       2.8% / 4.4%          1.3% / 3.8%
+mutants, slice, all / control        30/30, 20/20         28/30, 20/20
+mutants, top, all / control          29/30, 20/20 (R37)   28/30, 20/20
+coverage lines, slice / top          98.9% / 98.7% (R37)  98.9% / 98.7%
+coverage branches, slice / top       100% / 100% (R37)    100% / 100%
+===================================  ===================  =================
 
 The slice's setup margin fell by 7.8 ps and stays positive. Its worst
 path at sign-off runs from the tracker's ``entry_busy`` flags to the
