@@ -779,10 +779,10 @@ leaf buffers afterwards, fed from the parent of the nearest register leaf, so
 they are clocked with the registers and not on a separate early tree. The
 routed slice of release 2.1 has 123 tree buffers, clocks its port
 registers at a mean of 178.7 ps at SS and 107.4 ps at FF, and has a skew
-of 14.9 ps over its registers (R39). Its 166
-clock gates are balanced into the tree. The 70 gates that release 2.1 adds
-load the banks below, each enabled by the bank's load condition, where
-release 2.0 had a multiplexer on each bit.
+of 14.9 ps over its registers (R39). Its 166 clock gates are balanced into
+the tree. The 70 gates that release 2.1 adds load the banks below, each
+enabled by the bank's load condition, where release 2.0 had a multiplexer
+on each bit.
 
 ===========================  ==========================  =======
 Bank                         Load enable                 Gates
