@@ -27,6 +27,7 @@
       "credit_burst":        begin watchdog = 25000; if (run) test_credit_burst(); end
       "mesh_reset":          begin watchdog = 25000; if (run) test_mesh_reset(); end
       "registers":           begin watchdog = 25000; if (run) test_registers(); end
+      "stress":              begin watchdog = 35000; if (run) test_stress(); end
       "protocol":            begin watchdog = 30000; if (run) test_protocol(); end
       "coherence":           begin watchdog = 30000; if (run) test_coherence(); end
       "reset_skew":          begin watchdog = 12000; if (run) test_reset_skew(); end
