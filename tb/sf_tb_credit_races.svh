@@ -21,11 +21,16 @@
   int flag_rounds       = 8;
   int flag_waiters      = 7;
   int flag_set          = 80;
-  int pair_delay        = 4;
+  int pair_delay        = 3;
   int pair_set          = 19;
   int pair_waiters      = 3;
   int pair_count        = 7;
   int pair_stream [7]   = '{6, 7, 0, 1, 2, 3, 4};
+  int pair_lead         = 4;
+  int pair_sample_last  = 1;
+  int pair_shift;
+
+  initial if (!$value$plusargs("pair_shift=%d", pair_shift)) pair_shift = 0;
 
   // A link latency short enough that a set used in one round is free again
   // in the next
@@ -602,17 +607,25 @@
   // reserve. W0's back-invalidation goes first, so the merge's round-robin
   // pointer stands after slice 5. The response queues are released and,
   // pair_delay cycles later, replacement misses reach slices 6, 7 and 0 to
-  // 4, one per cycle. W1's back-invalidation then reaches the merge with
-  // slice 6's and waits behind all seven, and W2's arrives about 6 cycles
-  // later (specification, section 2.4). The nine must leave in that order in
-  // consecutive cycles, or the case was not reached, and each must reach the
-  // link on a credit of its own.
+  // 4, one per cycle. W1's back-invalidation reaches the merge with slice
+  // 6's and waits behind all seven, and W2's arrives 6 cycles after W1's,
+  // 2 cycles before W1 leaves (specification, section 2.4).
+  //
+  // The merge leaves the nine in the same order and cycles whether W2 was
+  // written into the second entry or reached an empty head in the cycle in
+  // which W1 left, so the order alone cannot show the case. A CREDITS read
+  // is therefore timed to sample in the cycle in which W1 leaves. Slice 5's
+  // held count drops to 0 two cycles after W2 reaches the merge, so a count
+  // of 0 there shows that W2 arrived while W1 still waited.
   task automatic test_binv_merge_pair();
     int        waiters [$];
     int        stream [$];
     int        expected [$];
     int        first;
-    int        at;
+    longint    at;
+    longint    sample;
+    longint    left;
+    bit [31:0] sampled;
     bit [23:0] tag;
 
     wait_ready();
@@ -633,11 +646,22 @@
     give_credits(pair_count, 40);
     expect_credits("merge pair", 0, "11111211");
 
-    // Release, then the seven replacements
+    // Release and the seven replacements, both counted from the register
+    // edge at which the CREDITS read starts
     first = binv_order.size();
-    rsp_withhold = 1'b0;
-    wait_cycles(pair_delay);
-    for (int i = 0; i < pair_count; i++) stream.push_back(replace(pair_stream[i], pair_set + pair_waiters, tag));
+    fork
+      reg_read32(REG_CREDITS, sampled);
+      begin
+        @(posedge clk_reg);
+        wait_cycles(pair_lead);
+        #(period_ns * 0.3);
+        rsp_withhold = 1'b0;
+        wait_cycles(pair_delay + pair_shift);
+        #(period_ns * 0.3);
+        for (int i = 0; i < pair_count; i++) stream.push_back(replace(pair_stream[i], pair_set + pair_waiters, tag));
+      end
+    join
+    sample = reg_taken_at + 2;
     foreach (waiters[i]) wait_txn(waiters[i], 400);
     foreach (stream[i]) wait_txn(stream[i], 400);
     wait_cycles(20);
@@ -652,10 +676,19 @@
       at = binv_table[binv_order[first]].sent;
       for (int i = 0; i < expected.size(); i++) begin
         if (race_binv_slice(first + i) != expected[i] || binv_table[binv_order[first + i]].sent != at + i) begin
-          fail($sformatf("merge pair: back-invalidation %0d is slice %0d at cycle %0d, expected slice %0d at %0d, so W1 did not wait behind the other seven",
+          fail($sformatf("merge pair: not reached, back-invalidation %0d is slice %0d at cycle %0d, expected slice %0d at %0d, so W1 did not wait behind the other seven",
                          i, race_binv_slice(first + i), binv_table[binv_order[first + i]].sent, expected[i], at + i));
           break;
         end
+      end
+
+      // W2 in the merge while W1 waited
+      left = binv_table[binv_order[first + pair_count]].sent;
+      note($sformatf("merge pair: CREDITS sampled at cycle %0d, W1 left at %0d, slice 5 held %0d",
+                     sample, left, race_held(sampled, 5)));
+      if (race_held(sampled, 5) != 0 || sample - left > pair_sample_last) begin
+        fail($sformatf("merge pair: not reached, CREDITS sampled at cycle %0d, %0d after W1 left, shows slice 5 holding %0d credits, so W2 is not shown in the merge while W1 waited",
+                       sample, sample - left, race_held(sampled, 5)));
       end
     end
     race_restore("merge pair");
