@@ -79,7 +79,7 @@
       "+test=registers,register_reset,credit_recall,binv_merge_pair +link_credits=12",
       "+test=stress,binv_rate,binv_peak",
       "+test=protocol,credit_back_to_back,credit_return_race,credit_replay_hit",
-      "+test=coherence",
+      "+test=coherence,tracker_wait_own,lone_waiter,wrapped_waiters",
       "+test=reset_skew,credit_slots,wake_slots,credit_flags,credit_depths,credit_starve,response_turn"
     ]
   },

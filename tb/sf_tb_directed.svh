@@ -9,6 +9,7 @@
   `include "sf_tb_corners.svh"
   `include "sf_tb_credits.svh"
   `include "sf_tb_credit_races.svh"
+  `include "sf_tb_waiters.svh"
 
   // ==========================================================================
   // Hook
@@ -52,6 +53,9 @@
       "credit_flags":        begin watchdog =  8000; if (run) test_credit_flags(); end
       "binv_merge_pair":     begin watchdog =  6000; if (run) test_binv_merge_pair(); end
       "response_turn":       begin watchdog = 12000; if (run) test_response_turn(); end
+      "tracker_wait_own":    begin watchdog =  4000; if (run) test_tracker_wait_own(); end
+      "lone_waiter":         begin watchdog =  6000; if (run) test_lone_waiter(); end
+      "wrapped_waiters":     begin watchdog =  8000; if (run) test_wrapped_waiters(); end
       default: ;
     endcase
   endtask
