@@ -75,11 +75,11 @@
       "+test=full_trackers,plru",
       "+test=parity,tracker_sets,poison_second_fault",
       "+test=backpressure,quiet_hits,credit_order,credit_two_held",
-      "+test=mesh_reset,near_sets,credit_reset",
+      "+test=mesh_reset,near_sets,credit_reset,coherence,tracker_wait_own,lone_waiter,wrapped_waiters",
       "+test=registers,register_reset,credit_recall,binv_merge_pair +link_credits=12",
-      "+test=stress,binv_rate,binv_peak",
+      "+test=stress,binv_rate",
+      "+test=binv_peak",
       "+test=protocol,credit_back_to_back,credit_return_race,credit_replay_hit",
-      "+test=coherence,tracker_wait_own,lone_waiter,wrapped_waiters",
       "+test=reset_skew,credit_slots,wake_slots,credit_flags,credit_depths,credit_starve,response_turn"
     ]
   },

@@ -1365,6 +1365,61 @@ module snoop_filter_tb;
   endtask
 
   // ==========================================================================
+  // Start of a measuring run
+  // ==========================================================================
+
+  // Settings of the partners and the traffic as the bench starts
+  function automatic void settings_default();
+    if (!$value$plusargs("link_credits=%d", link_depth)) link_depth = 8;
+    if (!$value$plusargs("rsp_credits=%d", mesh_depth)) mesh_depth = 16;
+    if (!$value$plusargs("partner_wait=%d", partner_wait)) partner_wait = 0;
+    partner_skewed       = 1'b0;
+    req_pause            = 1'b0;
+    rsp_withhold         = 1'b0;
+    rsp_delay            = 2;
+    link_withhold        = 1'b0;
+    link_burst           = 0;
+    link_credit_delay    = 4;
+    link_latency         = 200;
+    link_jitter          = 0;
+    bresp_hold           = 1'b0;
+    bresp_release        = 0;
+    agents_on            = 1'b0;
+    agent_discard        = 1'b1;
+    agent_flush          = 1'b1;
+    delivery_delay       = 0;
+    delivery_hold        = 1'b0;
+    traffic_sets         = 256;
+    traffic_set_base     = 0;
+    traffic_hit_pct      = 60;
+    traffic_reserved_pct = 0;
+    traffic_slice_mask   = 8'hFF;
+    traffic_tag_pool     = 0;
+    traffic_queue        = 3;
+    traffic_stop         = 1'b0;
+    op_weights           = '{45, 25, 10, 10, 10};
+  endfunction
+
+  // A measuring run starts as the bench does, from a reset of both domains
+  // with every partner setting at its default, so that its figures depend on
+  // its own plusargs alone and not on the tests before it. The reset starts
+  // at the bench's own offset from the register clock, which keeps the two
+  // clocks' phase at the run's start as it is at time 0. A link depth above
+  // 0 replaces the default while the partners are in reset.
+  task automatic measuring_reset(int depth = 0);
+    @(posedge clk_reg);
+    #5.13;
+    rst_mesh_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    settings_default();
+    if (depth > 0) link_depth = depth;
+    repeat (16) @(posedge clk_mesh);
+    #0.3;
+    rst_reg_n  = 1'b1;
+    rst_mesh_n = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Test: latency
   // ==========================================================================
 
@@ -1391,6 +1446,7 @@ module snoop_filter_tb;
     worst_hit = 0;
     worst_cold = 0;
     worst_replace = 0;
+    measuring_reset();
 
     // First access after reset waits for the walk
     first_txn = send(OP_RD_SHARED, line_address(0, 1, 24'h000123), 0);
@@ -1458,6 +1514,7 @@ module snoop_filter_tb;
     real    accepted_per_ns;
     real    binv_rate;
 
+    measuring_reset();
     wait_ready();
     if (!$value$plusargs("sets=%d", traffic_sets)) traffic_sets = 128;
     if (!$value$plusargs("hit_pct=%d", traffic_hit_pct)) traffic_hit_pct = 40;
@@ -1664,10 +1721,9 @@ module snoop_filter_tb;
     return $rtoi(ratio * 1000.0 + 0.5) < $rtoi(bar * 1000.0 + 0.5);
   endfunction
 
-  // One measuring run from a mesh reset. With exact set, acceptance is
+  // One measuring run from its own reset. With exact set, acceptance is
   // judged at three decimals, otherwise at two.
   task automatic binv_measure(string name, real demand, int depth, bit exact);
-    bit     full;
     int     warm;
     int     window;
     longint start_cycle;
@@ -1695,39 +1751,25 @@ module snoop_filter_tb;
     if (!$value$plusargs("binv_warm=%d", warm)) warm = 2000;
     if (!$value$plusargs("binv_window=%d", window)) window = 5000;
 
-    // Every set full and the link at the run's depth. A run chained after
-    // another finds the directory full already, and a deeper link then
-    // only adds its credits.
-    full = 1'b1;
-    for (int s = 0; s < slice_count; s++) begin
-      for (int set = 0; set < (1 << set_bits); set++) full &= model.set_full(s, set);
-    end
+    // Every set full and the link at the run's depth
+    measuring_reset(depth);
     binv_demand = demand;
     link_latency = 200;
     link_jitter = 0;
     link_credit_delay = 4;
     rsp_delay = 2;
-    if (full && depth >= link_depth && quiet()) begin
-      link_initial += depth - link_depth;
-      link_depth = depth;
-      wait_cycles(depth + 20);
-      check_link_credits(name);
-    end else begin
-      link_depth = depth;
-      mesh_reset(16);
-      wait_ready();
+    wait_ready();
 
-      // Four lines in every set of every slice
-      for (int w = 0; w < way_count; w++) begin
-        for (int set = 0; set < (1 << set_bits); set++) begin
-          for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, line_address(s, set, 24'h030000 + 24'(w)), w));
-        end
+    // Four lines in every set of every slice
+    for (int w = 0; w < way_count; w++) begin
+      for (int set = 0; set < (1 << set_bits); set++) begin
+        for (int s = 0; s < slice_count; s++) void'(send(OP_RD_SHARED, line_address(s, set, 24'h030000 + 24'(w)), w));
       end
-      drain();
-      for (int s = 0; s < slice_count; s++) begin
-        for (int set = 0; set < (1 << set_bits); set++) begin
-          if (!model.set_full(s, set)) fail($sformatf("%s: slice %0d set %0d not full after the fill", name, s, set));
-        end
+    end
+    drain();
+    for (int s = 0; s < slice_count; s++) begin
+      for (int set = 0; set < (1 << set_bits); set++) begin
+        if (!model.set_full(s, set)) fail($sformatf("%s: slice %0d set %0d not full after the fill", name, s, set));
       end
     end
 
