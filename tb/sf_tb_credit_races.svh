@@ -738,8 +738,8 @@
     while (turn_load) begin
       @(posedge clk_mesh);
       while (turn_load && req_queue.size() < 4) begin
-        do slice = $urandom_range(7); while (slice == turn_slice);
-        turn_sent[slice].push_back(send(OP_SNOOP_SHARED, line_address(slice, $urandom_range(255), fresh_tag()), 0));
+        do slice = stimulus_random.range(7); while (slice == turn_slice);
+        turn_sent[slice].push_back(send(OP_SNOOP_SHARED, line_address(slice, stimulus_random.range(255), fresh_tag()), 0));
       end
     end
   endtask

@@ -472,14 +472,14 @@
     while (sent < 40 * depth) begin
       @(posedge clk_mesh);
       while (req_queue.size() < 4 && sent < 40 * depth) begin
-        slice = $urandom_range(7);
-        set   = 131 + $urandom_range(6);
+        slice = stimulus_random.range(7);
+        set   = 131 + stimulus_random.range(6);
         share += 0.75;
         if (share >= 1.0) begin
           share -= 1.0;
-          void'(send(OP_RD_OWN, line_address(slice, set, fresh_tag()), $urandom_range(3)));
+          void'(send(OP_RD_OWN, line_address(slice, set, fresh_tag()), stimulus_random.range(3)));
         end else begin
-          void'(send(OP_SNOOP_SHARED, model.line_of_way(slice, set, $urandom_range(3)), $urandom_range(3)));
+          void'(send(OP_SNOOP_SHARED, model.line_of_way(slice, set, stimulus_random.range(3)), stimulus_random.range(3)));
         end
         sent++;
       end

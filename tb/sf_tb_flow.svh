@@ -406,12 +406,12 @@
       traffic(6000);
       begin
         for (int i = 0; i < 30; i++) begin
-          wait_cycles($urandom_range(150, 50));
-          rsp_withhold = $urandom_range(2) == 0;
-          link_withhold = $urandom_range(2) == 0;
-          link_burst = $urandom_range(3);
-          bresp_hold = $urandom_range(4) == 0;
-          rsp_delay = $urandom_range(12, 1);
+          wait_cycles(stimulus_random.range(150, 50));
+          rsp_withhold = stimulus_random.range(2) == 0;
+          link_withhold = stimulus_random.range(2) == 0;
+          link_burst = stimulus_random.range(3);
+          bresp_hold = stimulus_random.range(4) == 0;
+          rsp_delay = stimulus_random.range(12, 1);
         end
         rsp_withhold = 1'b0;
         link_withhold = 1'b0;

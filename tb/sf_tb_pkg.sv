@@ -160,4 +160,48 @@ package sf_tb_pkg;
     return count;
   endfunction
 
+  // ==========================================================================
+  // Random streams
+  // ==========================================================================
+
+  // One stream for each purpose, so that a draw for one purpose never moves
+  // another. A stream is seeded from the run's seed, the test's name and its
+  // purpose, and gives the same numbers in every simulator.
+  class sf_random;
+    bit [63:0] state;
+
+    function void seed(int run_seed, string test, string purpose);
+      string key;
+      key = $sformatf("%0d:%s:%s", run_seed, test, purpose);
+      state = 64'hCBF2_9CE4_8422_2325;
+      for (int i = 0; i < key.len(); i++) begin
+        state ^= 64'(key[i]);
+        state *= 64'h0000_0100_0000_01B3;
+      end
+    endfunction
+
+    // splitmix64, upper half
+    function bit [31:0] next();
+      bit [63:0] mixed;
+      state += 64'h9E37_79B9_7F4A_7C15;
+      mixed = state;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      mixed = mixed ^ (mixed >> 31);
+      return mixed[63:32];
+    endfunction
+
+    // Bounds as $urandom_range takes them, in either order
+    function int unsigned range(int unsigned high, int unsigned low = 0);
+      int unsigned span;
+      if (low > high) begin
+        span = low;
+        low  = high;
+        high = span;
+      end
+      span = high - low + 1;
+      return (span == 0) ? next() : low + next() % span;
+    endfunction
+  endclass
+
 endpackage

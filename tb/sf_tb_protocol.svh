@@ -341,10 +341,10 @@
     while (sent < count && !traffic_stop) begin
       @(posedge clk_mesh);
       for (int tries = 0; tries < 4 && req_queue.size() < traffic_queue && sent < count && mesh_running; tries++) begin
-        la    = agent_lines[$urandom_range(agent_lines.size() - 1)];
-        agent = $urandom_range(3);
+        la    = agent_lines[stimulus_random.range(agent_lines.size() - 1)];
+        agent = stimulus_random.range(3);
         key   = copy_key(la, agent);
-        roll  = $urandom_range(99);
+        roll  = stimulus_random.range(99);
         if (roll < 16) begin
           void'(send(roll < 8 ? OP_SNOOP_SHARED : OP_SNOOP_INV, la, agent));
           sent++;
@@ -360,9 +360,9 @@
   // Response credits withheld for long stretches
   task automatic withhold_stretches(int rounds);
     for (int i = 0; i < rounds; i++) begin
-      wait_cycles($urandom_range(250, 80));
+      wait_cycles(stimulus_random.range(250, 80));
       rsp_withhold = 1'b1;
-      wait_cycles($urandom_range(400, 150));
+      wait_cycles(stimulus_random.range(400, 150));
       rsp_withhold = 1'b0;
     end
   endtask

@@ -59,7 +59,7 @@ module snoop_filter_tb;
     if (!$value$plusargs("partner_late=%d", partner_late)) partner_late = 12;
     if (!$value$plusargs("partner_early=%d", partner_early)) partner_early = 40;
     if (!$value$plusargs("max_errors=%d", error_limit)) error_limit = 20;
-    void'($urandom(seed));
+    seed_streams(test_running);
     split_tests(test_name);
     watchdog_cycles = 0;
     foreach (test_list[i]) begin
@@ -71,6 +71,32 @@ module snoop_filter_tb;
       partner_wait = 0;
     end
   end
+
+  // ==========================================================================
+  // Random streams
+  // ==========================================================================
+
+  // Stimulus, don't-care input bits, the link's jitter, the agents' delivery
+  // delays, register write data and the pass-through words each draw from a
+  // stream of their own. Every test reseeds them from +seed and its name, so
+  // that a test's draws do not depend on the tests before it, and the
+  // start-up poll or an idle cycle does not move the stimulus.
+  sf_random stimulus_random = new();
+  sf_random filler_random   = new();
+  sf_random link_random     = new();
+  sf_random delivery_random = new();
+  sf_random register_random = new();
+  sf_random pass_random     = new();
+  string    test_running    = "start";
+
+  function automatic void seed_streams(string test);
+    stimulus_random.seed(seed, test, "stimulus");
+    filler_random.seed(seed, test, "filler");
+    link_random.seed(seed, test, "link");
+    delivery_random.seed(seed, test, "delivery");
+    register_random.seed(seed, test, "register");
+    pass_random.seed(seed, test, "pass-through");
+  endfunction
 
   // ==========================================================================
   // Loop bounds
@@ -237,7 +263,7 @@ module snoop_filter_tb;
       word = '1;
       word[phase - 272] = 1'b0;
     end else begin
-      for (int i = 0; i < 9; i++) word[32*i +: 32] = $urandom;
+      for (int i = 0; i < 9; i++) word[32*i +: 32] = pass_random.next();
     end
     return word;
   endfunction
@@ -699,7 +725,7 @@ module snoop_filter_tb;
         else snoop_cover[key] = 1;
       end
     end
-    item.due = cycle + ((delivery_delay > 0) ? $urandom_range(delivery_delay) : 0);
+    item.due = cycle + ((delivery_delay > 0) ? delivery_random.range(delivery_delay) : 0);
     if (item.due < delivery_last) item.due = delivery_last;
     delivery_last = item.due;
     deliveries.push_back(item);
@@ -855,13 +881,13 @@ module snoop_filter_tb;
         if (trace_binv) note($sformatf("send TXN %0d %s slice %0d set %0d", lookup.txn, op_name(lookup.op), lookup.slice, lookup.set));
         outstanding[lookup.txn] = lookup;
         mesh_req_valid <= 1'b1;
-        mesh_req_data  <= pack_request(lookup, 8'($urandom));
+        mesh_req_data  <= pack_request(lookup, 8'(filler_random.next()));
         req_credits--;
         requests_total++;
       end else begin
         if (req_queue.size() > 0 && !req_pause) req_refused_total++;
         mesh_req_valid <= 1'b0;
-        mesh_req_data  <= {$urandom, $urandom};
+        mesh_req_data  <= {filler_random.next(), filler_random.next()};
       end
 
       // Responses
@@ -919,7 +945,7 @@ module snoop_filter_tb;
         else link_credits_out--;
         link_due.push_back(cycle + link_credit_delay);
         observe_binv(bi_req_data, cycle - 1);
-        answer.due   = cycle + link_latency + ((link_jitter > 0) ? $urandom_range(link_jitter) : 0);
+        answer.due   = cycle + link_latency + ((link_jitter > 0) ? link_random.range(link_jitter) : 0);
         answer.slice = int'(bi_req_data[46:44]);
         answer.entry = int'(bi_req_data[43:39]);
         answer.id    = entry_pending[answer.slice][answer.entry];
@@ -965,7 +991,7 @@ module snoop_filter_tb;
           bresp_queue.delete(pick);
           bresp_credits--;
           bi_rsp_valid <= 1'b1;
-          bi_rsp_data  <= {16'($urandom), 3'(answer.slice), 5'(answer.entry)};
+          bi_rsp_data  <= {16'(filler_random.next()), 3'(answer.slice), 5'(answer.entry)};
           id = answer.id;
           if (id >= 0 && binv_table.exists(id)) begin
             binv_table[id].done     = 1'b1;
@@ -982,7 +1008,7 @@ module snoop_filter_tb;
           bresp_last = cycle + 1;
         end else begin
           bi_rsp_valid <= 1'b0;
-          bi_rsp_data  <= 24'($urandom);
+          bi_rsp_data  <= 24'(filler_random.next());
         end
       end
 
@@ -1066,7 +1092,7 @@ module snoop_filter_tb;
 
   task automatic reg_read32(input bit [15:0] address, output bit [31:0] value);
     bit completed;
-    reg_access(1'b0, address, 32'($urandom), value, completed);
+    reg_access(1'b0, address, 32'(register_random.next()), value, completed);
     if (!completed) fail($sformatf("register read of %h not completed", address));
   endtask
 
@@ -1300,7 +1326,7 @@ module snoop_filter_tb;
   endtask
 
   function automatic bit [23:0] fresh_tag();
-    return 24'($urandom) | 24'h800000;
+    return 24'(stimulus_random.next()) | 24'h800000;
   endfunction
 
   // ==========================================================================
@@ -1322,8 +1348,8 @@ module snoop_filter_tb;
     int roll;
     total = 0;
     foreach (op_weights[i]) total += op_weights[i];
-    if (traffic_reserved_pct > 0 && $urandom_range(99) < traffic_reserved_pct) return 5 + $urandom_range(2);
-    roll = $urandom_range(total - 1);
+    if (traffic_reserved_pct > 0 && stimulus_random.range(99) < traffic_reserved_pct) return 5 + stimulus_random.range(2);
+    roll = stimulus_random.range(total - 1);
     foreach (op_weights[i]) begin
       if (roll < op_weights[i]) return i;
       roll -= op_weights[i];
@@ -1335,15 +1361,15 @@ module snoop_filter_tb;
     int        slice;
     int        set;
     bit [23:0] tag;
-    do slice = $urandom_range(7); while (!traffic_slice_mask[slice]);
-    set = traffic_set_base + $urandom_range(traffic_sets - 1);
-    if ($urandom_range(99) < traffic_hit_pct) begin
+    do slice = stimulus_random.range(7); while (!traffic_slice_mask[slice]);
+    set = traffic_set_base + stimulus_random.range(traffic_sets - 1);
+    if (stimulus_random.range(99) < traffic_hit_pct) begin
       int way;
-      way = $urandom_range(3);
+      way = stimulus_random.range(3);
       if (model.way_valid(slice, set, way)) tag = model.ways[slice][set][way].tag;
-      else tag = (traffic_tag_pool > 0) ? 24'($urandom_range(traffic_tag_pool - 1)) : fresh_tag();
+      else tag = (traffic_tag_pool > 0) ? 24'(stimulus_random.range(traffic_tag_pool - 1)) : fresh_tag();
     end else begin
-      tag = (traffic_tag_pool > 0) ? 24'($urandom_range(traffic_tag_pool - 1)) : fresh_tag();
+      tag = (traffic_tag_pool > 0) ? 24'(stimulus_random.range(traffic_tag_pool - 1)) : fresh_tag();
     end
     slice_out = slice;
     return line_address(slice, set, tag);
@@ -1358,7 +1384,7 @@ module snoop_filter_tb;
       while (req_queue.size() < traffic_queue && sent < count) begin
         bit [34:0] la;
         la = pick_line(slice);
-        void'(send(pick_op(), la, $urandom_range(3)));
+        void'(send(pick_op(), la, stimulus_random.range(3)));
         sent++;
       end
     end
@@ -1412,6 +1438,7 @@ module snoop_filter_tb;
     rst_mesh_n = 1'b0;
     rst_reg_n  = 1'b0;
     settings_default();
+    seed_streams(test_running);
     if (depth > 0) link_depth = depth;
     repeat (16) @(posedge clk_mesh);
     #0.3;
@@ -1698,19 +1725,19 @@ module snoop_filter_tb;
     while (!traffic_stop) begin
       @(posedge clk_mesh);
       while (req_queue.size() < 4) begin
-        slice = $urandom_range(7);
-        set   = $urandom_range(255);
-        agent = $urandom_range(3);
+        slice = stimulus_random.range(7);
+        set   = stimulus_random.range(255);
+        agent = stimulus_random.range(3);
         share += binv_demand;
         if (share >= 1.0) begin
           share -= 1.0;
           la = line_address(slice, set, fresh_tag());
-          void'(send($urandom_range(1) ? OP_RD_OWN : OP_RD_SHARED, la, agent, 1));
+          void'(send(stimulus_random.range(1) ? OP_RD_OWN : OP_RD_SHARED, la, agent, 1));
           if (binv_window) binv_offered++;
         end else begin
-          way = $urandom_range(3);
+          way = stimulus_random.range(3);
           la  = model.line_of_way(slice, set, way);
-          void'(send($urandom_range(1) ? OP_SNOOP_SHARED : OP_RD_SHARED, la, agent));
+          void'(send(stimulus_random.range(1) ? OP_SNOOP_SHARED : OP_RD_SHARED, la, agent));
         end
       end
     end
@@ -1902,6 +1929,8 @@ module snoop_filter_tb;
     rst_mesh_n = 1'b1;
 
     foreach (test_list[i]) begin
+      test_running = test_list[i];
+      seed_streams(test_running);
       case (test_list[i])
         "latency":   test_latency();
         "workload":  test_workload();
