@@ -208,6 +208,31 @@ module snoop_filter_tb;
     .scan_out        (scan_out)
   );
 
+  // The partners and the pass-through source set the _next copies on the
+  // mesh edge, and the block's inputs take them a quarter period later. No
+  // input then changes on the edge that samples it, which simulators could
+  // order either way once a netlist puts cells between the port and its
+  // register. Samples of the block's outputs and the bench's counts stay on
+  // the edge.
+  logic         mesh_req_valid_next = 1'b0;
+  logic [63:0]  mesh_req_data_next = '0;
+  logic         mesh_rsp_credit_next = 1'b0;
+  logic         bi_req_credit_next = 1'b0;
+  logic         bi_rsp_valid_next = 1'b0;
+  logic [23:0]  bi_rsp_data_next = '0;
+  logic [271:0] pt_in_data_next = '0;
+
+  always @(posedge clk_mesh) begin
+    #(period_ns * 0.25);
+    mesh_req_valid  = mesh_req_valid_next;
+    mesh_req_data   = mesh_req_data_next;
+    mesh_rsp_credit = mesh_rsp_credit_next;
+    bi_req_credit   = bi_req_credit_next;
+    bi_rsp_valid    = bi_rsp_valid_next;
+    bi_rsp_data     = bi_rsp_data_next;
+    pt_in_data      = pt_in_data_next;
+  end
+
   // Partners start after the block's first credit pulse
   bit stop_ready = 1'b0;
   bit link_ready = 1'b0;
@@ -278,7 +303,7 @@ module snoop_filter_tb;
       end
       pt_checked <= pt_checked + 1;
     end
-    pt_in_data <= pt_pattern(pt_edges);
+    pt_in_data_next <= pt_pattern(pt_edges);
   end
 
   // ==========================================================================
@@ -861,8 +886,8 @@ module snoop_filter_tb;
       rsp_due.delete();
       rsp_held         = 0;
       req_queue.delete();
-      mesh_req_valid   <= 1'b0;
-      mesh_rsp_credit  <= 1'b0;
+      mesh_req_valid_next  <= 1'b0;
+      mesh_rsp_credit_next <= 1'b0;
       req_first_credit = -1;
     end else begin
       mesh_running   <= 1'b1;
@@ -880,14 +905,14 @@ module snoop_filter_tb;
         sent_at[lookup.txn] = cycle + 1;
         if (trace_binv) note($sformatf("send TXN %0d %s slice %0d set %0d", lookup.txn, op_name(lookup.op), lookup.slice, lookup.set));
         outstanding[lookup.txn] = lookup;
-        mesh_req_valid <= 1'b1;
-        mesh_req_data  <= pack_request(lookup, 8'(filler_random.next()));
+        mesh_req_valid_next <= 1'b1;
+        mesh_req_data_next  <= pack_request(lookup, 8'(filler_random.next()));
         req_credits--;
         requests_total++;
       end else begin
         if (req_queue.size() > 0 && !req_pause) req_refused_total++;
-        mesh_req_valid <= 1'b0;
-        mesh_req_data  <= {filler_random.next(), filler_random.next()};
+        mesh_req_valid_next <= 1'b0;
+        mesh_req_data_next  <= {filler_random.next(), filler_random.next()};
       end
 
       // Responses
@@ -906,15 +931,15 @@ module snoop_filter_tb;
         rsp_held++;
       end
       if (rsp_initial > 0 && stop_ready && mesh_up >= partner_wait) begin
-        mesh_rsp_credit <= 1'b1;
+        mesh_rsp_credit_next <= 1'b1;
         rsp_initial--;
         rsp_credits++;
       end else if (rsp_initial == 0 && !rsp_withhold && rsp_held > 0) begin
-        mesh_rsp_credit <= 1'b1;
+        mesh_rsp_credit_next <= 1'b1;
         rsp_held--;
         rsp_credits++;
       end else begin
-        mesh_rsp_credit <= 1'b0;
+        mesh_rsp_credit_next <= 1'b0;
       end
     end
   end
@@ -933,8 +958,8 @@ module snoop_filter_tb;
       bresp_queue.delete();
       bresp_credits    = 0;
       bresp_release    = 0;
-      bi_req_credit    <= 1'b0;
-      bi_rsp_valid     <= 1'b0;
+      bi_req_credit_next <= 1'b0;
+      bi_rsp_valid_next  <= 1'b0;
       if (mesh_running) clear_scoreboard();
     end else begin
 
@@ -958,18 +983,18 @@ module snoop_filter_tb;
         link_held++;
       end
       if (link_initial > 0 && link_ready && mesh_up >= partner_wait) begin
-        bi_req_credit <= 1'b1;
+        bi_req_credit_next <= 1'b1;
         link_initial--;
         link_credits_out++;
         link_pulses++;
       end else if (link_initial == 0 && link_held > 0 && (!link_withhold || link_burst > 0)) begin
-        bi_req_credit <= 1'b1;
+        bi_req_credit_next <= 1'b1;
         link_held--;
         link_credits_out++;
         link_pulses++;
         if (link_withhold) link_burst--;
       end else begin
-        bi_req_credit <= 1'b0;
+        bi_req_credit_next <= 1'b0;
       end
 
       // Back-invalidation responses, earliest due first
@@ -990,8 +1015,8 @@ module snoop_filter_tb;
           answer = bresp_queue[pick];
           bresp_queue.delete(pick);
           bresp_credits--;
-          bi_rsp_valid <= 1'b1;
-          bi_rsp_data  <= {16'(filler_random.next()), 3'(answer.slice), 5'(answer.entry)};
+          bi_rsp_valid_next <= 1'b1;
+          bi_rsp_data_next  <= {16'(filler_random.next()), 3'(answer.slice), 5'(answer.entry)};
           id = answer.id;
           if (id >= 0 && binv_table.exists(id)) begin
             binv_table[id].done     = 1'b1;
@@ -1007,8 +1032,8 @@ module snoop_filter_tb;
           bresp_total++;
           bresp_last = cycle + 1;
         end else begin
-          bi_rsp_valid <= 1'b0;
-          bi_rsp_data  <= 24'(filler_random.next());
+          bi_rsp_valid_next <= 1'b0;
+          bi_rsp_data_next  <= 24'(filler_random.next());
         end
       end
 
@@ -1048,8 +1073,8 @@ module snoop_filter_tb;
     int waited;
     completed = 1'b0;
     rdata     = '0;
-    // The request is driven away from the clock edge, so that the block
-    // samples it at the next edge in every simulator
+    // The request rises and falls away from the clock edge, so that the
+    // block samples each change at the next edge in every simulator
     @(posedge clk_reg);
     if (!rst_reg_n) return;
     #1.0;
@@ -1064,16 +1089,19 @@ module snoop_filter_tb;
       if (waited == 2) reg_taken_at = cycle;
     end while (reg_ack !== 1'b1 && rst_reg_n && waited < 400);
     if (!rst_reg_n) begin
-      reg_req <= 1'b0;
+      #1.0;
+      reg_req = 1'b0;
       return;
     end
     if (waited >= 400) begin
       fail($sformatf("register access to %h never acknowledged", address));
-      reg_req <= 1'b0;
+      #1.0;
+      reg_req = 1'b0;
       return;
     end
     rdata = reg_rdata;
-    reg_req <= 1'b0;
+    #1.0;
+    reg_req = 1'b0;
     waited = 0;
     do begin
       @(posedge clk_reg);
