@@ -1320,6 +1320,7 @@ module snoop_filter_tb;
     bit [31:0] credits;
     int        tries;
     int        reserves;
+    int        extra;
     reserves = (link_depth < slice_count) ? link_depth : slice_count;
     tries = 0;
     do begin
@@ -1333,6 +1334,10 @@ module snoop_filter_tb;
       fail($sformatf("CREDITS %h: pool %0d, slices hold %s; expected pool %0d and reserves %s", credits, credit_pool,
                      held_text(), link_depth - reserves, reserve_text(reserves)));
     end
+
+    // More reads on request, to show that the poll moves no measured figure
+    if (!$value$plusargs("poll_reads=%d", extra)) extra = 0;
+    repeat (extra) reg_read32(REG_STATUS, status);
   endtask
 
   task automatic mesh_reset(int length);
@@ -1576,12 +1581,17 @@ module snoop_filter_tb;
     traffic_queue = 4;
     op_weights = '{50, 20, 10, 10, 10};
 
+    if (!$value$plusargs("warm=%d", warm)) warm = 5000;
+    if (!$value$plusargs("window=%d", window)) window = 4000;
+    if (window <= 0) begin
+      fail($sformatf("workload: a window of %0d cycles measures nothing", window));
+      return;
+    end
+
     // Warm-up fills every set in use
     fork
       traffic(400000);
     join_none
-    if (!$value$plusargs("warm=%d", warm)) warm = 5000;
-    if (!$value$plusargs("window=%d", window)) window = 4000;
     wait_cycles(int'(warm));
 
     start_cycle = cycle;
@@ -1805,6 +1815,10 @@ module snoop_filter_tb;
 
     if (!$value$plusargs("binv_warm=%d", warm)) warm = 2000;
     if (!$value$plusargs("binv_window=%d", window)) window = 5000;
+    if (window <= 0) begin
+      fail($sformatf("%s: a window of %0d cycles measures nothing", name, window));
+      return;
+    end
 
     // Every set full and the link at the run's depth
     measuring_reset(depth);
