@@ -272,14 +272,15 @@ ci:
 	bash scripts/ci.sh
 
 # Both levels rebuilt from a clean checkout, then one whole sign-off run at
-# a time, the partition ahead of the top, then the own checks. With an ECO,
+# a time, the partition ahead of the top, then the own checks. SIGNOFF_FLAGS
+# goes to both whole runs, for example --record. With an ECO,
 # the rebuilt release is held against its sums in place of its own sign-off,
 # and the ECO is built and signed off at both levels. A level that is not
 # signed off stops the target.
 signoff: slice-handoff top-handoff
 ifeq ($(ECO_NAME),)
-	signoff run signoff/sf_slice.toml
-	signoff run signoff/snoop_filter.toml
+	signoff run signoff/sf_slice.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/snoop_filter.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 else
 	$(MAKE) check-eco-base
