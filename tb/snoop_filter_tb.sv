@@ -862,18 +862,24 @@ module snoop_filter_tb;
   // Mesh stop
   // ==========================================================================
 
-  // Outputs of the block in its own reset
+  // Outputs of the block in its own reset. The start-up reset meets the
+  // registers in whatever state the simulator gave them, which differs
+  // between the RTL and a netlist, so it counts toward the limit but not
+  // toward the noted age.
+  bit mesh_left_reset = 1'b0;
+
   always @(posedge clk_mesh) begin
     if (!rst_mesh_n) begin
       mesh_reset_age <= mesh_reset_age + 1;
       if (mesh_req_credit === 1'b1 || mesh_rsp_valid === 1'b1 || bi_req_valid === 1'b1 || bi_rsp_credit === 1'b1) begin
-        if (mesh_reset_age > reset_active_age) reset_active_age = mesh_reset_age;
+        if (mesh_left_reset && mesh_reset_age > reset_active_age) reset_active_age = mesh_reset_age;
         if (mesh_reset_age >= reset_quiet_after) begin
           fail($sformatf("an output is active %0d cycles into the mesh reset", mesh_reset_age));
         end
       end
     end else begin
-      mesh_reset_age <= 0;
+      mesh_reset_age  <= 0;
+      mesh_left_reset <= 1'b1;
     end
   end
 
