@@ -209,11 +209,12 @@ module snoop_filter_tb;
   );
 
   // The partners and the pass-through source set the _next copies on the
-  // mesh edge, and the block's inputs take them a quarter period later. No
+  // mesh edge, and the block's inputs take them on the falling edge. No
   // input then changes on the edge that samples it, which simulators could
   // order either way once a netlist puts cells between the port and its
   // register. Samples of the block's outputs and the bench's counts stay on
-  // the edge.
+  // the rising edge. The falling edge is used rather than a delay, because
+  // a time step of its own in every cycle costs simulation time.
   logic         mesh_req_valid_next = 1'b0;
   logic [63:0]  mesh_req_data_next = '0;
   logic         mesh_rsp_credit_next = 1'b0;
@@ -222,8 +223,7 @@ module snoop_filter_tb;
   logic [23:0]  bi_rsp_data_next = '0;
   logic [271:0] pt_in_data_next = '0;
 
-  always @(posedge clk_mesh) begin
-    #(period_ns * 0.25);
+  always @(negedge clk_mesh) begin
     mesh_req_valid  = mesh_req_valid_next;
     mesh_req_data   = mesh_req_data_next;
     mesh_rsp_credit = mesh_rsp_credit_next;
@@ -324,6 +324,7 @@ module snoop_filter_tb;
   longint  requests_total = 0;
   bit [3:0] holdings [longint];
   bit       grant_discarded [int];
+  int       open_lines [longint];
 
   // Back-invalidation records, made by observation or by the model
   typedef struct packed {
@@ -431,6 +432,7 @@ module snoop_filter_tb;
 
   function automatic void clear_scoreboard();
     outstanding.delete();
+    open_lines.delete();
     set_order.delete();
     holdings.delete();
     grant_discarded.delete();
@@ -563,7 +565,9 @@ module snoop_filter_tb;
   // An agent whose read of a line is open when a back-invalidation of that
   // line reaches it discards the grant (interface datasheet, section 3.3).
   // The agent model does this itself, so this is for runs without it.
+  // A line with no open lookup in open_lines skips the search.
   function automatic void discard_grants(bit [34:0] la, bit [3:0] agents);
+    if (!open_lines.exists(longint'(la))) return;
     foreach (outstanding[txn]) begin
       if (outstanding[txn].la == la && agents[outstanding[txn].agent]
           && (outstanding[txn].op == OP_RD_SHARED || outstanding[txn].op == OP_RD_OWN)) begin
@@ -589,6 +593,13 @@ module snoop_filter_tb;
   // ==========================================================================
   // Response scoreboard
   // ==========================================================================
+
+  // Open lookups of each line
+  function automatic void line_closed(bit [34:0] la);
+    if (!open_lines.exists(longint'(la))) return;
+    open_lines[longint'(la)]--;
+    if (open_lines[longint'(la)] <= 0) open_lines.delete(longint'(la));
+  endfunction
 
   function automatic void check_set_clear(int slice, int set, longint launch, string what);
     int key;
@@ -687,6 +698,7 @@ module snoop_filter_tb;
     if (agents_on) agent_response(lookup, data);
     else check_holding(lookup.la);
 
+    line_closed(lookup.la);
     outstanding.delete(txn);
     grant_discarded.delete(txn);
     done_at[txn]   = launch;
@@ -910,7 +922,10 @@ module snoop_filter_tb;
         lookup.sent = cycle + 1;
         sent_at[lookup.txn] = cycle + 1;
         if (trace_binv) note($sformatf("send TXN %0d %s slice %0d set %0d", lookup.txn, op_name(lookup.op), lookup.slice, lookup.set));
+        if (outstanding.exists(lookup.txn)) line_closed(outstanding[lookup.txn].la);
         outstanding[lookup.txn] = lookup;
+        if (open_lines.exists(longint'(lookup.la))) open_lines[longint'(lookup.la)]++;
+        else open_lines[longint'(lookup.la)] = 1;
         mesh_req_valid_next <= 1'b1;
         mesh_req_data_next  <= pack_request(lookup, 8'(filler_random.next()));
         req_credits--;
