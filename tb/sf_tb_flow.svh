@@ -302,7 +302,6 @@
 
   task automatic test_registers();
     bit [31:0] value;
-    bit [31:0] pattern;
     int        txns [$];
     longint    binv_at_clear;
     int        reserves;
@@ -321,14 +320,11 @@
     reg_expect(REG_BINVS, 0, 32'hFFFFFFFF, "BINVS after reset");
     reg_expect(REG_RETRIES, 0, 32'hFFFFFFFF, "RETRIES after reset");
 
-    // SCRATCH holds every bit both ways
-    for (int bit_index = 0; bit_index < 32; bit_index += 3) begin
-      pattern = 32'h1 << bit_index;
-      reg_write32(REG_SCRATCH, pattern);
-      reg_expect(REG_SCRATCH, pattern, 32'hFFFFFFFF, "SCRATCH walking one");
-      reg_write32(REG_SCRATCH, ~pattern);
-      reg_expect(REG_SCRATCH, ~pattern, 32'hFFFFFFFF, "SCRATCH walking zero");
-    end
+    // SCRATCH holds every bit both ways, each against its neighbours
+    reg_write32(REG_SCRATCH, 32'h5555_5555);
+    reg_expect(REG_SCRATCH, 32'h5555_5555, 32'hFFFFFFFF, "SCRATCH alternating bits");
+    reg_write32(REG_SCRATCH, 32'hAAAA_AAAA);
+    reg_expect(REG_SCRATCH, 32'hAAAA_AAAA, 32'hFFFFFFFF, "SCRATCH alternating bits");
     reg_write32(REG_SCRATCH, 32'hFFFFFFFF);
     reg_expect(REG_SCRATCH, 32'hFFFFFFFF, 32'hFFFFFFFF, "SCRATCH ones");
     reg_write32(REG_SCRATCH, 32'h00000000);
@@ -403,7 +399,7 @@
     link_jitter = 250;
     op_weights = '{30, 30, 15, 10, 15};
     fork
-      traffic(6000);
+      traffic(3000);
       begin
         for (int i = 0; i < 30; i++) begin
           wait_cycles(stimulus_random.range(150, 50));

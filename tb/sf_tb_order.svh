@@ -3,6 +3,24 @@
 // ============================================================================
 
   // ==========================================================================
+  // Set fills
+  // ==========================================================================
+
+  // The lines of fill_set in sets first_set and up of the slices in mask,
+  // all sent at once rather than one set at a time
+  task automatic fill_range(bit [7:0] mask, int first_set, int count, bit [23:0] tag_base);
+    int txns [$];
+    for (int set = first_set; set < first_set + count; set++) begin
+      for (int w = 0; w < way_count; w++) begin
+        for (int s = 0; s < slice_count; s++) begin
+          if (mask[s]) txns.push_back(send(OP_RD_SHARED, line_address(s, set, tag_base + 24'(w)), w));
+        end
+      end
+    end
+    foreach (txns[i]) wait_txn(txns[i]);
+  endtask
+
+  // ==========================================================================
   // Test: retry order
   // ==========================================================================
 
@@ -50,7 +68,7 @@
     check_drained("blocked set");
 
     // Lookups waiting for a credit replay in arrival order
-    for (int s = 0; s < slice_count; s++) for (int set = 50; set < 54; set++) fill_set(s, set, 24'h002000);
+    fill_range(8'hFF, 50, 4, 24'h002000);
     wait_cycles(40);
     link_withhold = 1'b1;
     for (int s = 0; s < slice_count; s++) begin
@@ -152,7 +170,7 @@
     longint pulses_before;
     longint freed_at;
 
-    for (int set = first_set; set <= first_set + younger; set++) fill_set(slice, set, 24'h01A000);
+    fill_range(8'(1 << slice), first_set, younger + 1, 24'h01A000);
     wait_cycles(30);
     link_latency = 40;
     link_withhold = 1'b1;
@@ -194,7 +212,7 @@
     longint answers_before;
     longint freed_at;
 
-    for (int set = first_set; set <= first_set + 24 + younger; set++) fill_set(slice, set, 24'h01B000);
+    fill_range(8'(1 << slice), first_set, 25 + younger, 24'h01B000);
     wait_cycles(30);
     link_latency = 1;
     bresp_hold = 1'b1;
@@ -332,9 +350,7 @@
     int first;
 
     wait_ready();
-    for (int s = 0; s < slice_count; s++) begin
-      for (int set = 200; set < 232; set++) fill_set(s, set, 24'h009000);
-    end
+    fill_range(8'hFF, 200, 32, 24'h009000);
     wait_cycles(40);
 
     // Recall: slice 0 waits while the others hold reserves
@@ -407,17 +423,22 @@
   // Test: full trackers
   // ==========================================================================
 
+  // The link gives 24 credits from here on, and the pLRU run chained after
+  // this one keeps them. With eight, the link credits rather than the
+  // request port would set the pace of the sweep and the pLRU rounds.
   task automatic test_full_trackers();
     int      txns [$];
     int      hits [$];
     int      most;
     bit [31:0] retries;
 
+    drain();
+    partner_skewed = 1'b0;
+    link_depth = 24;
+    mesh_reset(16);
     wait_ready();
     link_latency = 500;
-    for (int s = 0; s < slice_count; s++) begin
-      for (int set = 0; set < 28; set++) fill_set(s, set, 24'h003000);
-    end
+    fill_range(8'hFF, 0, 28, 24'h003000);
     wait_cycles(40);
     reg_write32(REG_RETRIES, 0);
     for (int s = 0; s < slice_count; s++) pending_max[s] = 0;
@@ -571,7 +592,7 @@
     end
 
     // Four replacement rounds. Every replacement needs a link credit, so the
-    // link returns its credits at once to keep the eight in quick rotation.
+    // link returns its credits at once to keep them in quick rotation.
     link_credit_delay = 0;
     replace_start = cycle;
     from = binv_order.size();

@@ -198,7 +198,9 @@
     int     younger;
     longint t;
 
+    // A short round trip keeps each step's drain short
     open_case("protocol_credit_taken_by_younger");
+    link_latency = 40;
     for (int k = 0; k <= 6; k++) begin
       fill_set(7, 150 + 2 * k, 24'h011000);
       fill_set(7, 151 + 2 * k, 24'h011000);
@@ -223,6 +225,7 @@
       link_withhold = 1'b0;
       drain();
     end
+    link_latency = 200;
   endtask
 
   task automatic case_snoop_overtakes_grant();
@@ -280,7 +283,7 @@
     end
 
     // Variant: every tracker entry busy, one response at each offset
-    for (int i = 0; i < 40; i++) fill_set(6, 100 + i, 24'h014000);
+    fill_range(8'h40, 100, 40, 24'h014000);
     wait_cycles(20);
     bresp_hold = 1'b1;
     slots = 0;
@@ -288,7 +291,7 @@
       longint sent_before;
       sent_before = binvs_total;
       replace = send(OP_RD_SHARED, line_address(6, 100 + i, 24'h014100), 2);
-      wait_cycles(40);
+      wait_cycles(20);
       if (binvs_total == sent_before) break;
       slots++;
     end
