@@ -22,7 +22,7 @@ TOP_SYNTH   := $(BUILD)/snoop_filter/synth/snoop_filter.v
 need_input = test -f $(1) || { echo "$@: missing $(1), made by $(2)" >&2; exit 1; }
 
 .PHONY: checks check-xstate check-xstate-rtl check-xstate-netlist check-vt check-withdrawn check-scan-slice \
-        check-scan-top check-flat-timing check-floorplan probe-binv-rate binv-table binv-peak-seeds \
+        check-scan-top check-flat-timing check-floorplan probe-binv-rate probe-binv-peak binv-table binv-peak-seeds \
         area-by-module
 
 # Every check in turn, each with its log and one line of result
@@ -307,28 +307,60 @@ binv-table: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	done; done
 
 # ============================================================================
+# Peak run in sign-off's simulator, with the peak probe bound in
+# ============================================================================
+
+# One Verilator build of the bench on the RTL, with the options of the
+# sign-off bench build, serves the seed table and the peak probe. The probe
+# only reads the design and the bench, so a run's history is that of the
+# bench alone. The bench's test process is one C++ file of about 30 MB,
+# which takes most of an hour at -O1, so it is compiled at -O0 first, and
+# its precompiled header is dropped because the other files' flags differ.
+PEAK_DIR         := $(CHECKS)/peak_bench
+PEAK_BIN         := $(PEAK_DIR)/obj/Vbench
+PEAK_PROBE_FILES := tests/probe/sf_peak_probe_pkg.sv tests/probe/sf_slice_peak_probe.sv tests/probe/sf_peak_probe.sv
+PEAK_SOURCES     := $(filter %_pkg.sv,$(BENCH_FILES)) $(MODEL_FILES) $(ICG_MODELS) $(RTL_FILES) \
+                    $(filter-out %_pkg.sv,$(BENCH_FILES)) $(PEAK_PROBE_FILES)
+PEAK_RUN          = $(PEAK_BIN) +verilator+seed+1 +test=binv_peak +period_ns=1
+
+$(PEAK_BIN): $(PEAK_SOURCES) $(wildcard tb/*.svh)
+	@rm -rf $(PEAK_DIR) && mkdir -p $(PEAK_DIR)
+	@echo "peak bench: Verilator build in $(PEAK_DIR)"
+	@$(VERILATOR) --cc --main --exe --timing --timescale 1ns/1ps --prefix Vbench -o Vbench \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	    -DSF_SRAM_UPSET -Itb --top-module $(BENCH_TOP) --Mdir $(PEAK_DIR)/obj $(PEAK_SOURCES) \
+	    > $(PEAK_DIR)/build.log 2>&1 || { tail -20 $(PEAK_DIR)/build.log; exit 1; }
+	@large=$$(cd $(PEAK_DIR)/obj && find . -maxdepth 1 -name '*.cpp' -size +8M | sed 's/^\.\///; s/\.cpp$$/.o/'); \
+	    $(MAKE) -s -C $(PEAK_DIR)/obj -f Vbench.mk -j $(CHECK_THREADS) OPT_FAST=-O0 VK_PCH_I_FAST= OBJCACHE= \
+	        -o Vbench__pch.h.fast.gch $$large >> $(PEAK_DIR)/build.log 2>&1 \
+	    && $(MAKE) -s -C $(PEAK_DIR)/obj -f Vbench.mk -j $(CHECK_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	        $$(for object in $$large; do echo "-o $$object"; done) >> $(PEAK_DIR)/build.log 2>&1 \
+	    || { tail -20 $(PEAK_DIR)/build.log; exit 1; }
+	@test -x $@ || { echo "peak bench: no $@ after the build, see $(PEAK_DIR)/build.log" >&2; exit 1; }
+
+# ============================================================================
 # Spread of the peak run over stimulus seeds
 # ============================================================================
 
-# The bench's binv_peak run with other stimulus seeds (+seed) and windows,
-# one line a run, to show how far its figures depend on the one seed that
-# sign-off runs. Runs go side by side, CHECK_THREADS at a time. A run that
-# misses its bars still prints its figures, and the table shows them with
-# the bench's verdict.
+# The bench's binv_peak run alone with other stimulus seeds (+seed) and
+# windows, one line a run, to show how far its figures depend on the one
+# seed that sign-off runs. Runs go side by side, CHECK_THREADS at a time. A
+# run that misses its bars still prints its figures, and the table shows
+# them with the bench's verdict.
 PEAK_SEEDS_DIR     := $(CHECKS)/binv_peak_seeds
 PEAK_SEEDS         ?= 1 2 3 4 5 6 7 8 9 10 11 12
 PEAK_SEEDS_WINDOWS ?= 5000 20000
 PEAK_SEEDS_ARGS    ?=
 peak_figure = $$(awk '/^FIGURE binv_peak_$(1) / {print $$3}' $$log)
 
-binv-peak-seeds: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
-	@mkdir -p $(PEAK_SEEDS_DIR)
+binv-peak-seeds: $(PEAK_BIN)
+	@rm -rf $(PEAK_SEEDS_DIR) && mkdir -p $(PEAK_SEEDS_DIR)
 	@for window in $(PEAK_SEEDS_WINDOWS); do for seed in $(PEAK_SEEDS); do echo "$$window $$seed"; done; done | \
-	    xargs -P $(CHECK_THREADS) -n 2 sh -c '$(POPPY) sim --top snoop_filter_tb --seed $$1 --timescale 1ns/1ps -I tb \
-	        $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(KIT_CELL_VERILOG)) +test=binv_peak \
-	        +period_ns=1 +seed=$$1 +binv_window=$$0 $(PEAK_SEEDS_ARGS) > $(PEAK_SEEDS_DIR)/run_$$0_$$1.log 2>&1; exit 0'
+	    xargs -P $(CHECK_THREADS) -n 2 sh -c '$(PEAK_RUN) +seed=$$1 +binv_window=$$0 $(PEAK_SEEDS_ARGS) \
+	        > $(PEAK_SEEDS_DIR)/run_$$0_$$1.log 2>&1; exit 0'
 	@printf '%-7s %-5s %-10s %-9s %-9s %-8s %s\n' window seed per_cycle accepted answered refused bench
-	@for window in $(PEAK_SEEDS_WINDOWS); do for seed in $(PEAK_SEEDS); do \
+	@passed=0; runs=0; for window in $(PEAK_SEEDS_WINDOWS); do for seed in $(PEAK_SEEDS); do \
 	    log=$(PEAK_SEEDS_DIR)/run_$${window}_$${seed}.log; \
 	    line="$(call peak_figure,per_cycle) $(call peak_figure,lookups_per_ns) $(call peak_figure,answered_per_ns) $(call peak_figure,refused_cycles)"; \
 	    echo "$$line" | grep -qE '^[0-9]+\.[0-9]{3} [0-9]+\.[0-9]{3} [0-9]+\.[0-9]{3} [0-9]+$$' \
@@ -336,6 +368,39 @@ binv-peak-seeds: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	    verdict=$$(sed -n 's/^BENCH \(PASS\|FAIL\).*/\1/p' $$log | head -1); \
 	    test -n "$$verdict" || { echo "binv-peak-seeds: no verdict in $$log" >&2; exit 1; }; \
 	    printf '%-7s %-5s %-10s %-9s %-9s %-8s %s\n' $$window $$seed $$line $$verdict; \
+	    runs=$$((runs + 1)); test $$verdict = FAIL || passed=$$((passed + 1)); \
+	done; done; echo "binv-peak-seeds: $$passed of $$runs runs pass, logs in $(PEAK_SEEDS_DIR)"
+
+# ============================================================================
+# Wait counts of the peak run
+# ============================================================================
+
+# The peak probe's lines for each seed and window of PEAK_PROBE_SEEDS and
+# PEAK_PROBE_WINDOWS, from the seed table's build. PEAK_PROBE_ARGS adds
+# plusargs, for example +probe_before=2000 (cycles before the first refusal)
+# or +probe_step=250 (rows of the build-up trace).
+PEAK_PROBE_DIR     := $(CHECKS)/probe_binv_peak
+PEAK_PROBE_SEEDS   ?= 1
+PEAK_PROBE_WINDOWS ?= 5000
+PEAK_PROBE_ARGS    ?=
+
+probe-binv-peak: $(PEAK_BIN)
+	@rm -rf $(PEAK_PROBE_DIR) && mkdir -p $(PEAK_PROBE_DIR)
+	@for window in $(PEAK_PROBE_WINDOWS); do for seed in $(PEAK_PROBE_SEEDS); do echo "$$window $$seed"; done; done | \
+	    xargs -P $(CHECK_THREADS) -n 2 sh -c '$(PEAK_RUN) +seed=$$1 +binv_window=$$0 $(PEAK_SEEDS_ARGS) $(PEAK_PROBE_ARGS) \
+	        > $(PEAK_PROBE_DIR)/run_$$0_$$1.log 2>&1; exit 0'
+	@for window in $(PEAK_PROBE_WINDOWS); do for seed in $(PEAK_PROBE_SEEDS); do \
+	    log=$(PEAK_PROBE_DIR)/run_$${window}_$${seed}.log; \
+	    echo "probe-binv-peak: window $$window, seed $$seed"; \
+	    grep -h "^FIGURE binv_peak\|^BENCH\|^probe:" $$log; \
+	    cycles=$$(sed -n 's/^probe: window of \([0-9]*\) cycles.*/\1/p' $$log); \
+	    rows=$$(grep -cE '^probe: window +[0-7] +[1-9][0-9]*( +-?[0-9]+(\.[0-9]+)?){27}$$' $$log); \
+	    test "$${cycles:-0}" -gt 0 && test "$$rows" -eq 8 && grep -q "^probe: end" $$log \
+	        || { echo "probe-binv-peak: counts missing in $$log ($${cycles:-no} window cycles, $$rows of 8 slice rows)" >&2; exit 1; }; \
+	    if grep -q "^probe: refusal first at cycle [0-9]*, slice" $$log; then \
+	        test $$(grep -cE '^probe: (before|refusing) +[0-7] ' $$log) -eq 2 \
+	            || { echo "probe-binv-peak: no rows of the refusing slice in $$log" >&2; exit 1; }; \
+	    fi; \
 	done; done
 
 # ============================================================================
