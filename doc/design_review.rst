@@ -409,3 +409,51 @@ each.
      - medium
      - The lock stays. The proof of AR-2 guards the function, a new survivor is listed in the README's open items, and release 2.2 gives it a test.
      - sign-off's mutant check at both levels (R39); the README's open items
+
+
+7. Release 2.2
+==============
+
+Release 2.2 mends the bench with every design file of release 2.1
+unchanged: each measuring run starts from its own reset with random
+streams of its own, the bench's writes to the block's inputs leave the
+edge that samples them, and the bench is split into its measuring part
+and the directed tests. The plan of the release was read once by a
+reviewer with no part in it, against the requirements, the bench and its
+make rules, with no flow run. Its findings are listed below with the run
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BR-1
+     - Sign-off ran ``stress,binv_rate,binv_peak`` in one simulation, and ``binv_peak`` started from the full and quiet directory that ``binv_rate`` left, with the random numbers left over, while the seed table ran it alone in another simulator. Seed 1 of the table was not sign-off's seed 1, and an edit to ``stress`` would have moved the peak figure.
+     - high
+     - Each measuring run starts from its own reset of both domains, with its random streams seeded from the run's seed and its own name, and ``binv_peak`` has a run entry of its own. The seed table runs in sign-off's simulator.
+     - ``make bench-chains`` and the seed table of R40
+   * - BR-2
+     - The stream split and the race fix move every measuring history, and a failing peak run stops sign-off's mutant check at both levels, so the survivors' new runs could not be shown to catch them.
+     - high
+     - The survivors' runs landed first (1467c75), and both levels' mutant and coverage figures were taken there, before any measuring history moved. ``binv_peak`` runs alone, so its failure is listed by its own run, and the mutant and coverage rows cite those figures.
+     - the mutant and coverage runs of R40
+   * - BR-3
+     - The bench counts ``cycle`` on the mesh edge, and the block that drives ``mesh_req_valid`` also dates each lookup (``sent_at``) and counts credits. Delaying that whole block would date every lookup a cycle late, and ``latency`` would print 7 on every netlist with no check failing.
+     - medium
+     - Only the writes to the block's inputs move off the edge, through copies that take effect a quarter period later. Samples and counts stay on the edge, and ``latency`` must print exactly 8 cycles.
+     - the ``latency`` run on the RTL, the synthesized and the routed top (``make bench-netlists``, R40)
+   * - BR-4
+     - The routed top's scan outputs carry the chains' ends where the RTL ties them low, and the response word has no reset, so a dump of every output differs between the RTL and netlists started from random states.
+     - medium
+     - The dump holds the functional outputs in their valid cycles, without the scan outputs and data with no valid, from the end of the first mesh reset.
+     - the dump comparison of ``make bench-netlists`` over ``latency`` and ``binv_peak`` (R40)
+   * - BR-5
+     - Tracing every failing seed of 1 to 36 would let seeds 13 to 36 choose the bound that release 2.3 designs for, so its final figures on them would not be held out.
+     - medium
+     - The bound is named from seeds 1 to 12 alone. Seeds 13 to 36 are recorded only as the count that passes at each window.
+     - the seed table of R40
