@@ -465,8 +465,12 @@ consecutive lookups holds N times the share, rounded up or down. After a
 warm-up of 2,000 cycles the run counts, over a window, the
 back-invalidations sent, the lookups accepted and answered, and the request
 cycles refused. The ``binv_peak`` run is the same with 0.80 of the lookups
-replacing a way, 90% of the bound above. Their plusargs and defaults are
-listed below.
+replacing a way, 90% of the bound above. Each run starts from a reset of
+both domains and fills every set before its warm-up, and its random
+numbers come from streams seeded by ``+seed`` and the run's name, so its
+figures do not depend on any test run before it in the same simulation.
+Their plusargs and defaults are listed below. A window of zero or fewer
+cycles fails the run.
 
 ==================  ==============  ==============  =====================================
 Plusarg             ``binv_rate``   ``binv_peak``   Meaning
@@ -523,14 +527,32 @@ the share at one lookup per ns. At 0.86 and 0.93 the rate stays below the
 tracker bound of 0.885 and requests are refused, because the retry queues
 fill with lookups that wait for a tracker entry, as the bound's derivation
 expects near it. A 0.80 share on 24 credits refused 9 cycles where 16 credits
-refused none. At the peak the figures depend on the stimulus: over twelve
-stimulus seeds of the ``binv_peak`` run, 10 hold 0.80 per cycle and 1.00
-lookups accepted per ns in its 5,000-cycle window and 9 over 20,000 cycles,
-and the worst gives 0.788 per cycle and 0.983 (84 refused cycles), with 16
-or 20 credits alike (``make binv-peak-seeds``, R34). A slice that receives
-more than its share of replacing lookups holds at most two credits, so its
-retry slots fill and the request port refuses for every slice until they
-drain.
+refused none. At the peak the figures depend on the stimulus. Over
+stimulus seeds 1 to 12 of the ``binv_peak`` run, 9 pass in its 5,000-cycle
+window and 10 over 20,000 cycles, and the worst gives 0.787 per cycle with
+0.982 lookups accepted and 0.985 answered per ns (89 refused cycles, seed 2;
+``make binv-peak-seeds``, R40). Seed 1, which sign-off runs, answers 0.995
+per ns with 18 refused cycles.
+
+The probe counters of ``make probe-binv-peak`` trace every failing run of
+seeds 1 to 12 to one slice that cannot take its lookup, so that its eight
+lookup credits run out and the in-order request port refuses for every
+slice. Most often the slice has no retry slot (seeds 2 and 7): the retry
+queue's head moves on only past finished slots, so a head slot that waits
+about 207 cycles for its set's back-invalidation lets new retries use up
+the 64-slot span behind it while only 9 to 21 slots are valid. In the other
+runs (seed 1, and seed 6 over 20,000 cycles) the slice first lacks response
+credits, and its span fills while it refuses. The refusing slice of seeds
+2 and 7 drew 0.111 and 0.119 replacing lookups per cycle in the 1,000
+cycles before, and that of seed 1 drew 0.108 over the window, against
+0.100 on average, and at seeds 1 and 7 it carried 11 to 18 replacing
+lookups waiting for a tracker entry on average. An entry is held 207.5
+cycles, so a slice sends at most 24 / 207.5 = 0.116 per cycle, but all 24
+entries are busy in only 1 to 12% of those cycles. A slice holds both of
+its credits in at most 8.5% of them and receives a grant 3.9 to 6.5 cycles
+after it asks, so the two held credits do not bind. The retry queue's span
+behind its oldest slot is therefore the bound that binds at the peak, with
+the response credits as the second.
 
 In release 1.x a slice held at most one credit and was given one in advance
 only while no slice asked, so under load nearly every replacement miss
