@@ -29,9 +29,12 @@ anew (section 1.2). Release 2.1 makes the slice smaller at equal function
 and lays both levels out anew again (section 1.3). Its power, IR-drop,
 clock and scan figures in sections 2.4, 3.2 and 6 come from its release
 run R39 (commit 7dd9bc0), and its credit and rate figures in sections 5
-and 9 equal release 2.0's. The outline, pins, routing layers, bumps, port
-budgets and resets are release 1.1's, and their rows keep the run that
-first gave them.
+and 9 equal release 2.0's. Release 2.2 changes only the testbench and
+rebuilds release 2.1's layouts bit for bit (R41). Its workload run starts
+from its own reset, so the activity behind the power figures of section
+2.4 moved, and those rows name R41. The outline, pins, routing layers,
+bumps, port budgets and resets are release 1.1's, and their rows keep the
+run that first gave them.
 
 1. Hand-off views
 =================
@@ -298,11 +301,12 @@ of the testbench's sustained workload. Both are estimates (section 1.4).
 ======================  ===========================  ======
 Level                   Power                        Run
 ======================  ===========================  ======
-``sf_slice``            28.0 mW                      R39
-``snoop_filter``        232.2 mW, slices included    R39
+``sf_slice``            27.9 mW                      R41
+``snoop_filter``        232.0 mW, slices included    R41
 ======================  ===========================  ======
 
-Release 2.0 gave 29.0 and 240.6 mW (R36).
+Release 2.1 gave 28.0 and 232.2 mW (R39), on the workload's earlier
+history, and release 2.0 gave 29.0 and 240.6 mW (R36).
 
 3. Clocks and port budgets
 ==========================

@@ -455,3 +455,25 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 2,976.6 / 2,785.3
      - ``r18_release_2_1.rst``
+   * - R40
+     - 8523c39 to 1901b17
+     - both
+     - release 2.2's bench: split, survivors' tests with both levels' mutants and coverage at 1467c75 (slice 30 of 30, top 29 of 30, 20 of 20 each), own reset, own streams, race fixed, chains and three-netlist comparisons pass, peak seed table and probe
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r19_release_2_2.rst``
+   * - R41
+     - 922dba4
+     - both
+     - release run of 2.2 from an empty build with the lock beside it: both levels SIGNOFF OPEN, 23 passed each, open only on the listed binv_peak rows (bench, gatesim, goals) and the coverage and mutant checks it stops, and the top's levels check; three-netlist and chain comparisons pass
+     - +38.5 / +138.6 sign-off
+     - 0
+     - +7.2 / +11.0 sign-off
+     - 0
+     - 0
+     - 2,976.6 / 2,785.3
+     - ``r19_release_2_2.rst``

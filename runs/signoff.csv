@@ -1,13 +1,9 @@
 name,figure,value
-sf_slice,bench_answered_per_ns,0.998
-sf_slice,bench_binv_peak_answered_per_ns,1
-sf_slice,bench_binv_peak_lookups_per_ns,1
-sf_slice,bench_binv_peak_per_cycle,0.801
-sf_slice,bench_binv_peak_refused_cycles,0
-sf_slice,bench_binv_per_cycle,0.202
-sf_slice,bench_binv_rate_answered_per_ns,0.999
+sf_slice,bench_answered_per_ns,0.997
+sf_slice,bench_binv_per_cycle,0.211
+sf_slice,bench_binv_rate_answered_per_ns,1
 sf_slice,bench_binv_rate_lookups_per_ns,1
-sf_slice,bench_binv_rate_per_cycle,0.64
+sf_slice,bench_binv_rate_per_cycle,0.641
 sf_slice,bench_binv_rate_refused_cycles,0
 sf_slice,bench_lookup_latency_cycles,8
 sf_slice,bench_lookups_per_ns,1
@@ -20,7 +16,7 @@ sf_slice,exceptions,6
 sf_slice,hold_slack_ns,0.007183
 sf_slice,max_delays_ns,11
 sf_slice,period_ns,1
-sf_slice,power_mw,27.9644
+sf_slice,power_mw,27.9331
 sf_slice,setup_slack_ns,0.0385
 sf_slice,synth_cells,16037
 sf_slice,timed_endpoints,17942
@@ -46,15 +42,11 @@ sf_slice_eco,setup_slack_ns,0.054694
 sf_slice_eco,synth_cells,16950
 sf_slice_eco,timed_endpoints,17246
 sf_slice_eco,wire_length_um,118248
-snoop_filter,bench_answered_per_ns,0.998
-snoop_filter,bench_binv_peak_answered_per_ns,1
-snoop_filter,bench_binv_peak_lookups_per_ns,1
-snoop_filter,bench_binv_peak_per_cycle,0.801
-snoop_filter,bench_binv_peak_refused_cycles,0
-snoop_filter,bench_binv_per_cycle,0.202
-snoop_filter,bench_binv_rate_answered_per_ns,0.999
+snoop_filter,bench_answered_per_ns,0.997
+snoop_filter,bench_binv_per_cycle,0.211
+snoop_filter,bench_binv_rate_answered_per_ns,1
 snoop_filter,bench_binv_rate_lookups_per_ns,1
-snoop_filter,bench_binv_rate_per_cycle,0.64
+snoop_filter,bench_binv_rate_per_cycle,0.641
 snoop_filter,bench_binv_rate_refused_cycles,0
 snoop_filter,bench_lookup_latency_cycles,8
 snoop_filter,bench_lookups_per_ns,1
@@ -67,7 +59,7 @@ snoop_filter,exceptions,10
 snoop_filter,hold_slack_ns,0.011001
 snoop_filter,max_delays_ns,2.5
 snoop_filter,period_ns,1
-snoop_filter,power_mw,232.162
+snoop_filter,power_mw,231.981
 snoop_filter,setup_slack_ns,0.138642
 snoop_filter,synth_cells,13177
 snoop_filter,timed_endpoints,17500
