@@ -395,5 +395,10 @@ its own reset. ``make bench-netlists`` and ``make bench-chains`` passed on
 R41's build as at 59ffd83: 14 of 14 comparisons equal, and 8 of 8 chained
 runs equal to the run alone.
 
-The release bars of both levels, ``make checks``, ``make handoff`` and
-``make check-eco-base`` follow on the same build.
+The release bars allow no listed row, so both levels fail them on these
+rows alone: the slice with 24 checks passed and bench, coverage, mutants,
+gatesim and goals failed, the top with 24 passed and the same failed with
+``levels``. ``make checks`` passed all eight steps after ``make signoff``
+(flat timing +38.5 / +9.1 ps inside a slice and +196.6 / +31.1 ps across
+its edge, as in R39; both levels' scan chains shifted without a wrong
+bit). ``make handoff`` and ``make check-eco-base`` follow on the same build.
