@@ -401,4 +401,8 @@ gatesim and goals failed, the top with 24 passed and the same failed with
 ``levels``. ``make checks`` passed all eight steps after ``make signoff``
 (flat timing +38.5 / +9.1 ps inside a slice and +196.6 / +31.1 ps across
 its edge, as in R39; both levels' scan chains shifted without a wrong
-bit). ``make handoff`` and ``make check-eco-base`` follow on the same build.
+bit), and again after the release bars. ``make handoff`` wrote the 25
+views of both levels, 310.4 MB with their manifest, and ``make
+check-eco-base`` found all 28 files of the rebuilt release equal to
+``eco/release_2.1.sums``, so no design file or layout moved in release
+2.2.
