@@ -148,17 +148,19 @@ module sf_update (
                            : repair_state ? 32'h0000_0000
                            : entry_word;
 
-    // Parity injection, armed once for each rising request level
-    reg       inject_seen;
+    // Parity injection. Every change of the request level sets the armed
+    // kind, so a disarm or a new kind from the register is taken at once,
+    // and a tag write clears it, so one arm corrupts one write.
+    reg [1:0] inject_level;
     reg [1:0] inject_kind;
 
     always @(posedge clk_mesh) begin
         if (rst_mesh) begin
-            inject_seen <= 1'b0;
-            inject_kind <= 2'd0;
+            inject_level <= 2'd0;
+            inject_kind  <= 2'd0;
         end else begin
-            inject_seen <= (inject_in != 2'd0);
-            if ((inject_in != 2'd0) & !inject_seen) begin
+            inject_level <= inject_in;
+            if (inject_in != inject_level) begin
                 inject_kind <= inject_in;
             end else if (write) begin
                 inject_kind <= 2'd0;
