@@ -209,6 +209,7 @@ module sf_register_file (
     reg [2:0]  inject_slice;
     reg [1:0]  inject_kind;
     reg        inject_armed;
+    reg [2:0]  inject_settle;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -218,7 +219,10 @@ module sf_register_file (
         end
     end
 
-    // The armed slice clears the flag with its own injected pulse
+    // The armed slice clears the flag with its own injected pulse. A slice
+    // can still apply the earlier arm up to three cycles after an INJECT
+    // write, and its pulse arrives two cycles later, so pulses are ignored
+    // for five cycles after the write to keep the new arm.
     always @(posedge clk) begin
         if (reset) begin
             inject_slice <= 3'd0;
@@ -228,13 +232,25 @@ module sf_register_file (
             inject_slice <= access_data[2:0];
             inject_kind  <= access_data[4:3];
             inject_armed <= access_data[8];
-        end else if (injected_event[inject_slice]) begin
+        end else if (injected_event[inject_slice] & (inject_settle == 3'd0)) begin
             inject_armed <= 1'b0;
         end
     end
 
-    // Kinds 0 and 3 arm nothing
-    wire inject_active = inject_armed & (inject_kind[0] ^ inject_kind[1]);
+    always @(posedge clk) begin
+        if (reset) begin
+            inject_settle <= 3'd0;
+        end else if (write_inject) begin
+            inject_settle <= 3'd5;
+        end else if (inject_settle != 3'd0) begin
+            inject_settle <= inject_settle - 3'd1;
+        end
+    end
+
+    // Kinds 0 and 3 arm nothing. Every level is 0 for the first cycle after
+    // an INJECT write, so a slice sees a new arm even when it repeats the
+    // slice and kind of the last.
+    wire inject_active = inject_armed & (inject_kind[0] ^ inject_kind[1]) & (inject_settle != 3'd5);
 
     genvar k;
     generate
