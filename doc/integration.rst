@@ -409,7 +409,8 @@ Each clock has its own reset, asynchronous and active low, which reaches
 only a two-register synchronizer in its own domain. A reset must be held for
 at least 8 cycles of its own clock, and that clock must run throughout. The
 logic enters and leaves reset on the fourth edge of its clock after the pin
-changes. What each reset does alone is given below.
+changes, and samples its inputs from that edge on. What each reset does alone
+is given below.
 
 ================  ==========================================  ==========================================
 Reset             Resets                                      Leaves running
@@ -573,8 +574,9 @@ stands in a 12.96 um region at the west end of the spine, and stage 2 in a
 region of the same width at the east end. The registers have no reset, no
 enable and no valid signal, and they take part in scan chains 8 and 9.
 
-The bus's owner sees a latency of two ``clk_mesh`` cycles. A word on
-``pt_in_data`` at edge N appears on ``pt_out_data`` after edge N+2. Its
+The bus's owner sees a latency of two ``clk_mesh`` cycles. A word launched
+on ``pt_in_data`` by edge N is sampled at edge N+1 and launched on
+``pt_out_data`` by edge N+2. Its
 budgets are 500 ps in and 500 ps out (section 3.3). The number of stages is
 fixed by the bus's owner, and the block neither adds nor removes one.
 

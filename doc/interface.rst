@@ -28,7 +28,8 @@ Clock          Period       Use
 Each clock has its own reset, asynchronous and active low. A reset must be held
 for at least 8 cycles of its own clock, and its clock must run throughout. The
 logic enters and leaves reset on the fourth edge of its clock after the reset
-input changes, because the reset passes a synchronizer.
+input changes, and samples its inputs from that edge on, because the reset
+passes a synchronizer.
 
 The two ends of a credit interface leave reset in different cycles, because
 each synchronizes the reset on its own. A credit pulse is a transfer too, so
@@ -110,8 +111,9 @@ The request port accepts one request in every cycle, so the block sustains one
 lookup per nanosecond while the mesh stop returns response credits fast enough.
 
 The pass-through bus is copied from ``pt_in_data`` to ``pt_out_data`` through
-two register stages on ``clk_mesh``. A word on ``pt_in_data`` at edge N appears
-on ``pt_out_data`` after edge N+2. It is not reset and has no valid signal.
+two register stages on ``clk_mesh``. A word launched on ``pt_in_data`` by edge
+N is sampled at edge N+1 and launched on ``pt_out_data`` by edge N+2. It is not
+reset and has no valid signal.
 
 3. Message formats
 ==================
@@ -142,7 +144,8 @@ OP    Name              Meaning                                 Snoop vector in 
 2     ``EVICT``         agent ``a`` has dropped its copy        0                                    never
 3     ``SNOOP_SHARED``  the host reads the line                 ``P`` if E, else 0                   never
 4     ``SNOOP_INV``     the host takes the line                 ``P``                                never
-5-7   reserved          no effect, error flag set               0                                    never
+5-7   reserved          no effect, error flag set, HIT and      0, or 4'b1111 in a poisoned set      never
+                        PRIOR as found
 ====  ================  ======================================  ===================================  ==========
 
 3.2 Lookup response
@@ -183,7 +186,8 @@ while later back-invalidations leave. Responses and back-invalidations are
 therefore unordered, and each agent must follow this rule: when it receives a
 back-invalidation of a line while its own request for that line is
 outstanding, it drops any copy and answers at once, and it later discards the
-grant of that request and sends the request again. Without this rule an agent
+grant of that request and sends the request again. An agent has at most one
+request for a line outstanding, EVICT included. Without this rule an agent
 can keep a copy that no directory entry covers. A discarded grant can leave
 a presence bit set for an agent that holds no copy, which is harmless. The
 mesh must still deliver a grant of a line to an agent before it applies a
@@ -351,7 +355,13 @@ Two parity errors in one set                    repaired one per pass, lowest wa
 Register access across a mesh reset             completes after the reset; a write may be
                                                 performed after the mesh registers are reset,
                                                 and a read returns an undefined value
-Register access across a register reset         abandoned; the next access starts afresh
+Register access across a register reset         abandoned, and a write may still be performed;
+                                                the next access starts afresh
+Register access across both resets together     a write may be performed
+Write that clears a counter or ``ERR_LOG``,     order free
+and an event in the same cycle
+``INJECT`` written while an earlier injection   the write is kept
+is applied
 ==============================================  ==================================================
 
 Inside a slice, while any request waits in the retry queue for a credit or a
@@ -413,7 +423,7 @@ limit is 10 cycles.
 
 A lookup that waits only for the back-invalidation response of its set
 enters the retry queue once and replays once. With nothing else contending,
-its response is launched by the 11th edge after the edge that samples that
+its response is launched at the 11th edge after the edge that samples that
 response on ``bi_rsp_valid``.
 
 6.2 Throughput
@@ -426,8 +436,8 @@ of its set only when that entry changes under the rules of section 4.2, or
 when it repairs a parity error (section 4.5). A replacement miss that finds
 no link credit writes no tag on that pass and goes to the retry queue
 without holding the issue for a second cycle. The slice's four response
-credits make a loop of about seven cycles, so a slice completes at most four
-lookups in seven cycles. With addresses spread over the slices the block
+credits make a loop of about seven cycles, so a slice completes about 0.57
+lookups a cycle, and at most four in seven. With addresses spread over the slices the block
 completes one lookup per cycle. Because requests are accepted in arrival
 order, a slice that has run out of response credits stops the request port
 for every slice, so the response merge gives every other grant to slices
@@ -623,7 +633,9 @@ walk ends, so the first replacement miss after it finds a reserve.
 After a reset of ``clk_mesh`` each slice writes an invalid entry with good
 parity into every way of its 256 sets, one set per cycle. The request port
 returns its credits 16 cycles after reset, long before the walk ends, and
-requests wait in the input buffer until it does. ``STATUS`` shows which slices have finished.
+requests wait in the input buffer until it does. Lookups held during the walk
+are answered from the 270th ``clk_mesh`` edge after ``rst_mesh_n`` rises.
+``STATUS`` shows which slices have finished.
 
 7. Register port
 ================
@@ -632,12 +644,17 @@ The register port is a four-phase handshake on ``clk_reg``. The host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
 holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack``
 is 1. The host then lowers ``reg_req``, and the block lowers ``reg_ack``
-afterwards. The next request may start once ``reg_ack`` is 0. An access
-takes about 10 ``clk_reg`` cycles, because the request crosses to
-``clk_mesh`` and the acknowledge crosses back.
+afterwards. The next request may start once ``reg_ack`` is 0. The request
+crosses to ``clk_mesh`` and the acknowledge crosses back, so outside a mesh
+reset ``reg_ack`` rises at the latest at the 5th rising edge of ``clk_reg``
+after ``reg_req`` rises, and falls at the latest at the 2nd edge after
+``reg_req`` falls. A request that is already high when the register logic
+leaves reset is acknowledged at the latest at the 8th edge after
+``rst_reg_n`` rises.
 
 Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
-Unmapped addresses read 0 and ignore writes. Every register resets with
+Unmapped addresses read 0 and ignore writes. Bits that the table does not
+list read 0 and ignore writes. Every register resets with
 ``rst_mesh_n``. The registers are listed below.
 
 =======  =============  ======  ============================================================
@@ -650,7 +667,8 @@ Addr     Name           Access  Content
 0x0C     ``INJECT``     RW      [2:0] slice, [4:3] kind (1 tag, 2 state/presence),
                                 [8] armed; hardware clears [8] when done
 0x10     ``ERR_LOG``    RW1C    [0] valid, [1] kind (0 tag, 1 state), [4:2] slice,
-                                [12:5] set, [14:13] way; writing 1 to [0] clears it
+                                [12:5] set, [14:13] way; writing 1 to [0] clears the
+                                register
 0x14     ``ERR_COUNT``  RO*     parity errors repaired
 0x18     ``LOOKUPS``    RO*     lookups completed
 0x1C     ``BINVS``      RO*     back-invalidations sent
@@ -703,5 +721,5 @@ In release 1.x a slice held at most one credit, and ``CREDITS`` [31:8] read
 ``INJECT`` with kind 1 or 2 and [8] set arms slice [2:0]. The next tag-array
 write made by a lookup in that slice (not the initialization walk) inverts the
 tag parity bit (kind 1) or the state parity bit (kind 2) of the written word,
-and [8] is then cleared. The next lookup to that set finds the error and
-repairs it as section 4.5 says.
+and [8] is then cleared. Kinds 0 and 3 arm nothing and leave [8] set. The
+next lookup to that set finds the error and repairs it as section 4.5 says.

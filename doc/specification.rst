@@ -257,7 +257,8 @@ Port                Dir   Width  Function
 ``lkp_credit``      out   1      lookup credit, 8 after the walk
 ``rsp_valid``       out   1      response valid
 ``rsp_data``        out   32     response word of the interface datasheet
-``rsp_credit``      in    1      response queue credit, 4 after reset
+``rsp_credit``      in    1      response queue credit, 4 after reset, one per cycle from
+                                   the first cycle after ``rst_mesh`` falls
 ``binv_valid``      out   1      back-invalidation valid
 ``binv_addr``       out   35     LA of the line
 ``binv_agents``     out   4      AGENTS
@@ -269,7 +270,8 @@ Port                Dir   Width  Function
 ``crd_return``      out   1      returns one held credit
 ``crd_grant``       in    1      one credit granted
 ``crd_recall``      in    1      return held credits that no waiter can spend
-``evt_ready``       out   1      initialization walk done
+``evt_ready``       out   1      initialization walk done, high from the end of the walk
+                                   until reset
 ``evt_lookup``      out   1      a lookup completed
 ``evt_binv``        out   1      a back-invalidation was sent
 ``evt_retry``       out   1      a lookup was written to the retry queue
