@@ -4,6 +4,7 @@
 
   `include "sf_tb_order.svh"
   `include "sf_tb_faults.svh"
+  `include "sf_tb_inject.svh"
   `include "sf_tb_flow.svh"
   `include "sf_tb_protocol.svh"
   `include "sf_tb_corners.svh"
@@ -37,6 +38,7 @@
       "near_sets":           begin watchdog =  9000; if (run) test_near_sets(); end
       "tracker_sets":        begin watchdog =  8000; if (run) test_tracker_sets(); end
       "poison_second_fault": begin watchdog = 25000; if (run) test_poison_second_fault(); end
+      "inject_rewrite":      begin watchdog =  8000; if (run) test_inject_rewrite(); end
       "credit_slots":        begin watchdog =  8000; if (run) test_credit_slots(); end
       "wake_slots":          begin watchdog =  8000; if (run) test_wake_slots(); end
       "credit_order":        begin watchdog =  8000; if (run) test_credit_order(); end
