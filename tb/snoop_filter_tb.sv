@@ -22,6 +22,7 @@ module snoop_filter_tb;
   int     partner_wait;
   int     partner_late;
   int     partner_early;
+  int     binv_windows;
   longint watchdog_cycles;
 
   // A run may chain several tests, named with commas between them
@@ -41,7 +42,11 @@ module snoop_filter_tb;
     case (name)
       "latency":   cycles = 10000;
       "workload":  cycles = 25000;
-      "binv_rate": cycles = 40000;
+      "binv_rate": begin
+        int window;
+        if (!$value$plusargs("binv_window=%d", window)) window = 5000;
+        cycles = 35000 + longint'(binv_windows) * window;
+      end
       "binv_peak": cycles = 40000;
       default: begin
         directed_test(name, 1'b0, cycles);
@@ -59,6 +64,7 @@ module snoop_filter_tb;
     if (!$value$plusargs("partner_late=%d", partner_late)) partner_late = 12;
     if (!$value$plusargs("partner_early=%d", partner_early)) partner_early = 40;
     if (!$value$plusargs("max_errors=%d", error_limit)) error_limit = 20;
+    if (!$value$plusargs("binv_windows=%d", binv_windows)) binv_windows = 4;
     seed_streams(test_running);
     split_tests(test_name);
     watchdog_cycles = 0;
@@ -1807,32 +1813,110 @@ module snoop_filter_tb;
     return $rtoi(ratio * 1000.0 + 0.5) < $rtoi(bar * 1000.0 + 0.5);
   endfunction
 
-  // One measuring run from its own reset. With exact set, acceptance is
-  // judged at three decimals, otherwise at two.
-  task automatic binv_measure(string name, real demand, int depth, bit exact);
-    int     warm;
-    int     window;
-    longint start_cycle;
-    longint start_req;
-    longint start_rsp;
-    longint start_binv;
-    longint start_open;
-    longint start_refused;
+  // Counts at the edges of the measuring windows, edge 0 first
+  int     windows_counted = 1;
+  longint edge_cycle [$];
+  longint edge_req [$];
+  longint edge_refused [$];
+  longint edge_rsp [$];
+  longint edge_binv [$];
+  longint edge_open [$];
+
+  function automatic void take_edge();
+    edge_cycle.push_back(cycle);
+    edge_req.push_back(requests_total);
+    edge_refused.push_back(req_refused_total);
+    edge_rsp.push_back(responses_total);
+    edge_binv.push_back(binvs_total);
+    edge_open.push_back(outstanding.size());
+  endfunction
+
+  // Figures of one window and its verdict
+  typedef struct {
     longint cycles;
+    longint offered;
     longint accepted;
     longint refused;
-    longint offered;
     longint answered;
     longint sent;
-    longint end_open;
     real    accepted_per_ns;
     real    answered_per_ns;
     real    binv_rate;
-    real    link_credits;
-    real    block_credits;
-    real    pool_credits;
-    real    held_credits;
-    real    flight_credits;
+    bit     failed;
+  } window_t;
+
+  // The bars of one window, each failed with a message when report is set.
+  // The load keeps a lookup waiting at the port in every cycle.
+  function automatic bit window_misses(window_t figures, real demand, bit exact, string where, bit report);
+    bit missed;
+    missed = 1'b0;
+    if (figures.offered < figures.cycles - 1 || figures.offered > figures.cycles + 1) begin
+      missed = 1'b1;
+      if (report) fail($sformatf("%s: %0d lookups offered in %0d cycles, the load must offer one in every cycle", where, figures.offered, figures.cycles));
+    end
+    if (exact ? below_exact(figures.accepted_per_ns, 1.0) : below(figures.accepted_per_ns, 1.0)) begin
+      missed = 1'b1;
+      if (report) begin
+        fail($sformatf("%s: %0d of %0d lookups accepted (%.3f per ns), %0d request cycles refused",
+                       where, figures.accepted, figures.offered, figures.accepted_per_ns, figures.refused));
+      end
+    end
+    if (below(figures.answered_per_ns, 1.0)) begin
+      missed = 1'b1;
+      if (report) fail($sformatf("%s: %.3f lookups answered per ns, below 1.00", where, figures.answered_per_ns));
+    end
+    if (below(figures.binv_rate, demand) || below(demand, figures.binv_rate)) begin
+      missed = 1'b1;
+      if (report) fail($sformatf("%s: %.3f back-invalidations per cycle left the block, %.2f were demanded", where, figures.binv_rate, demand));
+    end
+    return missed;
+  endfunction
+
+  function automatic window_t window_figures(int index, real demand, bit exact);
+    window_t figures;
+    figures.cycles          = edge_cycle[index + 1] - edge_cycle[index];
+    figures.accepted        = edge_req[index + 1] - edge_req[index];
+    figures.refused         = edge_refused[index + 1] - edge_refused[index];
+    figures.answered        = edge_rsp[index + 1] - edge_rsp[index];
+    figures.sent            = edge_binv[index + 1] - edge_binv[index];
+    figures.offered         = figures.accepted + figures.refused;
+    figures.accepted_per_ns = real'(figures.accepted) / (real'(figures.offered) * period_ns);
+    figures.answered_per_ns = real'(figures.answered) / (real'(figures.cycles) * period_ns);
+    figures.binv_rate       = real'(figures.sent) / real'(figures.cycles);
+    figures.failed          = window_misses(figures, demand, exact, "", 1'b0);
+    return figures;
+  endfunction
+
+  // The worst window fails first, then refuses most, then answers least,
+  // then strays furthest from the demand
+  function automatic bit worse(window_t a, window_t b, real demand);
+    real stray_a;
+    real stray_b;
+    stray_a = a.binv_rate > demand ? a.binv_rate - demand : demand - a.binv_rate;
+    stray_b = b.binv_rate > demand ? b.binv_rate - demand : demand - b.binv_rate;
+    if (a.failed != b.failed) return a.failed;
+    if (a.refused != b.refused) return a.refused > b.refused;
+    if (a.answered_per_ns != b.answered_per_ns) return a.answered_per_ns < b.answered_per_ns;
+    return stray_a > stray_b;
+  endfunction
+
+  // One measuring run from its own reset, over windows consecutive windows
+  // that are each held to the bars. With exact set, acceptance is judged at
+  // three decimals, otherwise at two.
+  task automatic binv_measure(string name, real demand, int depth, bit exact, int windows);
+    int      warm;
+    int      window;
+    int      worst;
+    longint  cycles;
+    string   where;
+    string   refused_list;
+    window_t figures;
+    window_t worst_figures;
+    real     link_credits;
+    real     block_credits;
+    real     pool_credits;
+    real     held_credits;
+    real     flight_credits;
 
     if (!$value$plusargs("binv_warm=%d", warm)) warm = 2000;
     if (!$value$plusargs("binv_window=%d", window)) window = 5000;
@@ -1840,6 +1924,11 @@ module snoop_filter_tb;
       fail($sformatf("%s: a window of %0d cycles measures nothing", name, window));
       return;
     end
+    if (windows <= 0) begin
+      fail($sformatf("%s: %0d windows measure nothing", name, windows));
+      return;
+    end
+    windows_counted = windows;
 
     // Every set full and the link at the run's depth
     measuring_reset(depth);
@@ -1878,70 +1967,77 @@ module snoop_filter_tb;
     pulse_to_binv_count = 0;
     pulse_to_binv_min   = -1;
 
-    // Load, warm-up, then the measuring window
+    // Load, warm-up, then the measuring windows back to back
     traffic_stop = 1'b0;
     fork
       binv_load();
     join_none
     wait_cycles(warm);
-    start_cycle   = cycle;
-    start_req     = requests_total;
-    start_refused = req_refused_total;
-    start_rsp     = responses_total;
-    start_binv    = binvs_total;
-    start_open    = outstanding.size();
+    edge_cycle.delete();
+    edge_req.delete();
+    edge_refused.delete();
+    edge_rsp.delete();
+    edge_binv.delete();
+    edge_open.delete();
+    take_edge();
     binv_window = 1'b1;
     fork
       sample_credits();
     join_none
-    wait_cycles(window);
+    for (int w = 0; w < windows_counted; w++) begin
+      wait_cycles(window);
+      take_edge();
+    end
     binv_window = 1'b0;
-    cycles   = cycle - start_cycle;
-    accepted = requests_total - start_req;
-    refused  = req_refused_total - start_refused;
-    answered = responses_total - start_rsp;
-    sent     = binvs_total - start_binv;
-    end_open = outstanding.size();
     traffic_stop = 1'b1;
     wait (!sampling);
 
-    offered         = accepted + refused;
-    accepted_per_ns = real'(accepted) / (real'(offered) * period_ns);
-    answered_per_ns = real'(answered) / (real'(cycles) * period_ns);
-    binv_rate       = real'(sent) / real'(cycles);
-    link_credits    = real'(link_returning_sum) / real'(binv_window_cycles);
-    block_credits   = real'(block_credit_sum) / real'(binv_window_cycles);
-    pool_credits    = credit_samples > 0 ? real'(pool_sample_sum) / credit_samples : 0.0;
-    held_credits    = credit_samples > 0 ? real'(held_sample_sum) / credit_samples : 0.0;
-    flight_credits  = credit_samples > 0 ? block_sample_sum / credit_samples - pool_credits - held_credits : 0.0;
+    cycles         = edge_cycle[windows_counted] - edge_cycle[0];
+    link_credits   = real'(link_returning_sum) / real'(binv_window_cycles);
+    block_credits  = real'(block_credit_sum) / real'(binv_window_cycles);
+    pool_credits   = credit_samples > 0 ? real'(pool_sample_sum) / credit_samples : 0.0;
+    held_credits   = credit_samples > 0 ? real'(held_sample_sum) / credit_samples : 0.0;
+    flight_credits = credit_samples > 0 ? block_sample_sum / credit_samples - pool_credits - held_credits : 0.0;
 
     note($sformatf("%s: link depth %0d, round trip %0d cycles, %.2f of the lookups and %.3f per cycle replace a valid way",
                    name, link_depth, link_latency, demand, real'(binv_offered) / real'(cycles)));
-    note($sformatf("%s: window of %0d cycles: %0d lookups offered, %0d accepted, %0d refused, %0d answered, %0d back-invalidations, %0d open at start and %0d at end",
-                   name, cycles, offered, accepted, refused, answered, sent, start_open, end_open));
+    worst = 0;
+    refused_list = "";
+    for (int w = 0; w < windows_counted; w++) begin
+      figures = window_figures(w, demand, exact);
+      if (w > 0 && worse(figures, worst_figures, demand)) worst = w;
+      if (w == 0 || w == worst) worst_figures = figures;
+      refused_list = {refused_list, w > 0 ? ", " : "", $sformatf("%0d", figures.refused)};
+      where = windows_counted > 1 ? $sformatf("window %0d of %0d, %0d cycles", w + 1, windows_counted, figures.cycles)
+                                  : $sformatf("window of %0d cycles", figures.cycles);
+      note($sformatf("%s: %s: %0d lookups offered, %0d accepted, %0d refused, %0d answered, %0d back-invalidations, %0d open at start and %0d at end",
+                     name, where, figures.offered, figures.accepted, figures.refused, figures.answered, figures.sent,
+                     edge_open[w], edge_open[w + 1]));
+    end
     note($sformatf("%s: credits on average: link %.2f returning, block %.2f (pool %.2f, slices %.2f, in flight %.2f from %0d register samples)",
                    name, link_credits, block_credits, pool_credits, held_credits, flight_credits, credit_samples));
     note($sformatf("%s: %0d CREDITS reads balanced, at most %0d back-invalidations in the merge", name, balance_checks, balance_most));
     if (pulse_to_binv_count > 0) begin
+      real rate;
+      rate = real'(edge_binv[windows_counted] - edge_binv[0]) / real'(cycles);
       note($sformatf("%s: credit pulse sampled to back-invalidation sampled, in order: mean %.1f, least %0d cycles; whole loop %.1f cycles",
                      name, real'(pulse_to_binv_sum) / pulse_to_binv_count, pulse_to_binv_min,
-                     binv_rate > 0.0 ? real'(link_depth) / binv_rate : 0.0));
+                     rate > 0.0 ? real'(link_depth) / rate : 0.0));
     end
-    $display("FIGURE %s_per_cycle %.3f", name, binv_rate);
-    $display("FIGURE %s_lookups_per_ns %.3f", name, accepted_per_ns);
-    $display("FIGURE %s_answered_per_ns %.3f", name, answered_per_ns);
-    $display("FIGURE %s_refused_cycles %0d", name, refused);
+    if (windows_counted > 1) begin
+      note($sformatf("%s: %0d windows of %0d cycles, refused request cycles %s, figures of window %0d, the worst",
+                     name, windows_counted, window, refused_list, worst + 1));
+    end
+    $display("FIGURE %s_per_cycle %.3f", name, worst_figures.binv_rate);
+    $display("FIGURE %s_lookups_per_ns %.3f", name, worst_figures.accepted_per_ns);
+    $display("FIGURE %s_answered_per_ns %.3f", name, worst_figures.answered_per_ns);
+    $display("FIGURE %s_refused_cycles %0d", name, worst_figures.refused);
 
-    // The load keeps a lookup waiting at the port in every cycle
-    if (offered < cycles - 1 || offered > cycles + 1) begin
-      fail($sformatf("%s: %0d lookups offered in %0d cycles, the load must offer one in every cycle", name, offered, cycles));
-    end
-    if (exact ? below_exact(accepted_per_ns, 1.0) : below(accepted_per_ns, 1.0)) begin
-      fail($sformatf("%s: %0d of %0d lookups accepted (%.3f per ns), %0d request cycles refused", name, accepted, offered, accepted_per_ns, refused));
-    end
-    if (below(answered_per_ns, 1.0)) fail($sformatf("%s: %.3f lookups answered per ns, below 1.00", name, answered_per_ns));
-    if (below(binv_rate, demand) || below(demand, binv_rate)) begin
-      fail($sformatf("%s: %.3f back-invalidations per cycle left the block, %.2f were demanded", name, binv_rate, demand));
+    // Every window is held to the bars
+    for (int w = 0; w < windows_counted; w++) begin
+      figures = window_figures(w, demand, exact);
+      where = windows_counted > 1 ? $sformatf("%s window %0d of %0d", name, w + 1, windows_counted) : name;
+      void'(window_misses(figures, demand, exact, where, 1'b1));
     end
     drain();
     check_drained(name);
@@ -1954,16 +2050,16 @@ module snoop_filter_tb;
     int  depth;
     if (!$value$plusargs("binv_demand=%f", demand)) demand = 0.64;
     if (!$value$plusargs("binv_credits=%d", depth)) depth = 12;
-    binv_measure("binv_rate", demand, depth, 1'b1);
+    binv_measure("binv_rate", demand, depth, 1'b1, binv_windows);
   endtask
 
-  // Nine tenths of the tracker bound
+  // Nine tenths of the tracker bound, over one window
   task automatic test_binv_peak();
     real demand;
     int  depth;
     if (!$value$plusargs("binv_demand=%f", demand)) demand = 0.80;
     if (!$value$plusargs("binv_credits=%d", depth)) depth = 16;
-    binv_measure("binv_peak", demand, depth, 1'b0);
+    binv_measure("binv_peak", demand, depth, 1'b0, 1);
   endtask
 
 
