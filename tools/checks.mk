@@ -22,7 +22,7 @@ TOP_SYNTH   := $(BUILD)/snoop_filter/synth/snoop_filter.v
 need_input = test -f $(1) || { echo "$@: missing $(1), made by $(2)" >&2; exit 1; }
 
 .PHONY: checks check-xstate check-xstate-rtl check-xstate-netlist check-vt check-withdrawn check-scan-slice \
-        check-scan-top check-flat-timing check-floorplan probe-binv-rate probe-binv-peak binv-table binv-peak-seeds \
+        check-scan-top check-flat-timing check-floorplan probe-binv-rate probe-binv-peak binv-table binv-peak-seeds binv-rate-seeds \
         area-by-module
 
 # Every check in turn, each with its log and one line of result
@@ -287,10 +287,12 @@ probe-binv-rate: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(PROBE_FILES)
 
 # The bench's binv_rate run over shares of replacing lookups and link depths,
 # one line a run, for the table of the datasheet's section 6.2. A run that
-# misses its bars still prints its figures, and the table shows them.
-BINV_TABLE_DIR    := $(CHECKS)/binv_table
-BINV_TABLE_SHARES ?= 0.64 0.72 0.80 0.86 0.93
-BINV_TABLE_DEPTHS ?= 8 12 16 24
+# misses its bars still prints its figures, and the table shows them. The
+# table was measured over one window, so BINV_TABLE_WINDOWS stays 1 for it.
+BINV_TABLE_DIR     := $(CHECKS)/binv_table
+BINV_TABLE_SHARES  ?= 0.64 0.72 0.80 0.86 0.93
+BINV_TABLE_DEPTHS  ?= 8 12 16 24
+BINV_TABLE_WINDOWS ?= 1
 binv_figure = $$(awk '/^FIGURE binv_rate_$(1) / {print $$3}' $$log)
 
 binv-table: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
@@ -300,7 +302,7 @@ binv-table: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	    log=$(BINV_TABLE_DIR)/run_$${share}_$${depth}.log; \
 	    $(POPPY) sim --top snoop_filter_tb --seed 1 --timescale 1ns/1ps $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) \
 	        $(addprefix -v ,$(KIT_CELL_VERILOG)) +test=binv_rate +period_ns=1 \
-	        +binv_demand=$$share +binv_credits=$$depth > $$log 2>&1; \
+	        +binv_demand=$$share +binv_credits=$$depth +binv_windows=$(BINV_TABLE_WINDOWS) > $$log 2>&1; \
 	    grep -q "^FIGURE binv_rate_refused_cycles" $$log || { echo "binv-table: no figures in $$log" >&2; exit 1; }; \
 	    printf '%-7s %-8s %-10s %-9s %-9s %s\n' $$share $$depth $(call binv_figure,per_cycle) \
 	        $(call binv_figure,lookups_per_ns) $(call binv_figure,answered_per_ns) $(call binv_figure,refused_cycles); \
@@ -370,6 +372,49 @@ binv-peak-seeds: $(PEAK_BIN)
 	    printf '%-7s %-5s %-10s %-9s %-9s %-8s %s\n' $$window $$seed $$line $$verdict; \
 	    runs=$$((runs + 1)); test $$verdict = FAIL || passed=$$((passed + 1)); \
 	done; done; echo "binv-peak-seeds: $$passed of $$runs runs pass, logs in $(PEAK_SEEDS_DIR)"
+
+# ============================================================================
+# Spread of the rate run over stimulus seeds
+# ============================================================================
+
+# The bench's binv_rate run alone, from the peak run's build, with other
+# stimulus seeds (+seed), each over RATE_SEEDS_WINDOWS windows in a row. One
+# line a run gives the worst window's figures, which window that was, the
+# refused request cycles of every window and the bench's verdict. Runs go
+# side by side, CHECK_THREADS at a time.
+RATE_SEEDS_DIR     := $(CHECKS)/binv_rate_seeds
+RATE_SEEDS         ?= $(shell seq 1 40)
+RATE_SEEDS_WINDOWS ?= 4
+RATE_SEEDS_ARGS    ?=
+RATE_RUN            = $(PEAK_BIN) +verilator+seed+1 +test=binv_rate +period_ns=1
+rate_figure = $$(awk '/^FIGURE binv_rate_$(1) / {print $$3}' $$log)
+
+binv-rate-seeds: $(PEAK_BIN)
+	@rm -rf $(RATE_SEEDS_DIR) && mkdir -p $(RATE_SEEDS_DIR)
+	@for seed in $(RATE_SEEDS); do echo $$seed; done | \
+	    xargs -P $(CHECK_THREADS) -n 1 sh -c '$(RATE_RUN) +seed=$$0 +binv_windows=$(RATE_SEEDS_WINDOWS) $(RATE_SEEDS_ARGS) \
+	        > $(RATE_SEEDS_DIR)/run_$$0.log 2>&1; exit 0'
+	@printf '%-5s %-10s %-9s %-9s %-8s %-7s %-16s %s\n' seed per_cycle accepted answered refused window by_window bench
+	@passed=0; runs=0; for seed in $(RATE_SEEDS); do \
+	    log=$(RATE_SEEDS_DIR)/run_$$seed.log; \
+	    line="$(call rate_figure,per_cycle) $(call rate_figure,lookups_per_ns) $(call rate_figure,answered_per_ns) $(call rate_figure,refused_cycles)"; \
+	    echo "$$line" | grep -qE '^[0-9]+\.[0-9]{3} [0-9]+\.[0-9]{3} [0-9]+\.[0-9]{3} [0-9]+$$' \
+	        || { echo "binv-rate-seeds: no figures or figures not numbers in $$log: $$line" >&2; exit 1; }; \
+	    windows=$$(grep -c '^\[[0-9]*\] binv_rate: window ' $$log); \
+	    if [ $(RATE_SEEDS_WINDOWS) -gt 1 ]; then \
+	        worst=$$(sed -n 's/.* figures of window \([0-9]*\), the worst$$/\1/p' $$log); \
+	        by_window=$$(sed -n 's/.* refused request cycles \([0-9, ]*\), figures of window .*/\1/p' $$log | tr -d ' '); \
+	    else \
+	        worst=1; by_window=$$(echo "$$line" | cut -d' ' -f4); \
+	    fi; \
+	    test "$$windows" -eq $(RATE_SEEDS_WINDOWS) -a -n "$$worst" \
+	        && echo "$$by_window" | grep -qE "^[0-9]+(,[0-9]+){$$(($(RATE_SEEDS_WINDOWS) - 1))}\$$" \
+	        || { echo "binv-rate-seeds: $$windows of $(RATE_SEEDS_WINDOWS) windows or no worst window in $$log" >&2; exit 1; }; \
+	    verdict=$$(sed -n 's/^BENCH \(PASS\|FAIL\).*/\1/p' $$log | head -1); \
+	    test -n "$$verdict" || { echo "binv-rate-seeds: no verdict in $$log" >&2; exit 1; }; \
+	    printf '%-5s %-10s %-9s %-9s %-8s %-7s %-16s %s\n' $$seed $$line $$worst $$by_window $$verdict; \
+	    runs=$$((runs + 1)); test $$verdict = FAIL || passed=$$((passed + 1)); \
+	done; echo "binv-rate-seeds: $$passed of $$runs runs pass every window, logs in $(RATE_SEEDS_DIR)"
 
 # ============================================================================
 # Wait counts of the peak run
