@@ -351,7 +351,7 @@ $(PEAK_BIN): $(PEAK_SOURCES) $(wildcard tb/*.svh)
 # run that misses its bars still prints its figures, and the table shows
 # them with the bench's verdict.
 PEAK_SEEDS_DIR     := $(CHECKS)/binv_peak_seeds
-PEAK_SEEDS         ?= 1 2 3 4 5 6 7 8 9 10 11 12
+PEAK_SEEDS         ?= $(shell seq 1 48)
 PEAK_SEEDS_WINDOWS ?= 5000 20000
 PEAK_SEEDS_ARGS    ?=
 peak_figure = $$(awk '/^FIGURE binv_peak_$(1) / {print $$3}' $$log)
