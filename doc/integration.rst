@@ -130,8 +130,10 @@ Register ``CREDITS`` (0x24)                 [23:8] added: each slice's held coun
                                             a slice (datasheet, section 7)
 Register ``STATUS`` (0x08)                  [15:8] now means that the slice holds at least
                                             one credit
-Link depth for a rate R                     R x (t + 13.4) credits, where it was
-                                            R x (t + 13.5) (datasheet, section 6.3)
+Link depth for a rate R                     at least R x (t + 13.4) credits, where it
+                                            was R x (t + 13.5); the depths measured to
+                                            sustain each share are in the datasheet,
+                                            section 6.3
 GDS, netlist, Liberty, SPEF, SDC, LEF       re-issued from the new layout of both levels
 Spare cells                                 new view: the list of spare cells of each level
 ==========================================  ===================================================
@@ -482,19 +484,21 @@ the credits it receives in 8-bit counters, so a partner must return at most
      - accelerator link
      - at least R x (t + 13.4)
      - For R back-invalidations per cycle from a link that launches each
-       credit pulse t cycles after it samples a back-invalidation. At t = 4
-       this is 12 for the 0.64 per cycle of the requirements and 14 for
-       0.80. The bench runs ``binv_rate`` with 12 and ``binv_peak`` with 16
-       (interface datasheet, section 6.3).
+       credit pulse t cycles after it samples a back-invalidation. This is
+       the least depth, not a sufficient one. At t = 4, 12 credits sustain
+       the 0.64 per cycle of the requirements, and the depths measured for
+       higher shares are in the interface datasheet, section 6.3. The bench
+       runs ``binv_rate`` with 12 and ``binv_peak`` with 16.
 
 The tracker entries bound the back-invalidation rate at
 8 x 24 / 217 = 0.885 per cycle for a 200-cycle link round trip, where 24 is
 the entries of each slice and 217 the cycles that an entry is held under
 load. A slice holds up to two link credits, so its own credit loop no longer
-limits the block below that bound. The bench measured 0.80 per cycle at one
-lookup per ns with 16 link credits, and 0.64 with 12 (R31). A link with
-fewer credits than the rule above, or slower returns, lowers the rate
-(interface datasheet, section 6.2).
+limits the block below that bound. Held over four windows and several
+stimulus seeds, the bench sustains 0.64 per cycle on 12 link credits, and
+higher shares fall short at some seeds on any depth measured (interface
+datasheet, sections 6.2 and 6.3). A link with fewer credits than the rule
+above, or slower returns, lowers the rate.
 
 6. Scan
 =======
@@ -649,13 +653,8 @@ The limits below are known and are not closed in this release.
      - R39
    * - The back-invalidation rate near the tracker bound.
      - Above 0.80 of the lookups replacing a way, the rate stays under the
-       bound of 0.885 and requests are refused: with 0.93 replacing, 0.843
-       per cycle and 0.911 lookups accepted per ns on 16 credits, and 0.863
-       and 0.928 on 24 (R31). At 0.80 the figures depend on the stimulus:
-       10 of 12 seeds hold 0.80 per cycle and 1.00 lookups per ns over a
-       5,000-cycle window and 9 of 12 over 20,000 cycles, the worst giving
-       0.788 per cycle and 0.983 accepted, and a deeper link does not help
-       (R34). A slice that gets more than its share of replacing lookups
-       holds at most two credits, and its full retry slots then stop the
-       request port for all slices.
-     - interface datasheet, section 6.2
+       bound of 0.885 and requests are refused. At 0.80 the figures depend
+       on the stimulus, and at 0.64 two seeds of forty refuse more request
+       cycles in one window than the bar allows. The figures are in the
+       interface datasheet, section 6.2.
+     - interface datasheet, sections 6.2 and 6.3

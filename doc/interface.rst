@@ -472,25 +472,26 @@ set does not hold, so each of them replaces a valid way, and the others hit.
 The share is not drawn at random: each lookup adds the share to a running
 sum and replaces a way when the sum reaches one, so every run of N
 consecutive lookups holds N times the share, rounded up or down. After a
-warm-up of 2,000 cycles the run counts, over a window, the
-back-invalidations sent, the lookups accepted and answered, and the request
-cycles refused. The ``binv_peak`` run is the same with 0.80 of the lookups
+warm-up of 2,000 cycles the run counts, over each of its windows in a row,
+the back-invalidations sent, the lookups accepted and answered, and the
+request cycles refused, and it reports the worst window's figures. The ``binv_peak`` run is the same with 0.80 of the lookups
 replacing a way, 90% of the bound above. Each run starts from a reset of
 both domains and fills every set before its warm-up, and its random
 numbers come from streams seeded by ``+seed`` and the run's name, so its
 figures do not depend on any test run before it in the same simulation.
 Their plusargs and defaults are listed below. A window of zero or fewer
-cycles fails the run.
+cycles, or no window, fails the run.
 
 ==================  ==============  ==============  =====================================
 Plusarg             ``binv_rate``   ``binv_peak``   Meaning
 ==================  ==============  ==============  =====================================
 ``+binv_demand``    0.64            0.80            share of lookups that replace a way
 ``+binv_credits``   12              16              link credits (section 6.3)
-``+binv_window``    5000            5000            cycles counted
+``+binv_window``    5000            5000            cycles in each window
+``+binv_windows``   4               fixed at 1      windows counted in a row
 ==================  ==============  ==============  =====================================
 
-Each run passes when all of these hold in its window:
+Each run passes when all of these hold in each of its windows:
 
 * The back-invalidations sent per cycle equal the demand when both are
   rounded to two decimals. A window counts what leaves it, which differs
@@ -532,17 +533,30 @@ Share replacing   Link credits  Back-invalidations  Lookups accepted  Lookups an
 0.93              24            0.863               0.928             0.928             362
 ================  ============  ==================  ================  ================  ===============
 
-Up to 0.80 replacing, a link of the depth that section 6.3 gives sustains
-the share at one lookup per ns. At 0.86 and 0.93 the rate stays below the
+In that single window the table shows the share reached at one lookup per
+ns up to 0.80 with 16 credits. Held over four windows and several stimulus
+seeds, only the 0.64 of the requirements is sustained (section 6.3). At 0.86
+and 0.93 the rate stays below the
 tracker bound of 0.885 and requests are refused, because the retry queues
 fill with lookups that wait for a tracker entry, as the bound's derivation
 expects near it. A 0.80 share on 24 credits refused 9 cycles where 16 credits
-refused none. At the peak the figures depend on the stimulus. Over
-stimulus seeds 1 to 12 of the ``binv_peak`` run, 9 pass in its 5,000-cycle
-window and 10 over 20,000 cycles, and the worst gives 0.787 per cycle with
-0.982 lookups accepted and 0.985 answered per ns (89 refused cycles, seed 2;
-``make binv-peak-seeds``, R40). Seed 1, which sign-off runs, answers 0.995
-per ns with 18 refused cycles.
+refused none. At the peak the figures depend on the stimulus and give no
+bound. Over stimulus seeds 1 to 48 of the ``binv_peak`` run, 35 pass in its
+5,000-cycle window (``make binv-peak-seeds``, R42). The lowest figures of
+those seeds are 0.783 back-invalidations per cycle with 0.974 lookups
+accepted and 0.976 answered per ns (130 refused request cycles, seed 44),
+and seed 1, which sign-off runs, answers 0.995 per ns with 18 refused
+cycles. Other stimuli of the same run can fall lower.
+
+The ``binv_rate`` run itself passes every one of its four windows at 38 of
+stimulus seeds 1 to 40, and sign-off's seed 1 refuses no request cycle
+(``make binv-rate-seeds``, R42). Seed 37 refuses 6 request cycles in its
+fourth window and seed 40 refuses 8 in its first, both at 0.64 per cycle.
+In both, one slice at the head of the in-order request port had used its
+lookup credits and could not issue for want of response credits, while the
+response merge held 10 to 16 queued responses, because it forwards one a
+cycle against about one arriving a cycle. Its retry queue held at most 5
+valid slots, so the retry queue's span did not bind.
 
 The probe counters of ``make probe-binv-peak`` trace every failing run of
 seeds 1 to 12 to one slice that cannot take its lookup, so that its eight
@@ -611,8 +625,31 @@ and 15 cycles in ``binv_peak`` (16 / 0.80 - 5). Release 1.x's 12.5 would
 give 0.80 x 17.5 = 14 credits for ``binv_peak``, with no margin, and release
 2.0 can hold a credit longer, because a slice's second credit waits for the
 first one's replay. Release 2.0 measured H = 12.4 cycles in that run (R30),
-so the rule is R x (t + 13.4): at t = 4, 0.64 per cycle needs 11.1 credits
-(12) and 0.80 needs 13.9 (14). The defaults of 12 and 16 cover both.
+so the least depth is R x (t + 13.4): at t = 4, 11.1 credits (12) for 0.64
+per cycle and 13.9 (14) for 0.80. It is a lower bound and not a depth that
+sustains the rate, because H grows with the share. The table gives what the
+``binv_rate`` run of section 6.2 measured at t = 4 over four 5,000-cycle
+windows a seed, at stimulus seeds 1 to 40 for 0.64 and 1 to 12 for the
+others (``make binv-rate-seeds``, R42). A seed passes when every window
+meets the run's bars.
+
+======  =======  ===========  ==================  ================  ==============
+Share   Link     Seeds        Back-invalidations  Lowest lookups    Most refused
+        credits  passing      per cycle           accepted per ns   cycles, window
+======  =======  ===========  ==================  ================  ==============
+0.64    12       38 of 40     0.637 to 0.643      0.998             8
+0.72    13       0 of 12      0.708 to 0.715      0.979             103
+0.72    14       7 of 12      0.716 to 0.722      0.994             30
+0.72    16       5 of 12      0.715 to 0.721      0.994             32
+0.80    14       0 of 12      0.760 to 0.768      0.907             467
+0.80    16       1 of 12      0.775 to 0.804      0.963             186
+======  =======  ===========  ==================  ================  ==============
+
+The 0.64 per cycle of the requirements is sustained on 12 credits at all
+but two seeds. A share of 0.72 needs 14 credits to reach its rate, and 16
+credits passed no more seeds than 14, so the refusals at that share do not
+come from the link. At 0.80 even 16 credits hold the bars at one seed of
+twelve.
 
 The block never sends more back-invalidations than it has sampled
 ``bi_req_credit`` pulses since its last reset, and the testbench's link

@@ -16,7 +16,7 @@ gds = "build/sf_slice/final.gds"
 
 # Rates are judged at two decimals, so a goal of 0.64 is met from 0.635.
 # Acceptance in binv_rate is exact: 0.9995 allows at most 2 refused request
-# cycles in its 5,000-cycle window.
+# cycles in each of its 5,000-cycle windows.
 [[goal]]
 figure = "bench_binv_rate_per_cycle"
 min = 0.635
