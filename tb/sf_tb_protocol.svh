@@ -315,6 +315,190 @@
     drain();
   endtask
 
+  // Requests 1 to 3 of each round go to sets P and Q of one slice, with a
+  // pair of sets for every offset k
+  int older_slice        = 3;
+  int older_first_set    = 190;
+  int older_first_offset = -4;
+  int older_last_offset  = 4;
+
+  // Request 1 replaces the victim of set P on a credit of its own, and the
+  // link holds its response. Request 2 waits on set P and request 3 for a
+  // credit in set Q. One credit pulse is launched at edge launch, so that
+  // the manager drives the grant to the slice from edge grant_edge (free at
+  // the edge after the one that samples the pulse, the grant one edge
+  // later). A CREDITS read is timed to return the counts as edge
+  // grant_edge left them, which shows the grant made at that edge.
+  //
+  // Request 1's response is sampled at edge grant_edge + k - 7. Request 2's
+  // replay then reaches edge 5 eight edges later, three before its response
+  // could leave (interface datasheet, section 6.1), so it is in stage 4 and
+  // starts to wait for a credit in the cycle from edge grant_edge + k.
+  task automatic older_replay_round(int k, int set_p, bit [23:0] tag);
+    int        set_q;
+    int        first;
+    int        held_id;
+    int        first_request;
+    int        second_request;
+    int        third_request;
+    int        follow [2];
+    int        waited;
+    longint    pulses;
+    longint    sample;
+    longint    grant_edge;
+    longint    launch;
+    longint    answer;
+    bit        pulse_on_time;
+    bit [31:0] credits;
+    string     what;
+
+    what  = $sformatf("older replay, k=%0d", k);
+    set_q = set_p + 1;
+
+    // Request 1
+    bresp_hold = 1'b1;
+    first = binv_order.size();
+    first_request = send(OP_RD_SHARED, line_address(older_slice, set_p, tag + 24'd4), 1);
+    wait_sent(20);
+    race_give(1);
+    wait_txn(first_request, 200);
+    if (race_binvs(first) != 1 || race_binv_slice(first) != older_slice || race_binv_set(first) != set_p) begin
+      fail($sformatf("%s: not reached, request 1 sent %0d back-invalidations, expected one for slice %0d set %0d",
+                     what, race_binvs(first), older_slice, set_p));
+      return;
+    end
+    held_id = binv_order[first];
+    first = binv_order.size();
+
+    // Requests 2 and 3
+    second_request = send(OP_RD_OWN, line_address(older_slice, set_p, tag + 24'd5), 0);
+    third_request  = send(OP_RD_SHARED, line_address(older_slice, set_q, tag + 24'd4), 1);
+    wait_sent(30);
+    if (done_at.exists(second_request) || done_at.exists(third_request) || race_binvs(first) != 0 || bresp_queue.size() != 1) begin
+      fail($sformatf("%s: not reached, requests 2 and 3 do not both wait with only request 1's response held", what));
+    end
+
+    // Credit for request 3 and the response for request 1
+    pulses = link_pulses;
+    pulse_on_time = 1'b0;
+    fork
+      reg_read32(REG_CREDITS, credits);
+      begin
+        // The read is taken two register clock periods (20 ns) after this
+        // edge and sampled at the second mesh edge after that
+        @(posedge clk_reg);
+        sample     = cycle + $rtoi(20.0 / period_ns + 0.5) + 2;
+        grant_edge = sample - 1;
+        launch     = grant_edge - 3;
+        answer     = grant_edge + k - 8;
+        while (cycle <= launch + 1 || cycle <= answer) begin
+          if (cycle == launch && link_pulses == pulses) link_burst = 1;
+          if (cycle == launch + 1) pulse_on_time = (link_pulses == pulses + 1);
+          if (cycle == answer) bresp_release = 1;
+          @(posedge clk_mesh);
+          #(period_ns * 0.3);
+        end
+      end
+    join
+
+    if (reg_taken_at + 2 != sample || !pulse_on_time) begin
+      fail($sformatf("%s: not reached, credit pulse %s at edge %0d, CREDITS sampled at %0d, planned %0d",
+                     what, pulse_on_time ? "launched" : "not launched", launch, reg_taken_at + 2, sample));
+    end
+    if (credits[7:0] != 8'd0 || race_held(credits, older_slice) != 1 || race_held_sum(credits) != 1) begin
+      fail($sformatf("%s: not reached, CREDITS %h as edge %0d left them, expected the one credit granted to slice %0d at that edge",
+                     what, credits, grant_edge, older_slice));
+    end
+    if (!binv_table[held_id].done || binv_table[held_id].answered != answer + 1) begin
+      fail($sformatf("%s: not reached, request 1's response sampled at edge %0d, expected %0d",
+                     what, binv_table[held_id].answered, answer + 1));
+    end
+
+    // Request 2 takes the credit set aside for request 3
+    waited = 0;
+    while (race_binvs(first) == 0 && waited < 100) begin
+      @(posedge clk_mesh);
+      waited++;
+    end
+    wait_cycles(20);
+    if (race_binvs(first) != 1) begin
+      fail($sformatf("%s: %0d back-invalidations left on one credit", what, race_binvs(first)));
+    end else if (race_binv_slice(first) != older_slice || race_binv_set(first) != set_p) begin
+      fail($sformatf("%s: the first credit went to slice %0d set %0d, expected older request 2's set %0d ahead of request 3's set %0d",
+                     what, race_binv_slice(first), race_binv_set(first), set_p, set_q));
+    end
+    if (!done_at.exists(second_request)) fail($sformatf("%s: request 2 was not answered on the first credit", what));
+    if (done_at.exists(third_request)) fail($sformatf("%s: request 3 was answered before a second credit", what));
+
+    // The slice asks again for request 3
+    race_give(1);
+    wait_txn(second_request, 200);
+    wait_txn(third_request, 200);
+    if (race_binvs(first) != 2) begin
+      fail($sformatf("%s: %0d back-invalidations for two credits", what, race_binvs(first)));
+    end else if (race_binv_slice(first + 1) != older_slice || race_binv_set(first + 1) != set_q) begin
+      fail($sformatf("%s: the second back-invalidation is for set %0d, expected request 3's set %0d",
+                     what, race_binv_set(first + 1), set_q));
+    end else begin
+      note($sformatf("%s: grant to slice %0d from edge %0d, request 1's response sampled at %0d, back-invalidations of sets %0d and %0d at %0d and %0d",
+                     what, older_slice, grant_edge, binv_table[held_id].answered, race_binv_set(first), race_binv_set(first + 1),
+                     binv_table[binv_order[first]].sent, binv_table[binv_order[first + 1]].sent));
+    end
+
+    // Once both responses are in, a lookup to each set at the uncontended
+    // latency shows no slot left behind
+    bresp_hold = 1'b0;
+    waited = 0;
+    while (bresp_queue.size() > 0 && waited < 100) begin
+      @(posedge clk_mesh);
+      waited++;
+    end
+    wait_cycles(10);
+    follow[0] = send(OP_SNOOP_SHARED, line_address(older_slice, set_p, tag + 24'd4), 2);
+    follow[1] = send(OP_SNOOP_SHARED, line_address(older_slice, set_q, tag + 24'd4), 3);
+    foreach (follow[i]) begin
+      wait_txn(follow[i], 100);
+      if (latency_of(follow[i]) != 8) begin
+        fail($sformatf("%s: a lookup to set %0d afterwards took %0d cycles, so the retry queue was not empty",
+                       what, i == 0 ? set_p : set_q, latency_of(follow[i])));
+      end
+    end
+  endtask
+
+  task automatic case_older_replay_needs_credit();
+    int        set;
+    int        txn;
+    bit [23:0] tag;
+
+    open_case("protocol_older_replay_needs_credit");
+    tag = 24'h028000;
+    for (int k = older_first_offset; k <= older_last_offset; k++) begin
+      set = older_first_set + 2 * (k - older_first_offset);
+      for (int w = 0; w < way_count; w++) begin
+        void'(send(OP_RD_SHARED, line_address(older_slice, set, tag + 24'(w)), w));
+        txn = send(OP_RD_SHARED, line_address(older_slice, set + 1, tag + 24'(w)), w);
+      end
+    end
+    wait_txn(txn, 500);
+
+    // No credit in the block, and responses one cycle after the link
+    // takes each back-invalidation unless held
+    link_latency = 1;
+    link_withhold = 1'b1;
+    use_every_credit();
+    wait_cycles(40);
+    if (bresp_queue.size() != 0) fail($sformatf("older replay: %0d back-invalidations still open", bresp_queue.size()));
+
+    for (int k = older_first_offset; k <= older_last_offset; k++) begin
+      older_replay_round(k, older_first_set + 2 * (k - older_first_offset), tag);
+    end
+    race_expect_empty("older replay");
+    link_withhold = 1'b0;
+    bresp_hold = 1'b0;
+    link_latency = 200;
+    drain();
+  endtask
+
   task automatic test_protocol();
     agents_on = 1'b1;
     wait_ready();
@@ -322,6 +506,7 @@
     case_binv_overtakes_grant();
     case_credit_taken_by_younger();
     case_tracker_free_same_edge();
+    case_older_replay_needs_credit();
     check_drained("protocol");
     check_link_credits("protocol");
   endtask
