@@ -179,7 +179,31 @@ holds release 2.0 takes the new views of the top, keeps its placement,
 pins, routing over the block and supply connections, and takes the new
 clock arrivals of section 3.2 and the new scan order.
 
-1.4 Estimates
+1.4 Changes in release 2.3
+--------------------------
+
+Release 2.3 mends parity injection. Every ``INJECT`` write now takes effect
+as the interface datasheet, section 7, gives it, also when it disarms,
+names another slice or changes the kind, and one arm corrupts exactly one
+tag write. In earlier releases a slice could keep an injection that
+``INJECT`` had disarmed or changed. Both levels are laid out anew, so every
+hand-off file is re-issued. What changes for the chip is listed below.
+
+==========================================  ===================================================
+Item                                        Release 2.3 against release 2.1 and 2.2
+==========================================  ===================================================
+Top ports, pins, pin order, outline         unchanged; ``make check-pins`` holds the new
+                                            abstracts against the pin tables
+Register ``INJECT`` (0x0C)                  a disarm, a new slice or a new kind takes effect
+                                            for every write; no other register changes
+Latency, credit rule, rates                 unchanged
+Clock arrival, power, IR drop, scan order   new figures (sections 2.4, 3.2 and 6)
+GDS, netlist, Liberty, SPEF, SDC, LEF       re-issued from the new layout of both levels
+Spare cells                                 same groups and number, placed anew; the lists
+                                            are re-issued
+==========================================  ===================================================
+
+1.5 Estimates
 -------------
 
 Both SRAM macros have a typical Liberty view only. Every corner reads that
@@ -298,7 +322,7 @@ release 2.0 (R36) and 0.09 in release 1.1 (R24). Since release 2.0 an M7
 strap stands over every VDD pin of the slices, in a band of 8 um either
 side of each slice's middle row. The worst nodes lie at the slices of the
 north row. The power behind these figures is given below, at the activity
-of the testbench's sustained workload. Both are estimates (section 1.4).
+of the testbench's sustained workload. Both are estimates (section 1.5).
 
 ======================  ===========================  ======
 Level                   Power                        Run
