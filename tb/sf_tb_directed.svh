@@ -11,6 +11,7 @@
   `include "sf_tb_credits.svh"
   `include "sf_tb_credit_races.svh"
   `include "sf_tb_waiters.svh"
+  `include "sf_tb_inject_race.svh"
 
   // ==========================================================================
   // Hook
@@ -58,6 +59,7 @@
       "tracker_wait_own":    begin watchdog =  4000; if (run) test_tracker_wait_own(); end
       "lone_waiter":         begin watchdog =  6000; if (run) test_lone_waiter(); end
       "wrapped_waiters":     begin watchdog =  8000; if (run) test_wrapped_waiters(); end
+      "inject_rearm":        begin watchdog = 30000; if (run) test_inject_rearm(); end
       default: ;
     endcase
   endtask
