@@ -210,6 +210,8 @@ module sf_register_file (
     reg [1:0]  inject_kind;
     reg        inject_armed;
     reg [2:0]  inject_settle;
+    reg        inject_repeat;
+    reg        inject_drop;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -247,10 +249,28 @@ module sf_register_file (
         end
     end
 
-    // Kinds 0 and 3 arm nothing. Every level is 0 for the first cycle after
-    // an INJECT write, so a slice sees a new arm even when it repeats the
-    // slice and kind of the last.
-    wire inject_active = inject_armed & (inject_kind[0] ^ inject_kind[1]) & (inject_settle != 3'd5);
+    // A write that repeats the arm in force leaves the slice's level as it
+    // was. If the slice applied that arm in the ignored cycles, the level is
+    // dropped for one cycle, so that the slice takes the new arm.
+    wire inject_repeats = access_data[8] & inject_armed
+                        & (access_data[2:0] == inject_slice) & (access_data[4:3] == inject_kind);
+    wire applied_late   = injected_event[inject_slice]
+                        & ((write_inject & inject_repeats) | ((inject_settle != 3'd0) & inject_repeat));
+
+    always @(posedge clk) begin
+        if (reset) begin
+            inject_repeat <= 1'b0;
+            inject_drop   <= 1'b0;
+        end else begin
+            if (write_inject) begin
+                inject_repeat <= inject_repeats;
+            end
+            inject_drop <= applied_late;
+        end
+    end
+
+    // Kinds 0 and 3 arm nothing
+    wire inject_active = inject_armed & (inject_kind[0] ^ inject_kind[1]) & !inject_drop;
 
     genvar k;
     generate
