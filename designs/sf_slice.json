@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=retry_order,credit_burst,credit_bursts",
       "+test=full_trackers,plru",
-      "+test=parity,tracker_sets,poison_second_fault,inject_rewrite",
+      "+test=parity,tracker_sets,poison_second_fault,inject_rewrite,inject_rearm",
       "+test=backpressure,quiet_hits,credit_order,credit_two_held",
       "+test=mesh_reset,near_sets,credit_reset,coherence,tracker_wait_own,lone_waiter,wrapped_waiters",
       "+test=registers,register_reset,credit_recall,binv_merge_pair +link_credits=12",
