@@ -243,7 +243,7 @@ bench-chains: $(MODEL_FILES) $(ICG_MODELS) scripts/bench_netlists.py
 #   make eco-base-sums BASE_BUILD=FOLDER BASE_RUN=RUN
 # and check-eco-base holds a rebuilt base against them. A GDS is summed
 # without the dates that it carries.
-ECO_BASE       := 2.1
+ECO_BASE       := 2.3
 ECO_BASE_SUMS  := eco/release_$(ECO_BASE).sums
 ECO_BASE_FILES := sf_slice/layout/10_eco.def sf_slice/layout/final.def sf_slice/layout/final.v \
     sf_slice/final.gds $(addprefix sf_slice/views/sf_slice,.lef .v .sdc _shift.sdc \

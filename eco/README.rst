@@ -21,9 +21,9 @@ described in ``tools/README.rst``, section 7.
 1. Base
 =======
 
-The base is the release that ``ECO_BASE`` in the Makefile names, now 2.1.
+The base is the release that ``ECO_BASE`` in the Makefile names, now 2.3.
 ``make check-eco-base`` rebuilds it and holds 28 files against
-``eco/release_2.1.sums``, which are listed below. A GDS is summed without
+``eco/release_2.3.sums``, which are listed below. A GDS is summed without
 the dates that it carries.
 
 ================  ===========================================================
@@ -39,7 +39,10 @@ The sums are generated once for each release from the build folder of its
 release run, by ``make eco-base-sums BASE_BUILD=FOLDER BASE_RUN=RUN``, and
 committed. Release 1.0's sums are ``eco/second_fault/release_1.0.sums`` at
 commit 8100e24, and release 2.0's are ``eco/release_2.0.sums`` at commit
-7dd9bc0.
+7dd9bc0. Release 2.1's, which release 2.2 rebuilds, are
+``eco/release_2.1.sums``, held by ``make check-eco-base`` at commit dfb8e0b
+with ``ECO_BASE`` 2.1. They stay in the tree and are not read by a build of
+a later release.
 
 2. Adding an ECO
 ================
