@@ -25,16 +25,13 @@ the run that first gave them. The figures stand in tables, so that a later
 release can replace them row by row.
 
 Release 2.0 changed the sharing of link credits and laid both levels out
-anew (section 1.2). Release 2.1 makes the slice smaller at equal function
-and lays both levels out anew again (section 1.3). Its power, IR-drop,
-clock and scan figures in sections 2.4, 3.2 and 6 come from its release
-run R39 (commit 7dd9bc0), and its credit and rate figures in sections 5
-and 9 equal release 2.0's. Release 2.2 changes only the testbench and
-rebuilds release 2.1's layouts bit for bit (R41). Its workload run starts
-from its own reset, so the activity behind the power figures of section
-2.4 moved, and those rows name R41. The outline, pins, routing layers,
-bumps, port budgets and resets are release 1.1's, and their rows keep the
-run that first gave them.
+anew (section 1.2). Release 2.1 made the slice smaller at equal function
+(section 1.3), and release 2.2 changed only the testbench. Release 2.3
+mends parity injection and lays both levels out anew (section 1.4). Its
+power, IR-drop, clock, timing and scan figures in sections 2.4, 3, 6 and 9
+come from its release run R43, and its rate figures in sections 5 and 9
+from R42. The outline, pins, routing layers, bumps, port budgets and resets
+are release 1.1's, and their rows keep the run that first gave them.
 
 1. Hand-off views
 =================
@@ -312,13 +309,13 @@ package, bumps and own grid are outside these 2%.
 ======================  ======  =============  =============  ======
 Level                   Share   Drop, VDD      Drop, VSS      Run
 ======================  ======  =============  =============  ======
-``sf_slice``            0.5%    0.28%          0.27%          R39
-``snoop_filter`` own    1.5%    1.14%          0.94%          R39
-both, added             2.0%    1.42%          1.21%          R39
+``sf_slice``            0.5%    0.28%          0.27%          R43
+``snoop_filter`` own    1.5%    1.14%          0.93%          R43
+both, added             2.0%    1.42%          1.20%          R43
 ======================  ======  =============  =============  ======
 
-The margin at the top is 0.36 points on VDD (R39), against 0.31 in
-release 2.0 (R36) and 0.09 in release 1.1 (R24). Since release 2.0 an M7
+The margin at the top is 0.36 points on VDD (R43), as in release 2.1 (R39),
+against 0.31 in release 2.0 (R36) and 0.09 in release 1.1 (R24). Since release 2.0 an M7
 strap stands over every VDD pin of the slices, in a band of 8 um either
 side of each slice's middle row. The worst nodes lie at the slices of the
 north row. The power behind these figures is given below, at the activity
@@ -327,12 +324,12 @@ of the testbench's sustained workload. Both are estimates (section 1.5).
 ======================  ===========================  ======
 Level                   Power                        Run
 ======================  ===========================  ======
-``sf_slice``            27.9 mW                      R41
-``snoop_filter``        232.0 mW, slices included    R41
+``sf_slice``            27.9 mW                      R43
+``snoop_filter``        231.7 mW, slices included    R43
 ======================  ===========================  ======
 
-Release 2.1 gave 28.0 and 232.2 mW (R39), on the workload's earlier
-history, and release 2.0 gave 29.0 and 240.6 mW (R36).
+Release 2.2 gave 27.9 and 232.0 mW (R41) and release 2.0 gave 29.0 and
+240.6 mW (R36).
 
 3. Clocks and port budgets
 ==========================
@@ -365,31 +362,31 @@ The port budgets of section 3.3 count from the mean clock arrival at the
 top's port registers, so the chip must balance its clock tree against the
 insertion delays below. They run from each clock pin, driven by
 ``BUFx2_ASAP7_75t_R`` as the constraints assume, to the register clock pins,
-on the routed trees of R39, and are the arrivals from which the top's
+on the routed trees of R43, and are the arrivals from which the top's
 sign-off counts the port budgets. The port register farthest from the mean
 is given with each mean.
 
 =============  ==========================  ======  ==========  ============  ======
 Clock          Port registers              Corner  Mean, ps    Farthest, ps  Run
 =============  ==========================  ======  ==========  ============  ======
-``clk_mesh``   693 of the top's            SS      356.3       370.1         R39
-``clk_mesh``   693 of the top's            FF      198.6       209.0         R39
-``clk_reg``    81 of the top's             SS      198.0       196.1         R39
-``clk_reg``    81 of the top's             FF      106.7       107.7         R39
+``clk_mesh``   693 of the top's            SS      353.1       366.1         R43
+``clk_mesh``   693 of the top's            FF      195.5       206.3         R43
+``clk_reg``    81 of the top's             SS      156.6       158.1         R43
+``clk_reg``    81 of the top's             FF      82.2        80.9          R43
 =============  ==========================  ======  ==========  ============  ======
 
-The ``clk_mesh`` arrival at SS is 9.0 ps later than release 2.0's 347.3 ps
-(R36), and ``clk_reg``'s 38.5 ps later than its 159.5 ps, so a chip tree
-balanced for release 2.0 must be balanced again. At sign-off the top's port
-registers lie within 13.9 ps of the mean arrival (50 ps allowed), and the
-skew over all of the top's registers is 20.7 ps at SS. The clock-pin slew at
-TT is at most 43.8 ps at the top and 39.2 ps in the slice (both levels'
-sign-off of R39).
+The ``clk_mesh`` arrival at SS is 3.2 ps earlier than release 2.1's and
+2.2's 356.3 ps (R39), and ``clk_reg``'s 41.4 ps earlier than their 198.0
+ps, so a chip tree balanced for those releases must be balanced again. At
+sign-off the top's port registers lie within 13.0 ps of the mean arrival
+(50 ps allowed), and the skew over all of the top's registers is 27.8 ps
+at SS. The clock-pin slew at TT is at most 44.4 ps at the top and 41.1 ps
+in the slice (both levels' sign-off of R43).
 
-The slice alone, from its own ``clk_mesh`` pin, clocks its 1,159 port
-registers at a mean of 178.7 ps at SS and 107.4 ps at FF, all within 6.9
-ps of the mean, with a skew of 14.9 ps over its 4,227 registers (slice
-sign-off of R39).
+The slice alone, from its own ``clk_mesh`` pin, clocks its 1,160 port
+registers at a mean of 175.3 ps at SS and 106.0 ps at FF, all within 13.9
+ps of the mean, with a skew of 26.0 ps over its 4,228 registers (slice
+sign-off of R43).
 
 3.3 Port budgets
 ----------------
@@ -425,7 +422,7 @@ every budget with the margins below at sign-off, in the functional mode
 =======================  ===========  ==========  ======
 Figure                   SS setup     FF hold     Run
 =======================  ===========  ==========  ======
-top level, worst path    +138.6 ps    +11.0 ps    R39
+top level, worst path    +105.0 ps    +10.7 ps    R43
 =======================  ===========  ==========  ======
 
 4. Resets
@@ -529,13 +526,12 @@ above, or slower returns, lowers the rate.
 
 The block has ten scan chains, all stitched by location in layout. The
 chains are listed below, with the lengths, ends and polarities of the
-release build R39. Release 2.1 stitched every chain anew on the new
-placement of both levels, so the order of the registers inside every
-chain follows the new placement, and the chip's scan patterns must be
-generated again.
-The lengths and polarities are those of release 2.0. The scan flops have
-only an inverted output, so every hop inverts, and a chain of odd length
-gives the inverse of its input. Every chain is of odd length.
+release build R43. Release 2.3 stitched every chain anew on the new
+placement of both levels and added a register to each slice and five to
+the top's register file, so the lengths, the order inside every chain and
+the polarity of chains 0 to 8 changed, and the chip's scan patterns must
+be generated again. The scan flops have only an inverted output, so every
+hop inverts, and a chain of odd length gives the inverse of its input.
 
 .. list-table::
    :header-rows: 1
@@ -548,33 +544,33 @@ gives the inverse of its input. Every chain is of odd length.
      - Clock, content and ends
    * - 0 to 7
      - ``scan_in[k]``, ``scan_out[k]``
-     - 4,227 each
-     - inverted
+     - 4,228 each
+     - not inverted
      - ``clk_mesh``, every register of ``u_slice_k``, from
-       ``lookup_in[34]`` at the slice's pin edge
+       ``lookup_in[7]`` at the slice's pin edge
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
-     - 1,933
-     - inverted
+     - 1,936
+     - not inverted
      - the ``clk_reg`` registers from the register reset synchronizer's
        first stage, the lockup latch ``scan_lockup_8``, then ``clk_mesh``
        registers of the spine's west part, to the register file's
-       ``binv_event[2]``
+       ``error_way[11]``
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
-     - 1,933
+     - 1,935
      - inverted
      - ``clk_mesh``, registers of the spine's east part, from the
-       register file's ``error_set[7]``
+       register file's ``error_set[10]``
 
 The full order of each chain is written by the layout into
 ``build/LEVEL/layout/reports/6_stitch_chain*.txt``.
 
 ``scan_en`` is 1 in shift mode and 0 in functional mode, and must be settled
 before the first shift edge. It enters at the middle of the north edge and
-is buffered at the top by a tree of 210 buffers and inverters in 8 levels
-to 3,874 pins, and inside each slice by a tree of 197 in 7 levels to its
-4,393 scan and clock-gate enable pins (R39). Every clock gate takes
+is buffered at the top by a tree of 219 buffers and inverters in 8 levels
+to 3,879 pins, and inside each slice by a tree of 214 in 9 levels to its
+4,394 scan and clock-gate enable pins (R43). Every clock gate takes
 ``scan_en`` as its test enable, so all gated registers shift. The lockup
 latch is transparent while ``clk_reg`` is low. No chain ends on the first
 stage of a synchronizer.
@@ -585,12 +581,12 @@ levels is given below, inside a slice and across a slice edge.
 =====  ======  ==========  ===================  =========  ===================  ======
 Mode   Corner  Setup, ps   Setup across edge    Hold, ps   Hold across edge     Run
 =====  ======  ==========  ===================  =========  ===================  ======
-shift  SS      +727.8      +5,603.7             +27.7      +85.1                R39
-shift  FF      +873.7      +5,790.7             +9.1       +31.1                R39
+shift  SS      +683.8      +5,578.3             +29.3      +68.4                R43
+shift  FF      +852.2      +5,759.7             +8.1       +25.7                R43
 =====  ======  ==========  ===================  =========  ===================  ======
 
 Every chain was shifted through the routed netlists in simulation without a
-wrong bit (``make check-scan-slice check-scan-top`` on R39).
+wrong bit (``make check-scan-slice check-scan-top`` on R43).
 
 7. Pass-through bus
 ===================
@@ -671,10 +667,10 @@ The limits below are known and are not closed in this release.
        (DR-19).
      - specification, section 3.6
    * - Hold margins are thin.
-     - +7.2 ps inside the slice at FF, +9.1 ps inside a slice in flat
-       timing and +11.0 ps at the top (R39), over the 10 ps hold
-       uncertainty. Release 2.0 had +6.5 ps and +10.2 ps (R36).
-     - R39
+     - +6.6 ps inside the slice at FF, +8.1 ps inside a slice in flat
+       timing and +10.7 ps at the top (R43), over the 10 ps hold
+       uncertainty. Release 2.1 had +7.2 ps and +11.0 ps (R39).
+     - R43
    * - The back-invalidation rate near the tracker bound.
      - Above 0.80 of the lookups replacing a way, the rate stays under the
        bound of 0.885 and requests are refused. At 0.80 the figures depend
