@@ -477,3 +477,25 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 2,976.6 / 2,785.3
      - ``r19_release_2_2.rst``
+   * - R42
+     - 92e20b6 to 6147ec9
+     - both
+     - release 2.3's changes: injection mended in the slice and the register file (inject_rewrite and inject_rearm fail on the earlier RTL), protocol case older_replay_needs_credit for k = -4 to 4, binv_rate over four windows (38 of 40 seeds pass), peak over 48 seeds (35 pass), link depths measured; working layout at cb0d85e signed off whole; coverage and mutants at 42dab38 with binv_peak out (slice 30 of 30, top 29 of 30)
+     - +36.2 / +108.4 sign-off
+     - 0
+     - +6.6 / +8.0 sign-off
+     - 0
+     - 0
+     - 2,977.3 / n/a
+     - ``r20_release_2_3.rst``
+   * - R43
+     - 6147ec9
+     - both
+     - release run of 2.3 from an empty build with the lock beside it: both levels SIGNOFF OPEN, 23 passed each, open only on the listed binv_peak rows and the coverage and mutant checks it stops, and the top's levels check; release bars fail on those rows (24 passed each); own checks, hand-off, three-netlist comparison pass; ECO base sums of 2.3
+     - +36.2 / +105.0 sign-off
+     - 0
+     - +6.6 / +10.7 sign-off
+     - 0
+     - 0
+     - 2,977.3 / 2,739.8
+     - ``r20_release_2_3.rst``

@@ -131,3 +131,80 @@ sign-off's coverage and mutant checks gave: slice 30 of 30 and 20 of 20,
 lines 98.9% (363 of 367), branches 100% (147 of 147); top 29 of 30
 (survivor 9) and 20 of 20, lines 98.7% (779 of 789), branches 100% (323
 of 323). These are the figures that the pending rows cite.
+
+R43 Release run
+===============
+
+The release run was made from a clean clone of main at 6147ec9, with an
+empty build folder and the locked limits beside it: ``make signoff
+SIGNOFF_FLAGS=--record`` (exit 0, 2,075 s), then each level with
+``--release`` on the same build, each with its own output folder, ``make
+handoff``, ``make bench-netlists`` and ``make bench-chains``. The CI run of
+6147ec9 on another clean clone ran beside it for its first 11 minutes.
+
+Both whole runs are SIGNOFF OPEN with 23 checks passed, every open item a
+row of ``signoff/pending``, and the top's ``levels`` check open because the
+slice's run is:
+
+=============  ===========================================================
+Level          Open items
+=============  ===========================================================
+``sf_slice``   ``bench`` (``binv_peak``), ``gatesim`` (``binv_peak`` on the
+               synthesized and routed netlist), ``coverage``, ``mutants``,
+               ``goals`` (two ``binv_peak`` figures)
+top            the same, and ``levels`` (the slice's run is open)
+=============  ===========================================================
+
+``binv_peak`` fails as in R41: 0.995 lookups answered per ns at seed 1 on
+the RTL and on every gate-level start of both netlists. ``binv_rate``
+passes all four windows at seed 1 (0.640 per cycle, 0 refused, 0.999
+answered in its worst window).
+
+=================================  ===============  ===============
+Figure                             R43              R41
+=================================  ===============  ===============
+slice setup / hold, sign-off       +36.2 / +6.6 ps  +38.5 / +7.2 ps
+top setup / hold, sign-off         +105.0 /         +138.6 /
+                                   +10.7 ps         +11.0 ps
+flat, inside a slice               +36.2 / +8.1 ps  +38.5 / +9.1 ps
+flat, across a slice edge          +161.5 /         +196.6 /
+                                   +25.7 ps         +31.1 ps
+slice IR drop, VDD / VSS           0.28% / 0.27%    the same
+top IR drop, VDD / VSS             1.14% / 0.93%    1.14% / 0.94%
+slice / top power, workload        27.9 / 231.7 mW  27.9 / 232.0 mW
+slice / top synthesized cells      15,937 / 13,215  16,037 / 13,177
+slice / top cell area              2,977.3 /        2,976.6 /
+                                   2,739.8 um2      2,785.3 um2
+DRC, router violations             0 / 0            the same
+bench time, slice / top            45.0 / 51.3 s    57.6 / 50.9 s
+=================================  ===============  ===============
+
+The top's worst setup path now runs from the register file's request
+synchronizer into ``scratch`` (+105.0 ps), and its worst hold path at FF
+into the scan input of a register-file flop (+10.7 ps). The slice's
+hold at FF (+6.6 ps) is its input ``bresp_entry[4]`` into its pin
+register. Both stay above zero with the 10 ps hold uncertainty included.
+
+The release bars allow no listed row, so both levels fail them on these
+rows alone: the slice with 24 checks passed and bench, coverage, mutants,
+gatesim and goals failed, the top with 24 passed and the same failed with
+``levels``. ``make checks`` passed all eight steps inside ``make signoff``:
+four-state, Vt share (1.0% SLVT in the routed slice, 3.1% at the top),
+withdrawn macro, floorplan (54.2% start, 60.3% placed, 62.0% routed;
+channels 4.25 to 4.34 um), scan shift of the slice's chain of 4,228 and
+the top's ten chains, flat timing in both modes at SS and FF, and pins
+against both pin tables. ``make handoff`` wrote 25 files of both levels
+(308.9 MB). ``make bench-netlists`` found all 12 run logs and the port
+dumps of ``latency`` and ``binv_peak`` equal on the RTL, the synthesized
+and the routed top (14 of 14).
+
+``make eco-base-sums`` wrote ``eco/release_2.3.sums`` from this build, and
+the working build, rebuilt from the same commit's design files with the
+slice laid out at 92e20b6 and the top at ce34080, equals all 28 files
+(``make check-eco-base``).
+
+Not run in R43: sign-off's coverage and mutant checks, which it judges only
+while every run passes (R42 gives their figures on the bench of 42dab38
+with ``binv_peak`` taken out), and the seed tables, which R42 ran on the
+RTL of cb0d85e. That RTL differs from the release only in the register
+file's injection logic, which the rate and peak runs do not use.
