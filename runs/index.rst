@@ -499,3 +499,14 @@ fill. A record of each run that decided something stands beside this table.
      - 0
      - 2,977.3 / 2,739.8
      - ``r20_release_2_3.rst``
+   * - R44
+     - 0eaf5d9
+     - both
+     - measuring chains again on the RTL (8 of 8 equal) and CI of a clean clone (10 of 10), after R43's build was lost; design files those of 6147ec9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r20_release_2_3.rst``

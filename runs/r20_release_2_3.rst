@@ -208,3 +208,14 @@ while every run passes (R42 gives their figures on the bench of 42dab38
 with ``binv_peak`` taken out), and the seed tables, which R42 ran on the
 RTL of cb0d85e. That RTL differs from the release only in the register
 file's injection logic, which the rate and peak runs do not use.
+
+R44 Measuring chains and CI at 0eaf5d9
+======================================
+
+R43's build folder did not survive, so the measuring chains were run again
+on the RTL of 0eaf5d9, whose design files are those of 6147ec9: ``make
+bench-chains CHECK_THREADS=4`` found each of the 8 measuring runs equal
+after other tests and with one more start-up poll read to the run alone
+(PASS, 234 s). ``.ci/run`` on a clean clone of 0eaf5d9 with an empty HOME
+passed 10 of 10 steps in about 620 s, its bench step showing the listed
+``binv_peak`` rows open at both levels.
